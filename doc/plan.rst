@@ -1,0 +1,335 @@
+Namangan-DWE plan
+=================
+
+Namangan-DWE is the assisted data-wipeoff snapshot combiner of a phone
+location chip. It takes stored per-symbol correlograms of one tile of 1,024
+code-Doppler cells, combines them coherently over up to 256 navigation
+symbols (about five seconds of L1 C/A), and hands the metric map and a sorted
+top-32 candidate list to the location hub. Symbols whose data bit the network
+supplies are wiped off directly. For the others we keep ``STATES`` bit
+hypotheses per cell and carry the better one forward, much like a Viterbi
+decoder whose branch metric is a complex sum.
+
+It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as a two-level hierarchy:
+the top ``dwe_top`` with ingress, sequencer, register port and aiding table,
+four instances of the hardened lane ``dwe_lane``, and the hardened peak
+partition ``dwe_peak``. The ports and registers are specified in
+``doc/interface.rst``.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Units
+     - Macros
+   * - ``dwe_top``
+     - 1
+     - ingress, aiding table, sequencer, register port front end, reset
+       synchronizers, bus stations
+     - 1 ``fakeram_256x64``
+   * - ``dwe_lane``
+     - 4 (``u_lane0`` to ``u_lane3``)
+     - lane input, record banks with bank tags, candidate sums, magnitude,
+       compare-select, best-state tree, lane output
+     - 4 ``fakeram_256x128`` each
+   * - ``dwe_peak``
+     - 1 (``u_peak``)
+     - peak input, metric map, top-32 sorter, noise floor, egress buffer and
+       readback, egress port
+     - 4 ``fakeram7_256x32``
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``dwe_sram_256x128``, ``dwe_sram_256x64``, ``dwe_sram_256x32``,
+``dwe_clock_gate``, ``dwe_sync`` and ``dwe_reset_sync``.
+
+Number formats
+--------------
+
+Ingress scaling
+~~~~~~~~~~~~~~~
+
+Each 16-bit signed input ``x`` is scaled by the tile's shift ``k`` (0 to 15)
+with rounding to nearest, halves away from zero, and then saturated
+symmetrically::
+
+    k = 0:            r = x
+    k > 0, x >= 0:    r = (x + 2^(k-1)) >> k
+    k > 0, x <  0:    r = (x + 2^(k-1) - 1) >> k      (arithmetic shift)
+    y = min(127, max(-127, r))
+
+The rounding matters. A plain arithmetic shift rounds every value down, by
+half an LSB on average, and over 256 coherently combined symbols that bias
+builds up to 128 LSB in every cell. For example, with ``k`` = 4 the inputs +8
+and -8 give +1 and -1 here, and 0 and -1 with a plain shift. The sum is
+computed at 17 bits so that ``x`` = 32,767 with ``k`` = 1 does not wrap.
+
+The symmetric limit keeps every sum inside 16 bits: after 256 symbols an
+accumulator is at most 256 x 127 = 32,512 in size, so no accumulator
+saturates.
+
+Aiding
+~~~~~~
+
+For symbol ``s`` of a tile with satellite ``v``, the aiding word ``s`` gives
+``known`` (bit ``2v+1``) and ``bit`` (bit ``2v``). With the tile's aiding
+enable at 0, ``known`` is 0 for every symbol. A data bit of 0 keeps the cell
+value and a bit of 1 negates it.
+
+Hypothesis update
+~~~~~~~~~~~~~~~~~
+
+A lane keeps ``STATES`` = 2^m hypotheses per cell (m = 3 for 8 states). State
+``t`` is indexed by the last m data bits, newest in bit 0. Each state holds a
+signed 16-bit I and Q accumulator ``A[t]``.
+
+For symbol ``n`` with the scaled value ``y`` = (``yi``, ``yq``):
+
+* Branch. From state ``p`` with data bit ``d`` the new state is
+  ``t = ((p << 1) | d) mod STATES``. The branch uses the bit ``e = known ?
+  bit : d``, and its candidate sum is ``C = A[p] + y`` for ``e`` = 0 and
+  ``C = A[p] - y`` for ``e`` = 1, each of I and Q in 16-bit two's
+  complement. On a known symbol the masked branches therefore carry the aided
+  sum.
+* Previous accumulators. On symbol 0 of a tile every ``A[p]`` is taken as 0;
+  the stored record is not read.
+* Magnitude. ``M(C) = max(|Ci|, |Cq|) + (min(|Ci|, |Cq|) >> 1)``, unsigned,
+  at most 48,768, so it fits 16 bits.
+* Compare-select. State ``t`` has two predecessors, ``p0 = t >> 1`` (oldest
+  bit 0) and ``p1 = (t >> 1) | (STATES/2)`` (oldest bit 1). The new ``A[t]``
+  is the candidate from ``p1`` if its magnitude is strictly larger, else the
+  one from ``p0``. The state's new magnitude ``N[t]`` is that candidate's.
+* Best state. The cell's metric is the largest ``N[t]``; ties go to the lower
+  ``t``. The best state is that ``t``, and ``res_i`` and ``res_q`` are its
+  ``A[t]``.
+
+The record of a cell is the ``STATES`` new accumulators, 32 bits each, state
+``t`` at bits ``32t+31:32t`` with I low and Q high: 256 bits for 8 states,
+split over two macros of 128 bits (states 0 to 3 in half 0, 4 to 7 in half
+1).
+
+Top-32 list
+~~~~~~~~~~~
+
+On the final pass each cell ``c = 4b + j`` offers the entry {valid = 1,
+metric, cell = ``c``, best state}. The list keeps the 32 highest entries in
+the order: valid bit, then larger metric, then lower cell index. No two cells
+compare equal. The list and its threshold pipeline are cleared when a tile's
+summary is taken and at reset, so each tile starts from an empty list.
+
+Noise floor
+~~~~~~~~~~~
+
+The noise floor is the sum of the final-pass metrics, 26 bits, shifted right
+by 10. For a completed tile that is the mean over its 1,024 cells, rounded
+down.
+
+Pipeline and latency
+--------------------
+
+Throughput is one beat (four cell-symbol updates) every cycle, so a symbol
+pass takes 256 cycles and passes follow each other with no gap. Counted in
+clock edges from the edge that takes a final-pass beat at the west port, the
+egress port register loads its map beat at edge 14 and the east side takes it
+at edge 15, against the required 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Level
+   * - 0
+     - ingress buffer (port register)
+     - top
+   * - 1
+     - tag check, scaling, saturation, aiding select
+     - top
+   * - 2
+     - west bus station
+     - top
+   * - 3
+     - lane input register (bank tag looked up, read issued)
+     - lane
+   * - 4
+     - macro captures address
+     - lane
+   * - 5
+     - read data registered at the macro
+     - lane
+   * - 6
+     - candidate sums
+     - lane
+   * - 7
+     - magnitudes
+     - lane
+   * - 8
+     - compare-select (record write issued)
+     - lane
+   * - 9
+     - best-state tree
+     - lane
+   * - 10
+     - lane output register
+     - lane
+   * - 11
+     - east bus station
+     - top
+   * - 12
+     - peak input register
+     - peak
+   * - 13
+     - map write issued, egress buffer
+     - peak
+   * - 14
+     - egress port register
+     - peak
+   * - 15
+     - taken at the east port
+     - outside
+
+Two cycles stay in reserve for stations that placement may ask for.
+
+Record banks
+~~~~~~~~~~~~
+
+Each lane reads one record and writes one every cycle, and each macro has a
+single port. The two banks (two macros each) are chosen by a bank tag flop
+for each of the 256 record addresses. A read goes to the bank that the tag
+names. A write goes to the bank that the same cycle's read does not use (bank
+0 when there is no read) and sets the tag to that bank. A record is read at
+edge 3 and its replacement written at edge 8, and the next read of that
+address comes at least 250 cycles later, so the scheme holds with ingress
+bubbles too. No macro sees two accesses in one cycle, which the testbench
+asserts. A tile's first symbol reads nothing and writes every address, which
+also sets the tags. A fixed ping-pong by symbol parity would not do: at a
+pass boundary the last writes of symbol ``n`` and the first reads of symbol
+``n+1`` need one bank for about five cycles.
+
+Top-32 sorter
+~~~~~~~~~~~~~
+
+The four candidates of a beat are sorted among themselves and compared with
+the list's 32nd entry of a few cycles earlier. Within a tile that threshold
+only rises, so a candidate below it can be dropped early; the threshold
+pipeline is cleared with the list. The loop then merges the four sorted
+candidates into the 32-entry list in one cycle: each entry takes itself, one
+of its four upper neighbours or one of the candidates, selected by the
+comparisons of every entry with every candidate. This is the one loop that
+cannot be pipelined.
+
+Egress buffer and readback
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the east side keeps up, map beats go straight from the lanes through an
+8-beat egress buffer to the port. Each final-pass beat is also written to the
+map (one ``fakeram7_256x32`` per lane, address ``b``). When a map beat finds
+the buffer full it is not queued, and the rest of the tile's map is read back
+from the macros in address order, starting with that beat. A readback read
+needs a cycle without a map write, since the macros have one port, and it
+reads only an address that this final pass has already written (the readback
+address is compared with the map write count). Without that rule an ingress
+gap during a stalled final pass would let readback overtake the writes and
+send the previous tile's map. After the map come the 8 list beats, once the
+last candidates have passed the sorter, and then the summary.
+
+A failed tile's close marker arrives behind its last good beat, so the map
+beats before it are sent (from the buffer or by readback), then the failed
+summary, with no list.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns (10 ns in shift)
+     - all datapath, both partitions
+   * - ``clk_reg``
+     - 10 ns
+     - register port front end
+
+The two clocks are asynchronous. The register request level crosses into
+``clk`` through a two-flop synchronizer, with address, direction and data held
+in ``clk_reg`` registers that do not change while it is high (a qualified
+crossing). The acknowledge level returns through a two-flop synchronizer, and
+the read data is held in a ``clk`` register that does not change while the
+acknowledge is high.
+
+Each reset is synchronized by ``dwe_reset_sync`` (two flops) and used as a
+synchronous reset. The core reset is registered once more at the top and again
+at each partition input, then fans out. ``dwe_clock_gate`` ORs its domain's
+reset into the enable, so that a synchronous reset reaches flops behind a
+closed gate. The request synchronizer is not on the core reset: it always
+follows the real request, so a core reset can neither fake a fallen request
+(which would clear a finished read's data) nor replay an access. The core
+side's acknowledge and read-data holding registers are cleared only after the
+request has fallen.
+
+The minimum ``rst_n`` low time of 16 ``clk`` cycles covers the synchronizer
+(2), the top and partition reset registers (2), the clock gate latch (1) and
+the first cycle in which every flop sees the reset, with margin for the
+ingress buffer's ready register. ``rst_reg_n`` needs 8 ``clk_reg`` cycles:
+synchronizer (2), front end (1) and margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 1.0 ns, ``clk_reg`` 10 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both 10 ns
+     - ``scan_en`` = 1
+
+Every flop is a scan flop (``SDFH*``, which has QN only, so chains invert).
+Clock gates are ``ICGx1`` behind ``dwe_clock_gate``, with the test enable on
+``scan_en``. Chains never mix ``clk`` and ``clk_reg`` flops and never end on a
+synchronizer's first stage. Each partition has four chains on ``scan_in[3:0]``
+and ``scan_out[3:0]``, and the top brings every chain to its own top-level
+port pair.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - record banks
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 16 (4 per lane)
+     - two banks of two macros, 256 records of 256 bits
+   * - metric map
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - 4 (peak)
+     - 1,024 x 32-bit map, one macro per lane
+   * - aiding table
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1 (top)
+     - 256 symbols x 32 satellites x 2 bits
+
+All three have one read-write port, 218 ps access, 50 ps setup and hold and a
+typical-only Liberty view. The platform's simulation models OR a write into
+the old word and drive X on a cycle without ``ce_in``, so the project carries
+its own models (``tb/models``), in which a write replaces the word and a read
+returns the word in the next cycle. Every macro output is registered in the
+cycle after its read. Timing through the macros carries a 10% derate for the
+typical-only views, and every figure that rests on them is an estimate.
