@@ -1,0 +1,56 @@
+# Hypothesis lane, modes func and shift (ps, fF)
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+
+# clk
+set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The top's tree delivers clk to every lane pin at this latency, and the top
+# balances its bus stations to the lane registers behind it (doc/budgets.rst).
+set_clock_latency -source 120 [get_clocks clk]
+
+# Variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# Mode select
+# The layout flow sets SDC_FREE_SCAN_EN and leaves scan_en free, so that the
+# shift paths get hold repair in the same runs as the functional ones.
+if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
+  # scan_en is held at 0 in func and at 1 in shift
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the lane registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# West bus station to lane input register, reset register likewise
+set inputs [get_ports {cell_* rst_n}]
+set_input_delay {*}$outside -max 590 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Lane output register to east bus station
+set_output_delay {*}$outside -max 550 [get_ports res_*]
+set_output_delay {*}$outside -min 0 [get_ports res_*]
+
+# Scan chains and enable, half a period on each side
+set scan_budget [expr {$clk_period / 2}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

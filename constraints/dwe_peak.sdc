@@ -1,0 +1,70 @@
+# Peak partition, modes func and shift (ps, fF)
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+
+# clk
+set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# The top's tree delivers clk to the peak pin near the spine at this latency
+# (doc/budgets.rst).
+set_clock_latency -source 150 [get_clocks clk]
+
+# Variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Mode select
+# The layout flow sets SDC_FREE_SCAN_EN and leaves scan_en free, so that the
+# shift paths get hold repair in the same runs as the functional ones.
+if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
+  # scan_en is held at 0 in func and at 1 in shift
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Port drivers and loads
+# The egress outputs reach the die edge through one top port buffer, so they
+# see the top's load. Other outputs drive a top wire to the next repeater.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+set_load 5 [get_ports eg_*]
+
+# Budgets count from the mean clock arrival at the peak registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# East bus station to peak input register
+set_input_delay {*}$outside -max 520 [get_ports res_*]
+set_input_delay {*}$outside -min 0 [get_ports res_*]
+
+# Sequencer to peak, reset register likewise, from the west strip
+set inputs [get_ports {ctl_* rst_n}]
+set_input_delay {*}$outside -max 650 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+
+# Peak status to sequencer
+set_output_delay {*}$outside -max 610 [get_ports sts_*]
+set_output_delay {*}$outside -min 0 [get_ports sts_*]
+
+# East edge: the top's 500 ps, its port buffer and the skew between levels
+set_input_delay {*}$outside -max 570 [get_ports eg_ready]
+set_input_delay {*}$outside -min 0 [get_ports eg_ready]
+set outputs [get_ports {eg_valid eg_data eg_kind eg_last}]
+set_output_delay {*}$outside -max 570 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# Scan chains and enable, half a period on each side
+set scan_budget [expr {$clk_period / 2}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -1,0 +1,93 @@
+# Namangan-DWE top level, modes func and shift (ps, fF)
+
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+
+# clk
+set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# clk_reg
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [get_clocks clk_reg]
+set_clock_uncertainty -hold 8 [get_clocks clk_reg]
+
+# Register port crossings
+# clk and clk_reg are asynchronous. The request and acknowledge levels pass
+# two-flop synchronizers, and address, data and read data are held while the
+# level that qualifies them is high. One core period bounds every path across,
+# so the held bits arrive together, well before the synchronized level.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+# No hold relation exists between asynchronous clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
+
+# Variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Mode select
+# The layout flow sets SDC_FREE_SCAN_EN and leaves scan_en free, so that the
+# shift paths get hold repair in the same runs as the functional ones.
+if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
+  # scan_en is held at 0 in func and at 1 in shift
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers of each clock
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set register [at_mean_arrival clk_reg]
+
+# Asynchronous resets
+# rst_n and rst_reg_n assert at any time and reach only the first stage of
+# their reset synchronizers, so they get a bound and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous assertion, no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n]
+# Asynchronous assertion, no hold relation to clk_reg
+set_false_path -hold -from [get_ports rst_reg_n]
+
+# West edge, ingress
+set inputs [get_ports {ig_valid ig_data ig_tag}]
+set_input_delay {*}$core -max 400 $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max 450 [get_ports ig_ready]
+set_output_delay {*}$core -min 0 [get_ports ig_ready]
+
+# East edge, egress
+set_input_delay {*}$core -max 500 [get_ports eg_ready]
+set_input_delay {*}$core -min 0 [get_ports eg_ready]
+set outputs [get_ports {eg_valid eg_data eg_kind eg_last}]
+set_output_delay {*}$core -max 500 $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# North edge, register port on clk_reg
+set inputs [get_ports {reg_req reg_write reg_addr reg_wdata}]
+set_input_delay {*}$register -max 4500 $inputs
+set_input_delay {*}$register -min 0 $inputs
+set outputs [get_ports {reg_ack reg_rdata}]
+set_output_delay {*}$register -max 4500 $outputs
+set_output_delay {*}$register -min 0 $outputs
+
+# South edge, scan chains and enable on clk, 40% of the period on each side
+set scan_budget [expr {$clk_period * 2 / 5}]
+set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in}]
+set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -1,0 +1,28 @@
+# Synthesis and equivalence of the three levels
+
+LEVELS = dwe_lane dwe_peak dwe_top
+
+COMMON_RTL = $(wildcard rtl/common/*.sv)
+
+RTL_dwe_lane = $(COMMON_RTL) $(wildcard rtl/lane/*.sv)
+SDC_dwe_lane = constraints/dwe_lane.sdc
+CLOCKS_dwe_lane = clk
+RESETS_dwe_lane = rst_n
+
+RTL_dwe_peak = $(COMMON_RTL) $(wildcard rtl/peak/*.sv)
+SDC_dwe_peak = constraints/dwe_peak.sdc
+CLOCKS_dwe_peak = clk
+RESETS_dwe_peak = rst_n
+
+# The lanes and the peak are hardened apart, so the top sees their ports only
+RTL_dwe_top = $(COMMON_RTL) $(wildcard rtl/top/*.sv) rtl/lane/dwe_lane.sv rtl/peak/dwe_peak.sv
+SDC_dwe_top = constraints/dwe_top.sdc
+CLOCKS_dwe_top = clk clk_reg
+RESETS_dwe_top = rst_n rst_reg_n
+BLACKBOXES_dwe_top = dwe_lane dwe_peak
+
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS))
+
+$(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
+
+$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(EQ_DIR)/%/pass
