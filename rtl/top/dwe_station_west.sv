@@ -28,7 +28,12 @@ module dwe_station_west (
   // Each lane gets its own copy so that placement can put it near that lane.
   // The markers are cleared between beats, the data only loads with a beat.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic lane_clock;
+    logic       lane_clock;
+    logic       known;
+    logic       bit_value;
+    logic [7:0] beat;
+    logic [7:0] value_i;
+    logic [7:0] value_q;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -53,12 +58,18 @@ module dwe_station_west (
     );
 
     always_ff @(posedge lane_clock) begin
-      cell_known[lane] <= beat_known;
-      cell_bit[lane] <= beat_bit;
-      cell_beat[8*lane +: 8] <= beat_index;
-      cell_i[8*lane +: 8] <= beat_i[8*lane +: 8];
-      cell_q[8*lane +: 8] <= beat_q[8*lane +: 8];
+      known <= beat_known;
+      bit_value <= beat_bit;
+      beat <= beat_index;
+      value_i <= beat_i[8*lane +: 8];
+      value_q <= beat_q[8*lane +: 8];
     end
+
+    assign cell_known[lane] = known;
+    assign cell_bit[lane] = bit_value;
+    assign cell_beat[8*lane +: 8] = beat;
+    assign cell_i[8*lane +: 8] = value_i;
+    assign cell_q[8*lane +: 8] = value_q;
   end
 
 endmodule
