@@ -21,6 +21,9 @@ ID_VALUE = 0x44574531
 
 TILE_FIELDS_MASK = 0x1F1FFFFF
 
+# Stage table: west acceptance of a final-pass beat to east acceptance of its map beat
+LATENCY_CYCLES = 15
+
 # Egress kinds
 KIND_MAP = 0
 KIND_LIST = 1
@@ -359,6 +362,10 @@ class Engine:
         self.count_completed = 0
         self.count_failed = 0
         self.beats_processed = 0
+        self.updates = 0
+        self.clock = 0
+        self.output_free = 0
+        self.final_start = 0
         self.reset()
 
     def reset(self):
@@ -451,6 +458,7 @@ class Engine:
                     self.expected = (0, 0)
                 else:
                     self.pending.pop(0)
+                    self.clock += 1
                 continue
             want = (tile.config.tile,) + self.expected
             if beat.tag != want:
@@ -464,6 +472,11 @@ class Engine:
 
     def process(self, tile, beat):
         _, symbol, b = beat.tag
+        if symbol == tile.config.last and b == 0:
+            self.clock = max(self.clock, self.output_free)
+            self.final_start = self.clock
+        self.clock += 1
+        self.updates += 4
         value_i, value_q = beat.descriptor.cached_cells(symbol)
         window = slice(4 * b, 4 * b + 4)
         tile.add_beat(symbol, b,
@@ -486,6 +499,11 @@ class Engine:
 
     def close(self, tile, failed=False, errors=(False, False, False)):
         self.emit_maps(tile)
+        self.clock = max(self.clock, self.output_free)
+        maps = len(tile.candidates) // 4
+        tail = 1 if failed else 1 + LIST_SIZE // 4
+        start = self.final_start if maps else self.clock
+        self.output_free = max(start + maps, self.clock) + LATENCY_CYCLES + tail
         config = tile.config
         if failed:
             error_symbol, error_beat = self.expected
@@ -509,10 +527,15 @@ class Engine:
 
     # Figures
 
-    @staticmethod
-    def latency_cycles():
-        """West acceptance to east acceptance of a map beat, from the stage table."""
-        return 15
+    def figures(self):
+        """Update rate and latency with ig_valid and eg_ready always high.
+
+        The rate counts one beat a cycle, held back only where the output rule
+        makes a final pass wait for the previous summary. The sorter's drain
+        before the list is not modelled, so the rate is an upper bound.
+        """
+        rate = self.updates / self.clock if self.clock else 0.0
+        return {"update_rate": rate, "latency_cycles": LATENCY_CYCLES}
 
 
 def descriptor_from_reg(value):

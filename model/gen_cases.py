@@ -679,6 +679,7 @@ def run_resets(case):
     case.stream(d)
     case.wait_ingress()
     case.wait_cycles(40)
+    case.read(m.REG_STATUS, 0x0F, value=0x04)
     case.core_reset()
     e = tile(0xB5, 0, 0xB5)
     case.stream(e)
@@ -896,8 +897,13 @@ def main():
     for name in names:
         case = build(name, args.states)
         case.write_files(args.out)
-        print("%-12s %6d words %5d egress beats %4d phases"
-              % (name, len(case.words) + 2, len(case.engine.egress), len(case.phases)))
+        line = "%-12s %6d words %5d egress beats %4d phases" % (
+            name, len(case.words) + 2, len(case.engine.egress), len(case.phases))
+        if name == "workload":
+            figures = case.engine.figures()
+            line += ", update rate %.3f, latency %d cycles" % (
+                figures["update_rate"], figures["latency_cycles"])
+        print(line)
 
 
 if __name__ == "__main__":

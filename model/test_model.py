@@ -279,3 +279,27 @@ def test_signal_follows_data_bits():
     assert int(np.abs(value_i).sum()) == 100
     value_i, value_q = desc.symbol_cells(1)
     assert (int(value_i[7]), int(value_q[7])) == (-100, 50)
+
+
+def test_figures_back_to_back():
+    engine = m.Engine()
+    tiles = [tile_desc(0x40 + n, 3) for n in range(4)]
+    engine.reg_write(m.REG_TILE, tiles[0].tile_reg)
+    engine.reg_write(m.REG_TILE, tiles[1].tile_reg)
+    for n, desc in enumerate(tiles):
+        if n >= 2:
+            engine.reg_write(m.REG_TILE, desc.tile_reg)
+        full_tile(engine, desc)
+    assert engine.figures() == {"update_rate": 4.0, "latency_cycles": 15}
+
+
+def test_figures_one_symbol_tiles_wait_for_the_summary():
+    engine = m.Engine()
+    a = tile_desc(0x40, 0)
+    b = tile_desc(0x41, 0)
+    engine.reg_write(m.REG_TILE, a.tile_reg)
+    engine.reg_write(m.REG_TILE, b.tile_reg)
+    full_tile(engine, a)
+    full_tile(engine, b)
+    # b's final pass starts after a's summary, 256 + 15 + 8 + 1 cycles in
+    assert engine.figures()["update_rate"] == pytest.approx(4 * 512 / (280 + 256))
