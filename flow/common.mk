@@ -1,0 +1,40 @@
+# Settings shared by the three levels, by stage of the flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# Netlist and constraints from synthesis
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME)/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
+# scan_en stays free, so that shift paths get hold repair in the same runs
+export SDC_FREE_SCAN_EN = 1
+
+# LVT for flops and the clock tree, SLVT where timing asks for it
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan from flow/floorplan.py
+include $(WORK_HOME)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(WORK_HOME)/macros.tcl
+export MACRO_PLACE_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PLACE_DENSITY = 0.60
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/sram_clock_attach.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4

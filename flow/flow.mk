@@ -1,0 +1,113 @@
+# Floorplan and placement of the three levels
+
+FLOW_LEVELS := dwe_lane dwe_peak dwe_top
+FLOW_CORES ?= 8
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_PYTHON ?= python3
+FLOW_SYNTH ?= $(CURDIR)/build/synth
+FLOW_ABSTRACT = $(FLOW_BUILD)/abstract
+
+-include $(CURDIR)/tools/pnr.mk
+OPENROAD_EXE ?= $(shell command -v openroad)
+export OPENROAD_EXE
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_reports = $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
+
+# The platform sets its own list, so the flow's goes on the command line.
+# Scan flops stay free for sizing; negative-edge flops and clock gates don't.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG*
+
+# Synthesis has run already: with -o the flow takes the copied netlist and
+# constraints as they are instead of rebuilding them every call.
+flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	-o $(call flow_results,$(1))/1_2_yosys.v \
+	-o $(call flow_results,$(1))/1_2_yosys.sdc
+
+# Placed timing at the slow corner alone
+flow_report = $(call flow_orfs,$(1)) run CORNERS=slow \
+	RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+# Sizes and macro places of every level
+.PHONY: flow-floorplan
+flow-floorplan:
+	$(FLOW_PYTHON) flow/floorplan.py --synth $(FLOW_SYNTH) --out $(FLOW_BUILD)
+
+# Per level: netlist and constraints in, stages out of date by script, place
+define flow_level
+FLOW_SDC_$(1) ?= $(CURDIR)/constraints/$(1).sdc
+
+$(call flow_results,$(1))/1_2_yosys.v: $(FLOW_SYNTH)/$(1)/synth.v
+	mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $$(@D)/1_synth.odb
+
+$(call flow_results,$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
+	mkdir -p $$(@D)
+	cp $$< $$@
+	rm -f $$(@D)/1_synth.odb
+
+$(call flow_results,$(1))/2_1_floorplan.odb: flow/$(1)/config.mk flow/common.mk \
+		flow/scan_swap.tcl $(wildcard $(FLOW_BUILD)/$(1)/floorplan.mk)
+	rm -f $$@
+
+$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
+	rm -f $$@
+
+$(call flow_results,$(1))/3_2_place_iop.odb: flow/$(1)/pins.tcl flow/pin_helpers.tcl
+	rm -f $$@
+
+$(call flow_results,$(1))/4_1_cts.odb: flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl
+	rm -f $$@
+
+.PHONY: place-$(1) report-$(1) check-$(1) image-$(1)
+place-$(1): flow-floorplan $(call flow_results,$(1))/1_2_yosys.v \
+		$(call flow_results,$(1))/1_2_yosys.sdc \
+		$(call flow_results,$(1))/2_1_floorplan.odb \
+		$(call flow_results,$(1))/3_1_place_gp_skip_io.odb \
+		$(call flow_results,$(1))/3_2_place_iop.odb
+	$$(call flow_orfs,$(1)) place
+	$$(call flow_report,$(1))
+
+report-$(1):
+	$$(call flow_report,$(1))
+
+check-$(1):
+	$(FLOW_PYTHON) flow/check_floorplan.py --level $(1) \
+		--def $(call flow_results,$(1))/3_place.def \
+		--floorplan $(FLOW_BUILD)/floorplan.json \
+		--config flow/$(1)/config.mk flow/common.mk \
+		$(if $(filter dwe_top,$(1)),--lef $(FLOW_ABSTRACT)/dwe_lane.lef $(FLOW_ABSTRACT)/dwe_peak.lef)
+
+image-$(1):
+	QT_QPA_PLATFORM=offscreen $$(call flow_orfs,$(1)) run \
+		OPENROAD_EXE=$(shell command -v openroad) \
+		RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_image
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# Partition views for the top: one session a corner, so that each view has
+# its own corner's clock-to-output
+
+define flow_abstract
+.PHONY: abstract-$(1)
+abstract-$(1):
+	mkdir -p $(FLOW_ABSTRACT)
+	grep -v set_driving_cell $$(FLOW_SDC_$(1)) > $(FLOW_ABSTRACT)/$(1).sdc
+	for corner in slow fast; do \
+		$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=3_abstract_$$$$corner CORNERS=$$$$corner \
+			ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(FLOW_ABSTRACT) \
+			ABSTRACT_SDC=$(FLOW_ABSTRACT)/$(1).sdc || exit 1; \
+	done
+endef
+
+$(foreach level,dwe_lane dwe_peak,$(eval $(call flow_abstract,$(level))))
+
+.PHONY: place
+place: $(addprefix place-,$(FLOW_LEVELS))

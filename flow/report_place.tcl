@@ -1,0 +1,51 @@
+# Placed timing, congestion and cell mix, with a DEF for the checks
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+
+# Timing
+report_checks -path_delay max -group_path_count 50 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/3_place_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} \
+  -digits 1 > $reports/3_place_hold.rpt
+report_checks -path_delay max -group_path_count 500 -format end -digits 1 \
+  > $reports/3_place_setup_ends.rpt
+
+set summary [open $reports/3_place_summary.txt w]
+puts $summary "setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]"
+puts $summary "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
+puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]"
+puts $summary "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]"
+
+# Cells, area and threshold mix
+set cells 0
+set slvt 0
+set area 0.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts $summary "cells $cells"
+puts $summary "cell_area_um2 [format %.1f $area]"
+puts $summary "slvt_pct [format %.1f [expr {100.0 * $slvt / max(1, $cells)}]]"
+
+# Congestion by a global route that is thrown away
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt \
+  -verbose
+close $summary
+
+report_design_area
+write_def $::env(RESULTS_DIR)/3_place.def
