@@ -1,9 +1,11 @@
 // Ingress buffer, tag check, scaling and aiding select.
-// Two slots capture beats straight from the port, and the registered ig_ready
-// rises only when a slot is sure to be free at the next edge. A head beat
-// that matches the expected tag is scaled and leaves at the next edge. A bad
-// one first sends the tile's close marker and is then compared again as the
-// start of the next tile, and until that start arrives, beats are dropped.
+// The buffer is a head slot and a spare slot, both loaded from the port, so
+// the tag check and scaling work on the head register with no read mux. The
+// registered ig_ready rises only when a slot is sure to be free at the next
+// edge. A head beat that matches the expected tag is scaled and leaves at the
+// next edge. A bad one first sends the tile's close marker and is then
+// compared again as the start of the next tile, and until that start
+// arrives, beats are dropped.
 module dwe_ingress (
   input  logic         clk,
   input  logic         core_reset,
@@ -18,7 +20,7 @@ module dwe_ingress (
   input  logic         run_valid_next,
   input  logic [7:0]   run_tile,
   input  logic [7:0]   run_last,
-  input  logic [3:0]   run_shift,
+  input  logic [3:0]   run_shift_next,
   input  logic         aid_valid,
   input  logic         aid_known,
   input  logic         aid_bit,
@@ -44,17 +46,20 @@ module dwe_ingress (
   output logic [31:0]  beat_q
 );
 
-  logic [1:0]   occupied;
-  logic [1:0]   occupied_next;
-  logic         write_slot;
-  logic         read_slot;
-  logic [1:0]   slot_clock;
-  logic [151:0] slot_word [2];
   logic         push;
-
   logic         head_valid;
+  logic         head_load;
+  logic         head_valid_next;
+  logic         head_clock;
   logic [23:0]  head_tag;
   logic [127:0] head_data;
+  logic         spare_valid;
+  logic         spare_load;
+  logic         spare_valid_next;
+  logic         spare_clock;
+  logic [23:0]  spare_tag;
+  logic [127:0] spare_data;
+  logic [3:0]   scale_shift [8];
   logic         tile_differs;
   logic         symbol_differs;
   logic         beat_differs;
@@ -74,29 +79,43 @@ module dwe_ingress (
   logic [31:0]  scaled_q;
 
   // buffer slots
-  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    dwe_clock_gate u_gate (
-      .clk      (clk),
-      .enable   (ig_ready & (write_slot == slot[0])),
-      .rst      (core_reset),
-      .scan_en  (scan_en),
-      .clk_gated(slot_clock[slot])
-    );
+  // The head takes the spare's beat when the spare holds one, else the port.
+  // The spare loads from the port whenever it is empty or being emptied, so
+  // its clock gate does not wait for ig_valid.
+  assign push = ig_valid & ig_ready;
+  assign head_load = ~head_valid | pop;
+  assign spare_load = ~spare_valid | head_load;
 
-    logic [151:0] word;
+  dwe_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (head_load),
+    .rst      (core_reset),
+    .scan_en  (scan_en),
+    .clk_gated(head_clock)
+  );
 
-    always_ff @(posedge slot_clock[slot]) begin
-      word <= {ig_tag, ig_data};
+  always_ff @(posedge head_clock) begin
+    if (spare_valid) begin
+      head_tag <= spare_tag;
+      head_data <= spare_data;
+    end else begin
+      head_tag <= ig_tag;
+      head_data <= ig_data;
     end
-
-    assign slot_word[slot] = word;
   end
 
-  assign push = ig_valid & ig_ready;
+  dwe_clock_gate u_spare_gate (
+    .clk      (clk),
+    .enable   (spare_load),
+    .rst      (core_reset),
+    .scan_en  (scan_en),
+    .clk_gated(spare_clock)
+  );
 
-  assign head_valid = occupied[read_slot];
-  assign head_tag = slot_word[read_slot][151:128];
-  assign head_data = slot_word[read_slot][127:0];
+  always_ff @(posedge spare_clock) begin
+    spare_tag <= ig_tag;
+    spare_data <= ig_data;
+  end
 
   // tag check
   assign tile_differs = (head_tag[23:16] != run_tile);
@@ -124,26 +143,24 @@ module dwe_ingress (
 
   // buffer state and ready
   always_comb begin
-    occupied_next = occupied;
-    if (pop) begin
-      occupied_next[read_slot] = 1'b0;
-    end
-    if (push) begin
-      occupied_next[write_slot] = 1'b1;
+    if (head_load) begin
+      head_valid_next = spare_valid | push;
+      spare_valid_next = spare_valid & push;
+    end else begin
+      head_valid_next = 1'b1;
+      spare_valid_next = spare_valid | push;
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      occupied <= 2'b00;
-      write_slot <= 1'b0;
-      read_slot <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
       ig_ready <= 1'b0;
     end else begin
-      occupied <= occupied_next;
-      write_slot <= write_slot ^ push;
-      read_slot <= read_slot ^ pop;
-      ig_ready <= run_valid_next & ~(&occupied_next);
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      ig_ready <= run_valid_next & ~spare_valid_next;
     end
   end
 
@@ -175,16 +192,25 @@ module dwe_ingress (
   end
 
   // scaling
+  // Every scaler has its own copy of the running tile's shift, loaded at the
+  // same edge as the tile, because one register could not drive all the
+  // shifter selects within the cycle.
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < 8; copy++) begin
+      scale_shift[copy] <= run_shift_next;
+    end
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     dwe_scale u_scale_i (
       .value (head_data[32*lane +: 16]),
-      .shift (run_shift),
+      .shift (scale_shift[2*lane]),
       .scaled(scaled_i[8*lane +: 8])
     );
 
     dwe_scale u_scale_q (
       .value (head_data[32*lane+16 +: 16]),
-      .shift (run_shift),
+      .shift (scale_shift[2*lane+1]),
       .scaled(scaled_q[8*lane +: 8])
     );
   end

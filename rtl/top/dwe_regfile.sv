@@ -148,8 +148,18 @@ module dwe_regfile (
 
   // register writes
   assign register_write = complete & access_write;
-  assign tile_write = register_write & (access_addr == ADDR_TILE);
   assign tile_config = {access_wdata[28:24], access_wdata[20:0]};
+
+  // The queue sees a TILE write one cycle after the access is performed,
+  // which keeps the register decode out of the sequencer's paths. The written
+  // value stays in the access registers until the request falls.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      tile_write <= 1'b0;
+    end else begin
+      tile_write <= register_write & (access_addr == ADDR_TILE);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

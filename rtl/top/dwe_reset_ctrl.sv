@@ -4,7 +4,7 @@ module dwe_reset_ctrl (
   input  logic       rst_n,
   input  logic       clk_reg,
   input  logic       rst_reg_n,
-  output logic       core_reset,
+  output logic [5:0] core_reset,
   output logic [4:0] partition_rst_n,
   output logic       port_reset,
   output logic       port_reset_seen
@@ -19,10 +19,10 @@ module dwe_reset_ctrl (
     .rst_sync   (core_reset_sync)
   );
 
-  // One register for the top and one for each partition port, all loaded
-  // from the synchronizer so that they release in the same cycle.
+  // One register for each unit of the top and one for each partition port,
+  // all loaded from the synchronizer so that they release in the same cycle.
   always_ff @(posedge clk) begin
-    core_reset <= core_reset_sync;
+    core_reset <= {6{core_reset_sync}};
     partition_rst_n <= {5{~core_reset_sync}};
   end
 

@@ -1,8 +1,10 @@
 // Tile queue, output pending flag and the peak's closing-tile controls.
 // The queue has two places, running and next. A tile leaves the running place
 // in the cycle its last beat or close marker leaves the ingress, and the next
-// tile moves up at the same edge. A TILE write in that cycle already sees the
-// place that the leaving tile frees.
+// tile moves up at the same edge. A TILE write is placed by the queue as it
+// stands at the start of the cycle, so a write that meets a leaving tile with
+// both places held is refused, and one that lands in the next place while
+// the running tile leaves runs from the following cycle.
 module dwe_sequencer (
   input  logic        clk,
   input  logic        core_reset,
@@ -29,7 +31,7 @@ module dwe_sequencer (
   output logic [7:0]  run_tile,
   output logic [7:0]  run_last,
   output logic [4:0]  run_satellite,
-  output logic [3:0]  run_shift,
+  output logic [3:0]  run_shift_next,
   output logic        run_aid_enable,
   output logic        next_valid,
   output logic [4:0]  next_satellite,
@@ -49,18 +51,14 @@ module dwe_sequencer (
 );
 
   logic [25:0] run_config;
+  logic [25:0] run_config_next;
   logic [25:0] next_config;
-  logic        run_kept;
-  logic        next_kept;
 
-  // queue places after a leaving tile
-  assign run_kept = tile_end ? next_valid : run_valid;
-  assign next_kept = next_valid & ~tile_end;
-
-  assign write_to_run = tile_write & ~run_kept;
-  assign write_to_next = tile_write & run_kept & ~next_kept;
-  assign tile_rejected = tile_write & run_kept & next_kept;
-  assign run_valid_next = run_kept | write_to_run;
+  // queue places
+  assign tile_rejected = tile_write & run_valid & next_valid;
+  assign write_to_run = tile_write & ~next_valid & (~run_valid | tile_end);
+  assign write_to_next = tile_write & run_valid & ~next_valid & ~tile_end;
+  assign run_valid_next = (run_valid & ~tile_end) | (next_valid & tile_end) | write_to_run;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -68,20 +66,26 @@ module dwe_sequencer (
       next_valid <= 1'b0;
     end else begin
       run_valid <= run_valid_next;
-      next_valid <= next_kept | write_to_next;
+      next_valid <= (next_valid & ~tile_end) | write_to_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (write_to_run) begin
-      run_config <= tile_config;
+      run_config_next = tile_config;
     end else if (tile_end) begin
-      run_config <= next_config;
+      run_config_next = next_config;
+    end else begin
+      run_config_next = run_config;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_to_next) begin
+    run_config <= run_config_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tile_write && !next_valid) begin
       next_config <= tile_config;
     end
   end
@@ -90,7 +94,7 @@ module dwe_sequencer (
   assign run_tile = run_config[7:0];
   assign run_last = run_config[15:8];
   assign run_satellite = run_config[20:16];
-  assign run_shift = run_config[24:21];
+  assign run_shift_next = run_config_next[24:21];
   assign run_aid_enable = run_config[25];
   assign next_satellite = next_config[20:16];
   assign next_aid_enable = next_config[25];

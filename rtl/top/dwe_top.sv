@@ -29,7 +29,7 @@ module dwe_top (
 );
 
   // resets
-  logic        core_reset;
+  logic [5:0]  core_reset;
   logic [4:0]  partition_rst_n;
   logic        port_reset;
   logic        port_reset_seen;
@@ -54,7 +54,7 @@ module dwe_top (
   logic [7:0]  run_tile;
   logic [7:0]  run_last;
   logic [4:0]  run_satellite;
-  logic [3:0]  run_shift;
+  logic [3:0]  run_shift_next;
   logic        run_aid_enable;
   logic        next_valid;
   logic [4:0]  next_satellite;
@@ -168,7 +168,7 @@ module dwe_top (
 
   dwe_regfile u_regfile (
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset[0]),
     .port_reset_seen(port_reset_seen),
     .request        (request),
     .hold_write     (hold_write),
@@ -193,7 +193,7 @@ module dwe_top (
 
   dwe_sequencer u_sequencer (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[1]),
     .tile_write      (tile_write),
     .tile_config     (tile_config),
     .tile_rejected   (tile_rejected),
@@ -213,7 +213,7 @@ module dwe_top (
     .run_tile        (run_tile),
     .run_last        (run_last),
     .run_satellite   (run_satellite),
-    .run_shift       (run_shift),
+    .run_shift_next  (run_shift_next),
     .run_aid_enable  (run_aid_enable),
     .next_valid      (next_valid),
     .next_satellite  (next_satellite),
@@ -233,7 +233,7 @@ module dwe_top (
 
   dwe_aiding u_aiding (
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset[2]),
     .scan_en        (scan_en),
     .run_valid      (run_valid),
     .run_satellite  (run_satellite),
@@ -259,7 +259,7 @@ module dwe_top (
 
   dwe_ingress u_ingress (
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset[3]),
     .scan_en        (scan_en),
     .ig_valid       (ig_valid),
     .ig_ready       (ig_ready),
@@ -269,7 +269,7 @@ module dwe_top (
     .run_valid_next (run_valid_next),
     .run_tile       (run_tile),
     .run_last       (run_last),
-    .run_shift      (run_shift),
+    .run_shift_next (run_shift_next),
     .aid_valid      (aid_valid),
     .aid_known      (aid_known),
     .aid_bit        (aid_bit),
@@ -295,7 +295,7 @@ module dwe_top (
 
   dwe_station_west u_station_west (
     .clk       (clk),
-    .core_reset(core_reset),
+    .core_reset(core_reset[4]),
     .scan_en   (scan_en),
     .beat_valid(beat_valid),
     .beat_close(beat_close),
@@ -416,7 +416,7 @@ module dwe_top (
 
   dwe_station_east u_station_east (
     .clk        (clk),
-    .core_reset (core_reset),
+    .core_reset (core_reset[5]),
     .scan_en    (scan_en),
     .lane_valid (lane_valid),
     .lane_close (lane_close),
