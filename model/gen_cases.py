@@ -354,6 +354,21 @@ def run_backpressure(case):
         case.stream(tile, pause={(1, 30): 50})
         case.settle()
 
+    case.phase("failed tile behind a stalled output")
+    held = [case.descriptor(tile=0x4A + n, last=0, satellite=4, shift=6, seed=0xAB10 + n,
+                            noise_shift=3, amp_i=1500, amp_q=2500, dbits=0x3C3C3C3C,
+                            sig_mask=0x3F, sig_match=11 + n)
+            for n in range(3)]
+    case.eg_drop(case.tile_start() + 5, 400)
+    case.queue(held[0])
+    case.queue(held[1])
+    end = case.stream(held[0])
+    case.stream(held[1], skip={(0, 10)})
+    case.stream(held[2])
+    case.wait_segment(end)
+    case.queue(held[2])
+    case.settle()
+
     case.phase("long stall over the tile boundary, then a one-symbol tile")
     first = case.descriptor(tile=0x48, last=1, satellite=4, shift=6, seed=0xAB01,
                             noise_shift=3, amp_i=1500, amp_q=2500, dbits=0x3C3C3C3C,
@@ -513,14 +528,18 @@ def run_corners(case):
         case.stream(tile)
         case.settle()
 
-    case.phase("random data at every shift")
-    for shift in (0, 1, 2, 3, 5, 8, 11, 15):
-        tile = case.descriptor(tile=0x70 + shift, last=0, satellite=shift, shift=shift,
-                               seed=0x9000 + shift, noise_shift=max(0, 8 - shift),
-                               amp_i=0, amp_q=0)
+    case.phase("random data at eight shifts, one-symbol tiles back to back")
+    tiles = [case.descriptor(tile=0x70 + shift, last=0, satellite=shift, shift=shift,
+                             seed=0x9000 + shift, noise_shift=max(0, 8 - shift),
+                             amp_i=0, amp_q=0)
+             for shift in (0, 1, 2, 3, 5, 8, 11, 15)]
+    case.queue(tiles[0])
+    case.queue(tiles[1])
+    ends = [case.stream(tile) for tile in tiles]
+    for n, tile in enumerate(tiles[2:]):
+        case.wait_segment(ends[n])
         case.queue(tile)
-        case.stream(tile)
-        case.settle()
+    case.settle()
     case.read(m.REG_COUNT)
 
 
