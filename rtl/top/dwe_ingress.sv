@@ -9,6 +9,7 @@
 module dwe_ingress (
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         core_reset_next,
   input  logic         scan_en,
 
   input  logic         ig_valid,
@@ -142,6 +143,8 @@ module dwe_ingress (
   assign output_start = (take & first_final) | close_marker;
 
   // buffer state and ready
+  // ig_ready falls at the edge where the registered reset rises, and rises
+  // no earlier than the second edge after it falls.
   always_comb begin
     if (head_load) begin
       head_valid_next = spare_valid | push;
@@ -160,7 +163,7 @@ module dwe_ingress (
     end else begin
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
-      ig_ready <= run_valid_next & ~spare_valid_next;
+      ig_ready <= ~core_reset_next & run_valid_next & ~spare_valid_next;
     end
   end
 

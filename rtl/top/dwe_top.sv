@@ -29,6 +29,7 @@ module dwe_top (
 );
 
   // resets
+  logic        core_reset_next;
   logic [5:0]  core_reset;
   logic [4:0]  partition_rst_n;
   logic        port_reset;
@@ -143,6 +144,7 @@ module dwe_top (
     .rst_n          (rst_n),
     .clk_reg        (clk_reg),
     .rst_reg_n      (rst_reg_n),
+    .core_reset_next(core_reset_next),
     .core_reset     (core_reset),
     .partition_rst_n(partition_rst_n),
     .port_reset     (port_reset),
@@ -260,6 +262,7 @@ module dwe_top (
   dwe_ingress u_ingress (
     .clk            (clk),
     .core_reset     (core_reset[3]),
+    .core_reset_next(core_reset_next),
     .scan_en        (scan_en),
     .ig_valid       (ig_valid),
     .ig_ready       (ig_ready),
