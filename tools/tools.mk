@@ -61,8 +61,7 @@ $(EQ_DIR)/%/pass: $$(or $$(NETLIST_$$*),$(SYNTH_DIR)/$$*/synth.v) $$(RTL_$$*) to
 	  $(addprefix -G ,$(PARAMETERS_$*)) --remove-port scan_out --threads $(THREADS) \
 	  --findings $(@D)/in/ref.findings -o $(@D)/in/ref.v $(RTL_$*) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
-	sed -e '/^module $*[ (]/,/;/s/\bscan_out\b *,\? *//' \
-	  -e 's/^\( *\)output\( .*\) scan_out;/\1wire\2 scan_out;/' $< > $(@D)/in/netlist.v
+	perl -0pe 's{^(module $*\s*\()(.*?)\);}{my ($$head, $$ports) = ($$1, $$2); $$ports =~ s/\s*\bscan_out\b\s*,?//; $$ports =~ s/,\s*$$//; "$$head$$ports);"}ems; s/^(\s*)output(\s.*?)\bscan_out;/$$1wire$$2scan_out;/m' $< > $(@D)/in/netlist.v
 	if [ -z "$(NETLIST_$*)" ]; then cp -r $(SYNTH_DIR)/$*/stages $(@D)/in/stages; fi
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
