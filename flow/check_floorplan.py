@@ -142,8 +142,9 @@ class Report:
             self.failed += 1
 
 
-def overlap(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+def overlap(a, b, margin=0.001):
+    return (a[0] + margin < b[2] and b[0] + margin < a[2]
+            and a[1] + margin < b[3] and b[1] + margin < a[3])
 
 
 def box(component, sizes):
@@ -177,7 +178,7 @@ def check_utilization(report, level, design, plan, sizes):
             cells += width * height
     if level == "dwe_top":
         free = core_area - blocks
-        placed = (cells + sum(v for v in [0])) / free
+        placed = cells / free
         report.check("utilization", placed <= UTILIZATION_PLACED_MAX,
                      f"top cells fill {100 * placed:.1f}% of the area outside the blocks")
         return

@@ -87,6 +87,8 @@ image-$(1):
 	QT_QPA_PLATFORM=offscreen $$(call flow_orfs,$(1)) run \
 		OPENROAD_EXE=$(shell command -v openroad) \
 		RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=3_image
+	mkdir -p doc/images
+	convert $(call flow_reports,$(1))/3_place.png -colors 16 doc/images/$(1)_place.png
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

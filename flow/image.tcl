@@ -7,5 +7,6 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(RESULTS_DIR)/3_place.def
 
-save_image -width 800 -display_option {Nets/Power false} \
+# At 0.2 um a pixel a cell row is just drawn
+save_image -resolution 0.2 -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} $::env(REPORTS_DIR)/3_place.png

@@ -8,12 +8,14 @@ set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
 # Timing
-report_checks -path_delay max -group_path_count 50 -fields {slew capacitance fanout} \
+report_checks -path_delay max -group_path_count 50 -sort_by_slack -fields {slew capacitance fanout} \
   -digits 1 > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} \
   -digits 1 > $reports/3_place_hold.rpt
-report_checks -path_delay max -group_path_count 500 -format end -digits 1 \
+report_checks -path_delay max -group_path_count 500 -format end -sort_by_slack -digits 1 \
   > $reports/3_place_setup_ends.rpt
+
+check_setup -verbose > $reports/3_place_check_setup.rpt
 
 set summary [open $reports/3_place_summary.txt w]
 puts $summary "setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]"
@@ -49,3 +51,4 @@ close $summary
 
 report_design_area
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog $::env(RESULTS_DIR)/3_place.v

@@ -1,44 +1,60 @@
-# SRAM clock pins join the leaf net of the registers that capture their read
-# data, then timing is repaired on the finished tree
+# SRAM clock pins join a leaf of the register tree near them, then timing is
+# repaired on the finished tree
 
 set block [ord::get_db_block]
 
-proc capture_clock {inst} {
-  set counts [dict create]
-  foreach iterm [$inst getITerms] {
-    if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+# Net that drives a leaf, one cell up the tree; gates end the search, since an
+# SRAM behind a register's clock gate would miss its writes
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
       continue
     }
-    set loads [[$iterm getNet] getITerms]
-    # one buffer deep, for hold buffers between the macro and its register
-    foreach load $loads {
-      set master [[$load getInst] getMaster]
-      if {![string match SDF* [$master getName]]} {
-        set out [[$load getInst] findITerm Y]
-        if {$out ne "NULL" && [$out getNet] ne "NULL"} {
-          lappend loads {*}[[$out getNet] getITerms]
-        }
-      }
+    set input [[$iterm getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return "NULL"
     }
-    foreach load $loads {
-      set flop [$load getInst]
-      if {[string match SDF* [[$flop getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
-        set clock [[$flop findITerm CLK] getNet]
-        if {$clock ne "NULL"} {
-          dict incr counts [$clock getName]
-        }
-      }
+    return [$input getNet]
+  }
+  return "NULL"
+}
+
+proc ungated_leaf {net root} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set net [tree_parent $net]
+  }
+  return 0
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  set best ""
-  set most 0
-  dict for {name count} $counts {
-    if {$count > $most} {
-      set best $name
-      set most $count
-    }
+  return "NULL"
+}
+
+proc distance {pin inst} {
+  set box [$pin getBBox]
+  lassign [$inst getLocation] x y
+  return [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+}
+
+# Leaves of each root: nets that clock scan flops and descend from the root
+# through buffers alone
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
   }
-  return $best
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set leaves [$net getName] $net
+  }
 }
 
 foreach inst [$block getInsts] {
@@ -49,16 +65,26 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
     continue
   }
-  set leaf [capture_clock $inst]
-  if {$leaf eq "" && [dict exists $::sram_clock_nets [$inst getName]]} {
-    set leaf [dict get $::sram_clock_nets [$inst getName]]
-    puts "sram clock: no capture register found for [$inst getName], back on $leaf"
+  set root [dict get $::sram_clock_nets [$inst getName]]
+  set best "NULL"
+  set nearest 0
+  dict for {name net} $leaves {
+    set driver [leaf_driver $net]
+    if {$driver eq "NULL" || ![ungated_leaf $net $root]} {
+      continue
+    }
+    set gap [distance $pin $driver]
+    if {$best eq "NULL" || $gap < $nearest} {
+      set best $net
+      set nearest $gap
+    }
   }
-  if {$leaf eq ""} {
-    error "sram clock: no clock net for [$inst getName]"
+  if {$best eq "NULL"} {
+    set best [$block findNet $root]
+    puts "sram clock: no ungated leaf of $root, [$inst getName] back on the root"
   }
-  $pin connect [$block findNet $leaf]
-  puts "sram clock: [$inst getName] on $leaf"
+  $pin connect $best
+  puts "sram clock: [$inst getName] on [$best getName]"
 }
 
 # Constraints again with the tree built, for budgets that follow it

@@ -1,0 +1,19 @@
+export DESIGN_NAME = dwe_peak
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Metric map
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Floorplan
+export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dwe_peak/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export SCAN_PORT_EDGE = west
+export SCAN_CHAIN_CLOCKS = clk clk clk clk
+
+# Routing
+export MAX_ROUTING_LAYER = M5

@@ -1,0 +1,25 @@
+export DESIGN_NAME = dwe_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# Aiding table and the partitions' views, one Liberty file a corner
+FLOW_ABSTRACT = $(PROJECT_DIR)/build/flow/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+	$(FLOW_ABSTRACT)/dwe_lane.lef $(FLOW_ABSTRACT)/dwe_peak.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+	$(FLOW_ABSTRACT)/dwe_lane_slow.lib $(FLOW_ABSTRACT)/dwe_peak_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+	$(FLOW_ABSTRACT)/dwe_lane_fast.lib $(FLOW_ABSTRACT)/dwe_peak_fast.lib
+
+# Floorplan
+export PDN_TCL = $(FLOW_DIR)/dwe_top/pdn.tcl
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dwe_top/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export SCAN_PORT_EDGE = south
+export SCAN_CHAIN_CLOCKS = clk clk clk clk clk_reg
+
+# Routing
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,31 @@
+# Top grid: rails and M5 straps in the top's own rows, mesh on M8 and M9
+# over everything, partitions met at their M5 pins
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell rows and the mesh
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+# The default via array on M8 to M9 breaks the cut spacing rule
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions: their M5 straps are their supply pins
+define_pdn_grid -name partitions -voltage_domains CORE -macro \
+  -cells {dwe_lane dwe_peak} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid partitions -layers {M5 M8}
+
+# Aiding table supply stripes on M4
+define_pdn_grid -name table -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid table -layers {M4 M5}
