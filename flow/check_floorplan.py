@@ -379,11 +379,14 @@ def check_scan(report, level, design):
         net = net_of.get(("PIN", name))
         length = 0
         visited = set()
+        flop = None
         while net:
             ends = reach(net, "SI")
             outs = [e for e in reach(net, rf"scan_out\[{index}\]$") if e[0] == "PIN"]
             if outs:
                 chains.append((index, length))
+                if flop and "stage1" in flop:
+                    problems.append(f"chain {index} ends on synchronizer stage {flop}")
                 break
             if len(ends) != 1 or ends[0][0] in visited:
                 if length or ends:
