@@ -33,6 +33,7 @@ if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 
 # Budgets count from the mean clock arrival at the lane registers

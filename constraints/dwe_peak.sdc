@@ -35,6 +35,7 @@ if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
 # The egress outputs reach the die edge through one top port buffer, so they
 # see the top's load. Other outputs drive a top wire to the next repeater.
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_load 10 [all_outputs]
 set_load 5 [get_ports eg_*]
 
