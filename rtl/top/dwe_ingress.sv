@@ -1,11 +1,10 @@
 // Ingress buffer, tag check, scaling and aiding select.
-// The buffer is a head slot and a spare slot, both loaded from the port, so
-// the tag check and scaling work on the head register with no read mux. The
-// registered ig_ready rises only when a slot is sure to be free at the next
-// edge. A head beat that matches the expected tag is scaled and leaves at the
-// next edge. A bad one first sends the tile's close marker and is then
-// compared again as the start of the next tile, and until that start
-// arrives, beats are dropped.
+// A head slot and a spare slot both load from the port, so the tag check and
+// scaling read the head register directly, and the registered ig_ready rises
+// only when a slot is sure to be free at the next edge. A head beat that
+// matches the expected tag is scaled and leaves at the next edge. A bad one
+// first sends the tile's close marker and is then compared again as the
+// start of the next tile, and beats are dropped until that start arrives.
 module dwe_ingress (
   input  logic         clk,
   input  logic         core_reset,
