@@ -1,0 +1,85 @@
+{
+  "top": "dwe_top",
+  "files": [
+    "rtl/common/dwe_clock_gate.sv",
+    "rtl/common/dwe_sync.sv",
+    "rtl/common/dwe_reset_sync.sv",
+    "rtl/common/dwe_sram_256x128.sv",
+    "rtl/common/dwe_sram_256x32.sv",
+    "rtl/common/dwe_sram_256x64.sv",
+    "rtl/lane/*.sv",
+    "rtl/peak/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dwe_tb",
+    "files": [
+      "tb/dwe_tb_pkg.sv",
+      "tb/dwe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=fullscale",
+      "+test=aiding",
+      "+test=corners",
+      "+test=tagerrors",
+      "+test=tagrecover",
+      "+test=resets",
+      "+test=resetwindow",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dwe_model.py",
+  "macros": [
+    "dwe_lane",
+    "dwe_peak",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dwe_top/config.mk",
+    "sdc": [
+      "constraints/dwe_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,33 @@
+include = "signoff/dwe_peak.limits.toml"
+design = "designs/dwe_peak.json"
+
+[files]
+synth = "build/synth/dwe_peak/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dwe_peak.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwe_peak.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Used by the rest of the design in the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Used by the rest of the design in the bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
