@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -33,6 +34,7 @@ OP_AID_WRITE = 0x13
 OP_WAIT_SEGMENT = 0x14
 OP_PHASE = 0x15
 OP_EXPECT_IDLE = 0x16
+OP_WAIT_STATUS = 0x17
 
 EG_READY = 0
 EG_HOLD = 1
@@ -173,6 +175,16 @@ class Case:
 
     def wait_stall(self, cycles):
         self.op(OP_WAIT_STALL, cycles)
+
+    def wait_status(self, mask, value):
+        """Poll STATUS until its masked value matches."""
+        self.op(OP_WAIT_STATUS, 0, mask, value)
+
+    def queue_when_free(self, desc):
+        # A close marker held by the output rule keeps its tile running, so
+        # the next place is only known to be free once STATUS shows it.
+        self.wait_status(0x2, 0)
+        self.queue(desc)
 
     def settle(self):
         self.wait_ingress()
@@ -880,6 +892,51 @@ def run_registers(case):
     case.read(m.REG_AID_ADDR)
 
 
+def run_mixed(case, seed=0x5EED):
+    """Random tiles, tag errors, bubbles and stalls from a fixed seed."""
+    rng = random.Random(seed)
+    case.phase("random tiles with tag errors, bubbles and stalls")
+    words = [rng.getrandbits(64) for _ in range(4)]
+    case.aid_write(0, words)
+    case.ig_mode(IG_RANDOM, 0x40)
+    case.eg_mode(EG_RANDOM, 0x50)
+    tiles = []
+    for n in range(16):
+        last = rng.randrange(4)
+        tile = case.descriptor(
+            tile=0xE0 + n, last=last, satellite=rng.randrange(32), shift=rng.randrange(3, 10),
+            aiding=rng.random() < 0.5, seed=rng.getrandbits(32), noise_shift=rng.randrange(6),
+            amp_i=rng.randrange(-4000, 4000), amp_q=rng.randrange(-4000, 4000),
+            dbits=rng.getrandbits(32), sig_mask=0x3F, sig_match=rng.randrange(64))
+        tiles.append(tile)
+        error = rng.choice(["none", "none", "skip", "repeat", "retag", "fewer", "last"])
+        if n == 15:
+            # Beats after a mismatch wait for a next tile, so the run ends on a clean one
+            error = "none"
+        symbol = rng.randrange(last + 1)
+        beat = rng.randrange(256)
+        if error == "skip":
+            case.stream(tile, skip={(symbol, beat)})
+        elif error == "repeat":
+            case.stream(tile, repeat={(symbol, beat)})
+        elif error == "retag":
+            case.stream(tile, retag={(symbol, beat): (tile.tile ^ 0x10, symbol, beat)})
+        elif error == "fewer" and last > 0:
+            case.stream(tile, symbols=range(last))
+        elif error == "last":
+            case.stream(tile, skip={(last, 255)})
+        else:
+            case.stream(tile)
+    case.queue(tiles[0])
+    case.queue(tiles[1])
+    for tile in tiles[2:]:
+        case.eg_mode(EG_RANDOM, rng.choice([0x00, 0x20, 0x80, 0xC0]))
+        case.queue_when_free(tile)
+    case.settle()
+    case.read(m.REG_COUNT)
+    case.read(m.REG_ERRORS)
+
+
 RUNS = [
     ("workload", run_workload),
     ("backpressure", run_backpressure),
@@ -891,6 +948,7 @@ RUNS = [
     ("resets", run_resets),
     ("resetwindow", run_resetwindow),
     ("registers", run_registers),
+    ("mixed", run_mixed),
 ]
 
 

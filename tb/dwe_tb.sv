@@ -22,6 +22,7 @@ module dwe_tb;
   localparam int PROGRESS_LIMIT = 20000;
   localparam longint CYCLE_LIMIT = 1500000;
   localparam int REG_TIMEOUT = 200;
+  localparam int STATUS_POLLS = 2000;
   localparam int SWEEP_CYCLES = 96;
   localparam int LATENCY_LIMIT = 17;
 
@@ -516,6 +517,8 @@ module dwe_tb;
   // Waits
   task automatic check_progress(input string what);
     if (cycle - last_progress > PROGRESS_LIMIT) begin
+      $display("  ingress tag %h valid %b ready %b, %0d segments left; egress at beat %0d of %0d",
+               ig_tag, ig_valid, ig_ready, ig_queue.size(), sb_index, expected_count);
       fail($sformatf("watchdog: no progress while waiting for %s", what));
     end
   endtask
@@ -553,6 +556,17 @@ module dwe_tb;
       @(negedge clk);
       check_progress("an ingress stall");
     end
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    for (int poll = 0; poll < STATUS_POLLS; poll++) begin
+      reg_get(REG_STATUS, data);
+      if ((data & mask) == value) begin
+        return;
+      end
+    end
+    fail($sformatf("STATUS stays at %h, waiting for %h under mask %h", data, value, mask));
   endtask
 
   task automatic expect_idle(input int cycles);
@@ -797,6 +811,11 @@ module dwe_tb;
         end
         OP_EXPECT_IDLE: begin
           expect_idle(int'(arg));
+        end
+        OP_WAIT_STATUS: begin
+          mask = next_word();
+          value = next_word();
+          wait_status(mask, value);
         end
         OP_REG_WRITE: begin
           reg_put(arg[5:0], next_word());

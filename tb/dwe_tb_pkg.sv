@@ -25,6 +25,7 @@ package dwe_tb_pkg;
   localparam logic [7:0] OP_WAIT_SEGMENT = 8'h14;
   localparam logic [7:0] OP_PHASE = 8'h15;
   localparam logic [7:0] OP_EXPECT_IDLE = 8'h16;
+  localparam logic [7:0] OP_WAIT_STATUS = 8'h17;
 
   // Egress and ingress patterns
   localparam int EG_READY = 0;

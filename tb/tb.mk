@@ -2,7 +2,7 @@
 
 TB_BUILD ?= build/tb
 TB_THREADS ?= 4
-TB_RUNS ?= workload backpressure fullscale aiding corners tagerrors tagrecover resets resetwindow registers
+TB_RUNS ?= workload backpressure fullscale aiding corners tagerrors tagrecover resets resetwindow registers mixed
 TB_PERIOD_NS ?= 1
 
 TB_RTL_DIRS ?= rtl/common rtl/lane rtl/peak rtl/top
@@ -37,7 +37,7 @@ sim-verilator: $(TB_BUILD)/verilator/Vdwe_tb
 	  $(TB_BUILD)/verilator/Vdwe_tb +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/logs/$$run.verilator.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  result=$$(grep -v "^- " $(TB_BUILD)/logs/$$run.verilator.log | tail -n 1); \
-	  printf '%-14s %-12s %6.2f s\n' $$run "$$result" $$(echo "$$end - $$start" | bc); \
+	  printf '%-14s %-12s %6.2f s\n' $$run "$$result" $$(awk "BEGIN { print $$end - $$start }"); \
 	  grep -h '^FIGURE' $(TB_BUILD)/logs/$$run.verilator.log || true; \
 	  [ "$$result" = "BENCH PASS" ] || failed=1; \
 	done; \
