@@ -271,10 +271,6 @@ class Beat:
         self.descriptor = descriptor
         self.tag = (tag_tile & 0xFF, symbol & 0xFF, beat & 0xFF)
 
-    @property
-    def data(self):
-        return self.descriptor.beat_data(self.tag[1], self.tag[2])
-
 
 class RunningTile:
     """A queued or running tile with its records and its final-pass results."""
@@ -296,12 +292,11 @@ class RunningTile:
         self.group = None
         self.candidates = []
         self.metric_sum = 0
-        self.updates = 0
 
     def add_beat(self, symbol, beat, value_i, value_q):
         """Queue one beat's scaled cells; beats of one symbol are updated together."""
         if self.group is not None and self.group[0] != symbol:
-            self.flush()
+            raise ValueError("symbol %d started before symbol %d was flushed" % (symbol, self.group[0]))
         if self.group is None:
             self.group = (symbol, [], [], [])
         self.group[1].append(beat)
@@ -320,7 +315,6 @@ class RunningTile:
             acc, np.array(value_i), np.array(value_q),
             bool(self.known[symbol]), int(self.bits[symbol]), symbol == 0, self.states)
         self.acc[cells] = acc
-        self.updates += len(cells)
         if symbol != self.config.last:
             return []
         out = []
@@ -361,7 +355,6 @@ class Engine:
         self.egress = []
         self.count_completed = 0
         self.count_failed = 0
-        self.beats_processed = 0
         self.updates = 0
         self.clock = 0
         self.output_free = 0
@@ -482,7 +475,6 @@ class Engine:
         tile.add_beat(symbol, b,
                       scale_array(value_i[window], tile.config.shift),
                       scale_array(value_q[window], tile.config.shift))
-        self.beats_processed += 1
         if b == BEATS - 1:
             self.emit_maps(tile)
             if symbol == tile.config.last:

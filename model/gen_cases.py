@@ -110,7 +110,7 @@ class Case:
     # Ingress
 
     def stream(self, desc, symbols=None, tag_tile=None, skip=(), repeat=(), retag=None,
-               pause=None, extra=()):
+               pause=None):
         """Offer a tile's beats in order.
 
         skip, repeat: (symbol, beat) pairs left out or sent twice.

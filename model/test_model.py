@@ -20,7 +20,7 @@ def run_cell(values, known=None, bits=None, shift=0, states=m.STATES):
     return int(metric[0]), int(best[0]), int(best_i[0]), int(best_q[0]), acc[0]
 
 
-def full_tile(engine, desc, **stream):
+def full_tile(engine, desc):
     beats = [m.Beat(desc, desc.tile, symbol, beat)
              for symbol in range(desc.last + 1) for beat in range(m.BEATS)]
     engine.offer(beats)
