@@ -22,6 +22,9 @@ PARTITION_MARGIN_Y = 1.08
 LANE_NORTH_SHARE = 0.6
 MACRO_HALO_X = 2.16
 MACRO_HALO_Y = 1.08
+# Gap between neighbouring macros: abutted or 0.04 um apart, their M4
+# obstructions and the wires to their end pins broke M4 spacing
+MACRO_GAP = 0.48
 
 # Top outline
 ASPECT_RATIO = 1.5
@@ -214,14 +217,14 @@ def lane_plan(outline, sizes, contents):
             width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
-    region = snap_down((core_width - 4 * macro_width) / 2, SITE_WIDTH)
+    region = snap_down((core_width - 4 * macro_width - MACRO_GAP) / 2, SITE_WIDTH)
     south = (core_height - macro_height) * (1 - LANE_NORTH_SHARE)
     y = snap_down(core[1] + south, TRACK)
     column_1 = core[0] + macro_width + region
     columns = [
         (core[0], "MY"),
         (column_1, "R0"),
-        (snap_up(column_1 + macro_width, SITE_WIDTH), "MY"),
+        (snap_up(column_1 + macro_width + MACRO_GAP, SITE_WIDTH), "MY"),
         (snap_down(core[2] - macro_width, SITE_WIDTH), "R0"),
     ]
     return {
@@ -242,15 +245,16 @@ def peak_plan(outline, sizes, contents):
     core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
             width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
     x = snap_down(core[2] - macro_width, SITE_WIDTH)
+    step = snap_up(macro_height + MACRO_GAP, TRACK)
     low = snap_up(core[1], TRACK)
-    high = snap_down(core[3] - 2 * macro_height, TRACK)
-    rows = [low, low + macro_height, high, high + macro_height]
+    high = snap_down(core[3] - macro_height, TRACK)
+    rows = [low, low + step, high - step, high]
     return {
         "die": [0, 0, width, height],
         "core": list(core),
         "macro": macro,
         "macros": [{"x": x, "y": y, "orient": "R0"} for y in rows],
-        "egress_gap": [low + 2 * macro_height, high],
+        "egress_gap": [low + step + macro_height, high - step],
         "logic_width": x - core[0],
     }
 
