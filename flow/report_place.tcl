@@ -17,11 +17,33 @@ report_checks -path_delay max -group_path_count 500 -format end -sort_by_slack -
 
 check_setup -verbose > $reports/3_place_check_setup.rpt
 
+# Paths that scan_en does not start: the flow leaves it free in func mode,
+# where sign-off holds it at 0
+set starts [all_registers -clock_pins]
+foreach port [all_inputs] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend starts $port
+  }
+}
+report_checks -path_delay max -from $starts -group_path_count 50 -sort_by_slack \
+  -fields {slew capacitance fanout} -digits 1 > $reports/3_place_setup_func.rpt
+with_output_to_variable ends {
+  report_checks -path_delay max -from $starts -format end -sort_by_slack -digits 1
+}
+set func_wns ""
+foreach line [split $ends "\n"] {
+  if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> slack]} {
+    set func_wns $slack
+    break
+  }
+}
+
 set summary [open $reports/3_place_summary.txt w]
 puts $summary "setup_wns [sta::format_time [sta::worst_slack_cmd max] 1]"
 puts $summary "setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]"
 puts $summary "hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]"
 puts $summary "hold_tns [sta::format_time [sta::total_negative_slack_cmd min] 1]"
+puts $summary "setup_wns_without_scan_en $func_wns"
 
 # Cells, area and threshold mix
 set cells 0
