@@ -31,3 +31,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Partition budgets (doc/budgets.rst)
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "cell_*"
+input_ns = [0.0, 0.59]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.59]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "res_*"
+output_ns = [0.0, 0.55]
+load_ff = 10.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0

@@ -31,3 +31,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Partition budgets (doc/budgets.rst)
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.52]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.61]
+load_ff = 10.0
+
+[[timing.port]]
+name = "eg_*"
+input_ns = [0.0, 0.57]
+output_ns = [0.0, 0.57]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
