@@ -6,7 +6,7 @@ set middle [expr {$height / 2}]
 
 # Ingress and egress at the height of the bus spine
 set_io_pin_constraint -pin_names [bus ig_valid ig_ready ig_tag ig_data] \
-  -region left:[expr {$middle - 60}]-[expr {$middle + 60}] -group -order
+  -region left:[expr {$middle - 24}]-[expr {$middle + 24}] -group -order
 set_io_pin_constraint -pin_names [bus eg_valid eg_ready eg_last eg_kind eg_data] \
   -region right:[expr {$middle - 40}]-[expr {$middle + 40}] -group -order
 
