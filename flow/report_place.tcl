@@ -16,6 +16,8 @@ report_checks -path_delay max -group_path_count 500 -format end -sort_by_slack -
   > $reports/3_place_setup_ends.rpt
 
 check_setup -verbose > $reports/3_place_check_setup.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # Paths that scan_en does not start: the flow leaves it free in func mode,
 # where sign-off holds it at 0
