@@ -65,7 +65,9 @@
   "macros": [
     "dwe_lane",
     "dwe_peak",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_256x32"
   ],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,33 @@
+# Namangan-DWE build: synthesis, layout, simulation and sign-off of the three levels
+
+LEVELS := dwe_lane dwe_peak dwe_top
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/flow.mk
+include tb/tb.mk
+
+.DEFAULT_GOAL := help
+.PHONY: help test ci lock signoff-quick
+
+help:
+	@echo "make test             the checks that CI runs (ci)"
+	@echo "make synth-LEVEL      synthesis of dwe_lane, dwe_peak or dwe_top"
+	@echo "make place-LEVEL      floorplan and placement of a level"
+	@echo "make eqcheck-LEVEL    synthesized netlist against the RTL"
+	@echo "make sim-verilator    the top-level testbench on the RTL"
+	@echo "make model-test       reference model unit tests"
+
+test: ci
+
+ci:
+	@bash .ci/steps
+
+lock:
+	signoff lock
+
+# Function checks of every level, each in its own report folder
+signoff-quick:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_quick/$$level || exit 1; \
+	done
