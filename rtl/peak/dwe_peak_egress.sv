@@ -119,8 +119,16 @@ module dwe_peak_egress (
   );
 
   always_ff @(posedge port_clk) begin
-    eg_last <= head[WORD-1];
-    eg_kind <= head[WORD-2:WORD-3];
+    if (rst) begin
+      eg_last <= 1'b0;
+      eg_kind <= 2'd0;
+    end else begin
+      eg_last <= head[WORD-1];
+      eg_kind <= head[WORD-2:WORD-3];
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
     eg_data <= head[127:0];
   end
 

@@ -54,10 +54,12 @@ module dwe_peak_list (
   end
 
   // Entry against candidate
+  // An empty entry's metric is never reset, so its valid bit is tested on its
+  // own to keep the unknown out of four-state runs.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       for (int c = 0; c < 4; c++) begin
-        beaten[i][c] = candidate_valid[c] & ({1'b1, candidate_metric[c]} > {entry_valid[i], entry_metric[i]});
+        beaten[i][c] = candidate_valid[c] & (!entry_valid[i] | candidate_metric[c] > entry_metric[i]);
       end
     end
   end
