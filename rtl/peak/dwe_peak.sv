@@ -103,18 +103,18 @@ module dwe_peak (
   end
 
   always_ff @(posedge clk) begin
-    in_beat          <= res_beat;
-    in_metric        <= res_metric;
-    in_state         <= res_state;
-    in_i             <= res_i;
-    in_q             <= res_q;
-    tile             <= ctl_tile;
-    last_symbol      <= ctl_last;
-    satellite        <= ctl_satellite;
-    failed           <= ctl_failed;
-    error            <= ctl_error;
-    error_symbol     <= ctl_error_symbol;
-    error_beat       <= ctl_error_beat;
+    in_beat      <= res_beat;
+    in_metric    <= res_metric;
+    in_state     <= res_state;
+    in_i         <= res_i;
+    in_q         <= res_q;
+    tile         <= ctl_tile;
+    last_symbol  <= ctl_last;
+    satellite    <= ctl_satellite;
+    failed       <= ctl_failed;
+    error        <= ctl_error;
+    error_symbol <= ctl_error_symbol;
+    error_beat   <= ctl_error_beat;
   end
 
   // Beat decode

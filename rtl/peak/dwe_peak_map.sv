@@ -39,12 +39,12 @@ module dwe_peak_map (
 
   for (genvar j = 0; j < 4; j++) begin : g_lane
     dwe_sram_256x32 u_sram (
-      .clk  (clk),
+      .clk   (clk),
       .enable(enable_q[j]),
-      .write(write_q[j]),
-      .addr (addr_q),
-      .wdata(data_q[32*j+:32]),
-      .rdata(macro_data[32*j+:32])
+      .write (write_q[j]),
+      .addr  (addr_q),
+      .wdata (data_q[32*j+:32]),
+      .rdata (macro_data[32*j+:32])
     );
   end
 
@@ -61,6 +61,7 @@ module dwe_peak_map (
     read_data <= macro_data;
   end
 
+  // Checks
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(read && write != 4'd0));

@@ -1,11 +1,11 @@
 // Output sequencer: map beats, readback, list beats and summary
 //
-// Map beats go straight into the egress buffer until one finds it full. From
-// that beat on, the rest of the map is read back from the macros in address
-// order, in cycles without a map write and only below the write count, with
-// buffer space held for every read in flight. Once the pass has ended and the
-// map is out, the eight list beats follow (none after a close marker), then
-// the summary. Taking the summary clears the tile state.
+// Map beats go straight into the egress buffer until one finds it full, and
+// from that beat on the map is read back from the macros in address order,
+// in cycles without a map write, only below the write count and with buffer
+// space held for every read in flight. The eight list beats (none after a
+// close marker) and the summary follow, and the summary's take clears the
+// tile state.
 module dwe_peak_sequencer (
   input  logic       clk,
   input  logic       rst,
@@ -51,8 +51,8 @@ module dwe_peak_sequencer (
   logic       map_done;
 
   // Buffer space
-  assign full     = count[3];
-  assign reserved = count + {3'd0, read_stage[0]} + {3'd0, read_stage[1]} + {3'd0, read_stage[2]};
+  assign full      = count[3];
+  assign reserved  = count + {3'd0, read_stage[0]} + {3'd0, read_stage[1]} + {3'd0, read_stage[2]};
   assign read_room = reserved < 4'd8;
 
   // Map beats and readback
@@ -64,6 +64,7 @@ module dwe_peak_sequencer (
 
   assign map_done = ended & (!readback | (readback_addr == write_count && read_stage == 3'd0));
 
+  // Reads in flight: port register, macro, read data register
   always_ff @(posedge clk) begin
     if (rst) begin
       read_stage <= 3'd0;
@@ -72,6 +73,7 @@ module dwe_peak_sequencer (
     end
   end
 
+  // Tile state
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       write_count   <= 9'd0;
