@@ -5,6 +5,8 @@ LEVELS := dwe_lane dwe_peak dwe_top
 include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk
+include flow/ci.mk
+include flow/backend.mk
 include tb/tb.mk
 
 .DEFAULT_GOAL := help

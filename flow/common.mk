@@ -18,6 +18,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan from flow/floorplan.py
 include $(WORK_HOME)/floorplan.mk
@@ -34,6 +35,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/sram_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
+# Flat timing reads hold inside a partition a few ps worse than the
+# partition's own run, so repair keeps 5 ps in hand (ps, the library unit)
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export MIN_ROUTING_LAYER = M2

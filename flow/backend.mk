@@ -1,0 +1,86 @@
+# Clock tree, routing, GDS and partition views of the three levels, and the
+# full sign-off
+
+FLOW_VIEWS = $(FLOW_BUILD)/views
+VIEW_CORNERS = slow typical fast
+SIGNOFF_JOBS ?= 8
+
+# The top reads the routed partitions' views, in place of the placed ones
+flow_top = $(call flow_orfs,dwe_top) FLOW_ABSTRACT=$(FLOW_VIEWS)
+flow_stage = $(if $(filter dwe_top,$(1)),$(flow_top),$(call flow_orfs,$(1)))
+
+top_views = $(foreach level,dwe_lane dwe_peak,$(FLOW_VIEWS)/$(level).lef)
+
+# Per level: a stage runs again when a script or setting that it reads
+# changes, and each stage keeps its database
+define backend_level
+$(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/config.mk \
+		$(wildcard flow/$(1)/clock_*.tcl)
+
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb
+	rm -f $$@
+
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/3_place.odb \
+		$(call flow_results,$(1))/4_1_cts.odb $(call flow_results,$(1))/5_1_grt.odb
+	$$(call flow_stage,$(1)) route
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/5_route.odb
+	$$(call flow_stage,$(1)) finish
+
+.PHONY: route-$(1) gds-$(1)
+route-$(1): $(call flow_results,$(1))/5_route.odb
+
+gds-$(1): $(call flow_results,$(1))/6_final.gds
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call backend_level,$(level))))
+
+# Placement when there is none yet. The top is placed again once the
+# partitions have views of their own, and its GDS takes in theirs.
+$(call flow_results,dwe_lane)/3_place.odb:
+	$(MAKE) place-dwe_lane
+
+$(call flow_results,dwe_peak)/3_place.odb:
+	$(MAKE) place-dwe_peak
+
+$(call flow_results,dwe_top)/3_place.odb: $(top_views)
+	rm -f $(call flow_results,dwe_top)/1_synth.odb
+	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
+
+$(call flow_results,dwe_top)/6_final.gds: $(call flow_results,dwe_lane)/6_final.gds \
+	$(call flow_results,dwe_peak)/6_final.gds
+
+# Partition views of the routed layout: LEF, and Liberty for each corner in a
+# session of its own, from constraints without a driving cell on the clock
+define backend_views
+$(FLOW_VIEWS)/$(1).lef: $(call flow_results,$(1))/6_final.gds flow/write_abstract.tcl
+	mkdir -p $(FLOW_VIEWS)
+	grep -v set_driving_cell $$(FLOW_SDC_$(1)) > $(FLOW_VIEWS)/$(1).sdc
+	for corner in $(VIEW_CORNERS); do \
+		$$(call flow_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=6_views_$$$$corner CORNERS=$$$$corner \
+			ABSTRACT_CORNER=$$$$corner ABSTRACT_DIR=$(FLOW_VIEWS) ABSTRACT_STAGE=6_final \
+			ABSTRACT_SDC=$(FLOW_VIEWS)/$(1).sdc || exit 1; \
+	done
+
+.PHONY: views-$(1)
+views-$(1): $(FLOW_VIEWS)/$(1).lef
+endef
+
+$(foreach level,dwe_lane dwe_peak,$(eval $(call backend_views,$(level))))
+
+# Every level from the RTL to GDS, then the whole sign-off of each, one run
+# at a time
+.PHONY: signoff
+signoff:
+	$(MAKE) $(addprefix synth-,$(FLOW_LEVELS))
+	$(MAKE) place-dwe_lane place-dwe_peak
+	$(MAKE) gds-dwe_lane views-dwe_lane
+	$(MAKE) gds-dwe_peak views-dwe_peak
+	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
+	$(MAKE) gds-dwe_top
+	status=0; \
+	for level in $(FLOW_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	exit $$status
