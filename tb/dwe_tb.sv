@@ -27,27 +27,27 @@ module dwe_tb;
   localparam int LATENCY_LIMIT = 17;
 
   // Ports
-  logic clk;
-  logic rst_n;
-  logic clk_reg;
-  logic rst_reg_n;
-  logic ig_valid;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic clk_reg = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic ig_valid = 1'b0;
   logic ig_ready;
-  logic [127:0] ig_data;
-  logic [23:0] ig_tag;
+  logic [127:0] ig_data = '0;
+  logic [23:0] ig_tag = '0;
   logic eg_valid;
-  logic eg_ready;
+  logic eg_ready = 1'b0;
   logic [127:0] eg_data;
   logic [1:0] eg_kind;
   logic eg_last;
-  logic reg_req;
-  logic reg_write;
-  logic [5:0] reg_addr;
-  logic [31:0] reg_wdata;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [5:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
   logic reg_ack;
   logic [31:0] reg_rdata;
-  logic scan_en;
-  logic [24:0] scan_in;
+  logic scan_en = 1'b0;
+  logic [24:0] scan_in = '0;
   logic [24:0] scan_out;
 
   dwe_top dut (
@@ -79,7 +79,6 @@ module dwe_tb;
   real period_ns;
 
   initial begin
-    clk = 1'b0;
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
@@ -89,7 +88,6 @@ module dwe_tb;
   end
 
   initial begin
-    clk_reg = 1'b0;
     #(REG_PHASE_NS);
     forever begin
       #(REG_PERIOD_NS / 2.0);
@@ -104,64 +102,64 @@ module dwe_tb;
   int script_length;
   int expected_count;
   desc_t descs [MAX_DESCS];
-  int phase;
+  int phase = 0;
 
   // Bench state shared by the monitors and drivers. Monitors update it at
   // rising edges; drivers and the script read it at falling edges.
-  longint cycle;
-  longint last_progress;
-  int core_low_edges;
-  int core_high_edges;
-  bit core_reset_acted;
-  int reg_low_edges;
-  int reg_high_edges;
-  bit reg_reset_acted;
-  int tiles_since_reset;
+  longint cycle = 0;
+  longint last_progress = 0;
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_reset_acted = 1'b0;
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+  bit reg_reset_acted = 1'b0;
+  int tiles_since_reset = 0;
 
   segment_t ig_queue [$];
   segment_t ig_segment;
-  bit ig_busy;
-  int ig_offset;
-  int ig_pause;
-  int ig_segments_pushed;
-  int ig_segments_done;
-  bit ig_taken;
-  bit ig_abort;
-  bit ig_final;
-  int ig_mode;
-  logic [31:0] ig_param;
-  logic [31:0] ig_lfsr;
-  longint ig_beats_taken;
-  int ig_stall_edges;
-  longint ig_stall_total;
+  bit ig_busy = 1'b0;
+  int ig_offset = 0;
+  int ig_pause = 0;
+  int ig_segments_pushed = 0;
+  int ig_segments_done = 0;
+  bit ig_taken = 1'b0;
+  bit ig_abort = 1'b0;
+  bit ig_final = 1'b0;
+  int ig_mode = IG_STEADY;
+  logic [31:0] ig_param = '0;
+  logic [31:0] ig_lfsr = 32'h1D872B41;
+  longint ig_beats_taken = 0;
+  int ig_stall_edges = 0;
+  longint ig_stall_total = 0;
 
-  int sb_index;
-  bit eg_hold_check;
+  int sb_index = 0;
+  bit eg_hold_check = 1'b0;
   logic [127:0] held_data;
   logic [1:0] held_kind;
   logic held_last;
-  int eg_mode;
-  logic [31:0] eg_param;
-  logic [31:0] eg_lfsr;
-  int eg_drop_left;
-  int eg_drop_next;
+  int eg_mode = EG_READY;
+  logic [31:0] eg_param = '0;
+  logic [31:0] eg_lfsr = 32'h7F4A7C15;
+  int eg_drop_left = 0;
+  int eg_drop_next = 0;
   int eg_drop_beat [$];
   int eg_drop_cycles [$];
-  longint eg_stall_total;
+  longint eg_stall_total = 0;
 
-  bit figures_on;
-  bit rate_started;
+  bit figures_on = 1'b0;
+  bit rate_started = 1'b0;
   longint rate_first;
   longint rate_last;
-  longint rate_beats;
+  longint rate_beats = 0;
   longint west_edges [$];
-  int latency_max;
-  int latency_count;
+  int latency_max = 0;
+  int latency_count = 0;
 
-  bit host_last_write;
-  logic reg_req_seen;
-  logic reg_ack_seen;
-  logic [31:0] reg_rdata_seen;
+  bit host_last_write = 1'b0;
+  logic reg_req_seen = 1'b0;
+  logic reg_ack_seen = 1'b0;
+  logic [31:0] reg_rdata_seen = '0;
 
   function automatic void fail(string message);
     $display("ERROR %s phase %0d, %0.1f ns, cycle %0d: %s", test_name, phase, $realtime, cycle, message);
@@ -886,60 +884,6 @@ module dwe_tb;
 
   // Main sequence
   initial begin
-    rst_n = 1'b0;
-    rst_reg_n = 1'b0;
-    ig_valid = 1'b0;
-    ig_data = '0;
-    ig_tag = '0;
-    eg_ready = 1'b0;
-    reg_req = 1'b0;
-    reg_write = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
-    scan_en = 1'b0;
-    scan_in = '0;
-    cycle = 0;
-    last_progress = 0;
-    core_low_edges = 0;
-    core_high_edges = 0;
-    core_reset_acted = 1'b0;
-    reg_low_edges = 0;
-    reg_high_edges = 0;
-    reg_reset_acted = 1'b0;
-    tiles_since_reset = 0;
-    ig_busy = 1'b0;
-    ig_offset = 0;
-    ig_pause = 0;
-    ig_segments_pushed = 0;
-    ig_segments_done = 0;
-    ig_taken = 1'b0;
-    ig_abort = 1'b0;
-    ig_final = 1'b0;
-    ig_mode = IG_STEADY;
-    ig_param = '0;
-    ig_lfsr = 32'h1D872B41;
-    ig_beats_taken = 0;
-    ig_stall_edges = 0;
-    ig_stall_total = 0;
-    eg_stall_total = 0;
-    sb_index = 0;
-    eg_hold_check = 1'b0;
-    eg_mode = EG_READY;
-    eg_param = '0;
-    eg_lfsr = 32'h7F4A7C15;
-    eg_drop_left = 0;
-    eg_drop_next = 0;
-    figures_on = 1'b0;
-    rate_started = 1'b0;
-    rate_beats = 0;
-    latency_max = 0;
-    latency_count = 0;
-    host_last_write = 1'b0;
-    reg_req_seen = 1'b0;
-    reg_ack_seen = 1'b0;
-    reg_rdata_seen = '0;
-    phase = 0;
-
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end

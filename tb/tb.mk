@@ -47,11 +47,13 @@ sim-poppy: $(TB_BUILD)/files.f
 	@mkdir -p $(TB_BUILD)/logs
 	@failed=0; \
 	for run in $(TB_RUNS); do \
+	  start=$$(date +%s.%N); \
 	  poppy sim -f $(TB_BUILD)/files.f --top dwe_tb --timescale 1ns/1ps --threads $(TB_THREADS) \
 	    --cache $(TB_BUILD)/poppy +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/logs/$$run.poppy.log 2>&1; \
 	  status=$$?; \
+	  end=$$(date +%s.%N); \
 	  result=$$(tail -n 1 $(TB_BUILD)/logs/$$run.poppy.log); \
-	  printf '%-14s %-12s exit %d\n' $$run "$$result" $$status; \
+	  printf '%-14s %-12s exit %d %6.2f s\n' $$run "$$result" $$status $$(awk "BEGIN { print $$end - $$start }"); \
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
