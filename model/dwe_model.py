@@ -394,8 +394,9 @@ class Engine:
             self.aid_lo = value
         elif addr == REG_AID_HI:
             for tile in self.queue:
-                if tile.config.aiding:
-                    raise ValueError("aiding table written while an aided tile is queued")
+                if tile.config.aiding and self.aid_addr <= tile.config.last:
+                    raise ValueError("aiding word %d written while a tile that reads it is queued"
+                                     % self.aid_addr)
             self.aid_table[self.aid_addr] = value << 32 | self.aid_lo
             self.aid_addr = (self.aid_addr + 1) & 0xFF
 

@@ -409,6 +409,12 @@ def run_fullscale(case):
                            dbits=dbits, sig_mask=0x3F, sig_match=0x21)
     case.queue(tile)
     case.stream(tile)
+
+    # Table reads all through the tile, so that some meet the engine's reads
+    case.write(m.REG_AID_ADDR, 0)
+    for _ in range(500):
+        case.read(m.REG_AID_LO)
+        case.read(m.REG_AID_HI)
     case.settle()
     case.read(m.REG_COUNT)
     case.read(m.REG_ERRORS)
@@ -482,6 +488,12 @@ def run_aiding(case):
         case.read(m.REG_AID_LO)
         case.read(m.REG_AID_HI)
     case.read(m.REG_AID_ADDR)
+    spare = [0x1111111100000000 * (n + 1) + n for n in range(16)]
+    case.aid_write(0x80, spare)
+    case.write(m.REG_AID_ADDR, 0x80)
+    for _ in range(16):
+        case.read(m.REG_AID_LO)
+        case.read(m.REG_AID_HI)
     case.settle()
     case.read(m.REG_COUNT)
     case.read(m.REG_ERRORS)
