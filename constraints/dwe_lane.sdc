@@ -29,6 +29,14 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
   # scan_en is held at 0 in func and at 1 in shift
   set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # scan_en is static in func mode and only switches on the 10 ns shift
+  # clock, where it has at least half the period after its budget. Five
+  # cycles here stay inside that and keep the one-cycle func budget of the
+  # ports from binding a wire that crosses the die.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  # Hold stays on the launch edge, where the shift paths are repaired
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
 }
 
 # Port drivers and loads
