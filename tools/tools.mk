@@ -15,6 +15,8 @@ PNR = laypnr
 SIM = poppy sim
 EQCHECK = eqcheck
 
+include tools/sim.mk
+
 # Slow corner: LVT first (it gives the units), then SLVT, macros last
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 SLOW_CELL_LIBS = $(foreach vt,LVT SLVT, \
