@@ -45,9 +45,11 @@
       "+test=tagrecover",
       "+test=resets",
       "+test=resetwindow",
-      "+test=registers"
+      "+test=registers",
+      "+test=mixed"
     ],
-    "instance": "dut.u_peak"
+    "instance": "dut.u_peak",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/dwe_model.py",

@@ -57,8 +57,10 @@
       "+test=tagrecover",
       "+test=resets",
       "+test=resetwindow",
-      "+test=registers"
-    ]
+      "+test=registers",
+      "+test=mixed"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/dwe_model.py",

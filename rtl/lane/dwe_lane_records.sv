@@ -77,13 +77,13 @@ module dwe_lane_records #(
     end
 
     // Each macro of a bank shares its enable, so this covers every macro
-    a_one_access : assert property (@(posedge clk) disable iff (rst)
+    a_one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       !(bank_read[b] && bank_write[b]));
   end
 
   // The next read of an address comes a pass after its write, so the two
   // never meet in one cycle
-  a_read_before_write : assert property (@(posedge clk) disable iff (rst)
+  a_read_before_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(read_request && write_request && read_addr == write_addr));
 
   // Read data register (edge 5)
