@@ -156,7 +156,9 @@ beats 0 to 255 in order.
 
 ``ig_ready`` is low:
 
-* while the core is in reset, and for the first cycle after it;
+* from the 8th rising edge of ``clk`` after ``rst_n`` falls, while the core
+  is in reset, and for the first cycle after it (the reset passes a
+  synchronizer and a register first);
 * while no tile is running (none has been queued through ``TILE``);
 * while the ingress buffer is full, which happens only when the engine holds
   beats back (the output rule below, or a mismatch with no next tile queued).
@@ -173,8 +175,9 @@ running tile as failed:
    good beat, so the tile's output is the map beats of its final pass that
    were taken before the error (none if the error came in an earlier pass),
    followed by a summary beat with the failed status and no list.
-2. ``ERRORS.mismatch`` is set. The summary records which fields differed and
-   the expected symbol and beat.
+2. The summary records which fields differed and the expected symbol and
+   beat.
+   ``ERRORS.mismatch`` is set when the close marker leaves the ingress.
 3. The ingress drops beats until one equals ``{Q, 0, 0}``, where ``Q`` is the
    next tile in the queue. The mismatching beat itself is the first one
    compared. While no next tile is queued, beats are held, not dropped:
@@ -183,7 +186,10 @@ running tile as failed:
    of tile ``Q``.
 
 A beat of tile ``Q`` that arrives while ``T`` still runs is therefore never
-lost: it fails ``T`` and then starts ``Q``.
+lost: it fails ``T`` and then starts ``Q``. A stream that carries more
+symbols than ``T``'s configuration completes ``T`` normally and fails the
+tile after it, and one that carries fewer fails ``T`` at the first beat of the
+next tile.
 
 Output rule
 ~~~~~~~~~~~
@@ -200,8 +206,8 @@ Egress
 A beat is taken at a rising edge of ``clk`` where ``eg_valid`` and
 ``eg_ready`` are both high. While ``eg_valid`` is high and ``eg_ready`` is
 low, ``eg_valid``, ``eg_data``, ``eg_kind`` and ``eg_last`` hold. ``eg_valid``
-is low during core reset and in the first cycle after it, and no beat of a
-tile that was running or pending before a core reset is sent after it.
+is low from the 8th rising edge of ``clk`` after ``rst_n`` falls, during core
+reset and in the first cycle after it, and no beat of a tile that was running or pending before a core reset is sent after it.
 
 Each tile gives, in this order:
 
@@ -359,7 +365,11 @@ Tile queue
 
 The sequencer holds two tiles: the running one and the next. A ``TILE`` write
 goes to the first free place. A ``TILE`` write while both are held changes
-nothing but sets ``ERRORS.full``. A tile stops running when its last beat, or
+nothing but sets ``ERRORS.full``. A failed tile stays running until its close
+marker has left the ingress, which the output rule can delay, so a host
+should read ``STATUS`` before queueing behind a failed tile. ``TILE`` reads
+back the last write that was accepted into the queue. The tile fields of
+``STATUS`` read 0 while their place is empty. A tile stops running when its last beat, or
 its close marker, has left the ingress, and the next one runs from the
 following cycle. ``STATUS`` shows both places.
 
@@ -443,9 +453,11 @@ A core reset alone:
 
 A register-port reset alone:
 
-* drops ``reg_ack`` and ``reg_rdata`` to 0 and abandons an access in flight. A
+* drops ``reg_ack`` and ``reg_rdata`` to 0 (from the 4th rising edge of
+  ``clk_reg`` after ``rst_reg_n`` falls) and abandons an access in flight. A
   write in flight is performed at most once. No new access starts until the
-  core side has seen the abandoned request fall.
+  core side has seen the abandoned request fall, and a ``reg_req`` held high
+  across the reset must fall before the next access can start.
 * does not disturb the core or the tile traffic.
 
 No register access is performed while either domain is in reset.
