@@ -9,10 +9,11 @@ TB_RTL_DIRS ?= rtl/common rtl/lane rtl/peak rtl/top
 TB_RTL_ALL := $(sort $(foreach dir,$(TB_RTL_DIRS),$(wildcard $(dir)/*.sv)))
 TB_RTL_FILES ?= $(filter %_pkg.sv,$(TB_RTL_ALL)) $(filter-out %_pkg.sv,$(TB_RTL_ALL))
 TB_MODEL_FILES ?= $(sort $(wildcard tb/models/*.sv))
+TB_TOP := dwe_tb
 TB_FILES := tb/dwe_tb_pkg.sv tb/dwe_tb.sv
 TB_ALL_FILES = $(TB_MODEL_FILES) $(TB_RTL_FILES) $(TB_FILES)
 
-.PHONY: model-test cases sim-verilator sim-poppy
+.PHONY: model-test cases sim-verilator sim-fourstate
 
 model-test:
 	cd model && python3 -m pytest -q
@@ -43,16 +44,15 @@ sim-verilator: $(TB_BUILD)/verilator/Vdwe_tb
 	done; \
 	exit $$failed
 
-sim-poppy: $(TB_BUILD)/files.f
+sim-fourstate: $(TB_BUILD)/files.f
 	@mkdir -p $(TB_BUILD)/logs
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  poppy sim -f $(TB_BUILD)/files.f --top dwe_tb --timescale 1ns/1ps --threads $(TB_THREADS) \
-	    --cache $(TB_BUILD)/poppy +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/logs/$$run.poppy.log 2>&1; \
+	  $(SIM_BENCH) +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/logs/$$run.fourstate.log 2>&1; \
 	  status=$$?; \
 	  end=$$(date +%s.%N); \
-	  result=$$(tail -n 1 $(TB_BUILD)/logs/$$run.poppy.log); \
+	  result=$$(tail -n 1 $(TB_BUILD)/logs/$$run.fourstate.log); \
 	  printf '%-14s %-12s exit %d %6.2f s\n' $$run "$$result" $$status $$(awk "BEGIN { print $$end - $$start }"); \
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
