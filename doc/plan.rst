@@ -333,3 +333,29 @@ its own models (``tb/models``), in which a write replaces the word and a read
 returns the word in the next cycle. Every macro output is registered in the
 cycle after its read. Timing through the macros carries a 10% derate for the
 typical-only views, and every figure that rests on them is an estimate.
+
+Sizing
+------
+
+``STATES`` is the sizing parameter. Only 4 and 8 are legal, since a state is
+a whole-symbol bit history, and throughput is the same for both. At the
+first synthesis (``runs/first_synthesis.rst``) the lane came to 11,515 cells
+with 8 states and 6,604 with 4, against a planned 21,000. Eight states is the
+nearer, so the lane is built with ``STATES`` = 8. The peak came to 12,796
+cells (planned 22,000) and the top's own logic to 4,239 (planned 10,000).
+The plan's counts were estimates, and the design is neither padded nor cut to
+meet them. The floorplan (``doc/floorplan.rst``) and the port budgets
+(``doc/budgets.rst``) are derived from these counts.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, since
+their drops add: 1% inside each partition, from its M5 power pins, and 2% in
+the top's grid, from the bumps to the partition pins. The top's grid must
+carry the partitions' current as well as its own. In the top's IR-drop run
+each hardened partition therefore counts with the power of its own sign-off
+run, which is measured on the top-level workload for that instance, and the
+macros count with their estimated power (2.5 mW for each ``fakeram_256x128``,
+1.2 mW for each ``fakeram7_256x32`` and for the ``fakeram_256x64``). A top
+run in which a partition carries no power fails.
