@@ -63,7 +63,11 @@ set register [at_mean_arrival clk_reg]
 
 # Asynchronous resets
 # rst_n and rst_reg_n assert at any time and reach only the first stage of
-# their reset synchronizers, so they get a bound and no hold check.
+# their reset synchronizers, so they get a bound and no hold check. The zero
+# input delay only names the launching clock, without which the timer leaves
+# the first stages unconstrained and the bound unused.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports rst_reg_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous assertion, no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
