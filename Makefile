@@ -16,7 +16,7 @@ help:
 	@echo "make test             the checks that CI runs (ci)"
 	@echo "make synth-LEVEL      synthesis of dwe_lane, dwe_peak or dwe_top"
 	@echo "make place-LEVEL      floorplan and placement of a level"
-	@echo "make eqcheck-LEVEL    synthesized netlist against the RTL"
+	@echo "make equiv-LEVEL      synthesized netlist against the RTL"
 	@echo "make sim-verilator    the top-level testbench on the RTL"
 	@echo "make model-test       reference model unit tests"
 

@@ -21,8 +21,8 @@ CLOCKS_dwe_top = clk clk_reg
 RESETS_dwe_top = rst_n rst_reg_n
 BLACKBOXES_dwe_top = dwe_lane dwe_peak
 
-.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix eqcheck-,$(LEVELS))
+.PHONY: $(addprefix synth-,$(LEVELS)) $(addprefix equiv-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 
-$(addprefix eqcheck-,$(LEVELS)): eqcheck-%: $(EQ_DIR)/%/pass
+$(addprefix equiv-,$(LEVELS)): equiv-%: $(EQ_DIR)/%/pass

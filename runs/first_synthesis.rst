@@ -61,7 +61,7 @@ given as synthesis's layout estimate, then as its ideal-clock report.
      - 525
 
 Every flop maps to ``DFFHQNx1`` to ``x3``, ready for the scan swap, and the
-SLVT share is far below the 28% limit. ``make eqcheck-LEVEL`` proved each
+SLVT share is far below the 28% limit. ``make equiv-LEVEL`` proved each
 netlist equal to its RTL (exit 0, under 5 s each). At the top the reference
 holds one x constant, so that job runs with ``golden_x: dont_care``.
 
