@@ -23,8 +23,8 @@ STATUS_TABLE
 | `make test` | the checks that CI runs (`.ci/steps`); the last line counts them |
 | `make synth-LEVEL` | synthesis of `dwe_lane`, `dwe_peak` or `dwe_top` into `build/synth` |
 | `make place-LEVEL` | floorplan and placement into `build/flow` |
-| `make eqcheck-LEVEL` | equivalence of the synthesized netlist with the RTL |
-| `make sim-verilator`, `make sim-poppy` | the top-level testbench in two simulators |
+| `make equiv-LEVEL` | equivalence of the synthesized netlist with the RTL |
+| `make sim-verilator`, `make sim-fourstate` | the top-level testbench in two simulators |
 | `make model-test` | unit tests of the reference model |
 | `make signoff` | every level from a clean checkout to GDS, then the full sign-off |
 
