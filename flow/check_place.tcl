@@ -25,7 +25,11 @@ proc warning_lines {text} {
 # The committed SDC is read here, not the flow's copy, so that a line that
 # names nothing shows as a warning.
 tee -quiet -variable sdc_log [list read_sdc $::env(FLOW_SDC)]
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set sdc_warnings [warning_lines $sdc_log]
 foreach line $sdc_warnings {
   puts "  $line"
