@@ -6,6 +6,8 @@ import os
 import random
 import sys
 
+import numpy as np
+
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import dwe_model as m  # noqa: E402
@@ -35,6 +37,7 @@ OP_WAIT_SEGMENT = 0x14
 OP_PHASE = 0x15
 OP_EXPECT_IDLE = 0x16
 OP_WAIT_STATUS = 0x17
+OP_HOST_MODE = 0x18
 
 EG_READY = 0
 EG_HOLD = 1
@@ -42,6 +45,9 @@ EG_RANDOM = 2
 
 IG_STEADY = 0
 IG_RANDOM = 1
+
+HOST_PLAIN = 0
+HOST_EAGER = 1
 
 SPECIAL_CORE_RESET_READ = 1
 SPECIAL_CORE_RESET_WRITE = 2
@@ -205,6 +211,10 @@ class Case:
     def ig_mode(self, mode, param=0):
         self.op(OP_IG_MODE, mode, param)
 
+    def host_mode(self, mode):
+        """HOST_EAGER raises reg_req at the edge that shows reg_ack low."""
+        self.op(OP_HOST_MODE, mode)
+
     def tile_start(self):
         """Stream index of the next tile's first beat."""
         return len(self.engine.egress)
@@ -279,6 +289,29 @@ def aid_table(satellite, dbits, known_mask, symbols, fill=0, wrong=0):
         word = (fill & ~field) | aid_word({satellite: (known, bit)})
         words.append(word & (2 ** 64 - 1))
     return words
+
+
+# Close markers
+
+def close_crossing(desc, error_beat, states):
+    """Noise-sum headroom of a tile that fails at error_beat of its final pass.
+
+    The failed summary's noise floor counts the final-pass cells before the
+    error. The close marker carries the scaled cells of the mismatching beat
+    (error_beat + 1), and a lane that took it for a cell would add their
+    magnitudes. Returns whether each of lanes 1 to 3 would move the floor.
+    """
+    acc = np.zeros((m.CELLS, states, 2), dtype=np.int64)
+    for symbol in range(desc.last + 1):
+        value_i, value_q = desc.symbol_cells(symbol)
+        metric, _, _, _ = m.hypothesis_update(
+            acc, m.scale_array(value_i, desc.shift), m.scale_array(value_q, desc.shift),
+            False, 0, symbol == 0, states)
+    total = int(metric[:4 * error_beat].sum())
+    cells = np.arange(4 * error_beat + 4, 4 * error_beat + 8)
+    value_i, value_q = desc.symbol_cells(desc.last, cells)
+    close = m.magnitude(m.scale_array(value_i, desc.shift), m.scale_array(value_q, desc.shift))
+    return [(total >> 10) != ((total + int(close[j])) >> 10) for j in (1, 2, 3)]
 
 
 # Runs
@@ -552,6 +585,16 @@ def run_corners(case):
         case.stream(tile)
         case.settle()
 
+    case.phase("strong cells in lanes 2 and 3 over 24 symbols")
+    # Each beat's lane 2 and 3 metrics add up to 4,096 or more, so the upper
+    # pair sum of the noise floor uses its top bits.
+    strong = case.descriptor(tile=0x6C, last=23, satellite=9, shift=8, seed=0x2323,
+                             noise_shift=3, amp_i=20000, amp_q=-12000, dbits=0x5A3C96E1,
+                             sig_mask=0x2, sig_match=0x2)
+    case.queue(strong)
+    case.stream(strong)
+    case.settle()
+
     case.phase("random data at eight shifts, one-symbol tiles back to back")
     tiles = [case.descriptor(tile=0x70 + shift, last=0, satellite=shift, shift=shift,
                              seed=0x9000 + shift, noise_shift=max(0, 8 - shift),
@@ -632,6 +675,40 @@ def run_tagerrors(case):
     case.queue(b)
     case.stream(a, retag={(2, 100): (0x8C, 3, 100)})
     case.stream(b)
+    case.settle()
+
+    case.phase("beat dropped in a final pass while the map is stalled")
+    # The failed summary then waits for the readback, long after the close
+    # marker has passed the noise sum. The seed is picked so that any lane
+    # that counted the marker's cells would move the noise floor.
+    loud = dict(tile=0x8E, last=1, satellite=6, shift=6, noise_shift=0)
+    seed = 0xE20
+    while not all(close_crossing(m.Descriptor(seed=seed, **loud), 150, case.engine.states)):
+        seed += 1
+    a = case.descriptor(seed=seed, **loud)
+    b = tile(0x8F, 1, 0x8F)
+    case.eg_drop(case.tile_start(), 400)
+    case.queue(a)
+    case.queue(b)
+    case.stream(a, skip={(1, 150)})
+    case.stream(b)
+    case.settle()
+
+    case.phase("close markers ahead of a one-symbol tile and a tile failed in symbol 0")
+    # Records at the close markers' beats are next read by the last tile's
+    # symbol 1, after its symbol 0 has written every address.
+    a = tile(0x90, 1, 0x90)
+    b = tile(0x91, 0, 0x91)
+    c = tile(0x92, 2, 0x92)
+    d = tile(0x93, 1, 0x93)
+    case.queue(a)
+    case.queue(b)
+    case.stream(a, skip={(1, 200)})
+    case.stream(b)
+    case.stream(c, skip={(0, 100)})
+    case.stream(d)
+    case.queue_when_free(c)
+    case.queue_when_free(d)
     case.settle()
     case.read(m.REG_COUNT)
     case.read(m.REG_ERRORS)
@@ -787,6 +864,7 @@ def run_resetwindow(case):
     case.special(SPECIAL_CORE_RESET_READ)
     case.phase("core reset in every cycle of a write")
     case.special(SPECIAL_CORE_RESET_WRITE)
+    case.host_mode(HOST_EAGER)
     case.phase("register-port reset in every cycle of a read")
     case.special(SPECIAL_REG_RESET_READ)
     case.phase("register-port reset in every cycle of a write")
@@ -816,6 +894,23 @@ def run_registers(case):
     case.read(m.REG_ID)
     case.read(m.REG_STATUS)
     case.read(m.REG_COUNT)
+
+    case.phase("accesses back to back, each raised as the last acknowledge falls")
+    case.host_mode(HOST_EAGER)
+    for n in range(12):
+        case.write(m.REG_AID_ADDR, 0x90 + 5 * n)
+        case.write(m.REG_AID_LO, 0x0F0F0000 ^ (n * 0x01010101))
+        case.write(m.REG_AID_HI, 0xF0F00000 ^ (n * 0x10203040))
+        case.read(m.REG_AID_ADDR)
+        case.read(m.REG_ID)
+        case.write(m.REG_ERRORS, 3)
+        case.read(m.REG_ERRORS)
+    for n in range(12):
+        case.write(m.REG_AID_ADDR, 0x90 + 5 * n)
+        case.read(m.REG_AID_LO)
+        case.read(m.REG_AID_HI)
+        case.read(m.REG_AID_ADDR)
+    case.host_mode(HOST_PLAIN)
 
     case.phase("aiding table, every word")
     words = []

@@ -157,6 +157,9 @@ module dwe_tb;
   int latency_count = 0;
 
   bit host_last_write = 1'b0;
+  int host_mode = HOST_PLAIN;
+  realtime host_free_at = -1.0;
+  logic [31:0] host_lfsr = 32'h3C6EF372;
   logic reg_req_seen = 1'b0;
   logic reg_ack_seen = 1'b0;
   logic [31:0] reg_rdata_seen = '0;
@@ -401,7 +404,11 @@ module dwe_tb;
     int waited;
     abandoned = 1'b0;
     rdata = 32'd0;
-    @(negedge clk_reg);
+    // An eager host raises the request at the very edge that showed the
+    // last acknowledge low.
+    if (host_mode != HOST_EAGER || $realtime != host_free_at) begin
+      @(negedge clk_reg);
+    end
     reg_write = write;
     reg_addr = addr;
     reg_wdata = data;
@@ -438,8 +445,18 @@ module dwe_tb;
     waited = 0;
     forever begin
       @(negedge clk_reg);
-      if (!rst_reg_n || reg_ack === 1'b0) begin
+      if (!rst_reg_n) begin
         break;
+      end
+      if (reg_ack === 1'b0) begin
+        host_free_at = $realtime;
+        break;
+      end
+      if (host_mode == HOST_EAGER) begin
+        host_lfsr = xorshift32(host_lfsr);
+        reg_addr = host_lfsr[5:0];
+        reg_wdata = ~host_lfsr;
+        reg_write = host_lfsr[31];
       end
       waited++;
       if (waited > REG_TIMEOUT) begin
@@ -641,7 +658,7 @@ module dwe_tb;
       fork
         reg_access(write, REG_AID_HI, high, data, abandoned);
         begin
-          @(posedge reg_req);
+          wait (reg_req === 1'b1);
           repeat (offset) @(posedge clk);
           core_reset_pulse(RESET_CYCLES, sb_index);
         end
@@ -699,7 +716,7 @@ module dwe_tb;
       fork
         reg_access(write, REG_AID_HI, high, data, abandoned);
         begin
-          @(posedge reg_req);
+          wait (reg_req === 1'b1);
           repeat (offset) @(posedge clk);
           reg_reset_pulse(REG_RESET_CYCLES);
         end
@@ -844,6 +861,9 @@ module dwe_tb;
         OP_IG_MODE: begin
           ig_mode = int'(arg);
           ig_param = next_word();
+        end
+        OP_HOST_MODE: begin
+          host_mode = int'(arg);
         end
         OP_CORE_RESET: begin
           core_reset_pulse(int'(arg), int'(next_word()));

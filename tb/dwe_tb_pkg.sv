@@ -26,6 +26,7 @@ package dwe_tb_pkg;
   localparam logic [7:0] OP_PHASE = 8'h15;
   localparam logic [7:0] OP_EXPECT_IDLE = 8'h16;
   localparam logic [7:0] OP_WAIT_STATUS = 8'h17;
+  localparam logic [7:0] OP_HOST_MODE = 8'h18;
 
   // Egress and ingress patterns
   localparam int EG_READY = 0;
@@ -33,6 +34,10 @@ package dwe_tb_pkg;
   localparam int EG_RANDOM = 2;
   localparam int IG_STEADY = 0;
   localparam int IG_RANDOM = 1;
+
+  // Register host pace
+  localparam int HOST_PLAIN = 0;
+  localparam int HOST_EAGER = 1;
 
   // Sweeps coded in the bench
   localparam int SPECIAL_CORE_RESET_READ = 1;
