@@ -9,3 +9,4 @@ place-07,98a9e33,dwe_peak,5_route,43.0,0.0,11.6,3609,0,2415.3,54.1
 place-08,db8771d,dwe_top,3_place,-34.0,-380.4,15.9,1,,838.3,
 place-09,12e4e4d,dwe_top,3_place,23.6,0.0,14.9,1,,818.9,6.9
 check-10,12e4e4d,dwe_lane,3_place,,,,,,,
+place-11,2b66abd,dwe_top,3_place,83.7,0.0,15.3,7,,818.6,6.9
