@@ -1,5 +1,5 @@
-# SRAM clock pins join a leaf of the register tree near them, then timing is
-# repaired on the finished tree
+# SRAM clock pins join the register tree beside a leaf near them, then timing
+# is repaired on the finished tree
 
 set block [ord::get_db_block]
 
@@ -44,6 +44,41 @@ proc distance {pin inst} {
   return [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
 }
 
+# A buffer of its own for an SRAM clock pin (25 fF). Hung on the leaf
+# itself, three SRAMs on one leaf drove 97 fF at 140 ps of slew and put that
+# leaf's port registers 60 ps behind the rest.
+#
+# The buffer is fed two levels above the leaf, so that the SRAM clock comes
+# about 30 ps (fast corner) before the registers around it. An SRAM input
+# needs 50 ps of hold, which on the leaf cost four or five hold buffers on
+# every address and data pin. The read data is registered a cycle later and
+# has the time to spare.
+set ::sram_buffers 0
+set ::sram_clock_lead 2
+proc sram_buffer {pin leaf} {
+  set block [ord::get_db_block]
+  set driver [leaf_driver $leaf]
+  set tap [[$driver findITerm A] getNet]
+  for {set level 0} {$level < $::sram_clock_lead} {incr level} {
+    set above [tree_parent $tap]
+    if {$above eq "NULL" || [leaf_driver $above] eq "NULL"} {
+      break
+    }
+    set tap $above
+  }
+  set name "clkbuf_sram_[incr ::sram_buffers]"
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$pin getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Leaves of each root: nets that clock scan flops and descend from the root
 # through buffers alone
 set leaves [dict create]
@@ -82,10 +117,13 @@ foreach inst [$block getInsts] {
   if {$best eq "NULL"} {
     set best [$block findNet $root]
     puts "sram clock: no ungated leaf of $root, [$inst getName] back on the root"
+    $pin connect $best
+    continue
   }
-  $pin connect $best
-  puts "sram clock: [$inst getName] on [$best getName]"
+  set buffer [sram_buffer $pin $best]
+  puts "sram clock: [$inst getName] on [$buffer getName], from [[[$buffer findITerm A] getNet] getName] above [$best getName]"
 }
+global_connect
 
 # Constraints again with the tree built, for budgets that follow it
 if {[info exists ::env(FLOW_SDC)]} {
