@@ -21,5 +21,14 @@ export IO_PLACER_V = M5 M7
 export SCAN_PORT_EDGE = south
 export SCAN_CHAIN_CLOCKS = clk clk clk clk clk_reg
 
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/dwe_top/clock_root.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/dwe_top/clock_partitions.tcl
+
 # Routing
 export MAX_ROUTING_LAYER = M7
+
+# GDS: the partitions' own streams go in
+PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_GDS = $(call PARTITION_RESULTS,dwe_lane)/6_final.gds \
+	$(call PARTITION_RESULTS,dwe_peak)/6_final.gds
