@@ -84,3 +84,16 @@ signoff:
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	exit $$status
+
+# Picture of a routed level
+define backend_image
+.PHONY: image-route-$(1)
+image-route-$(1): $(call flow_results,$(1))/6_final.gds
+	QT_QPA_PLATFORM=offscreen $$(call flow_stage,$(1)) run \
+		OPENROAD_EXE=$(shell command -v openroad) IMAGE_STAGE=6_final \
+		RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image
+	mkdir -p doc/images
+	convert $(call flow_reports,$(1))/6_final.png -colors 16 doc/images/$(1)_route.png
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call backend_image,$(level))))
