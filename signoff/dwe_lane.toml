@@ -1,8 +1,11 @@
 include = "signoff/dwe_lane.limits.toml"
 design = "designs/dwe_lane.json"
 
+# The layout's own copy of the netlist, from which it was placed
 [files]
-synth = "build/synth/dwe_lane/synth.v"
+synth = "build/flow/dwe_lane/results/asap7/dwe_lane/base/1_2_yosys.v"
+def = "build/flow/dwe_lane/results/asap7/dwe_lane/base/6_final.def"
+gds = "build/flow/dwe_lane/results/asap7/dwe_lane/base/6_final.gds"
 
 [[mode]]
 name = "func"

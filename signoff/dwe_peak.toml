@@ -1,8 +1,11 @@
 include = "signoff/dwe_peak.limits.toml"
 design = "designs/dwe_peak.json"
 
+# The layout's own copy of the netlist, from which it was placed
 [files]
-synth = "build/synth/dwe_peak/synth.v"
+synth = "build/flow/dwe_peak/results/asap7/dwe_peak/base/1_2_yosys.v"
+def = "build/flow/dwe_peak/results/asap7/dwe_peak/base/6_final.def"
+gds = "build/flow/dwe_peak/results/asap7/dwe_peak/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,11 @@
 include = "signoff/dwe_top.limits.toml"
 design = "designs/dwe_top.json"
 
+# The layout's own copy of the netlist, from which it was placed
 [files]
-synth = "build/synth/dwe_top/synth.v"
+synth = "build/flow/dwe_top/results/asap7/dwe_top/base/1_2_yosys.v"
+def = "build/flow/dwe_top/results/asap7/dwe_top/base/6_final.def"
+gds = "build/flow/dwe_top/results/asap7/dwe_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,11 +27,62 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# Hardened partitions: the views of their routed layouts
 [[macro]]
 name = "dwe_lane"
+lef = "build/flow/views/dwe_lane.lef"
+gds = "build/flow/dwe_lane/results/asap7/dwe_lane/base/6_final.gds"
+lib = { slow = "build/flow/views/dwe_lane_slow.lib", typical = "build/flow/views/dwe_lane_typical.lib", fast = "build/flow/views/dwe_lane_fast.lib" }
 
 [[macro]]
 name = "dwe_peak"
+lef = "build/flow/views/dwe_peak.lef"
+gds = "build/flow/dwe_peak/results/asap7/dwe_peak/base/6_final.gds"
+lib = { slow = "build/flow/views/dwe_peak_slow.lib", typical = "build/flow/views/dwe_peak_typical.lib", fast = "build/flow/views/dwe_peak_fast.lib" }
+
+# Supplies come in over bumps on a 50 um pitch, VDD and VSS alternating in a
+# checkerboard, each with a 16 um pad. Each bump feeds the M9 straps of its
+# rail under its pad, at three points along each strap.
+[power]
+sources.VDD = [
+  ["M9", 28.36, 12.296], ["M9", 28.36, 18.296], ["M9", 28.36, 24.296], ["M9", 125.56, 12.296],
+  ["M9", 125.56, 18.296], ["M9", 125.56, 24.296], ["M9", 222.76, 12.296], ["M9", 222.76, 18.296],
+  ["M9", 222.76, 24.296], ["M9", 233.56, 12.296], ["M9", 233.56, 18.296], ["M9", 233.56, 24.296],
+  ["M9", 330.76, 12.296], ["M9", 330.76, 18.296], ["M9", 330.76, 24.296], ["M9", 71.56, 62.296],
+  ["M9", 71.56, 68.296], ["M9", 71.56, 74.296], ["M9", 82.36, 62.296], ["M9", 82.36, 68.296],
+  ["M9", 82.36, 74.296], ["M9", 179.56, 62.296], ["M9", 179.56, 68.296], ["M9", 179.56, 74.296],
+  ["M9", 276.76, 62.296], ["M9", 276.76, 68.296], ["M9", 276.76, 74.296], ["M9", 28.36, 112.296],
+  ["M9", 28.36, 118.296], ["M9", 28.36, 124.296], ["M9", 125.56, 112.296], ["M9", 125.56, 118.296],
+  ["M9", 125.56, 124.296], ["M9", 222.76, 112.296], ["M9", 222.76, 118.296], ["M9", 222.76, 124.296],
+  ["M9", 233.56, 112.296], ["M9", 233.56, 118.296], ["M9", 233.56, 124.296], ["M9", 330.76, 112.296],
+  ["M9", 330.76, 118.296], ["M9", 330.76, 124.296], ["M9", 71.56, 162.296], ["M9", 71.56, 168.296],
+  ["M9", 71.56, 174.296], ["M9", 82.36, 162.296], ["M9", 82.36, 168.296], ["M9", 82.36, 174.296],
+  ["M9", 179.56, 162.296], ["M9", 179.56, 168.296], ["M9", 179.56, 174.296], ["M9", 276.76, 162.296],
+  ["M9", 276.76, 168.296], ["M9", 276.76, 174.296], ["M9", 28.36, 212.296], ["M9", 28.36, 218.296],
+  ["M9", 28.36, 224.296], ["M9", 125.56, 212.296], ["M9", 125.56, 218.296], ["M9", 125.56, 224.296],
+  ["M9", 222.76, 212.296], ["M9", 222.76, 218.296], ["M9", 222.76, 224.296], ["M9", 233.56, 212.296],
+  ["M9", 233.56, 218.296], ["M9", 233.56, 224.296], ["M9", 330.76, 212.296], ["M9", 330.76, 218.296],
+  ["M9", 330.76, 224.296],
+]
+sources.VSS = [
+  ["M9", 79.76, 12.296], ["M9", 79.76, 18.296], ["M9", 79.76, 24.296], ["M9", 176.96, 12.296],
+  ["M9", 176.96, 18.296], ["M9", 176.96, 24.296], ["M9", 274.16, 12.296], ["M9", 274.16, 18.296],
+  ["M9", 274.16, 24.296], ["M9", 284.96, 12.296], ["M9", 284.96, 18.296], ["M9", 284.96, 24.296],
+  ["M9", 25.76, 62.296], ["M9", 25.76, 68.296], ["M9", 25.76, 74.296], ["M9", 122.96, 62.296],
+  ["M9", 122.96, 68.296], ["M9", 122.96, 74.296], ["M9", 133.76, 62.296], ["M9", 133.76, 68.296],
+  ["M9", 133.76, 74.296], ["M9", 230.96, 62.296], ["M9", 230.96, 68.296], ["M9", 230.96, 74.296],
+  ["M9", 328.16, 62.296], ["M9", 328.16, 68.296], ["M9", 328.16, 74.296], ["M9", 79.76, 112.296],
+  ["M9", 79.76, 118.296], ["M9", 79.76, 124.296], ["M9", 176.96, 112.296], ["M9", 176.96, 118.296],
+  ["M9", 176.96, 124.296], ["M9", 274.16, 112.296], ["M9", 274.16, 118.296], ["M9", 274.16, 124.296],
+  ["M9", 284.96, 112.296], ["M9", 284.96, 118.296], ["M9", 284.96, 124.296], ["M9", 25.76, 162.296],
+  ["M9", 25.76, 168.296], ["M9", 25.76, 174.296], ["M9", 122.96, 162.296], ["M9", 122.96, 168.296],
+  ["M9", 122.96, 174.296], ["M9", 133.76, 162.296], ["M9", 133.76, 168.296], ["M9", 133.76, 174.296],
+  ["M9", 230.96, 162.296], ["M9", 230.96, 168.296], ["M9", 230.96, 174.296], ["M9", 328.16, 162.296],
+  ["M9", 328.16, 168.296], ["M9", 328.16, 174.296], ["M9", 79.76, 212.296], ["M9", 79.76, 218.296],
+  ["M9", 79.76, 224.296], ["M9", 176.96, 212.296], ["M9", 176.96, 218.296], ["M9", 176.96, 224.296],
+  ["M9", 274.16, 212.296], ["M9", 274.16, 218.296], ["M9", 274.16, 224.296], ["M9", 284.96, 212.296],
+  ["M9", 284.96, 218.296], ["M9", 284.96, 224.296],
+]
 
 [[inserted]]
 hold = { scan_en = 0 }
