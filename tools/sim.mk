@@ -2,3 +2,7 @@
 # bench's own plusargs
 SIM_BENCH = $(SIM) -f $(TB_BUILD)/files.f --top $(TB_TOP) --timescale 1ns/1ps \
 	--threads $(TB_THREADS) --cache $(TB_BUILD)/sim_cache
+
+# Gate-level runs of the checks: cell models without their timing, with the
+# file list and the top filled in by the caller ({files}, {top})
+SIM_GATES = $(SIM) -nospecify --timescale 1ns/1ps --threads $(THREADS) -f {files} --top {top}

@@ -12,6 +12,8 @@ SIGNOFF_DIR ?= /opt/signoff
 SYNTH = gatesyn
 SYNTH_REF = gatesyn ref
 PNR = laypnr
+# Timer sessions of the checks: one Tcl script, run to its end
+PNR_TCL = $(PNR) -threads $(THREADS) -exit
 SIM = poppy sim
 EQCHECK = eqcheck
 
