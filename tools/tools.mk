@@ -14,6 +14,8 @@ SYNTH_REF = gatesyn ref
 PNR = laypnr
 # Timer sessions of the checks: one Tcl script, run to its end
 PNR_TCL = $(PNR) -threads $(THREADS) -exit
+# Cell models without delays for netlist simulation, into the file named last
+SYNTH_MODELS = $(SYNTH) models $(addprefix --lib ,$(SLOW_CELL_LIBS)) -o
 SIM = poppy sim
 EQCHECK = eqcheck
 
