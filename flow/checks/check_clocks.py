@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Clock insertion delay and skew per level and flat. Exits 1 on any miss."""
+
+import argparse
+import os
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sessions  # noqa: E402
+
+SPREAD_MAX_PS = 50
+PIN_LATENCY_PS = {"dwe_lane": 120, "dwe_peak": 150}
+PIN_TOLERANCE_PS = 30
+PIN_CORNER = "SS"
+INSTANCES = {"u_lane0": "dwe_lane", "u_lane1": "dwe_lane", "u_lane2": "dwe_lane",
+             "u_lane3": "dwe_lane", "u_peak": "dwe_peak"}
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def line(self, ok, scope, corner, item, detail):
+        status = "pass" if ok is None or ok else "FAIL"
+        if ok is None:
+            status = "info"
+        print(f"{status:<5} {scope:<9} {corner:<3} {item:<22} {detail}")
+        if ok is False:
+            self.failed += 1
+
+
+def spread(report, scope, corner, clock, arrivals, port=None):
+    """Mean, insertion and the register farthest from the mean, flops only."""
+    flops = [(pin, time) for pin, cell, time in arrivals if not cell.startswith(("fakeram", "dwe_"))]
+    macros = [time for pin, cell, time in arrivals if cell.startswith("fakeram")]
+    if not flops:
+        report.line(False, scope, corner, f"{clock} registers", "no register is clocked")
+        return None
+    mean = sum(t for _, t in flops) / len(flops)
+    far_pin, far_time = max(flops, key=lambda f: abs(f[1] - mean))
+    insertion = f", insertion {mean - port:.1f} ps from the {clock} pin" if port is not None else ""
+    report.line(None, scope, corner, f"{clock} arrival",
+                f"mean {mean:.1f} ps over {len(flops)} flops, {min(t for _, t in flops):.1f} to "
+                f"{max(t for _, t in flops):.1f}{insertion}"
+                + (f"; SRAMs {min(macros):.1f} to {max(macros):.1f}" if macros else ""))
+    report.line(abs(far_time - mean) <= SPREAD_MAX_PS, scope, corner, f"{clock} spread",
+                f"{abs(far_time - mean):.1f} ps from the mean at {far_pin} "
+                f"(at most {SPREAD_MAX_PS})")
+    return mean
+
+
+def pin_latency(report, scope, corner, pin, level, time):
+    target = PIN_LATENCY_PS[level]
+    judged = corner == PIN_CORNER
+    ok = abs(time - target) <= PIN_TOLERANCE_PS if judged else None
+    report.line(ok, scope, corner, f"{pin} latency",
+                f"{time:.1f} ps, assumed {target} ps"
+                + (f" (within {PIN_TOLERANCE_PS})" if judged else ", judged at SS"))
+
+
+def by_clock(registers):
+    clocks = defaultdict(list)
+    for clock, pin, cell, time in registers:
+        clocks[clock].append((pin, cell, time))
+    return clocks
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
+    parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
+    parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--pnr", required=True, help="timer command that runs a Tcl script")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    libs = {"SS": args.libs_SS, "FF": args.libs_FF}
+    stages = dict(s.split("=") for s in args.stages)
+    try:
+        sources = {level: sessions.Sources(args.build, level, stages[level], args.pnr, args.work, libs)
+                   for level in ("dwe_lane", "dwe_peak", "dwe_top")}
+    except sessions.Missing as missing:
+        print(f"FAIL  input missing: {missing}")
+        return 1
+    for source in sources.values():
+        print(f"from {source.describe()}")
+
+    report = Report()
+    level_means = {}
+    try:
+        # Each partition alone, from its own clock pin
+        for level in sessions.PARTITIONS:
+            source = sources[level]
+            sdc = os.path.join(args.constraints, f"{level}.sdc")
+            for corner in sessions.CORNERS:
+                result = sessions.session(args.pnr, args.work, f"{level}_{corner}", level, libs[corner],
+                                          [source.netlist], [("-", source.spef(corner))], sdc,
+                                          "func", corner)
+                for clock, arrivals in by_clock(result["registers"]).items():
+                    mean = spread(report, level, corner, clock, arrivals, result["ports"].get(clock))
+                    level_means[level, corner, clock] = mean
+
+        # The top with the partitions' views: arrival at their clock pins
+        top = sources["dwe_top"]
+        sdc = os.path.join(args.constraints, "dwe_top.sdc")
+        pins = [f"{instance}/clk" for instance in INSTANCES]
+        for corner in sessions.CORNERS:
+            result = sessions.session(args.pnr, args.work, f"dwe_top_{corner}", "dwe_top",
+                                      libs[corner] + top.view_libs(corner), [top.netlist],
+                                      [("-", top.spef(corner))], sdc, "func", corner, pins=pins)
+            for clock, arrivals in by_clock(result["registers"]).items():
+                spread(report, "dwe_top", corner, clock, arrivals, result["ports"].get(clock))
+            for pin in pins:
+                pin_latency(report, "dwe_top", corner, pin, INSTANCES[pin.split("/")[0]], result["pins"][pin])
+
+        # Flat: each instance's registers against its level's own run, whose
+        # constraints assume the pin latency. The hierarchical pin itself has
+        # no arrival of its own in the timer.
+        netlists = [top.netlist] + [sources[level].netlist for level in sessions.PARTITIONS]
+        for corner in sessions.CORNERS:
+            spefs = [("-", top.spef(corner))] + [(i, sources[l].spef(corner)) for i, l in INSTANCES.items()]
+            result = sessions.session(args.pnr, args.work, f"flat_{corner}", "dwe_top", libs[corner],
+                                      netlists, spefs, sdc, "func", corner)
+            grouped = defaultdict(list)
+            for clock, pin, cell, time in result["registers"]:
+                instance = pin.split("/")[0] if pin.split("/")[0] in INSTANCES else "top"
+                grouped[instance, clock].append((pin, cell, time))
+            for (instance, clock), arrivals in sorted(grouped.items()):
+                mean = spread(report, f"flat {instance}", corner, clock, arrivals)
+                level = INSTANCES.get(instance)
+                if level and mean is not None and (level, corner, clock) in level_means:
+                    latency = PIN_LATENCY_PS[level] + mean - level_means[level, corner, clock]
+                    pin_latency(report, f"flat {instance}", corner, "clk", level, latency)
+            everything = [time for clock, pin, cell, time in result["registers"]
+                          if clock == "clk" and not cell.startswith("fakeram")]
+            report.line(None, "flat", corner, "clk skew",
+                        f"{max(everything) - min(everything):.1f} ps over {len(everything)} flops of the chip")
+    except (RuntimeError, sessions.Missing) as error:
+        print(f"FAIL  {error}")
+        return 1
+
+    print(f"clocks: {report.failed} of the checks failed" if report.failed else "clocks: every check passed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

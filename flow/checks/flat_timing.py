@@ -1,0 +1,104 @@
+#!/usr/bin/env python3
+"""Flat timing across the hierarchy at SS and FF, both modes. Exits 1 on a negative slack."""
+
+import argparse
+import csv
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import sessions  # noqa: E402
+
+LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+GROUPS = [(lane, pattern) for lane in LANES for pattern in ("cell_*", "res_*")] + \
+    [("u_peak", pattern) for pattern in ("res_*", "ctl_*", "sts_*", "eg_*")]
+MODES = ("func", "shift")
+FIELDS = ["mode", "corner", "instance", "ports", "pins", "setup_wns_ps", "setup_tns_ps",
+          "hold_wns_ps", "hold_tns_ps"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
+    parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
+    parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
+    parser.add_argument("--sdc", default="constraints/dwe_top.sdc")
+    parser.add_argument("--pnr", required=True, help="timer command that runs a Tcl script")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--table", required=True, help="CSV written here")
+    args = parser.parse_args()
+
+    os.makedirs(args.work, exist_ok=True)
+    libs = {"SS": args.libs_SS, "FF": args.libs_FF}
+    stages = dict(s.split("=") for s in args.stages)
+    try:
+        sources = {level: sessions.Sources(args.build, level, stages[level], args.pnr, args.work, libs)
+                   for level in ("dwe_top",) + sessions.PARTITIONS}
+    except sessions.Missing as missing:
+        print(f"FAIL  input missing: {missing}")
+        return 1
+    for source in sources.values():
+        print(f"from {source.describe()}")
+    instances = {lane: "dwe_lane" for lane in LANES}
+    instances["u_peak"] = "dwe_peak"
+    netlists = [source.netlist for source in sources.values()]
+
+    rows = []
+    failures = []
+    try:
+        for mode in MODES:
+            for corner in sessions.CORNERS:
+                spefs = [("-", sources["dwe_top"].spef(corner))] + \
+                    [(i, sources[level].spef(corner)) for i, level in instances.items()]
+                result = sessions.session(args.pnr, args.work, f"flat_{mode}_{corner}", "dwe_top",
+                                          libs[corner], netlists, spefs, args.sdc, mode, corner, GROUPS)
+                summary = result["summary"]
+                rows.append({"mode": mode, "corner": corner, "instance": "dwe_top", "ports": "all",
+                             "pins": "", "setup_wns_ps": summary["setup_wns"],
+                             "setup_tns_ps": summary["setup_tns"], "hold_wns_ps": summary["hold_wns"],
+                             "hold_tns_ps": summary["hold_tns"]})
+                for group in result["groups"]:
+                    rows.append({"mode": mode, "corner": corner, "instance": group["instance"],
+                                 "ports": group["pattern"], "pins": group["pins"],
+                                 "setup_wns_ps": "none" if group["setup"] is None else group["setup"],
+                                 "setup_tns_ps": "", "hold_wns_ps": "none" if group["hold"] is None else group["hold"],
+                                 "hold_tns_ps": ""})
+    except (RuntimeError, sessions.Missing) as error:
+        print(f"FAIL  {error}")
+        return 1
+
+    # A port group with no timed path in func mode is a broken link, not a pass
+    for row in rows:
+        where = f"{row['mode']} {row['corner']} {row['instance']} {row['ports']}"
+        for side in ("setup_wns_ps", "hold_wns_ps"):
+            value = row[side]
+            if value == "none":
+                if row["mode"] == "func":
+                    failures.append(f"{where}: no {side.split('_')[0]} path")
+            elif value < 0:
+                failures.append(f"{where}: {side.split('_')[0]} {value:.1f} ps")
+
+    with open(args.table, "w", newline="") as table:
+        writer = csv.DictWriter(table, fieldnames=FIELDS)
+        writer.writeheader()
+        writer.writerows(rows)
+
+    print(f"{'mode':<6}{'corner':<7}{'instance':<9}{'ports':<8}{'pins':>5}{'setup':>10}{'TNS':>11}"
+          f"{'hold':>10}{'TNS':>11}")
+    for row in rows:
+        cells = [f"{row[key]:>{width}.1f}" if isinstance(row[key], float) else f"{row[key]:>{width}}"
+                 for key, width in (("setup_wns_ps", 10), ("setup_tns_ps", 11),
+                                    ("hold_wns_ps", 10), ("hold_tns_ps", 11))]
+        print(f"{row['mode']:<6}{row['corner']:<7}{row['instance']:<9}{row['ports']:<8}{row['pins']:>5}"
+              + "".join(cells))
+    print(f"table: {args.table} (ps)")
+    for failure in failures:
+        print(f"FAIL  {failure}")
+    print(f"flat timing: {len(failures)} negative or missing slacks" if failures else
+          "flat timing: every slack is positive")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
