@@ -1,0 +1,66 @@
+# The project's own checks of the targets that sign-off does not measure
+
+CHECK_DIR ?= $(BUILD)/checks
+CHECK_PYTHON ?= python3
+CHECK_LEVELS := dwe_lane dwe_peak dwe_top
+
+# Each level's layout is taken from sign-off's output by default, or from the
+# flow's routed or placed results (CHECK_STAGE=routed, CHECK_STAGE_dwe_top=placed)
+CHECK_STAGE ?= signoff
+check_stage = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+check_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
+check_netlist = $(if $(filter signoff,$(call check_stage,$(1))),$(BUILD)/signoff/$(1)/layout/final.v,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.v,6_final.v))
+check_def = $(if $(filter signoff,$(call check_stage,$(1))),$(BUILD)/signoff/$(1)/layout/final.def,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.def,6_final.def))
+check_view = $(BUILD)/flow/$(if $(filter placed,$(call check_stage,$(1))),abstract,views)/$(1).lef
+check_stages = $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_stage,$(level)))
+
+# Libraries of the two timing corners
+CHECK_LIBS_SS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
+
+# Cell models for the scan simulation. The clock gate gets none from the
+# Liberty, so the testbench's model stands in.
+CHECK_CELLS = $(CHECK_DIR)/cells/asap7_cells.v
+CHECK_MODELS = $(CHECK_CELLS) tb/models/ICGx1_ASAP7_75t_L.sv $(wildcard tb/models/fakeram*.sv)
+
+$(CHECK_CELLS): $(SLOW_CELL_LIBS)
+	mkdir -p $(@D)
+	$(SYNTH_MODELS) $@ > $(@D)/models.log 2>&1 || { cat $(@D)/models.log; exit 1; }
+
+.PHONY: checks check-scan check-outline check-vt check-clocks check-layers flat-timing \
+	$(addprefix check-scan-,$(CHECK_LEVELS))
+
+checks: check-scan check-outline check-vt check-clocks check-layers flat-timing
+
+check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
+
+# The top's chains run on through the partitions' netlists
+check_scan_netlists = $(call check_netlist,$(1)) \
+	$(if $(filter dwe_top,$(1)),$(call check_netlist,dwe_lane) $(call check_netlist,dwe_peak))
+
+$(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECK_CELLS)
+	$(CHECK_PYTHON) flow/checks/scan_shift.py --top $* --netlist $(call check_scan_netlists,$*) \
+		--cells $(CHECK_MODELS) --sim '$(SIM_GATES)' --work $(CHECK_DIR)/scan/$*
+
+check-outline:
+	$(CHECK_PYTHON) flow/checks/check_outline.py --def $(call check_def,dwe_top) \
+		--lef $(call check_view,dwe_lane) $(call check_view,dwe_peak) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+check-vt:
+	$(CHECK_PYTHON) flow/checks/check_vt.py \
+		--def $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_def,$(level)))
+
+check-layers:
+	$(CHECK_PYTHON) flow/checks/check_layers.py \
+		--def $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_def,$(level))) \
+		--view $(foreach level,dwe_lane dwe_peak,$(level)=$(call check_view,$(level)))
+
+check-clocks:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/check_clocks.py --build $(BUILD) \
+		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
+		--pnr '$(PNR_TCL)' --work $(CHECK_DIR)/clocks
+
+flat-timing:
+	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/flat_timing.py --build $(BUILD) \
+		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
+		--pnr '$(PNR_TCL)' --work $(CHECK_DIR)/flat --table $(CHECK_DIR)/flat/flat_timing.csv
