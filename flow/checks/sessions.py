@@ -76,8 +76,10 @@ class Sources:
 
 def run_tool(pnr, script, environment, log):
     command = shlex.split(pnr) + [script]
+    # The layout flow's switch would leave scan_en free in both modes
+    inherited = {k: v for k, v in os.environ.items() if k not in ("SDC_FREE_SCAN_EN", "SDC_MODE")}
     with open(log, "w") as text:
-        run = subprocess.run(command, env={**os.environ, **environment}, stdout=text,
+        run = subprocess.run(command, env={**inherited, **environment}, stdout=text,
                              stderr=subprocess.STDOUT)
     if run.returncode != 0:
         raise RuntimeError(f"timer exit {run.returncode}, see {log}")
