@@ -1,0 +1,161 @@
+Design checks
+=============
+
+Namangan-DWE is signed off level by level: the lane, the peak and the top
+each get a full ``signoff run``. A few of the project's targets lie outside
+what that run measures, and short scripts of our own cover them. Each script
+lives in ``flow/checks/``, is run by a make target of ``flow/checks.mk``,
+prints what it measured, one line an item, and exits 1 on a miss. An input
+that is missing is a miss too.
+
+Running them
+------------
+
+.. code-block:: sh
+
+   make -k checks                     # all of them
+   make check-scan-dwe_top            # or any one target below
+   make flat-timing CHECK_STAGE=routed CHECK_STAGE_dwe_top=placed
+
+By default every check reads the layouts that sign-off wrote
+(``build/signoff/LEVEL/layout/final.v`` and ``final.def``, and
+``parasitics/SS.spef`` and ``FF.spef``). ``CHECK_STAGE`` selects the flow's
+routed results (``6_final.*``) or its placed ones (``3_place.*``) instead,
+for all levels or, with ``CHECK_STAGE_LEVEL``, for one. A placed level has no
+extracted parasitics, so the timer estimates them from the placement, and its
+clock tree is not built yet: placed figures only show that a script runs.
+Everything is written under ``build/checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Reads
+     - Limit
+   * - ``check-scan-LEVEL``
+     - the level's netlist, and the partitions' for the top
+     - every chain shifts exactly its length, with the inversion of its QN
+       count, on one clock
+   * - ``check-outline``
+     - the top's DEF and the partitions' LEF views
+     - die 1.45 to 1.55 times as wide as tall, plain channels at most 12 um
+   * - ``check-vt``
+     - every level's DEF
+     - SLVT at most 28% of the logic cells, per level and over the chip
+   * - ``check-clocks``
+     - every level's netlist and parasitics, alone and flat
+     - each clock's flops within 50 ps of their mean, partition clock pins
+       within 30 ps of the latency that their constraints assume
+   * - ``check-layers``
+     - every level's DEF, the partitions' LEF views
+     - supply straps on both M8 and M9 at the top and no other net there, no
+       view pin or obstruction above M5
+   * - ``flat-timing``
+     - every level's netlist and parasitics, flat
+     - no negative setup or hold slack, in both modes at SS and FF
+
+The partitions' start utilization (52%) is held by ``make check-LEVEL``
+(``flow/check_floorplan.py``) on the placed DEF, and sign-off's routing check
+holds signal and supply wires to each level's top layer (M5 in the
+partitions, M7 and M9 at the top). Neither is repeated here.
+
+Scan shift
+----------
+
+``check-scan-LEVEL`` reads the stitched netlist and follows each chain from
+``scan_in[i]`` through buffers, inverters and scan flops (``SI`` in, ``QN``
+out) to ``scan_out[i]``. That gives the chain's length, its count of
+inversions and the clock of every flop, traced back through the tree and the
+clock gates to a port. A chain that breaks, ends at another ``scan_out``,
+loops, or mixes ``clk`` and ``clk_reg`` fails, and so does any scan flop left
+off every chain. The script then writes a testbench that holds ``scan_en`` at
+1 and clocks a random pattern into every ``scan_in`` for the longest chain's
+length plus 128 cycles, one clock at a time while the other rests. It looks
+for the pattern at each ``scan_out`` and takes the first shift at which 128
+bits match, straight or inverted. That shift must equal the traced length and
+its inversion the parity of the traced count, and a chain of the resting
+clock must not move. At the top the 20 partition chains run on through the
+partitions' netlists, so all 25 chains are shifted at once. The simulator
+runs in four states from unknown flops, with cell models from the
+slow-corner Liberty and the testbench's models of the clock gate and the
+SRAMs (``tools/README.rst``).
+
+Outline and channels
+--------------------
+
+``check-outline`` takes the die from the top's DEF and the core from the
+bounding box of its rows. The partitions are projected onto the x axis, and
+each free stretch of the core between them is a strip that runs the full
+height. Within each column of partitions the free stretches in y are found
+the same way. A stretch that holds one of the top's own macros is the top's
+logic strip (the west strip with the aiding table) and is only reported.
+Every other stretch is a plain channel and must be 12 um wide or less.
+
+Threshold mix
+-------------
+
+``check-vt`` counts the logic cells of each level's DEF by flavor (``_L`` or
+``_SL``), leaving out taps, fill, decap cells and macros. The chip's count is
+the top's own cells plus the counts of each partition times its instances
+in the top's DEF. Each level and the chip must stay at or under 28% SLVT.
+
+Clocks
+------
+
+``check-clocks`` runs the timer in ``func`` mode at SS and FF, once per level
+and once flat, and reads the clock arrival of every register, midway between
+early and late as the port budgets count it. For each level and clock it
+reports the mean arrival over the flops, the insertion delay from the clock
+pin and the spread of the SRAMs, and fails a flop that lies more than 50 ps
+(5% of the period) from the mean. The top is timed with the partitions'
+Liberty views, and there the arrival at each partition's ``clk`` pin must lie
+within 30 ps, the allowance of ``doc/budgets.rst``, of the latency that the
+partition's constraints assume (120 ps for each lane, 150 ps for the peak).
+Flat, the same rules hold for each instance, and the pin latency is taken as
+the assumed one plus the shift of the instance's mean arrival from that of
+the partition's own run. The timer gives no arrival at a hierarchical pin,
+and this figure is what the budgets see anyway. Pin latencies are judged at
+SS, where they were derived, since the constraints carry one latency for
+both corners. The FF figures are reported.
+
+Routing layers
+--------------
+
+``check-layers`` sums the wire length of each routing layer in every level's
+DEF, apart for signal, clock and supply nets, and prints the table. At the
+top, M8 and M9 must both carry supply straps and nothing else. The partitions'
+LEF views, which the top routes over on M6 and M7, must have no pin or
+obstruction above M5.
+
+Flat timing
+-----------
+
+``flat-timing`` links the top's netlist with the lane and peak netlists,
+reads each level's parasitics (the lane's four times, with ``-path`` for each
+instance) and the top's constraints, and times both modes at SS and FF with
+the clocks propagated. For each session it writes the whole design's setup
+and hold WNS and TNS, and the worst setup and hold slack through each port
+group: ``cell_*`` and ``res_*`` of every lane, and ``res_*``, ``ctl_*``,
+``sts_*`` and ``eg_*`` of the peak. The table goes to
+``build/checks/flat/flat_timing.csv`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``mode``, ``corner``
+     - ``func`` or ``shift``, ``SS`` or ``FF``
+   * - ``instance``, ``ports``
+     - ``dwe_top`` and ``all`` for the whole design, else an instance and
+       its port group
+   * - ``pins``
+     - pins in the group
+   * - ``setup_wns_ps``, ``hold_wns_ps``
+     - worst slack, ``none`` where no path is timed
+   * - ``setup_tns_ps``, ``hold_tns_ps``
+     - total negative slack of the whole design
+
+Any negative slack fails, and so does a group with no timed path in ``func``
+mode. In ``shift`` mode ``scan_en`` is held at 1, so a group may have no path
+there.
