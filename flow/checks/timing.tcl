@@ -25,6 +25,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
+# Every SRAM has only a typical view. The top's file derates its own macro,
+# and the partitions' files theirs, so flat the partitions' need it here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
 set out $::env(CHECK_OUT)
 
 # Whole design
