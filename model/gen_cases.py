@@ -595,6 +595,28 @@ def run_corners(case):
     case.stream(strong)
     case.settle()
 
+    case.phase("list merges with metrics between 1,024 and 2,047")
+    # Candidates and entries differ below bit 11 here, so every comparison of
+    # the merge turns on the lower bits. The seeds put, for every list
+    # position, a beat whose second candidate lands just above it, and in the
+    # second tile one whose fourth candidate lands on entry 28.
+    for n, seed in enumerate((0x190F, 0x192F)):
+        crowded = case.descriptor(tile=0x6D + n, last=11, satellite=2, shift=7, seed=seed,
+                                noise_shift=2, amp_i=12000, amp_q=4000, dbits=0x3A5C,
+                                sig_mask=0, sig_match=0)
+        case.queue(crowded)
+        case.stream(crowded)
+        case.settle()
+
+    case.phase("strongest cell in the last beat")
+    # List beat 0 must wait until the last beat's candidates are merged.
+    late = case.descriptor(tile=0x6F, last=1, satellite=2, shift=7, seed=0x9898,
+                           noise_shift=3, amp_i=9000, amp_q=-6000, dbits=0x1,
+                           sig_mask=0x3FF, sig_match=0x3FF)
+    case.queue(late)
+    case.stream(late)
+    case.settle()
+
     case.phase("random data at eight shifts, one-symbol tiles back to back")
     tiles = [case.descriptor(tile=0x70 + shift, last=0, satellite=shift, shift=shift,
                              seed=0x9000 + shift, noise_shift=max(0, 8 - shift),

@@ -25,6 +25,9 @@ module dwe_tb;
   localparam int STATUS_POLLS = 2000;
   localparam int SWEEP_CYCLES = 96;
   localparam int LATENCY_LIMIT = 17;
+  // With eg_ready high the list waits two cycles for the sorter to drain,
+  // then the eight list beats and the summary follow back to back.
+  localparam int TAIL_LIMIT = 11;
 
   // Ports
   logic clk = 1'b0;
@@ -155,6 +158,8 @@ module dwe_tb;
   longint west_edges [$];
   int latency_max = 0;
   int latency_count = 0;
+  longint map_end = 0;
+  int tail_max = 0;
 
   bit host_last_write = 1'b0;
   int host_mode = HOST_PLAIN;
@@ -271,7 +276,13 @@ module dwe_tb;
       $display("  got      kind %0d last %0d data %h", eg_kind, eg_last, eg_data);
       fail($sformatf("egress beat %0d differs from the model", sb_index));
     end
+    if (figures_on && eg_kind == KIND_SUMMARY && map_end > 0) begin
+      if (int'(cycle - map_end) > tail_max) begin
+        tail_max = int'(cycle - map_end);
+      end
+    end
     if (figures_on && eg_kind == KIND_MAP) begin
+      map_end = cycle;
       if (west_edges.size() == 0) begin
         fail("map beat with no final-pass beat taken for it");
       end
@@ -606,6 +617,7 @@ module dwe_tb;
     rate = 4.0 * real'(rate_beats) / real'(window);
     $display("FIGURE update_rate %0.3f", rate);
     $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE tail_cycles %0d", tail_max);
     if (rate_beats != window) begin
       fail($sformatf("%0d beats taken over %0d cycles", rate_beats, window));
     end
@@ -614,6 +626,9 @@ module dwe_tb;
     end
     if (latency_max > LATENCY_LIMIT) begin
       fail($sformatf("latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    end
+    if (tail_max > TAIL_LIMIT) begin
+      fail($sformatf("summary %0d cycles after the last map beat, more than %0d", tail_max, TAIL_LIMIT));
     end
     figures_on = 1'b0;
   endtask
@@ -890,6 +905,8 @@ module dwe_tb;
           rate_beats = 0;
           latency_max = 0;
           latency_count = 0;
+          map_end = 0;
+          tail_max = 0;
           west_edges.delete();
         end
         OP_FIGURES: begin
