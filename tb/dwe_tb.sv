@@ -364,6 +364,38 @@ module dwe_tb;
     end
   end
 
+  // Control port trace
+  // With +ports every change of the control outputs is printed, so a
+  // four-state run can be searched for unknowns. Lines marked "before" come
+  // from the time before the domain's first reset has acted.
+  bit trace_ports = 1'b0;
+  logic [5:0] core_ports_seen = 6'b0;
+  logic [1:0] reg_ports_seen = 2'b0;
+  bit core_ports_started = 1'b0;
+  bit reg_ports_started = 1'b0;
+
+  initial begin
+    trace_ports = $test$plusargs("ports");
+  end
+
+  always @(negedge clk) begin
+    if (trace_ports && (!core_ports_started
+                        || {core_reset_acted, ig_ready, eg_valid, eg_last, eg_kind} !== core_ports_seen)) begin
+      $display("PORTS core %0d %s ig_ready %b eg_valid %b eg_last %b eg_kind %b", cycle,
+               core_reset_acted ? "after" : "before", ig_ready, eg_valid, eg_last, eg_kind);
+    end
+    core_ports_seen = {core_reset_acted, ig_ready, eg_valid, eg_last, eg_kind};
+    core_ports_started = 1'b1;
+  end
+
+  always @(negedge clk_reg) begin
+    if (trace_ports && (!reg_ports_started || {reg_reset_acted, reg_ack} !== reg_ports_seen)) begin
+      $display("PORTS reg %0d %s reg_ack %b", cycle, reg_reset_acted ? "after" : "before", reg_ack);
+    end
+    reg_ports_seen = {reg_reset_acted, reg_ack};
+    reg_ports_started = 1'b1;
+  end
+
   // Register port monitors
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin

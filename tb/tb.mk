@@ -13,7 +13,7 @@ TB_TOP := dwe_tb
 TB_FILES := tb/dwe_tb_pkg.sv tb/dwe_tb.sv
 TB_ALL_FILES = $(TB_MODEL_FILES) $(TB_RTL_FILES) $(TB_FILES)
 
-.PHONY: model-test cases sim-verilator sim-fourstate
+.PHONY: model-test cases sim-verilator sim-fourstate four-state
 
 model-test:
 	cd model && python3 -m pytest -q
@@ -57,3 +57,10 @@ sim-fourstate: $(TB_BUILD)/files.f
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Control outputs from X through reset, in the four-state simulator
+FOUR_STATE_RUNS ?= $(TB_RUNS)
+
+four-state: $(TB_BUILD)/files.f
+	python3 tests/four_state.py --runs "$(FOUR_STATE_RUNS)" --logs $(TB_BUILD)/logs -- \
+	  $(SIM_BENCH) +period_ns=$(TB_PERIOD_NS)
