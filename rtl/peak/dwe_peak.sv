@@ -254,9 +254,20 @@ module dwe_peak (
   // Scan chains are stitched after placement
   assign scan_out = 4'd0;
 
+  // A random power-up state can break these before the reset arrives, so
+  // the checks wait until this block has seen its reset. The flag feeds
+  // nothing but assertions.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (in_valid == {4{in_valid[0]}});
       assert ((in_valid & in_close) == {4{close_beat}});
     end

@@ -160,8 +160,19 @@ module dwe_peak_egress (
 
   assign sources = {push_map, push_readback, push_list, push_summary};
 
+  // A random power-up state can break these before the reset arrives, so
+  // the checks wait until this block has seen its reset. The flag feeds
+  // nothing but assertions.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(push && count == 4'd8));
       assert ((sources & (sources - 4'd1)) == 4'd0);
     end

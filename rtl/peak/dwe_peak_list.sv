@@ -160,8 +160,19 @@ module dwe_peak_list (
     assign takes[k] = {take_entry[k], take_candidate[k]};
   end
 
+  // A random power-up state can break these before the reset arrives, so
+  // the checks wait until this block has seen its reset. The flag feeds
+  // nothing but assertions.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       for (int k = 0; k < ENTRIES; k++) begin
         assert (takes[k] != 9'd0 && (takes[k] & (takes[k] - 9'd1)) == 9'd0);
       end

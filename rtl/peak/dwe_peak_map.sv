@@ -61,9 +61,20 @@ module dwe_peak_map (
     read_data <= macro_data;
   end
 
+  // A random power-up state can break these before the reset arrives, so
+  // the checks wait until this block has seen its reset. The flag feeds
+  // nothing but assertions.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(read && write != 4'd0));
     end
   end

@@ -149,9 +149,20 @@ module dwe_peak_sequencer (
     end
   end
 
+  // A random power-up state can break these before the reset arrives, so
+  // the checks wait until this block has seen its reset. The flag feeds
+  // nothing but assertions.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       if (map_beat) begin
         assert (phase == MAP && !ended && beat == write_count[7:0]);
       end
