@@ -97,9 +97,21 @@ set outputs [get_ports {reg_ack reg_rdata}]
 set_output_delay {*}$register -max 4500 $outputs
 set_output_delay {*}$register -min 0 $outputs
 
-# South edge, scan chains and enable on clk, 40% of the period on each side
+# South edge, scan enable and the clk chains, 40% of the period on each side
 set scan_budget [expr {$clk_period * 2 / 5}]
-set_input_delay {*}$core -max $scan_budget [get_ports {scan_en scan_in}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$core -max $scan_budget [get_ports scan_out]
-set_output_delay {*}$core -min 0 [get_ports scan_out]
+set core_chains {}
+for {set chain 0} {$chain < 24} {incr chain} {
+  lappend core_chains $chain
+}
+set inputs [get_ports [concat scan_en [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]]
+set_input_delay {*}$core -max $scan_budget $inputs
+set_input_delay {*}$core -min 0 $inputs
+set outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
+set_output_delay {*}$core -max $scan_budget $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# South edge, the clk_reg chain on its own clock
+set_input_delay {*}$register -max 4000 [get_ports {scan_in[24]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[24]}]
+set_output_delay {*}$register -max 4000 [get_ports {scan_out[24]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[24]}]
