@@ -219,6 +219,10 @@ A failed tile gives only the map beats of its final pass that were taken at
 the ingress before the error, then its summary. ``eg_last`` is 0 on every
 other beat.
 
+While ``eg_ready`` stays high, the list beats follow the map without a gap of
+more than one cycle, and the summary beat is offered at most 11 cycles after
+the last map beat was taken.
+
 Map beat
 ~~~~~~~~
 
@@ -611,6 +615,9 @@ the top's synchronized core reset, already registered once at the top.
      - as top
      -
      - the egress port
+
+A lane's ``res_close`` is 0 whenever its ``res_valid`` is 0. The data
+fields of ``res_*`` hold their last value while ``res_valid`` is 0.
 
 ``ctl_*`` are set by the top when a tile's first final-pass beat or its close
 marker leaves the ingress, and hold until ``sts_done``. By the output rule they
