@@ -219,9 +219,8 @@ A failed tile gives only the map beats of its final pass that were taken at
 the ingress before the error, then its summary. ``eg_last`` is 0 on every
 other beat.
 
-While ``eg_ready`` stays high, the list beats follow the map without a gap of
-more than one cycle, and the summary beat is offered at most 11 cycles after
-the last map beat was taken.
+While ``eg_ready`` stays high, the summary beat is offered at most 11 cycles
+after the last map beat was taken.
 
 Map beat
 ~~~~~~~~
