@@ -1,6 +1,7 @@
 {
   "top": "dwe_peak",
   "files": [
+    "rtl/common/dwe_check_arm.sv",
     "rtl/common/dwe_clock_gate.sv",
     "rtl/common/dwe_sync.sv",
     "rtl/common/dwe_reset_sync.sv",

@@ -59,6 +59,15 @@ module dwe_lane_records #(
   logic [1:0][7:0]  bank_addr;
   logic [WIDTH-1:0] bank_rdata [2];
 
+
+  // Checks wait for the reset
+  logic checks_on;
+
+  dwe_check_arm u_check_arm (
+    .clk  (clk),
+    .rst  (rst),
+    .armed(checks_on)
+  );
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assign bank_read[b] = read_request & (read_bank == 1'(b));
     assign bank_write[b] = write_request & (write_bank == 1'(b));
@@ -77,13 +86,13 @@ module dwe_lane_records #(
     end
 
     // Each macro of a bank shares its enable, so this covers every macro
-    a_one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    a_one_access : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
       !(bank_read[b] && bank_write[b]));
   end
 
   // The next read of an address comes a pass after its write, so the two
   // never meet in one cycle
-  a_read_before_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  a_read_before_write : assert property (@(posedge clk) disable iff (rst !== 1'b0 || !checks_on)
     !(read_request && write_request && read_addr == write_addr));
 
   // Read data register (edge 5)

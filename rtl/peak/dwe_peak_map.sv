@@ -61,16 +61,14 @@ module dwe_peak_map (
     read_data <= macro_data;
   end
 
-  // A random power-up state can break these before the reset arrives, so
-  // the checks wait until this block has seen its reset. The flag feeds
-  // nothing but assertions.
-  logic checks_on = 1'b0;
+  // Checks wait for the reset
+  logic checks_on;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      checks_on <= 1'b1;
-    end
-  end
+  dwe_check_arm u_check_arm (
+    .clk  (clk),
+    .rst  (rst),
+    .armed(checks_on)
+  );
 
   // Checks
   always_ff @(posedge clk) begin
