@@ -64,3 +64,5 @@ FOUR_STATE_RUNS ?= $(TB_RUNS)
 four-state: $(TB_BUILD)/files.f
 	python3 tests/four_state.py --runs "$(FOUR_STATE_RUNS)" --logs $(TB_BUILD)/logs -- \
 	  $(SIM_BENCH) +period_ns=$(TB_PERIOD_NS)
+
+include tb/lane/lane.mk
