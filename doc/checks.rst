@@ -26,6 +26,12 @@ extracted parasitics, so the timer estimates them from the placement, and its
 clock tree is not built yet: placed figures only show that a script runs.
 Everything is written under ``build/checks``.
 
+The clock and flat sessions run in OpenSTA, which times as sign-off does.
+The layout tool's own timer is about six times faster (40 s for the whole
+set against 8 minutes) and serves for a first look
+(``CHECK_TIMER='$(PNR_TCL)'``), but on the same lane it read the setup WNS
+13 ps short of sign-off's and a flat hold 3 ps long.
+
 .. list-table::
    :header-rows: 1
 

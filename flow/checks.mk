@@ -14,6 +14,13 @@ check_def = $(if $(filter signoff,$(call check_stage,$(1))),$(BUILD)/signoff/$(1
 check_view = $(BUILD)/flow/$(if $(filter placed,$(call check_stage,$(1))),abstract,views)/$(1).lef
 check_stages = $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_stage,$(level)))
 
+# Timer of the clock and flat sessions. The layout tool's own timer read the
+# lane's setup 13 ps short of sign-off's and a flat hold 3 ps long, so
+# OpenSTA times them, and the layout tool (CHECK_TIMER='$(PNR_TCL)', about
+# six times faster) serves for a first look. Placed levels get their
+# parasitics estimated by the layout tool either way.
+CHECK_TIMER ?= sta -no_init -threads $(THREADS) -exit
+
 # Libraries of the two timing corners
 CHECK_LIBS_SS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 CHECK_LIBS_FF = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
@@ -58,9 +65,10 @@ check-layers:
 check-clocks:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/check_clocks.py --build $(BUILD) \
 		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
-		--pnr '$(PNR_TCL)' --work $(CHECK_DIR)/clocks
+		--timer '$(CHECK_TIMER)' --estimator '$(PNR_TCL)' --work $(CHECK_DIR)/clocks
 
 flat-timing:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/flat_timing.py --build $(BUILD) \
 		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
-		--pnr '$(PNR_TCL)' --work $(CHECK_DIR)/flat --table $(CHECK_DIR)/flat/flat_timing.csv
+		--timer '$(CHECK_TIMER)' --estimator '$(PNR_TCL)' --work $(CHECK_DIR)/flat \
+		--table $(CHECK_DIR)/flat/flat_timing.csv

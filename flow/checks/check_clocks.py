@@ -73,7 +73,8 @@ def main():
     parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
     parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
     parser.add_argument("--constraints", default="constraints")
-    parser.add_argument("--pnr", required=True, help="timer command that runs a Tcl script")
+    parser.add_argument("--timer", required=True, help="command that runs a timer Tcl script")
+    parser.add_argument("--estimator", help="command that estimates a placed level's parasitics")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -81,7 +82,8 @@ def main():
     libs = {"SS": args.libs_SS, "FF": args.libs_FF}
     stages = dict(s.split("=") for s in args.stages)
     try:
-        sources = {level: sessions.Sources(args.build, level, stages[level], args.pnr, args.work, libs)
+        sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
+                                          args.work, libs)
                    for level in ("dwe_lane", "dwe_peak", "dwe_top")}
     except sessions.Missing as missing:
         print(f"FAIL  input missing: {missing}")
@@ -97,7 +99,7 @@ def main():
             source = sources[level]
             sdc = os.path.join(args.constraints, f"{level}.sdc")
             for corner in sessions.CORNERS:
-                result = sessions.session(args.pnr, args.work, f"{level}_{corner}", level, libs[corner],
+                result = sessions.session(args.timer, args.work, f"{level}_{corner}", level, libs[corner],
                                           [source.netlist], [("-", source.spef(corner))], sdc,
                                           "func", corner)
                 for clock, arrivals in by_clock(result["registers"]).items():
@@ -109,7 +111,7 @@ def main():
         sdc = os.path.join(args.constraints, "dwe_top.sdc")
         pins = [f"{instance}/clk" for instance in INSTANCES]
         for corner in sessions.CORNERS:
-            result = sessions.session(args.pnr, args.work, f"dwe_top_{corner}", "dwe_top",
+            result = sessions.session(args.timer, args.work, f"dwe_top_{corner}", "dwe_top",
                                       libs[corner] + top.view_libs(corner), [top.netlist],
                                       [("-", top.spef(corner))], sdc, "func", corner, pins=pins)
             for clock, arrivals in by_clock(result["registers"]).items():
@@ -123,7 +125,7 @@ def main():
         netlists = [top.netlist] + [sources[level].netlist for level in sessions.PARTITIONS]
         for corner in sessions.CORNERS:
             spefs = [("-", top.spef(corner))] + [(i, sources[l].spef(corner)) for i, l in INSTANCES.items()]
-            result = sessions.session(args.pnr, args.work, f"flat_{corner}", "dwe_top", libs[corner],
+            result = sessions.session(args.timer, args.work, f"flat_{corner}", "dwe_top", libs[corner],
                                       netlists, spefs, sdc, "func", corner)
             grouped = defaultdict(list)
             for clock, pin, cell, time in result["registers"]:

@@ -24,7 +24,8 @@ def main():
     parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
     parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
     parser.add_argument("--sdc", default="constraints/dwe_top.sdc")
-    parser.add_argument("--pnr", required=True, help="timer command that runs a Tcl script")
+    parser.add_argument("--timer", required=True, help="command that runs a timer Tcl script")
+    parser.add_argument("--estimator", help="command that estimates a placed level's parasitics")
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", required=True, help="CSV written here")
     args = parser.parse_args()
@@ -33,7 +34,8 @@ def main():
     libs = {"SS": args.libs_SS, "FF": args.libs_FF}
     stages = dict(s.split("=") for s in args.stages)
     try:
-        sources = {level: sessions.Sources(args.build, level, stages[level], args.pnr, args.work, libs)
+        sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
+                                          args.work, libs)
                    for level in ("dwe_top",) + sessions.PARTITIONS}
     except sessions.Missing as missing:
         print(f"FAIL  input missing: {missing}")
@@ -51,7 +53,7 @@ def main():
             for corner in sessions.CORNERS:
                 spefs = [("-", sources["dwe_top"].spef(corner))] + \
                     [(i, sources[level].spef(corner)) for i, level in instances.items()]
-                result = sessions.session(args.pnr, args.work, f"flat_{mode}_{corner}", "dwe_top",
+                result = sessions.session(args.timer, args.work, f"flat_{mode}_{corner}", "dwe_top",
                                           libs[corner], netlists, spefs, args.sdc, mode, corner, GROUPS)
                 summary = result["summary"]
                 rows.append({"mode": mode, "corner": corner, "instance": "dwe_top", "ports": "all",

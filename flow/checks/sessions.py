@@ -22,11 +22,11 @@ def need(path):
 class Sources:
     """Where a level's netlist, parasitics and views come from at one stage."""
 
-    def __init__(self, build, level, stage, pnr, work, libs):
+    def __init__(self, build, level, stage, estimator, work, libs):
         self.build = build
         self.level = level
         self.stage = stage
-        self.pnr = pnr
+        self.estimator = estimator
         self.work = work
         self.libs = libs
         results = os.path.join(build, "flow", level, "results", "asap7", level, "base")
@@ -63,7 +63,7 @@ class Sources:
                 "CHECK_RC": os.path.join(os.path.dirname(HERE), "set_rc.tcl"),
                 "CHECK_OUT": path,
             }
-            run_tool(self.pnr, os.path.join(HERE, "estimate_parasitics.tcl"), environment,
+            run_tool(self.estimator, os.path.join(HERE, "estimate_parasitics.tcl"), environment,
                      os.path.join(self.work, f"{self.level}.estimate.log"))
             self.spefs = {c: need(path) for c in CORNERS}
         return self.spefs[corner]
@@ -74,8 +74,8 @@ class Sources:
         return f"{self.level}: {self.stage}, {os.path.relpath(self.netlist, self.build)}, {parasitics}"
 
 
-def run_tool(pnr, script, environment, log):
-    command = shlex.split(pnr) + [script]
+def run_tool(timer, script, environment, log):
+    command = shlex.split(timer) + [script]
     # The layout flow's switch would leave scan_en free in both modes
     inherited = {k: v for k, v in os.environ.items() if k not in ("SDC_FREE_SCAN_EN", "SDC_MODE")}
     with open(log, "w") as text:
@@ -85,7 +85,7 @@ def run_tool(pnr, script, environment, log):
         raise RuntimeError(f"timer exit {run.returncode}, see {log}")
 
 
-def session(pnr, work, name, top, libs, netlists, spefs, sdc, mode, corner, groups=(), pins=()):
+def session(timer, work, name, top, libs, netlists, spefs, sdc, mode, corner, groups=(), pins=()):
     """Run the timer once and read back its summary, port groups and clock arrivals."""
     out = os.path.join(work, name)
     environment = {
@@ -100,7 +100,7 @@ def session(pnr, work, name, top, libs, netlists, spefs, sdc, mode, corner, grou
         "CHECK_GROUPS": " ".join(f"{instance} {pattern}" for instance, pattern in groups),
         "CHECK_CLOCK_PINS": " ".join(pins),
     }
-    run_tool(pnr, os.path.join(HERE, "timing.tcl"), environment, out + ".log")
+    run_tool(timer, os.path.join(HERE, "timing.tcl"), environment, out + ".log")
 
     result = {"summary": {}, "groups": [], "registers": [], "pins": {}, "ports": {}}
     with open(out + ".summary") as text:
