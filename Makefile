@@ -34,3 +34,8 @@ signoff-quick:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff_quick/$$level || exit 1; \
 	done
+
+# The top's IR-drop run must load every partition with its own power
+.PHONY: check-partition-power
+check-partition-power:
+	python3 flow/checks/check_partition_power.py --report build/signoff/dwe_top/report.json
