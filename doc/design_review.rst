@@ -27,31 +27,32 @@ are named by their plusargs (``tb/README.rst``).
      - One bank tag flop per record address. A read goes to the tagged bank,
        the write of the same cycle to the other one, and the tag follows the
        write.
-     - Lane assertions (no bank sees a read and a write in one cycle, no
-       macro two accesses) over back-to-back passes with and without
-       bubbles; workload ``update_rate``.
+     - Lane assertions ``a_one_access`` and ``a_read_before_write`` in
+       every run (``workload``, ``fullscale``, ``backpressure`` and
+       ``mixed`` with bubbles) and in the lane bench; ``workload``
+       ``update_rate`` of 4.000.
    * - R2
      - The latency table missed the macro's own clock edge: a read issued at
        edge E is captured at E+1 and registered at E+2, so 14 stages are
        really 15.
      - low
      - Table corrected to 15 stages, 2 in reserve.
-     - Workload ``latency_cycles`` (at most 17).
+     - ``workload`` ``latency_cycles`` of 15 (at most 17).
    * - R3
      - One ``eg_ready`` drop at map beat 0 of a final pass blocked the egress
        for a whole pass, since readback needs cycles without map writes.
      - low
      - An 8-beat egress buffer absorbs short stalls; readback only on
        overflow.
-     - Backpressure run with short and long drops in every output phase.
+     - ``backpressure``: short and long drops in every output phase.
    * - R4
      - A synchronous reset does not reach a flop behind a closed clock gate,
        so ``eg_valid`` could stay high through a reset with ``eg_ready`` low.
      - medium
      - ``dwe_clock_gate`` ORs the registered reset into its enable; the
        minimum reset length counts the gate's latch.
-     - Core reset with ``eg_ready`` held low across it and with stalled
-       lanes.
+     - ``resets``: core reset with ``eg_ready`` held low across it and with
+       the readback stalled.
    * - R5
      - A core reset 3 ns after the core had loaded the read data and raised
        acknowledge cleared both, so the host took zero or changing data, or
@@ -60,8 +61,9 @@ are named by their plusargs (``tb/README.rst``).
      - The core's acknowledge and read-data holding registers clear only once
        the request has fallen; no access starts while either domain is in
        reset.
-     - Core reset in every core cycle of a register transfer window, and a
-       register-port reset likewise, each followed by an access.
+     - ``resetwindow``: a core reset in each of 96 core cycles of a read and
+       of a write, then a register-port reset likewise; ``resets`` for the
+       access in the first cycle after each reset.
    * - R6
      - Framing on the ingress's own count, one lost beat shifted every later
        tile by one beat; a mismatch could also show in the previous tile's
@@ -69,16 +71,17 @@ are named by their plusargs (``tb/README.rst``).
      - medium
      - The tag {tile, symbol, beat} is checked on every beat; a failed tile
        closes with its own summary and status is held per tile.
-     - Tag-error run: dropped and repeated beats, wrong tile, symbol count
-       that disagrees with the stream.
+     - ``tagerrors``: dropped and repeated beats, wrong tile, too few and
+       too many symbols.
    * - R7
      - The platform SRAM models OR a write into the old word, so a record
        written at symbols 0 and 2 read back as their OR.
      - medium
      - The project's own macro models replace the word; every macro output
        is registered in the cycle after its read.
-     - Tiles of 4 or more symbols whose records change sign, and an aiding
-       rewrite that clears bits, on RTL and netlists.
+     - ``aiding`` (rewrite that clears bits), ``corners`` and ``fullscale``
+       (records that change sign), on RTL and in sign-off's gate-level runs
+       of both netlists.
    * - R8
      - Empty list entries reset to metric 0 and cell 0 made an all-zero tile
        list cell 0 32 times; the stale-threshold filter is unsafe across a
@@ -86,14 +89,14 @@ are named by their plusargs (``tb/README.rst``).
      - low
      - A valid bit is the top sort key; the threshold pipeline is cleared
        with the list.
-     - All-zero tile, equal-metric tile, and back-to-back tiles whose second
-       has lower metrics.
+     - ``corners``: all-zero tile, equal metrics, a weak tile after a strong
+       one.
    * - R9
      - The lane's 2,100 scan flops and hold buffers made a 136 x 114 um lane
        start at 54% instead of 52%.
      - low
      - Sizes are set from the trial synthesis counts.
-     - Floorplan check at placement.
+     - ``flow/check_floorplan.py`` on every placed level (CI on the lane).
    * - S1
      - After a mismatch with no tile queued, the next tile's first beat was
        dropped before the host queued it, and the tile then hung. It was also
@@ -102,14 +105,15 @@ are named by their plusargs (``tb/README.rst``).
      - With no next tile queued, beats are held (``ig_ready`` falls) instead
        of dropped, and the mismatching beat is the first one compared with
        the next tile's first tag.
-     - Tag-error run, both orders.
+     - ``tagrecover``, both orders.
    * - S2
      - With ``eg_ready`` low from the first map beat and a 50-cycle ingress
        gap after beat 29, readback found cycles without a map write and read
        addresses not yet written, sending the previous tile's map.
      - medium
      - Readback reads only addresses below this pass's write count.
-     - Backpressure run with the stalled final pass and the ingress gap.
+     - ``backpressure``: stall from the first map beat with a 50-cycle
+       ingress pause after beat 29.
    * - S3
      - A core reset cleared the request synchronizer, so the core saw the
        request fall while it was high: a finished read returned cleared data,
@@ -117,7 +121,7 @@ are named by their plusargs (``tb/README.rst``).
      - medium
      - The request synchronizer is not on the core reset; its delay counts
        in the minimum reset length.
-     - Core reset in every core cycle of a register transfer window.
+     - ``resetwindow``.
    * - S4
      - A mismatch at beat 100 of the final symbol came after about 85 map
        beats had been sent, so a summary-only close was impossible, and
@@ -126,7 +130,7 @@ are named by their plusargs (``tb/README.rst``).
      - A close marker follows the last good beat down the pipeline; the
        output is the map beats before the error, then the failed summary, no
        list.
-     - Tag-error run with a final-symbol mismatch.
+     - ``tagerrors``: wrong symbol field at beat 100 of the final symbol.
    * - S5
      - Block scaling by a plain right shift biases every value by about half
        an LSB, which builds up coherently over 256 symbols (+8/-8 with shift 4
@@ -134,8 +138,8 @@ are named by their plusargs (``tb/README.rst``).
      - medium
      - Round to nearest, halves away from zero, before the symmetric
        saturation, in the RTL and the reference model.
-     - Model unit test and the scaling run (+8/-8 over known symbols gives
-       metric 0).
+     - Model unit tests and ``corners`` (+8/-8 over known symbols at shift
+       4 gives metric 0).
    * - S6
      - The top's IR-drop run had no stated load for the partitions, so the
        M8-M9 mesh could pass while the real total drop exceeded 3%.
@@ -143,5 +147,6 @@ are named by their plusargs (``tb/README.rst``).
      - At the top, each hardened partition counts with the power of its own
        workload run, and a top run in which a partition carries no load
        fails.
-     - Top sign-off power and IR drop, with the project's check that every
-       partition carries its own run's power.
+     - Top sign-off ``power`` and ``ir``, and
+       ``make check-partition-power``, which fails when a partition carries
+       no power of its own.
