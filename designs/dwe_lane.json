@@ -22,34 +22,26 @@
     "sync": true
   },
   "bench": {
-    "top": "dwe_tb",
+    "top": "dwe_lane_tb",
     "files": [
-      "rtl/common/dwe_sram_256x32.sv",
-      "rtl/common/dwe_sram_256x64.sv",
-      "rtl/peak/*.sv",
-      "rtl/top/*.sv",
-      "tb/dwe_tb_pkg.sv",
-      "tb/dwe_tb.sv"
+      "tb/lane/dwe_lane_tb_pkg.sv",
+      "tb/lane/dwe_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lane"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=backpressure",
+      "+test=tiles",
       "+test=fullscale",
-      "+test=aiding",
-      "+test=corners",
-      "+test=tagerrors",
-      "+test=tagrecover",
+      "+test=extremes",
+      "+test=close",
       "+test=resets",
-      "+test=resetwindow",
-      "+test=registers",
+      "+test=bubbles",
       "+test=mixed"
     ],
-    "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
