@@ -17,7 +17,7 @@ define backend_level
 $(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/config.mk \
 		$(wildcard flow/$(1)/clock_*.tcl)
 
-$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb flow/port_buffers.tcl
 	rm -f $$@
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/3_place.odb \

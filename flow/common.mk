@@ -37,10 +37,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
-# Flat timing reads hold inside a partition a few ps worse than the
-# partition's own run, so repair keeps 5 ps in hand (ps, the library unit)
-export HOLD_SLACK_MARGIN = 5
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition's own run. Repair keeps 8 ps in hand (ps, the library unit), which
+# sign-off reads as about 5 ps once the routes are extracted.
+export HOLD_SLACK_MARGIN = 8
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl

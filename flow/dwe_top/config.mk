@@ -24,6 +24,8 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk clk_reg
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/dwe_top/clock_root.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/dwe_top/clock_partitions.tcl
+# No level above reads the top's hold worse than it does
+export HOLD_SLACK_MARGIN = 5
 
 # Routing
 export MAX_ROUTING_LAYER = M7
