@@ -81,26 +81,14 @@ foreach partition $partitions {
 set targets [dict create dwe_lane $lane_latency \
   dwe_peak [expr {$lane_latency + [dict get $pin_latency dwe_peak] - [dict get $pin_latency dwe_lane]}]]
 
-# Delay buffers at each pin until it reaches its target
-foreach partition $partitions {
-  lassign $partition name master
-  set target [dict get $targets $master]
-  set box [[[$block findInst $name] findITerm clk] getBBox]
-  set pin_place [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
-  for {set steps 0} {$steps < 40 && [arrival $name/clk] < $target - $tolerance} {incr steps} {
-    set step [insert_buffer -buffer_cell $step_cell -load_pins [list $name/clk] \
-      -location $pin_place -buffer_name clkbuf_delay -net_name clknet_delay]
-    set_dont_touch $step
-    update_timing
-  }
-}
-
 # Register tree: delay buffers beside the root until the mean arrival at
-# the top's registers meets the mean arrival at the partitions' registers
+# the top's registers meets the mean arrival at the partitions' registers.
+# This runs ahead of the pins' own delays, as it lightens the root's load
+# and brings the partition pins a few ps earlier.
 set partition_arrival 0.0
 foreach partition $partitions {
   lassign $partition name master
-  set partition_arrival [expr {$partition_arrival + [arrival $name/clk] + [view_tree_latency $master]}]
+  set partition_arrival [expr {$partition_arrival + [dict get $targets $master] + [view_tree_latency $master]}]
 }
 set partition_arrival [expr {$partition_arrival / [llength $partitions]}]
 
@@ -121,6 +109,20 @@ for {set steps 0} {$steps < 40 && [register_arrival] < $partition_arrival - $tol
     -location [location $root] -buffer_name clkbuf_delay -net_name clknet_delay]
   set_dont_touch $step
   update_timing
+}
+
+# Delay buffers at each pin until it reaches its target
+foreach partition $partitions {
+  lassign $partition name master
+  set target [dict get $targets $master]
+  set box [[[$block findInst $name] findITerm clk] getBBox]
+  set pin_place [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+  for {set steps 0} {$steps < 40 && [arrival $name/clk] < $target - $tolerance} {incr steps} {
+    set step [insert_buffer -buffer_cell $step_cell -load_pins [list $name/clk] \
+      -location $pin_place -buffer_name clkbuf_delay -net_name clknet_delay]
+    set_dont_touch $step
+    update_timing
+  }
 }
 
 foreach partition $partitions {
