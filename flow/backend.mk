@@ -14,7 +14,7 @@ top_views = $(foreach level,dwe_lane dwe_peak,$(FLOW_VIEWS)/$(level).lef)
 # Per level: a stage runs again when a script or setting that it reads
 # changes, and each stage keeps its database
 define backend_level
-$(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/config.mk \
+$(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/config.mk tools/pnr.mk \
 		$(wildcard flow/$(1)/clock_*.tcl)
 
 $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb flow/port_buffers.tcl

@@ -36,7 +36,6 @@ export POST_CTS_TCL = $(FLOW_DIR)/sram_clock_attach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 25
 # Flat timing reads hold inside a partition 4 to 6 ps worse than the
 # partition's own run. Repair keeps 8 ps in hand (ps, the library unit), which
 # sign-off reads as about 5 ps once the routes are extracted.
