@@ -49,9 +49,9 @@ Clocks
 ------
 
 Every flop lies within 20 ps of its level's mean arrival at both corners,
-alone and flat. The partitions' clock pins, from the top with the partitions' views (top)
-and flat from each instance's mean register arrival (flat), are these, in ps
-at SS:
+alone and flat. The partitions' clock pins, from the top with the
+partitions' views (top) and flat from each instance's mean register arrival
+(flat), are these, in ps at SS:
 
 .. list-table::
    :header-rows: 1
