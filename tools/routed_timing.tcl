@@ -1,0 +1,7 @@
+# Hold repaired once more on extracted wires after detailed routing, with
+# the routes mended where cells were added.
+#
+# Repair at global routing aims at estimated wires. In the congested peak
+# sign-off read the worst hold 5 ps under the flow's own figure, and 6 ps
+# here leaves the partitions 4 to 6 ps at sign-off.
+repair_routed_timing -hold_margin 6 -extract_args [list -ext_model_file $::env(RCX_RULES)]
