@@ -20,8 +20,12 @@ $(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/
 $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb flow/port_buffers.tcl
 	rm -f $$@
 
+$(call flow_results,$(1))/5_2_route.odb: $(call flow_results,$(1))/5_1_grt.odb tools/routed_timing.tcl
+	rm -f $$@
+
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/3_place.odb \
-		$(call flow_results,$(1))/4_1_cts.odb $(call flow_results,$(1))/5_1_grt.odb
+		$(call flow_results,$(1))/4_1_cts.odb $(call flow_results,$(1))/5_1_grt.odb \
+		$(call flow_results,$(1))/5_2_route.odb
 	$$(call flow_stage,$(1)) route
 
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/5_route.odb

@@ -17,3 +17,6 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk
 
 # Routing
 export MAX_ROUTING_LAYER = M5
+# Hold repaired once more on the extracted routes, so that 4 to 6 ps stay
+# inside the partition when the chip is timed flat
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_timing.tcl
