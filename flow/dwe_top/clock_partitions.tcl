@@ -70,21 +70,24 @@ set_propagated_clock [all_clocks]
 update_timing
 
 # The lanes share one latency, the longest that any of them reaches if it is
-# above the constraints' own
-set lane_latency [dict get $pin_latency dwe_lane]
-foreach partition $partitions {
-  lassign $partition name master
-  if {$master eq "dwe_lane"} {
-    set lane_latency [expr {max($lane_latency, [arrival $name/clk])}]
+# above the constraints' own, and the peak keeps its place behind them
+proc pin_targets {partitions pin_latency} {
+  set lane_latency [dict get $pin_latency dwe_lane]
+  foreach partition $partitions {
+    lassign $partition name master
+    if {$master eq "dwe_lane"} {
+      set lane_latency [expr {max($lane_latency, [arrival $name/clk])}]
+    }
   }
+  set peak_latency [expr {$lane_latency + [dict get $pin_latency dwe_peak] - [dict get $pin_latency dwe_lane]}]
+  return [dict create dwe_lane $lane_latency dwe_peak $peak_latency]
 }
-set targets [dict create dwe_lane $lane_latency \
-  dwe_peak [expr {$lane_latency + [dict get $pin_latency dwe_peak] - [dict get $pin_latency dwe_lane]}]]
+set targets [pin_targets $partitions $pin_latency]
 
 # Register tree: delay buffers beside the root until the mean arrival at
 # the top's registers meets the mean arrival at the partitions' registers.
-# This runs ahead of the pins' own delays, as it lightens the root's load
-# and brings the partition pins a few ps earlier.
+# This runs ahead of the pins' own delays, as it changes the root's load
+# and so the time at which every branch starts.
 set partition_arrival 0.0
 foreach partition $partitions {
   lassign $partition name master
@@ -111,7 +114,9 @@ for {set steps 0} {$steps < 40 && [register_arrival] < $partition_arrival - $tol
   update_timing
 }
 
-# Delay buffers at each pin until it reaches its target
+# Delay buffers at each pin until it reaches its target, taken again now
+# that the register tree has changed the root's load
+set targets [pin_targets $partitions $pin_latency]
 foreach partition $partitions {
   lassign $partition name master
   set target [dict get $targets $master]
