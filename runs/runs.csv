@@ -10,3 +10,20 @@ place-08,db8771d,dwe_top,3_place,-34.0,-380.4,15.9,1,,838.3,
 place-09,12e4e4d,dwe_top,3_place,23.6,0.0,14.9,1,,818.9,6.9
 check-10,12e4e4d,dwe_lane,3_place,,,,,,,
 place-11,2b66abd,dwe_top,3_place,83.7,0.0,15.3,7,,818.6,6.9
+route-12,ed2f758,dwe_lane,6_final,58.5,0.0,3.6,2,0,,
+signoff-13,ed2f758,dwe_lane,signoff,63.2,0.0,3.7,,0,2331.8,
+signoff-15,5170627,dwe_lane,signoff,102.2,0.0,2.7,,0,2151.5,54.5
+signoff-16,5170627,dwe_peak,signoff,52.0,0.0,3.1,,0,2676.7,57.8
+signoff-17,5170627,dwe_top,signoff,-3640.1,-6936.1,4.7,,36026,1188.1,85.1
+route-18,1bf65f5,dwe_lane,6_final,88.5,0.0,6.8,11,0,2218.9,54.5
+route-18,1bf65f5,dwe_peak,6_final,22.8,0.0,3.3,3413,0,2760.5,58.2
+route-18,1bf65f5,dwe_top,6_final,-97.4,-10171.1,7.6,0,0,1249.7,85.1
+signoff-19,1bf65f5,dwe_lane,signoff,93.0,0.0,8.5,,0,2161.4,54.5
+signoff-20,1bf65f5,dwe_peak,signoff,38.0,0.0,2.6,,0,2707.6,58.2
+signoff-21,1bf65f5,dwe_top,signoff,23.1,0.0,7.3,,0,1133.0,85.1
+route-22,02b1c37,dwe_lane,6_final,88.5,0.0,6.8,11,0,2218.9,54.5
+route-22,02b1c37,dwe_peak,6_final,22.8,0.0,6.3,3413,0,2760.6,58.2
+route-22,9ae752c,dwe_top,6_final,-89.3,-10173.7,6.8,0,0,1258.4,85.1
+signoff-23,02b1c37,dwe_lane,signoff,93.0,0.0,8.5,,0,2161.4,54.5
+signoff-24,02b1c37,dwe_peak,signoff,35.1,0.0,5.3,,0,2707.7,58.2
+signoff-25,9ae752c,dwe_top,signoff,22.3,0.0,6.6,,0,1141.7,85.1
