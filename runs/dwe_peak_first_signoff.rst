@@ -12,15 +12,15 @@ Congestion
 ----------
 
 The peak is the crowded level. Global routing after the clock tree ends
-with about 2,000 gcell edges over the adjusted capacity, on M3 and M5, the
-vertical layers of the 22.7 um logic strip. None is short of free tracks, so
-detailed routing goes ahead, and it closes with no violation::
-
-  [INFO GRT-9010] 2317 gcell edges exceed the adjusted capacity by 3413 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (23.9, 41.0) (26.2, 43.3) um: 136% of what detailed routing can fill; 17.6% of the die is above 100%.
+with 2,317 gcell edges over the adjusted capacity, by 3,413 tracks in all,
+on M3 and M5, the vertical layers of the 22.7 um logic strip. None is short
+of free tracks, so detailed routing goes ahead, and it closes with no
+violation. The tightest spot, at (24, 41) um by the pins of the lowest map
+macro, asks for 136% of what detailed routing can fill, and 17.6% of the die
+is over 100%.
 
 One run of the same placement did end with edges short of tracks and
-stopped before detailed routing (``GRT-0116``). We tried a placement density
+stopped before detailed routing. We tried a placement density
 of 0.50 in place of 0.60, reasoning that the placer had packed the middle of
 the strip and left its ends empty. It brought the edges over capacity down
 by a third, but the sorter spread out and setup at global routing went from
