@@ -334,6 +334,32 @@ returns the word in the next cycle. Every macro output is registered in the
 cycle after its read. Timing through the macros carries a 10% derate for the
 typical-only views, and every figure that rests on them is an estimate.
 
+Floorplan and clocking
+----------------------
+
+The die is 356.4 x 236.6 um, 1.51 times as wide as tall. The lanes stand in
+two rows of two around a horizontal bus spine, lanes 2 and 3 mirrored so that
+every lane's pins face the spine, the peak fills a strip along the east edge
+and the top's logic and the aiding table a strip along the west edge. Ingress
+enters on the west edge and egress leaves on the east edge. The derivation of
+every size, channel and macro position is in ``doc/floorplan.rst``, and the
+partition port budgets with their one rebudget are in ``doc/budgets.rst``.
+
+``clk`` is distributed by one tree from the die centre. Each partition pin
+gets a branch of its own, the four lane pins are balanced to the one latency
+that the lane constraints assume, and the top's own registers are delayed to
+the mean arrival at the partitions' registers, so that every port path is
+timed between registers of nearly the same clock arrival. Inside each
+partition the SRAM clock pins hang on the register tree. ``clk_reg`` clocks
+only the register port front end and has a tree of its own.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit ``d030192``. A later RTL change needs a reason
+from a report, a review or a failing test, and goes through the same review
+as the plan.
+
 Sizing
 ------
 
