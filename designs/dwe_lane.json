@@ -24,6 +24,7 @@
   "bench": {
     "top": "dwe_lane_tb",
     "files": [
+      "tb/dwe_tb_common_pkg.sv",
       "tb/lane/dwe_lane_tb_pkg.sv",
       "tb/lane/dwe_lane_tb.sv"
     ],

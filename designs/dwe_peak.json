@@ -28,6 +28,7 @@
       "rtl/common/dwe_sram_256x64.sv",
       "rtl/lane/*.sv",
       "rtl/top/*.sv",
+      "tb/dwe_tb_common_pkg.sv",
       "tb/dwe_tb_pkg.sv",
       "tb/dwe_tb.sv"
     ],

@@ -40,6 +40,7 @@
   "bench": {
     "top": "dwe_tb",
     "files": [
+      "tb/dwe_tb_common_pkg.sv",
       "tb/dwe_tb_pkg.sv",
       "tb/dwe_tb.sv"
     ],

@@ -4,6 +4,7 @@ module dwe_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import dwe_tb_common_pkg::*;
   import dwe_tb_pkg::*;
 
   localparam int SCRIPT_WORDS = 8192;
@@ -82,12 +83,8 @@ module dwe_tb;
   real period_ns;
 
   initial begin
-    period_ns = 1.0;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
+    period_ns = clock_period_ns();
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -170,9 +167,7 @@ module dwe_tb;
   logic [31:0] reg_rdata_seen = '0;
 
   function automatic void fail(string message);
-    $display("ERROR %s phase %0d, %0.1f ns, cycle %0d: %s", test_name, phase, $realtime, cycle, message);
-    $display("BENCH FAIL");
-    $finish;
+    finish_failed(test_name, phase, $realtime, cycle, message);
   endfunction
 
   // Core clock monitors
@@ -681,6 +676,31 @@ module dwe_tb;
     reg_get(REG_AID_HI, word[63:32]);
   endtask
 
+  // A read or write of AID_HI at word 0x40, with a reset of the core or of
+  // the register port offset core cycles after reg_req rises
+  task automatic access_across_reset(input bit write, input bit core, input int offset,
+                                     input logic [31:0] low, input logic [31:0] high,
+                                     output logic [31:0] data, output bit abandoned,
+                                     output logic [31:0] address);
+    reg_put(REG_AID_ADDR, 32'h40);
+    if (write) begin
+      reg_put(REG_AID_LO, low);
+    end
+    fork
+      reg_access(write, REG_AID_HI, high, data, abandoned);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (offset) @(posedge clk);
+        if (core) begin
+          core_reset_pulse(RESET_CYCLES, sb_index);
+        end else begin
+          reg_reset_pulse(REG_RESET_CYCLES);
+        end
+      end
+    join
+    reg_get(REG_AID_ADDR, address);
+  endtask
+
   task automatic sweep_core_reset(input bit write);
     logic [31:0] data;
     logic [31:0] address;
@@ -698,19 +718,7 @@ module dwe_tb;
     for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       low = 32'h1111_0000 | offset;
       high = 32'h2222_0000 | offset;
-      reg_put(REG_AID_ADDR, 32'h40);
-      if (write) begin
-        reg_put(REG_AID_LO, low);
-      end
-      fork
-        reg_access(write, REG_AID_HI, high, data, abandoned);
-        begin
-          wait (reg_req === 1'b1);
-          repeat (offset) @(posedge clk);
-          core_reset_pulse(RESET_CYCLES, sb_index);
-        end
-      join
-      reg_get(REG_AID_ADDR, address);
+      access_across_reset(write, 1'b1, offset, low, high, data, abandoned, address);
       if (!write) begin
         if (data == WORD_FORTY[63:32] && address == 32'd0) begin
           early++;
@@ -756,19 +764,7 @@ module dwe_tb;
     for (int offset = 0; offset < SWEEP_CYCLES; offset++) begin
       low = 32'h3333_0000 | offset;
       high = 32'h4444_0000 | offset;
-      reg_put(REG_AID_ADDR, 32'h40);
-      if (write) begin
-        reg_put(REG_AID_LO, low);
-      end
-      fork
-        reg_access(write, REG_AID_HI, high, data, abandoned);
-        begin
-          wait (reg_req === 1'b1);
-          repeat (offset) @(posedge clk);
-          reg_reset_pulse(REG_RESET_CYCLES);
-        end
-      join
-      reg_get(REG_AID_ADDR, address);
+      access_across_reset(write, 1'b0, offset, low, high, data, abandoned, address);
       if (address == 32'h40) begin
         dropped++;
         if (!abandoned) begin
@@ -953,9 +949,7 @@ module dwe_tb;
 
   // Main sequence
   initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
+    test_name = test_from_plusargs();
     $readmemh({"tests/cases/", test_name, ".hex"}, script);
     $readmemh({"tests/cases/", test_name, "_egress.hex"}, expected);
     script_length = int'(script[0]);

@@ -1,6 +1,8 @@
 // Testbench script operations, tile descriptors and the cell data generator
 package dwe_tb_pkg;
 
+  import dwe_tb_common_pkg::*;
+
   // Script operations, as written by model/gen_cases.py
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_DESC = 8'h01;
@@ -100,25 +102,6 @@ package dwe_tb_pkg;
     return desc;
   endfunction
 
-  function automatic logic [31:0] xorshift32(logic [31:0] value);
-    logic [31:0] h;
-    h = value;
-    h = h ^ (h << 13);
-    h = h ^ (h >> 17);
-    h = h ^ (h << 5);
-    return h;
-  endfunction
-
-  function automatic int clamp16(int value);
-    if (value > 32767) begin
-      return 32767;
-    end
-    if (value < -32768) begin
-      return -32768;
-    end
-    return value;
-  endfunction
-
   // Cell data: noise from xorshift32 seeded by the tile's seed, the symbol and
   // the cell, plus a signal on the cells that match sig_mask and sig_match.
   function automatic logic [31:0] cell_word(desc_t desc, logic [7:0] symbol, logic [9:0] cell_index);
@@ -133,39 +116,26 @@ package dwe_tb_pkg;
     int value_q;
 
     index = {14'd0, symbol, cell_index};
-    h = desc.seed ^ (index * 32'h9E3779B1);
-    if (h == 32'd0) begin
-      h = 32'h6D2B79F5;
-    end
-    h = xorshift32(xorshift32(h));
+    h = cell_hash(desc.seed, index);
 
-    if (desc.noise_off) begin
-      noise_i = 0;
-      noise_q = 0;
-    end else begin
-      noise_i = int'($signed(h[15:0])) >>> desc.noise_shift;
-      noise_q = int'($signed(h[31:16])) >>> desc.noise_shift;
-    end
+    noise_i = shifted_noise(int'($signed(h[15:0])), desc.noise_shift, desc.noise_off);
+    noise_q = shifted_noise(int'($signed(h[31:16])), desc.noise_shift, desc.noise_off);
 
     if (desc.pattern) begin
       pattern_word = symbol[0] ? desc.pattern_b : desc.pattern_a;
       signal_i = int'($signed(pattern_word[15:0]));
       signal_q = int'($signed(pattern_word[31:16]));
     end else begin
-      signal_i = int'($signed(desc.amp_i));
-      signal_q = int'($signed(desc.amp_q));
-      if (desc.dbits[symbol[4:0]]) begin
-        signal_i = -signal_i;
-        signal_q = -signal_q;
-      end
+      signal_i = data_signal(desc.amp_i, desc.dbits, symbol);
+      signal_q = data_signal(desc.amp_q, desc.dbits, symbol);
     end
     if ((cell_index & desc.sig_mask) != desc.sig_match) begin
       signal_i = 0;
       signal_q = 0;
     end
 
-    value_i = clamp16(noise_i + signal_i);
-    value_q = clamp16(noise_q + signal_q);
+    value_i = clamp(noise_i + signal_i, -32768, 32767);
+    value_q = clamp(noise_q + signal_q, -32768, 32767);
     return {value_q[15:0], value_i[15:0]};
   endfunction
 

@@ -10,7 +10,7 @@ TB_RTL_ALL := $(sort $(foreach dir,$(TB_RTL_DIRS),$(wildcard $(dir)/*.sv)))
 TB_RTL_FILES ?= $(filter %_pkg.sv,$(TB_RTL_ALL)) $(filter-out %_pkg.sv,$(TB_RTL_ALL))
 TB_MODEL_FILES ?= $(sort $(wildcard tb/models/*.sv))
 TB_TOP := dwe_tb
-TB_FILES := tb/dwe_tb_pkg.sv tb/dwe_tb.sv
+TB_FILES := tb/dwe_tb_common_pkg.sv tb/dwe_tb_pkg.sv tb/dwe_tb.sv
 TB_ALL_FILES = $(TB_MODEL_FILES) $(TB_RTL_FILES) $(TB_FILES)
 
 .PHONY: model-test cases sim-verilator sim-fourstate four-state

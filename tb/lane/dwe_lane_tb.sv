@@ -4,6 +4,7 @@ module dwe_lane_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import dwe_tb_common_pkg::*;
   import dwe_lane_tb_pkg::*;
 
   localparam int SCRIPT_WORDS = 4096;
@@ -64,12 +65,8 @@ module dwe_lane_tb;
   real period_ns;
 
   initial begin
-    period_ns = 1.0;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
+    period_ns = clock_period_ns();
+    forever #(period_ns / 2.0) clk = ~clk;
   end
 
   // Script and expected results
@@ -124,9 +121,7 @@ module dwe_lane_tb;
       return;
     end
     failed = 1'b1;
-    $display("ERROR %s phase %0d, %0.1f ns, cycle %0d: %s", test_name, phase, $realtime, cycle, message);
-    $display("BENCH FAIL");
-    $finish;
+    finish_failed(test_name, phase, $realtime, cycle, message);
   endfunction
 
   // Outputs after the last rising edge
@@ -415,9 +410,7 @@ module dwe_lane_tb;
       pipe_beat[stage] = '0;
       pipe_result[stage] = -1;
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
-    end
+    test_name = test_from_plusargs();
     $readmemh({"tests/cases/lane/", test_name, ".hex"}, script);
     $readmemh({"tests/cases/lane/", test_name, "_result.hex"}, results);
     script_length = int'(script[0]);

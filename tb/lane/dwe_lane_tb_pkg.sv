@@ -1,6 +1,8 @@
 // Lane testbench script operations, tile streams and the cell generator
 package dwe_lane_tb_pkg;
 
+  import dwe_tb_common_pkg::*;
+
   // Script operations, as written by model/gen_lane_cases.py
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_DESC = 8'h01;
@@ -45,25 +47,6 @@ package dwe_lane_tb_pkg;
     return stream;
   endfunction
 
-  function automatic logic [31:0] xorshift32(logic [31:0] value);
-    logic [31:0] h;
-    h = value;
-    h = h ^ (h << 13);
-    h = h ^ (h >> 17);
-    h = h ^ (h << 5);
-    return h;
-  endfunction
-
-  function automatic int clamp127(int value);
-    if (value > 127) begin
-      return 127;
-    end
-    if (value < -127) begin
-      return -127;
-    end
-    return value;
-  endfunction
-
   // Scaled cell of one beat: noise from xorshift32 seeded by the stream's
   // seed, the symbol and the beat, plus a signal on the beats that match
   // sig_mask and sig_match. Returns {Q, I}.
@@ -78,33 +61,20 @@ package dwe_lane_tb_pkg;
     int value_q;
 
     index = {16'd0, symbol, beat};
-    h = stream.seed ^ (index * 32'h9E3779B1);
-    if (h == 32'd0) begin
-      h = 32'h6D2B79F5;
-    end
-    h = xorshift32(xorshift32(h));
+    h = cell_hash(stream.seed, index);
 
-    if (stream.noise_off) begin
-      noise_i = 0;
-      noise_q = 0;
-    end else begin
-      noise_i = int'($signed(h[7:0])) >>> stream.noise_shift;
-      noise_q = int'($signed(h[15:8])) >>> stream.noise_shift;
-    end
+    noise_i = shifted_noise(int'($signed(h[7:0])), stream.noise_shift, stream.noise_off);
+    noise_q = shifted_noise(int'($signed(h[15:8])), stream.noise_shift, stream.noise_off);
 
-    signal_i = int'($signed(stream.amp_i));
-    signal_q = int'($signed(stream.amp_q));
-    if (stream.dbits[symbol[4:0]]) begin
-      signal_i = -signal_i;
-      signal_q = -signal_q;
-    end
+    signal_i = data_signal(stream.amp_i, stream.dbits, symbol);
+    signal_q = data_signal(stream.amp_q, stream.dbits, symbol);
     if ((beat & stream.sig_mask) != stream.sig_match) begin
       signal_i = 0;
       signal_q = 0;
     end
 
-    value_i = clamp127(noise_i + signal_i);
-    value_q = clamp127(noise_q + signal_q);
+    value_i = clamp(noise_i + signal_i, -127, 127);
+    value_q = clamp(noise_q + signal_q, -127, 127);
     return {value_q[7:0], value_i[7:0]};
   endfunction
 

@@ -5,7 +5,7 @@ LANE_TB_RUNS ?= workload tiles fullscale extremes close resets bubbles mixed
 LANE_TB_RTL_FILES ?= $(sort $(filter-out %_256x32.sv %_256x64.sv,$(wildcard rtl/common/*.sv))) \
 	$(sort $(wildcard rtl/lane/*.sv))
 LANE_TB_MODEL_FILES ?= tb/models/ICGx1_ASAP7_75t_L.sv tb/models/fakeram_256x128.sv
-LANE_TB_FILES := tb/lane/dwe_lane_tb_pkg.sv tb/lane/dwe_lane_tb.sv
+LANE_TB_FILES := tb/dwe_tb_common_pkg.sv tb/lane/dwe_lane_tb_pkg.sv tb/lane/dwe_lane_tb.sv
 LANE_TB_ALL_FILES = $(LANE_TB_MODEL_FILES) $(LANE_TB_RTL_FILES) $(LANE_TB_FILES)
 
 .PHONY: lane-cases sim-lane-verilator sim-lane-fourstate
