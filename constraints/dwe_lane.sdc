@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # The top's tree delivers clk to every lane pin at this latency, and the top
 # balances its bus stations to the lane registers behind it (doc/budgets.rst).
-set_clock_latency -source 120 [get_clocks clk]
+set_clock_latency -source 185 [get_clocks clk]
 
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -50,11 +50,11 @@ set outside [at_mean_arrival clk]
 
 # West bus station to lane input register, reset register likewise
 set inputs [get_ports {cell_* rst_n}]
-set_input_delay {*}$outside -max 590 $inputs
+set_input_delay {*}$outside -max 530 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Lane output register to east bus station
-set_output_delay {*}$outside -max 550 [get_ports res_*]
+set_output_delay {*}$outside -max 600 [get_ports res_*]
 set_output_delay {*}$outside -min 0 [get_ports res_*]
 
 # Scan chains and enable, half a period on each side

@@ -15,7 +15,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # The top's tree delivers clk to the peak pin near the spine at this latency
 # (doc/budgets.rst).
-set_clock_latency -source 150 [get_clocks clk]
+set_clock_latency -source 225 [get_clocks clk]
 
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
@@ -52,16 +52,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # East bus station to peak input register
-set_input_delay {*}$outside -max 520 [get_ports res_*]
+set_input_delay {*}$outside -max 570 [get_ports res_*]
 set_input_delay {*}$outside -min 0 [get_ports res_*]
 
 # Sequencer to peak, reset register likewise, from the west strip
 set inputs [get_ports {ctl_* rst_n}]
-set_input_delay {*}$outside -max 650 $inputs
+set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Peak status to sequencer
-set_output_delay {*}$outside -max 610 [get_ports sts_*]
+set_output_delay {*}$outside -max 580 [get_ports sts_*]
 set_output_delay {*}$outside -min 0 [get_ports sts_*]
 
 # East edge: the top's 500 ps, its port buffer and the skew between levels

@@ -116,7 +116,7 @@ pin and the spread of the SRAMs, and fails a flop that lies more than 50 ps
 (5% of the period) from the mean. The top is timed with the partitions'
 Liberty views, and there the arrival at each partition's ``clk`` pin must lie
 within 30 ps, the allowance of ``doc/budgets.rst``, of the latency that the
-partition's constraints assume (120 ps for each lane, 150 ps for the peak).
+partition's constraints assume (185 ps for each lane, 225 ps for the peak).
 Flat, the same rules hold for each instance, and the pin latency is taken as
 the assumed one plus the shift of the instance's mean arrival from that of
 the partition's own run. The timer gives no arrival at a hierarchical pin,

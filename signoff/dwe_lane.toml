@@ -42,17 +42,17 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "cell_*"
-input_ns = [0.0, 0.59]
+input_ns = [0.0, 0.53]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.59]
+input_ns = [0.0, 0.53]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "res_*"
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.60]
 load_ff = 10.0
 
 [[timing.port]]

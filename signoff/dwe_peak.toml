@@ -42,22 +42,22 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "res_*"
-input_ns = [0.0, 0.52]
+input_ns = [0.0, 0.57]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_L"
 
 [[timing.port]]
 name = "sts_*"
-output_ns = [0.0, 0.61]
+output_ns = [0.0, 0.58]
 load_ff = 10.0
 
 [[timing.port]]

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sessions  # noqa: E402
 
 SPREAD_MAX_PS = 50
-PIN_LATENCY_PS = {"dwe_lane": 120, "dwe_peak": 150}
+PIN_LATENCY_PS = {"dwe_lane": 185, "dwe_peak": 225}
 PIN_TOLERANCE_PS = 30
 PIN_CORNER = "SS"
 INSTANCES = {"u_lane0": "dwe_lane", "u_lane1": "dwe_lane", "u_lane2": "dwe_lane",

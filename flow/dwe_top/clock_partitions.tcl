@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Latency at the partitions' clk pins at the slow corner (ps), as in
-# doc/budgets.rst; the peak's pin lies 30 ps behind the lanes'
-set pin_latency [dict create dwe_lane 120.0 dwe_peak 150.0]
+# doc/budgets.rst; the peak's pin lies 40 ps behind the lanes'
+set pin_latency [dict create dwe_lane 185.0 dwe_peak 225.0]
 set tolerance 6.0
 set step_cell BUFx4_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
