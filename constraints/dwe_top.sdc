@@ -50,6 +50,10 @@ if {![info exists ::env(SDC_FREE_SCAN_EN)]} {
   set_multicycle_path -setup 5 -from [get_ports scan_en]
   # Hold stays on the launch edge, where the shift paths are repaired
   set_multicycle_path -hold 4 -from [get_ports scan_en]
+  # scan_en also reaches the clk_reg chain, where the crossing bound of one
+  # core period would take over from the cycles above. It switches there on
+  # the same shift clock, so it gets the same five core periods.
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
 }
 
 # Port drivers and loads
