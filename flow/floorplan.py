@@ -17,10 +17,6 @@ BLOCK_GRID = 0.432
 
 # Partition outline
 UTILIZATION = 0.52
-# At 52% the peak's logic strip asked global routing for 140% of its derated
-# tracks in places (1,944 gcell edges over). It gets a wider strip instead,
-# after the lane height is chosen, so the lanes keep their shape.
-PEAK_UTILIZATION = 0.435
 PARTITION_MARGIN_X = 1.296
 PARTITION_MARGIN_Y = 1.08
 LANE_NORTH_SHARE = 0.6
@@ -468,8 +464,6 @@ def main():
     lane_macro_height = max(sizes[m][1] for m in lane["macros"])
 
     outline = solve_die(lane_area, peak_area, top, sizes, lane_macro_height)
-    peak_area = (peak["area"] + peak["macro_area"]) / PEAK_UTILIZATION
-    outline = top_outline(outline["lane"][1], lane_area, peak_area, top, sizes)
     plans = {
         "dwe_lane": lane_plan(outline, sizes, lane),
         "dwe_peak": peak_plan(outline, sizes, peak),
