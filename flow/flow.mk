@@ -52,7 +52,8 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
 	rm -f $$(@D)/1_synth.odb
 
 $(call flow_results,$(1))/2_1_floorplan.odb: flow/$(1)/config.mk flow/common.mk \
-		flow/scan_swap.tcl $(wildcard $(FLOW_BUILD)/$(1)/floorplan.mk)
+		flow/scan_swap.tcl $(wildcard $(FLOW_BUILD)/$(1)/floorplan.mk) \
+		$(if $(filter dwe_top,$(1)),flow/dwe_top/pdn.tcl,flow/pdn_partition.tcl)
 	rm -f $$@
 
 $(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
