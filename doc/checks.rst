@@ -59,6 +59,10 @@ set against 8 minutes) and serves for a first look
    * - ``flat-timing``
      - every level's netlist and parasitics, flat
      - no negative setup or hold slack, in both modes at SS and FF
+   * - ``check-partition-ir``
+     - the top's sign-off layout and power, the partitions' power
+     - static drop at most 2% per rail, with each partition's current spread
+       over its M5 pins
 
 The partitions' start utilization (52%) is held by ``make check-LEVEL``
 (``flow/check_floorplan.py``) on the placed DEF, and sign-off's routing check
@@ -165,3 +169,30 @@ group: ``cell_*`` and ``res_*`` of every lane, and ``res_*``, ``ctl_*``,
 Any negative slack fails, and so does a group with no timed path in ``func``
 mode. In ``shift`` mode ``scan_en`` is held at 1, so a group may have no path
 there.
+
+Partition current in the IR drop
+--------------------------------
+
+Sign-off's IR check, like OpenROAD's solver underneath it, ties a hardened
+partition to the top's grid at one node. That node joins the partition's M5
+pin straps where they cross its centre row, so the whole partition current
+(27 mA for the peak, 46 mA for a lane) leaves the straps at those few
+points. In the partition itself the current enters every strap along its
+whole length through the rails below, and the partition's own run sees a
+drop of 0.4%. The one-row figure therefore rests mostly on the few um of
+0.12 um M5 and the six-cut stacks next to the centre row.
+
+``check-partition-ir`` solves the top's network both ways. OpenROAD
+(``flow/checks/partition_ir.tcl``) reads the top's sign-off database, loads
+every instance with its power from sign-off's ``power/instances.tsv`` and
+each partition with the power of its own run, feeds both nets at the bumps
+of ``signoff/dwe_top.toml`` and writes the resistor network. The script then
+solves it by conjugate gradients, once with each partition on its one node
+and once with the node's ties removed and the current spread along every M5
+pin strap of the partition, in pieces of one row pitch (0.54 um), each piece
+taking its share of the strap length. Resistances are the platform's per
+square and per cut (M8 and M9 take M7's, as the platform gives them none).
+The one-row solve serves to check the network, as it must repeat sign-off's
+figure. The spread solve must stay at or under the top's 2% on each rail,
+inside every partition and over the die.
+

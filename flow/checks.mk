@@ -34,10 +34,10 @@ $(CHECK_CELLS): $(SLOW_CELL_LIBS)
 	mkdir -p $(@D)
 	$(SYNTH_MODELS) $@ > $(@D)/models.log 2>&1 || { cat $(@D)/models.log; exit 1; }
 
-.PHONY: checks check-scan check-outline check-vt check-clocks check-layers flat-timing \
+.PHONY: checks check-scan check-outline check-vt check-clocks check-layers flat-timing check-partition-ir \
 	$(addprefix check-scan-,$(CHECK_LEVELS))
 
-checks: check-scan check-outline check-vt check-clocks check-layers flat-timing
+checks: check-scan check-outline check-vt check-clocks check-layers flat-timing check-partition-ir
 
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 
@@ -72,3 +72,9 @@ flat-timing:
 		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
 		--timer '$(CHECK_TIMER)' --estimator '$(PNR_TCL)' --work $(CHECK_DIR)/flat \
 		--table $(CHECK_DIR)/flat/flat_timing.csv
+
+# Top IR drop with each partition's current spread over its M5 pins. The
+# solver's own thread pool is held to THREADS.
+check-partition-ir:
+	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(CHECK_PYTHON) flow/checks/check_partition_ir.py \
+		--signoff $(BUILD)/signoff --work $(CHECK_DIR)/partition_ir
