@@ -27,3 +27,9 @@ route-22,9ae752c,dwe_top,6_final,-89.3,-10173.7,6.8,0,0,1258.4,85.1
 signoff-23,02b1c37,dwe_lane,signoff,93.0,0.0,8.5,,0,2161.4,54.5
 signoff-24,02b1c37,dwe_peak,signoff,35.1,0.0,5.3,,0,2707.7,58.2
 signoff-25,9ae752c,dwe_top,signoff,22.3,0.0,6.6,,0,1141.7,85.1
+route-26,fd9244a,dwe_lane,6_final,105.4,0.0,11.4,3,0,2236.9,54.7
+route-26,fd9244a,dwe_peak,6_final,16.9,0.0,6.5,3839,0,2776.9,58.4
+route-26,fd9244a,dwe_top,6_final,32.4,0.0,7.5,0,0,1258.3,85.1
+signoff-27,fd9244a,dwe_lane,signoff,108.8,0.0,11.4,,0,2179.4,54.7
+signoff-28,fd9244a,dwe_peak,signoff,27.9,0.0,5.5,,0,2724.0,58.4
+signoff-29,fd9244a,dwe_top,signoff,27.6,0.0,7.3,,0,1141.7,85.1
