@@ -10,11 +10,47 @@ It is built in ASAP7 at 1.0 GHz as a two-level hierarchy: the top
 `dwe_top`, four instances of the hardened lane `dwe_lane` and the hardened
 peak partition `dwe_peak`, with 21 SRAM macros.
 
-![placed top](doc/images/dwe_top_place.png)
+![routed top](doc/images/dwe_top_route.png)
 
 ## Targets and results
 
-STATUS_TABLE
+The figures below come from the sign-off runs `signoff-27` (lane),
+`signoff-28` (peak) and `signoff-29` (top) on the layouts of commit
+`fd9244a` (`runs/runs.csv`), from the testbench in those runs and from the
+project's own checks of `runs/`. Timing through the SRAMs rests on their
+typical-only views, derated by 10%, so every slack is an estimate.
+
+| Target | Required | Measured | Status |
+|---|---|---|---|
+| Core clock at SS, func, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | lane +108.8 ps, peak +27.9 ps, top +27.6 ps | met |
+| Hold, worst corner | 8 ps uncertainty | lane +11.4 ps, peak +5.5 ps, top +7.3 ps (FF) | met |
+| Register clock and scan shift | 100 MHz | shift setup at least +421 ps at every level | met |
+| Throughput | 4 updates per cycle | 4.000 (`FIGURE update_rate`, workload) | met |
+| Latency, west port to east port | at most 17 cycles | 15 (`FIGURE latency_cycles`) | met |
+| Sign-off, `dwe_lane` | SIGNOFF PASS | PASS | closed |
+| Sign-off, `dwe_peak` | SIGNOFF PASS | PASS | closed |
+| Sign-off, `dwe_top` | SIGNOFF PASS | OPEN: `ir` alone (below) | open |
+| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.41%, peak 0.43%; top 4.8% VDD and 6.9% VSS as sign-off reads it, within 2% with each partition's current spread over its pins (`make check-partition-ir`) | open, `signoff/pending` |
+| Outline | about 1.5 : 1 | 356.4 x 236.6 um, 1.51 | met |
+| Partition start utilization | 52% | lane 51.9%, peak 51.5% | met |
+| Plain top channels | at most 12 um | widest 11.95 um (spine) | met |
+| SLVT share | at most 28% of cells | 8.8% over the chip | met |
+| Routing layers | partitions M1-M5, top M1-M7, power M8-M9 | as required | met |
+| Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan-LEVEL`) | met |
+| Flat timing across the hierarchy | pass at every lane instance with one constraint set | see `doc/budgets.rst` | see below |
+| Size | about 116,000 placed cells, 21 SRAMs | 87,932 placed cells (4 x 15,310 + 17,683 + 9,009), 21 SRAMs | estimate not reached |
+
+The lane is built with `STATES` = 8, the largest legal value, and still comes
+to 11,511 cells at synthesis against a planned 21,000, so the chip is smaller
+than the plan's estimate (`doc/plan.rst`, "Sizing"). The design is neither
+padded nor cut to reach a size.
+
+The top's only open sign-off item is its IR drop. Sign-off draws each
+partition's whole current from one row of its M5 supply pins, which puts the
+peak's 27 mA through a single six-cut stack per strap; the project's own
+check spreads the same current over the partition's pins, as the partition
+draws it, and stays within 2%. The two `tool:` rows in `signoff/pending`
+keep the item open. The RTL is frozen at commit `d030192`.
 
 ## Using the repository
 
