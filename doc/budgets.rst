@@ -91,8 +91,11 @@ need plus half of that spare, rounded down to 10 ps. For the lane inputs the
 spare is 1,000 - 30 - 286 - 70 = 614 ps, so the budget is 286 + 307 = 593 ps,
 and we write 590 ps.
 
-Budgets
--------
+First budgets
+-------------
+
+These are the budgets that the partitions were first laid out with. The
+section after the next one replaces them with figures from flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +106,7 @@ Budgets
      - Wire (um)
      - Outside (ps)
      - Inside (ps)
-     - Budget (ps)
+     - First budget (ps)
    * - lane
      - ``cell_*``, ``rst_n`` in
      - west station to ``u_lane1`` and ``u_lane3``
@@ -175,7 +178,7 @@ input buffer, this gives the assumed source latencies of the constraints:
 
    * - Level
      - Clock wire (um)
-     - Latency at the ``clk`` pin (ps)
+     - First assumed latency at the ``clk`` pin (ps)
    * - lane (all four)
      - 210
      - 120
@@ -183,9 +186,285 @@ input buffer, this gives the assumed source latencies of the constraints:
      - 277
      - 150
 
-The top must deliver these latencies, and it must clock its bus stations
-close to the mean arrival at the partition registers behind them (the pin
-latency plus the partition's own tree), within the 30 ps allowance above.
+The top's tree could not deliver them. Its root sits at the die centre,
+118 um below the ``clk`` port, and the port's own driver brings the edge
+there at about 130 ps at SS. The tree hook
+(``flow/dwe_top/clock_partitions.tcl``), which times on placement
+estimates, read the lane pins at 177 to 183 ps and the peak's at 222 ps.
+With the rebudget below, the constraints assume 185 ps at every lane pin
+and 225 ps at the peak's, and the hook pads the pins to these targets (the
+lanes to one latency, the longest that any lane reaches if that is later).
+The extracted layout reaches the pins sooner than the hook's estimate,
+though: ``check-clocks`` reads 143 to 165 ps at the lanes and 153 ps at the
+peak (``runs/rebudget_signoff.rst``). The top must also clock its bus
+stations close to the mean arrival at the partition registers behind them
+(the pin latency plus the partition's own tree), within the 30 ps allowance
+above.
+
+Rebudget from flat timing
+-------------------------
+
+The partitions were laid out and signed off on the first budgets, and the
+whole chip was then timed flat (``make flat-timing``) on the sign-off
+outputs of all three levels, with every level's extracted parasitics. That
+gives, for each port group of each instance, the slack of the whole path from
+the register on one side to the register on the other. The partition's own
+sign-off gives the slack of its side alone, against the budget. The
+difference is what the top's side has left of its budget, at that instance.
+
+We split each group's flat slack evenly between the two sides, at the
+instance where it is least, and rounded the budget to 10 ps. The lanes share
+one set, so the lane that is worst for a group sets its budget, and the
+other three keep more than that on the top's side (up to 157 ps more for
+``cell_*`` and 133 ps for ``res_*``). All figures are at SS in ``func``
+mode, where every group binds. FF setup has at least 218 ps everywhere, and
+hold does not depend on these budgets (every ``-min`` delay stays 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Before (ps)
+     - Partition side slack (ps)
+     - Top side left (ps)
+     - After (ps)
+     - Reason
+   * - lane ``cell_*``, ``rst_n`` in
+     - 590
+     - 185.4
+     - 306.3 (``u_lane3``)
+     - 530
+     - 60 ps to the lane, which had 121 ps less than the top
+   * - lane ``res_*`` out
+     - 550
+     - 234.8
+     - 125.2 (``u_lane0``)
+     - 600
+     - 55 ps to the top, which had 110 ps less, on the 225 um from
+       ``u_lane0`` to the east station (rounded to 50)
+   * - peak ``res_*`` in
+     - 520
+     - 177.5
+     - 83.8
+     - 570
+     - 50 ps to the top, which had 94 ps less
+   * - peak ``ctl_*``, ``rst_n`` in
+     - 650
+     - 35.2
+     - 126.3
+     - 600
+     - 50 ps to the peak, which had 91 ps less (the tightest group inside)
+   * - peak ``sts_*`` out
+     - 610
+     - 176.5
+     - 236.7
+     - 580
+     - 30 ps to the peak, which had 60 ps less
+   * - peak ``eg_*``
+     - 570
+     - 48.1
+     - 0
+     - 570
+     - none, the specification's 500 ps at the east edge sets the top side
+
+The assumed clock latency moved with it, from 120 to 185 ps at the lane pins
+and from 150 to 225 ps at the peak's, the latencies that the top's tree hook
+read (see above). The budgets count from the mean arrival at each level's
+registers, so the latency itself shifts no budget, but the top's tree and
+``check-clocks`` are held to it. This was the one rebudget, and the layouts
+were then closed on these figures.
+
+Flat slack, worst per port group, ``func`` mode, in ps, before the rebudget
+(sign-off layouts of the lane and peak at commit ``02b1c37`` and of the top
+at ``9ae752c``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 648.5
+     - 121.4
+     - 809.1
+     - 52.9
+   * - ``u_lane0``
+     - ``res_*``
+     - 360.0
+     - 91.9
+     - 620.8
+     - 60.0
+   * - ``u_lane1``
+     - ``cell_*``
+     - 599.3
+     - 98.0
+     - 789.4
+     - 30.8
+   * - ``u_lane1``
+     - ``res_*``
+     - 493.4
+     - 106.1
+     - 697.2
+     - 59.7
+   * - ``u_lane2``
+     - ``cell_*``
+     - 630.2
+     - 124.6
+     - 799.5
+     - 53.4
+   * - ``u_lane2``
+     - ``res_*``
+     - 411.0
+     - 100.2
+     - 646.3
+     - 66.1
+   * - ``u_lane3``
+     - ``cell_*``
+     - 491.7
+     - 106.6
+     - 735.6
+     - 38.5
+   * - ``u_lane3``
+     - ``res_*``
+     - 487.9
+     - 105.7
+     - 694.0
+     - 59.1
+   * - ``u_peak``
+     - ``res_*``
+     - 261.3
+     - 200.7
+     - 589.5
+     - 87.4
+   * - ``u_peak``
+     - ``ctl_*``
+     - 161.5
+     - 434.2
+     - 545.1
+     - 225.1
+   * - ``u_peak``
+     - ``sts_*``
+     - 413.2
+     - 362.1
+     - 673.7
+     - 190.4
+   * - ``u_peak``
+     - ``eg_*``
+     - 47.8
+     - 67.1
+     - 217.9
+     - 39.6
+   * - whole design
+     - all
+     - 47.8
+     - 1.8
+     - 217.9
+     - 1.3
+
+``shift`` mode passed with +461.1 ps of setup and +15.6 ps of hold at SS,
+and +692.8 and +6.6 at FF.
+
+After the rebudget, on the sign-off layouts of all three levels rebuilt on
+these budgets (``signoff-27`` to ``signoff-29``, commit ``fd9244a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 607.0
+     - 132.6
+     - 796.9
+     - 60.6
+   * - ``u_lane0``
+     - ``res_*``
+     - 412.0
+     - 107.9
+     - 644.8
+     - 69.1
+   * - ``u_lane1``
+     - ``cell_*``
+     - 580.2
+     - 110.5
+     - 768.9
+     - 45.1
+   * - ``u_lane1``
+     - ``res_*``
+     - 548.9
+     - 105.5
+     - 726.0
+     - 59.9
+   * - ``u_lane2``
+     - ``cell_*``
+     - 588.6
+     - 141.7
+     - 787.7
+     - 66.3
+   * - ``u_lane2``
+     - ``res_*``
+     - 446.2
+     - 105.4
+     - 665.1
+     - 65.3
+   * - ``u_lane3``
+     - ``cell_*``
+     - 487.7
+     - 123.0
+     - 730.0
+     - 54.7
+   * - ``u_lane3``
+     - ``res_*``
+     - 542.5
+     - 113.2
+     - 722.3
+     - 67.7
+   * - ``u_peak``
+     - ``res_*``
+     - 303.0
+     - 170.9
+     - 626.8
+     - 71.3
+   * - ``u_peak``
+     - ``ctl_*``
+     - 186.8
+     - 401.1
+     - 547.2
+     - 203.1
+   * - ``u_peak``
+     - ``sts_*``
+     - 359.0
+     - 399.7
+     - 642.2
+     - 209.4
+   * - ``u_peak``
+     - ``eg_*``
+     - 55.6
+     - 49.6
+     - 215.5
+     - 34.8
+   * - whole design
+     - all
+     - 29.8
+     - 4.6
+     - 215.5
+     - 2.4
+
+``shift`` mode passes with +441.7 ps of setup and +23.2 ps of hold at SS,
+and +677.4 and +6.1 at FF. Every lane group holds at least 412 ps of setup
+and 45 ps of hold flat, the peak's groups at least 55.6 and 34.8 ps, and the
+least slack of the chip (+29.8 ps setup at SS, +2.4 ps hold at FF) lies
+away from the partition ports.
 
 Drivers and loads
 -----------------
