@@ -233,9 +233,13 @@ The partitions have M1 and M2 rails on every row and M5 straps (0.12 um wide,
 VDD and VSS 0.072 um apart, every 5.4 um) over the whole core, macros
 included. The straps meet the macros' M4 supply stripes, and they are the
 partitions' supply pins. The top adds the same rails and M5 straps in its own
-rows, and a mesh of 1.6 um straps on M8 and M9 every 10.8 um over the whole
-die. The mesh meets the partitions' M5 pins through via stacks, and the M9
-straps are the top's supply pins. The M8 to M9 vias use a cut pitch of
+rows, and a mesh of 1.6 um straps over the whole die, a VDD and a VSS strap
+every 10.8 um on M9 and every 5.4 um on M8. The M8 pairs are placed so that
+the peak's centre row (y = 118.26 um) lies 1.3 um from a strap of each rail,
+since sign-off draws each partition's current from that row of its pins
+(``runs/dwe_top_ir_grid.rst``). The mesh meets the partitions' M5 pins
+through via stacks of one column of cuts, 80 nm apart and six rows, and the
+M9 straps are the top's supply pins. The M8 to M9 vias use a cut pitch of
 0.114 um, since the default array breaks the cut spacing rule.
 
 Scan
