@@ -87,6 +87,7 @@ signoff:
 	for level in $(FLOW_LEVELS); do \
 		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 # Picture of a routed level
