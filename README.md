@@ -34,10 +34,11 @@ typical-only views, derated by 10%, so every slack is an estimate.
 | Outline | about 1.5 : 1 | 356.4 x 236.6 um, 1.51 | met |
 | Partition start utilization | 52% | lane 51.9%, peak 51.5% | met |
 | Plain top channels | at most 12 um | widest 11.95 um (spine) | met |
-| SLVT share | at most 28% of cells | 8.8% over the chip | met |
+| SLVT share | at most 28% of cells | 7.9% over the chip (lane 8.1%, peak 9.7%, top 3.3%) | met |
 | Routing layers | partitions M1-M5, top M1-M7, power M8-M9 | as required | met |
 | Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan-LEVEL`) | met |
-| Flat timing across the hierarchy | pass at every lane instance with one constraint set | see `doc/budgets.rst` | see below |
+| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted once | after the one rebudget: +29.8 ps setup at SS, +2.4 ps hold at FF over the whole chip; every lane port group at least +412 ps setup and +45 ps hold (`doc/budgets.rst`) | met |
+| Partition clock pins | one latency for the four lanes, as the lane constraints assume (185 ps) | lanes 141 to 165 ps, peak 153 to 162 ps against 225 ps (`make check-clocks`) | open, `signoff/pending` |
 | Size | about 116,000 placed cells, 21 SRAMs | 87,932 placed cells (4 x 15,310 + 17,683 + 9,009), 21 SRAMs | estimate not reached |
 
 The lane is built with `STATES` = 8, the largest legal value, and still comes
@@ -50,7 +51,11 @@ partition's whole current from one row of its M5 supply pins, which puts the
 peak's 27 mA through a single six-cut stack per strap; the project's own
 check spreads the same current over the partition's pins, as the partition
 draws it, and stays within 2%. The two `tool:` rows in `signoff/pending`
-keep the item open. The RTL is frozen at commit `d030192`.
+keep the item open. The top's clock tree also misses the latency that the
+partition constraints assume at the lane and peak pins, because its padding
+works from placement estimates rather than routed delays; port timing counts
+from the registers' mean arrival and flat timing passes, but the check stays
+open. The RTL is frozen at commit `d030192`.
 
 ## Using the repository
 
