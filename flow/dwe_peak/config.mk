@@ -9,6 +9,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 
 # Placement
+# The logic strip beside the map column is the tightest routing in the chip.
+# From a clean build at 0.60 the placer packed the corner by the lower macro
+# pair so that global routing was four gcell edges short, so the peak spreads
+# its cells a little further than the other levels.
+export PLACE_DENSITY = 0.55
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dwe_peak/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
