@@ -18,6 +18,9 @@ BLOCK_GRID = 0.432
 # Partition outline
 UTILIZATION = 0.52
 PARTITION_MARGIN_X = 1.296
+# The peak's map pairs stand this far in from the core's ends, so that the
+# logic beside the lower pair can route out below it as well as above it
+PEAK_MACRO_INSET = 20.0
 PARTITION_MARGIN_Y = 1.08
 LANE_NORTH_SHARE = 0.6
 MACRO_HALO_X = 2.16
@@ -246,8 +249,8 @@ def peak_plan(outline, sizes, contents):
             width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
     x = snap_down(core[2] - macro_width, SITE_WIDTH)
     step = snap_up(macro_height + MACRO_GAP, TRACK)
-    low = snap_up(core[1], TRACK)
-    high = snap_down(core[3] - macro_height, TRACK)
+    low = snap_up(core[1] + PEAK_MACRO_INSET, TRACK)
+    high = snap_down(core[3] - macro_height - PEAK_MACRO_INSET, TRACK)
     rows = [low, low + step, high - step, high]
     return {
         "die": [0, 0, width, height],

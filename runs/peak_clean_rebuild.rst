@@ -33,8 +33,33 @@ The corner beside the lower pair of map macros is the crowded place, as in
      - failed
      - not reached
 
-The 0.50 failure shows that the strip is close to its limit either way and
-that the result moves with the placement draw. We keep 0.55 for the peak.
-The lasting fix is a wider logic strip, which the 52% start utilization
-rules out, or a peak whose map column and logic trade places along the
-spine, which is a floorplan change for the next pass.
+Those two trials ran on 4 threads. The clean ``make signoff`` runs the flow
+on 8, and there 0.55 failed as well (916 nets across the edge of the area
+from (0, 0) to (24.5, 84.9) um, with 872 tracks), so the result moves with
+the placement draw and the strip is at its limit. The router's message
+points at the lower map pair standing on the die's south edge: the logic
+beside it can only route out upwards. We moved both map pairs in from the
+core's ends, on 8 threads and at density 0.55:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Map pairs in from the core's ends
+     - Global route
+     - Placed worst setup (ps)
+   * - 0 um (before)
+     - failed
+     - not reached
+   * - 12 um
+     - failed
+     - not reached
+   * - 20 um
+     - finished, detailed route with no violation
+     - +12.6
+
+The peak keeps 0.55 and a 20 um inset, which shortens the egress pin gap
+between the pairs from 61 to 21 um. It is still close to its limit: the
+placed setup margin fell from +39 to +12.6 ps, and 42% of the die asks
+global routing for more than detailed routing can fill. The lasting fix is a
+floorplan in which the map column and the logic trade places along the
+spine, for the next pass.
