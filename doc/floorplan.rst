@@ -218,8 +218,11 @@ Peak
 The four map macros stand in a column on the east edge, R0, with their pins
 facing west into a logic strip of 22.7 um. The column is split into two
 stacked pairs (lanes 0 and 1 at the bottom, lanes 2 and 3 at the top, by
-instance name), 0.48 um apart within a pair. The 61 um gap between the pairs
-(y = 85.6 to 146.6 um) takes the egress pins in bit order, on M4.
+instance name), 0.48 um apart within a pair. Each pair stands 20 um in from
+its end of the core, so that the logic beside the lower pair can route out
+below it as well as above it (``runs/peak_clean_rebuild.rst``). The gap of
+about 21 um between the pairs takes the egress pins in bit order, on M4. The
+peak places at a density of 0.55, against 0.60 for the other levels.
 
 The lane results, in lane order, take the west edge within 24 um of the die's
 mid-height, which is the height of the spine at the top. Tile control, status,
