@@ -63,3 +63,40 @@ placed setup margin fell from +39 to +12.6 ps, and 42% of the die asks
 global routing for more than detailed routing can fill. The lasting fix is a
 floorplan in which the map column and the logic trade places along the
 spine, for the next pass.
+
+Clean sign-off
+--------------
+
+``make signoff`` in a fresh clone at commit ``935aad8`` built every level
+from synthesis, and the three levels were then signed off with ``--record``
+at ``1e034c5`` (the same flow files; only the pending list and documents
+differ), as ``signoff-30`` to ``signoff-32``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Open items
+   * - ``dwe_lane``
+     - PASS
+     - +81.5
+     - +9.4
+     - none
+   * - ``dwe_peak``
+     - OPEN
+     - -26.4
+     - +5.9
+     - ``slack``: eg_ready to the egress port clock gate, 2 of 6,247 endpoints
+   * - ``dwe_top``
+     - OPEN
+     - +43.3
+     - +4.8
+     - ``ir`` (4.92% VDD, 7.01% VSS), ``levels`` (the peak is open)
+
+The peak's miss is new with this floorplan: the same path had +27.9 ps in
+``signoff-28``. Its budget on ``eg_ready`` is the specification's 500 ps plus
+the top's port buffer, so the fix belongs in the peak's placement of the
+egress port logic, not in the budget. Excerpts are in ``runs/excerpts``.

@@ -33,3 +33,6 @@ route-26,fd9244a,dwe_top,6_final,32.4,0.0,7.5,0,0,1258.3,85.1
 signoff-27,fd9244a,dwe_lane,signoff,108.8,0.0,11.4,,0,2179.4,54.7
 signoff-28,fd9244a,dwe_peak,signoff,27.9,0.0,5.5,,0,2724.0,58.4
 signoff-29,fd9244a,dwe_top,signoff,27.6,0.0,7.3,,0,1141.7,85.1
+signoff-30,1e034c5,dwe_lane,signoff,81.5,0.0,9.4,,0,2190.4,54.7
+signoff-31,1e034c5,dwe_peak,signoff,-26.4,-32.5,5.9,,0,2905.5,61.0
+signoff-32,1e034c5,dwe_top,signoff,43.3,0.0,4.8,,0,1170.8,85.1
