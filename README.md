@@ -14,48 +14,51 @@ peak partition `dwe_peak`, with 21 SRAM macros.
 
 ## Targets and results
 
-The figures below come from the sign-off runs `signoff-27` (lane),
-`signoff-28` (peak) and `signoff-29` (top) on the layouts of commit
-`fd9244a` (`runs/runs.csv`), from the testbench in those runs and from the
-project's own checks of `runs/`. Timing through the SRAMs rests on their
-typical-only views, derated by 10%, so every slack is an estimate.
+The figures below come from a clean rebuild: `make signoff` in a fresh clone
+at commit `935aad8`, signed off as runs `signoff-30` (lane), `signoff-31`
+(peak) and `signoff-32` (top) at commit `1e034c5`, which has the same flow
+files (`runs/runs.csv`, `runs/peak_clean_rebuild.rst`, excerpts in
+`runs/excerpts`). Flat timing and the project's own checks come from the
+layouts of `signoff-27` to `signoff-29` (commit `fd9244a`, the same RTL and
+budgets, before the peak's floorplan change). Timing through the SRAMs rests
+on their typical-only views, derated by 10%, so every slack is an estimate.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| Core clock at SS, func, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | lane +108.8 ps, peak +27.9 ps, top +27.6 ps | met |
-| Hold, worst corner | 8 ps uncertainty | lane +11.4 ps, peak +5.5 ps, top +7.3 ps (FF) | met |
-| Register clock and scan shift | 100 MHz | shift setup at least +421 ps at every level | met |
+| Sign-off, `dwe_lane` | SIGNOFF PASS | PASS | closed |
+| Sign-off, `dwe_peak` | SIGNOFF PASS | OPEN: `slack`, below | open |
+| Sign-off, `dwe_top` | SIGNOFF PASS | OPEN: `ir`, and `levels` while the peak is open | open |
+| Core clock at SS, func, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV | lane +81.5 ps, top +43.3 ps, peak -26.4 ps on 2 of 6,247 endpoints (`eg_ready` to the egress port clock gate) | open at the peak |
+| Hold, worst corner (FF) | 8 ps uncertainty | lane +9.4 ps, peak +5.9 ps, top +4.8 ps | met |
+| Register clock and scan shift | 100 MHz | shift setup at least +446 ps at every level | met |
 | Throughput | 4 updates per cycle | 4.000 (`FIGURE update_rate`, workload) | met |
 | Latency, west port to east port | at most 17 cycles | 15 (`FIGURE latency_cycles`) | met |
-| Sign-off, `dwe_lane` | SIGNOFF PASS | PASS | closed |
-| Sign-off, `dwe_peak` | SIGNOFF PASS | PASS | closed |
-| Sign-off, `dwe_top` | SIGNOFF PASS | OPEN: `ir` alone (below) | open |
-| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.41%, peak 0.43%; top 4.8% VDD and 6.9% VSS as sign-off reads it, within 2% with each partition's current spread over its pins (`make check-partition-ir`) | open, `signoff/pending` |
+| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.31%, peak 0.38%; top 4.92% VDD and 7.01% VSS as sign-off reads it, 1.21% and 1.51% with each partition's current spread over its pins (`make check-partition-ir`, signoff-29 layouts) | open, `tool:` rows |
 | Outline | about 1.5 : 1 | 356.4 x 236.6 um, 1.51 | met |
 | Partition start utilization | 52% | lane 51.9%, peak 51.5% | met |
 | Plain top channels | at most 12 um | widest 11.95 um (spine) | met |
-| SLVT share | at most 28% of cells | 7.9% over the chip (lane 8.1%, peak 9.7%, top 3.3%) | met |
+| SLVT share | at most 28% of cells | 7.9% over the chip (signoff-27 to 29) | met |
 | Routing layers | partitions M1-M5, top M1-M7, power M8-M9 | as required | met |
 | Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan-LEVEL`) | met |
-| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted once | after the one rebudget: +29.8 ps setup at SS, +2.4 ps hold at FF over the whole chip; every lane port group at least +412 ps setup and +45 ps hold (`doc/budgets.rst`) | met |
-| Partition clock pins | one latency for the four lanes, as the lane constraints assume (185 ps) | lanes 141 to 165 ps, peak 153 to 162 ps against 225 ps (`make check-clocks`) | open, `signoff/pending` |
-| Size | about 116,000 placed cells, 21 SRAMs | 87,932 placed cells (4 x 15,310 + 17,683 + 9,009), 21 SRAMs | estimate not reached |
+| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted once | after the rebudget: +29.8 ps setup at SS and +2.4 ps hold at FF over the chip; every lane port group at least +412 ps setup and +45 ps hold (`doc/budgets.rst`) | met on signoff-27 to 29 |
+| Partition clock pins | one latency for the four lanes, as their constraints assume (185 ps) | lanes 141 to 165 ps, peak 153 to 162 ps against 225 ps (`make check-clocks`, signoff-29 layouts) | open |
+| Size | about 116,000 placed cells, 21 SRAMs | 90,300 placed cells (4 x 15,252 + 19,864 + 9,424), 21 SRAMs | estimate not reached |
 
 The lane is built with `STATES` = 8, the largest legal value, and still comes
-to 11,511 cells at synthesis against a planned 21,000, so the chip is smaller
+to 11,564 cells at synthesis against a planned 21,000, so the chip is smaller
 than the plan's estimate (`doc/plan.rst`, "Sizing"). The design is neither
 padded nor cut to reach a size.
 
-The top's only open sign-off item is its IR drop. Sign-off draws each
-partition's whole current from one row of its M5 supply pins, which puts the
-peak's 27 mA through a single six-cut stack per strap; the project's own
-check spreads the same current over the partition's pins, as the partition
-draws it, and stays within 2%. The two `tool:` rows in `signoff/pending`
-keep the item open. The top's clock tree also misses the latency that the
-partition constraints assume at the lane and peak pins, because its padding
-works from placement estimates rather than routed delays; port timing counts
-from the registers' mean arrival and flat timing passes, but the check stays
-open. The RTL is frozen at commit `d030192`.
+Every open item stands in `signoff/pending` with its figure. The top's IR
+drop is listed with a `tool:` reason: sign-off draws each partition's whole
+current from one row of its M5 supply pins, and the project's own check,
+which spreads the same current over the partition's pins, stays within 2%.
+The peak needed its map pairs moved 20 um in from the core's ends and a
+placement density of 0.55 before a clean build would finish global routing,
+and on that layout its `eg_ready` path misses by 26 ps; both point to a new
+peak floorplan. The top's clock tree pads the partition pins on placement
+estimates and misses the latency that the partition constraints assume.
+The RTL is frozen at commit `d030192`.
 
 ## Using the repository
 
