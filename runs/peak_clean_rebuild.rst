@@ -100,3 +100,27 @@ The peak's miss is new with this floorplan: the same path had +27.9 ps in
 ``signoff-28``. Its budget on ``eg_ready`` is the specification's 500 ps plus
 the top's port buffer, so the fix belongs in the peak's placement of the
 egress port logic, not in the budget. Excerpts are in ``runs/excerpts``.
+
+The project's checks on the clean rebuild (``make -k checks``) pass scan
+shift on all three levels, the outline (1.506 to 1), the layers, the SLVT
+share (12.3% lane, 16.5% peak, 2.6% top, 12.2% over 90,296 cells) and the
+partition IR check (1.56% at worst with the current spread over the pins).
+Flat timing passes everywhere: +35.9 ps setup at SS and +4.4 ps hold at FF
+over the chip, so the peak's ``eg_ready`` path, which misses against the
+peak's own budget, meets the top's real arrival. ``check-clocks`` fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin (slow corner)
+     - Assumed (ps)
+     - Reached (ps)
+   * - ``u_lane0`` and ``u_lane2`` clk
+     - 185
+     - 144.7, 144.2
+   * - ``u_lane1`` and ``u_lane3`` clk
+     - 185
+     - 170.5, 168.9
+   * - ``u_peak`` clk
+     - 225
+     - 206.0

@@ -18,9 +18,7 @@ The figures below come from a clean rebuild: `make signoff` in a fresh clone
 at commit `935aad8`, signed off as runs `signoff-30` (lane), `signoff-31`
 (peak) and `signoff-32` (top) at commit `1e034c5`, which has the same flow
 files (`runs/runs.csv`, `runs/peak_clean_rebuild.rst`, excerpts in
-`runs/excerpts`). Flat timing and the project's own checks come from the
-layouts of `signoff-27` to `signoff-29` (commit `fd9244a`, the same RTL and
-budgets, before the peak's floorplan change). Timing through the SRAMs rests
+`runs/excerpts`). The project's own checks (`make checks`) ran on the same layouts. Timing through the SRAMs rests
 on their typical-only views, derated by 10%, so every slack is an estimate.
 
 | Target | Required | Measured | Status |
@@ -33,15 +31,15 @@ on their typical-only views, derated by 10%, so every slack is an estimate.
 | Register clock and scan shift | 100 MHz | shift setup at least +446 ps at every level | met |
 | Throughput | 4 updates per cycle | 4.000 (`FIGURE update_rate`, workload) | met |
 | Latency, west port to east port | at most 17 cycles | 15 (`FIGURE latency_cycles`) | met |
-| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.31%, peak 0.38%; top 4.92% VDD and 7.01% VSS as sign-off reads it, 1.21% and 1.51% with each partition's current spread over its pins (`make check-partition-ir`, signoff-29 layouts) | open, `tool:` rows |
+| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.31%, peak 0.38%; top 4.92% VDD and 7.01% VSS as sign-off reads it, 1.56% at worst with each partition's current spread over its pins (`make check-partition-ir`) | open, `tool:` rows |
 | Outline | about 1.5 : 1 | 356.4 x 236.6 um, 1.51 | met |
 | Partition start utilization | 52% | lane 51.9%, peak 51.5% | met |
 | Plain top channels | at most 12 um | widest 11.95 um (spine) | met |
-| SLVT share | at most 28% of cells | 7.9% over the chip (signoff-27 to 29) | met |
+| SLVT share | at most 28% of cells | 12.2% over the chip (lane 12.3%, peak 16.5%, top 2.6%) | met |
 | Routing layers | partitions M1-M5, top M1-M7, power M8-M9 | as required | met |
 | Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan-LEVEL`) | met |
-| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted once | after the rebudget: +29.8 ps setup at SS and +2.4 ps hold at FF over the chip; every lane port group at least +412 ps setup and +45 ps hold (`doc/budgets.rst`) | met on signoff-27 to 29 |
-| Partition clock pins | one latency for the four lanes, as their constraints assume (185 ps) | lanes 141 to 165 ps, peak 153 to 162 ps against 225 ps (`make check-clocks`, signoff-29 layouts) | open |
+| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted once | clean rebuild: +35.9 ps setup at SS and +4.4 ps hold at FF over the chip; after the rebudget on signoff-27 to 29 every lane port group had at least +412 ps setup and +45 ps hold (`doc/budgets.rst`) | met |
+| Partition clock pins | one latency for the four lanes, as their constraints assume (185 ps) | lanes 144.2 to 170.5 ps, peak 206.0 ps against 225 ps (`make check-clocks`) | open |
 | Size | about 116,000 placed cells, 21 SRAMs | 90,300 placed cells (4 x 15,252 + 19,864 + 9,424), 21 SRAMs | estimate not reached |
 
 The lane is built with `STATES` = 8, the largest legal value, and still comes
