@@ -73,3 +73,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# Outline at RTL freeze: the rectangle that partitions starting at 52% utilization,
+# plain top channels of at most 12 um and the west strip give (84,321 um2 then)
+[[goal]]
+figure = "die_area_um2"
+max = 85000
