@@ -46,7 +46,6 @@ module dwe_peak_egress (
   logic [WORD-1:0] slot [8];
   logic [WORD-1:0] head;
 
-  logic            port_clk;
   logic            ready_seen;
   logic            summary_offered;
 
@@ -110,26 +109,24 @@ module dwe_peak_egress (
   end
 
   // Port register
-  dwe_clock_gate u_port_gate (
-    .clk      (clk),
-    .enable   (pop),
-    .rst      (rst),
-    .scan_en  (scan_en),
-    .clk_gated(port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
+  // Not clock gated: its load comes straight from the eg_ready port, and a
+  // clock gate's enable setup would add to the port's input budget. The
+  // register holds through its own load select instead, as the lane's
+  // input data register does.
+  always_ff @(posedge clk) begin
     if (rst) begin
       eg_last <= 1'b0;
       eg_kind <= 2'd0;
-    end else begin
+    end else if (pop) begin
       eg_last <= head[WORD-1];
       eg_kind <= head[WORD-2:WORD-3];
     end
   end
 
-  always_ff @(posedge port_clk) begin
-    eg_data <= head[127:0];
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      eg_data <= head[127:0];
+    end
   end
 
   always_ff @(posedge clk) begin
