@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Static IR drop of the top with each partition's current spread over its
-M5 supply pins, beside the same network with the current on one row."""
+M5 supply pins, beside the same network with the current on one row, and
+the spread drop plus each partition's own drop against the rail's budget."""
 
 import argparse
 import json
@@ -20,6 +21,8 @@ OHMS = {"M1": 1.2675, "V1": 17.2, "M2": 0.8321, "V2": 17.2, "M3": 0.6539, "V3": 
 VOLTS = 0.7
 ROW_PITCH = 540
 PAD = 1.6
+# Each rail's whole budget, the top's share and a partition's own together
+CHIP_LIMIT = 3.0
 TIE_OHMS = 0.01
 NODE = re.compile(r"(?:ITerm)?Node_M(\d+)_(\d+)_(\d+)")
 
@@ -135,6 +138,26 @@ def solve(first, second, ohms, loads, sources, volts):
     return {name: x[group[k]] for name, k in index.items()}
 
 
+def own_drops(signoff, level):
+    """The partition's own drop per rail, from its sign-off run's ir items."""
+    path = os.path.join(signoff, level, "report.json")
+    try:
+        checks = json.load(open(path))["checks"]
+        items = checks["ir"]["items"]
+    except (OSError, KeyError, ValueError) as error:
+        sys.exit(f"FAIL  no ir items for {level} in {path}: {error}")
+    drops = {}
+    for item in items:
+        found = re.fullmatch(r"drop/(\w+)", item["name"])
+        value = re.match(r"([0-9.]+) %", item["text"])
+        if not found or not value:
+            sys.exit(f"FAIL  unreadable ir item of {level}: {item}")
+        drops[found[1]] = float(value[1])
+    if set(drops) != {"VDD", "VSS"}:
+        sys.exit(f"FAIL  {level} has ir items for {sorted(drops)}, not VDD and VSS")
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", default="build/signoff")
@@ -184,6 +207,9 @@ def main():
     for line in open(os.path.join(args.work, "partitions.txt")):
         name, *box = line.split()
         partitions[name] = tuple(int(v) for v in box)
+    masters = {fields.split("\t")[0]: fields.split("\t")[1] for fields in lines}
+    own_drop = {level: own_drops(args.signoff, level) for level in ("dwe_lane", "dwe_peak")}
+    totals = []
 
     failed = False
     print(f"{'net':4} {'instance':9} {'one row':>16} {'spread':>16}   limit {limit}%")
@@ -231,11 +257,20 @@ def main():
             failed |= status == "FAIL"
             print(f"{net:4} {inst:9} {100 * one / VOLTS:6.2f}% {1000 * one:6.1f} mV "
                   f"{100 * many / VOLTS:6.2f}% {1000 * many:6.1f} mV   {status}")
+            if masters.get(inst) not in own_drop:
+                sys.exit(f"FAIL  {inst}: no partition run for its master {masters.get(inst)}")
+            totals.append((net, inst, 100 * many / VOLTS, own_drop[masters[inst]][net]))
         one, many = worst(row, lambda name: True), worst(spread, lambda name: True)
         status = "FAIL" if 100 * many / VOLTS > limit else "pass"
         failed |= status == "FAIL"
         print(f"{net:4} {'all':9} {100 * one / VOLTS:6.2f}% {1000 * one:6.1f} mV "
               f"{100 * many / VOLTS:6.2f}% {1000 * many:6.1f} mV   {status}")
+
+    print(f"\n{'net':4} {'instance':9} {'top spread':>10} {'own':>7} {'sum':>7}   limit {CHIP_LIMIT}%")
+    for net, inst, top_drop, own in totals:
+        status = "FAIL" if top_drop + own > CHIP_LIMIT else "pass"
+        failed |= status == "FAIL"
+        print(f"{net:4} {inst:9} {top_drop:9.2f}% {own:6.2f}% {top_drop + own:6.2f}%   {status}")
 
     print("partition IR: " + ("over the limit" if failed else "every drop within the limit"))
     sys.exit(1 if failed else 0)
