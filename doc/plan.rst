@@ -358,7 +358,21 @@ RTL freeze
 
 The RTL was frozen at commit ``d030192``. A later RTL change needs a reason
 from a report, a review or a failing test, and goes through the same review
-as the plan.
+as the plan. One change has been made since:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``61e5b98``
+     - The peak's egress port register loads through its own select instead
+       of a clock gate.
+     - Sign-off run ``signoff-31`` timed ``eg_ready`` into the port clock
+       gate's enable 26.4 ps short at SS, since the gate's enable setup adds
+       to the 570 ps port budget. The top bench and the peak's mutants pass
+       on the change.
 
 Sizing
 ------

@@ -56,7 +56,7 @@ placement density of 0.55 before a clean build would finish global routing,
 and on that layout its `eg_ready` path misses by 26 ps; both point to a new
 peak floorplan. The top's clock tree pads the partition pins on placement
 estimates and misses the latency that the partition constraints assume.
-The RTL is frozen at commit `d030192`.
+The RTL was frozen at commit `d030192` and changed once since, at `61e5b98` (`doc/plan.rst`, "RTL freeze").
 
 ## Using the repository
 
