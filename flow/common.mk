@@ -29,6 +29,12 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
+# Spare cells, about 1% of each level's final placed cells
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+SPARE_CELLS_dwe_lane = 150
+SPARE_CELLS_dwe_peak = 200
+SPARE_CELLS_dwe_top = 95
+export SPARE_CELLS = $(SPARE_CELLS_$(DESIGN_NAME))
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
