@@ -78,3 +78,11 @@ flat-timing:
 check-partition-ir:
 	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(CHECK_PYTHON) flow/checks/check_partition_ir.py \
 		--signoff $(BUILD)/signoff --work $(CHECK_DIR)/partition_ir
+
+# Placed cells of each level by origin, spares apart, the top's last
+CELL_LEVELS ?= $(CHECK_LEVELS)
+
+.PHONY: cell-breakdown
+cell-breakdown:
+	$(CHECK_PYTHON) flow/checks/cell_breakdown.py --csv $(CHECK_DIR)/cells/breakdown.csv \
+		--level $(foreach level,$(CELL_LEVELS),$(level)=$(call check_def,$(level)),$(call check_results,$(level))/1_2_yosys.v)
