@@ -36,3 +36,12 @@ signoff-29,fd9244a,dwe_top,signoff,27.6,0.0,7.3,,0,1141.7,85.1
 signoff-30,1e034c5,dwe_lane,signoff,81.5,0.0,9.4,,0,2190.4,54.7
 signoff-31,1e034c5,dwe_peak,signoff,-26.4,-32.5,5.9,,0,2905.5,61.0
 signoff-32,1e034c5,dwe_top,signoff,43.3,0.0,4.8,,0,1170.8,85.1
+spares-01,61e5b98,dwe_lane,signoff,81.5,0.0,9.4,,,2190.4,54.7
+spares-02,61e5b98,dwe_lane,signoff,103.4,0.0,8.6,,0,2206.7,54.9
+spares-03,bacdaea,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
+spares-04,bacdaea,dwe_peak,3_place,34.2,0.0,,7608,,,55
+spares-05,bacdaea,dwe_top,3_place,79.7,0.0,,4,,,85
+spares-06,bacdaea,dwe_peak,5_1_grt,,,,8534,,,
+spares-07,61e5b98,dwe_peak,5_1_grt,,,,7934,,,
+spares-08,bacdaea,dwe_lane,6_final,,,,,,,
+spares-09,bacdaea,dwe_lane,6_final,,,,,,,
