@@ -8,6 +8,7 @@ include flow/flow.mk
 include flow/ci.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tb/tb.mk
 
 .DEFAULT_GOAL := help

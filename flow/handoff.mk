@@ -1,0 +1,138 @@
+# Hand-off of the routed levels: databases, streams, netlists, parasitics,
+# partition views and constraints, collected under build/handoff
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_VIEWS = $(HANDOFF_DIR)/views
+HANDOFF_WORK = $(HANDOFF_DIR)/work
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_PARTITIONS := dwe_lane dwe_peak
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_PYTHON ?= python3
+HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
+
+# Sign-off runs that the hand-off names, by default the last one recorded
+# for each level in runs/runs.csv
+HANDOFF_RUNS ?=
+
+# Largest slack difference allowed between the written and the source form.
+# One reference pin serves the three corners, where sign-off picks one a
+# corner, and on the clean rebuild that moved a slack by up to 1.6 ps.
+# Every budget is a multiple of 10 ps, so a budget written wrong shows.
+HANDOFF_TOLERANCE_PS ?= 3
+
+# Timer inputs: the kit's LEFs, each corner's cell and memory libraries
+HANDOFF_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+HANDOFF_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,$(HANDOFF_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+HANDOFF_LIBS_SS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
+HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
+
+# The top takes the partitions by the layout flow's views of them
+handoff_partition_views = $(if $(filter dwe_top,$(1)),$(foreach level,$(HANDOFF_PARTITIONS),$(FLOW_VIEWS)/$(level)$(2)))
+handoff_timer_env = HANDOFF_LEFS='$(HANDOFF_LEFS) $(call handoff_partition_views,$(1),.lef)' \
+	HANDOFF_LIBS_SS='$(HANDOFF_LIBS_SS) $(call handoff_partition_views,$(1),_slow.lib)' \
+	HANDOFF_LIBS_TT='$(HANDOFF_LIBS_TT) $(call handoff_partition_views,$(1),_typical.lib)' \
+	HANDOFF_LIBS_FF='$(HANDOFF_LIBS_FF) $(call handoff_partition_views,$(1),_fast.lib)'
+
+# Written form of a level's constraints for each mode, resolved on the
+# routed layout with the kit's extraction rules and via resistances, the
+# parasitics that sign-off extracts too
+define handoff_written
+	@echo "handoff: parasitics and written constraints of $(1)"
+	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_WORK)/views
+	@$(call handoff_timer_env,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DEF=$(call flow_results,$(1))/6_final.def \
+		HANDOFF_OUT=$(HANDOFF_WORK)/views/$(1).spef $(HANDOFF_TIMER) flow/handoff/extract.tcl \
+		> $(HANDOFF_WORK)/views/$(1).extract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views/$(1).extract.log; exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+		$(call handoff_timer_env,$(1)) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_MODE=$$mode \
+		HANDOFF_DEF=$(call flow_results,$(1))/6_final.def \
+		HANDOFF_DEF_SHA=`sha256sum $(call flow_results,$(1))/6_final.def | cut -c1-12` \
+		$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF_WORK)/views/$(1).spef) \
+		HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1).$$mode.sdc \
+		$(HANDOFF_TIMER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/views/$(1).$$mode.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/views/$(1).$$mode.log; exit 1; }; \
+		grep -h "^reference pin" $(HANDOFF_WORK)/views/$(1).$$mode.log | sed "s/^/handoff: $(1) $$mode, /"; \
+	done
+endef
+
+# Views of a partition as they are committed under handoff/: the layout
+# tool's header line comes off the LEF and Liberty, and the constraints go
+# out in their written form. The partition views of the layout flow bring
+# them along, so that sign-off finds them for its [[rebuilt]] entries.
+define handoff_views
+.PHONY: handoff-views-$(1)
+handoff-views-$(1): $(FLOW_VIEWS)/$(1).lef
+	mkdir -p $(HANDOFF_VIEWS)
+	for view in $(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib; do \
+		test -s $(FLOW_VIEWS)/$$$$view || { echo "handoff: missing $(FLOW_VIEWS)/$$$$view"; exit 1; }; \
+		sed '1{/generated-by:/d}' $(FLOW_VIEWS)/$$$$view > $(HANDOFF_VIEWS)/$$$$view || exit 1; \
+	done
+	$$(call handoff_written,$(1))
+
+views-$(1): handoff-views-$(1)
+endef
+
+$(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_views,$(level))))
+
+# The top's written constraints go out with the hand-off alone, since the
+# partitions' views that they are resolved with come first
+.PHONY: handoff-views-dwe_top
+handoff-views-dwe_top:
+	$(call handoff_written,dwe_top)
+
+# Written form against source form: endpoint slacks of each level, mode
+# and corner on sign-off's layout parasitics, one timer session each
+HANDOFF_COMPARE_SESSIONS := $(foreach level,$(HANDOFF_PARTITIONS) dwe_top,$(foreach mode,$(HANDOFF_MODES), \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach form,source written, \
+	$(HANDOFF_WORK)/compare/$(level).$(mode).$(corner).$(form).tsv))))
+HANDOFF_WRITTEN ?= $(HANDOFF_VIEWS)
+
+handoff_word = $(word $(2),$(subst ., ,$(notdir $(1))))
+handoff_sdc = $(if $(filter source,$(2)),constraints/$(1).sdc,$(HANDOFF_WRITTEN)/$(1).$(3).sdc)
+
+$(HANDOFF_COMPARE_SESSIONS):
+	@mkdir -p $(@D)
+	@echo "handoff: timing $(notdir $(@:.tsv=))"
+	@$(call handoff_timer_env,$(call handoff_word,$@,1)) HANDOFF_CORNERS=$(call handoff_word,$@,3) HANDOFF_MODE=$(call handoff_word,$@,2) \
+		HANDOFF_DEF=$(call flow_results,$(call handoff_word,$@,1))/6_final.def \
+		HANDOFF_SPEF_$(call handoff_word,$@,3)=$(HANDOFF_SIGNOFF)/$(call handoff_word,$@,1)/parasitics/$(call handoff_word,$@,3).spef \
+		HANDOFF_SDC=$(call handoff_sdc,$(call handoff_word,$@,1),$(call handoff_word,$@,4),$(call handoff_word,$@,2)) \
+		HANDOFF_OUT=$@ $(HANDOFF_TIMER) flow/handoff/time_sdc.tcl > $(@:.tsv=.log) 2>&1 \
+		|| { tail -5 $(@:.tsv=.log); exit 1; }
+
+.PHONY: handoff handoff-check handoff-compare handoff-manifest handoff-commit
+
+handoff-compare:
+	rm -rf $(HANDOFF_WORK)/compare
+	$(MAKE) --no-print-directory -j $(THREADS) $(HANDOFF_COMPARE_SESSIONS)
+	$(HANDOFF_PYTHON) flow/handoff/compare.py --work $(HANDOFF_WORK)/compare \
+		--tolerance $(HANDOFF_TOLERANCE_PS) --report $(HANDOFF_DIR)/sdc_comparison.txt
+
+# Every input is looked for before anything is copied, and a missing one
+# stops the hand-off
+handoff-check:
+	$(HANDOFF_PYTHON) flow/handoff/collect.py --check --flow $(FLOW_BUILD) --signoff $(HANDOFF_SIGNOFF) \
+		--views $(FLOW_VIEWS) --out $(HANDOFF_DIR)
+
+# The layouts are not rebuilt here: the flow's views are taken as they
+# stand (-o), so that a newer script in the checkout can't start the flow
+handoff: handoff-check
+	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_PARTITIONS),-o $(FLOW_VIEWS)/$(level).lef) \
+		$(addprefix handoff-views-,$(HANDOFF_PARTITIONS) dwe_top)
+	$(HANDOFF_PYTHON) flow/handoff/collect.py --flow $(FLOW_BUILD) --signoff $(HANDOFF_SIGNOFF) \
+		--views $(FLOW_VIEWS) --out $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-compare
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-manifest:
+	$(HANDOFF_PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
+		--runs runs/runs.csv $(addprefix --run ,$(HANDOFF_RUNS)) --out handoff/manifest.txt
+
+# The committed views, renewed from the last hand-off
+handoff-commit:
+	cp $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF_VIEWS)/$(level).lef $(HANDOFF_VIEWS)/$(level)_*.lib \
+		$(HANDOFF_VIEWS)/$(level).*.sdc) handoff/

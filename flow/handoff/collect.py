@@ -1,0 +1,133 @@
+"""Collects the hand-off files of the three levels into one folder."""
+
+import argparse
+import hashlib
+import json
+import shutil
+import sys
+from pathlib import Path
+
+LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+PARTITIONS = ("dwe_lane", "dwe_peak")
+CORNERS = ("SS", "TT", "FF")
+VIEW_CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
+SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
+
+
+def sources(level, flow, signoff, views, written):
+    """Hand-off name and the file that it is copied from, for one level."""
+    results = flow / level / "results" / "asap7" / level / "base"
+    files = [
+        (f"{level}.odb", results / "6_final.odb"),
+        (f"{level}.def", results / "6_final.def"),
+        (f"{level}.gds", results / "6_final.gds"),
+        (f"{level}.v", results / "6_final.v"),
+        (f"{level}.sdc", Path("constraints") / f"{level}.sdc"),
+    ]
+    files += [(f"{level}.{corner}.spef", signoff / level / "parasitics" / f"{corner}.spef") for corner in CORNERS]
+    if level in PARTITIONS:
+        files.append((f"{level}.lef", written / f"{level}.lef"))
+        files += [(f"{level}_{corner}.lib", written / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
+    files += [(f"{level}.{mode}.sdc", written / f"{level}.{mode}.sdc") for mode in MODES]
+    return files
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def judged_files(level, flow, signoff):
+    """Files that the level's sign-off run read, by the path that its report gives."""
+    report = json.loads((signoff / level / "report.json").read_text())
+    problems = []
+    for name, digest in report["inputs"].items():
+        path = Path(name)
+        if path.parts[:2] == ("build", "flow"):
+            path = flow.joinpath(*path.parts[2:])
+        elif path.parts[0] != "constraints":
+            continue
+        if not path.exists():
+            problems.append(f"{level}: {path} that sign-off read is missing")
+        elif sha256(path) != digest:
+            problems.append(f"{level}: {path} is not the file that sign-off read")
+    return problems
+
+
+def gds_cells(path):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(path))
+    found = {}
+    for name in PARTITIONS + SRAMS:
+        cell = layout.cell(name)
+        if cell is not None:
+            shapes = sum(cell.shapes(layer).size() for layer in layout.layer_indexes())
+            found[name] = shapes + cell.child_instances()
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--flow", type=Path, required=True)
+    parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--views", type=Path, required=True, help="the layout flow's partition views")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--check", action="store_true", help="look for the inputs and copy nothing")
+    args = parser.parse_args()
+    written = args.out / "views"
+
+    # Inputs
+    missing = []
+    for level in LEVELS:
+        for _, path in sources(level, args.flow, args.signoff, args.views, written):
+            if args.check and path.parent == written:
+                path = args.views / path.name
+                if path.suffix == ".sdc":
+                    continue
+            if not path.is_file() or path.stat().st_size == 0:
+                missing.append(str(path))
+        if not (args.signoff / level / "report.json").is_file():
+            missing.append(str(args.signoff / level / "report.json"))
+    if missing:
+        print("handoff: missing inputs:\n  " + "\n  ".join(missing), file=sys.stderr)
+        return 1
+
+    # Sign-off must have judged these very layouts and constraints
+    problems = []
+    for level in LEVELS:
+        problems += judged_files(level, args.flow, args.signoff)
+
+    # The top's stream holds the partitions' layouts; the kit draws no SRAM
+    top_gds = args.flow / "dwe_top" / "results" / "asap7" / "dwe_top" / "base" / "6_final.gds"
+    cells = gds_cells(top_gds)
+    for name in PARTITIONS:
+        if not cells.get(name):
+            problems.append(f"dwe_top: {top_gds} holds no layout of {name}")
+    if problems:
+        print("handoff: " + "\n  ".join(problems), file=sys.stderr)
+        return 1
+    empty = [name for name in SRAMS if name in cells and not cells[name]]
+    print(f"handoff: inputs present; top GDS holds {', '.join(PARTITIONS)}; "
+          f"SRAM cells without layout (the kit draws none): {', '.join(empty) or 'none'}")
+    if args.check:
+        return 0
+
+    # Copies
+    for level in LEVELS:
+        folder = args.out / level
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        for name, path in sources(level, args.flow, args.signoff, args.views, written):
+            shutil.copyfile(path, folder / name)
+        print(f"handoff: {folder}: {len(list(folder.iterdir()))} files")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
