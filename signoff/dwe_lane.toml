@@ -61,3 +61,17 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# Hand-off views of the routed lane, committed for the top and for the
+# receiving team (doc/handoff.rst)
+[[rebuilt]]
+committed = "handoff/dwe_lane.lef"
+built = "build/handoff/views/dwe_lane.lef"
+
+[[rebuilt]]
+committed = "handoff/dwe_lane_*.lib"
+built = "build/handoff/views/dwe_lane_*.lib"
+
+[[rebuilt]]
+committed = "handoff/dwe_lane.*.sdc"
+built = "build/handoff/views/dwe_lane.*.sdc"

@@ -73,3 +73,17 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
+
+# Hand-off views of the routed peak, committed for the top and for the
+# receiving team (doc/handoff.rst)
+[[rebuilt]]
+committed = "handoff/dwe_peak.lef"
+built = "build/handoff/views/dwe_peak.lef"
+
+[[rebuilt]]
+committed = "handoff/dwe_peak_*.lib"
+built = "build/handoff/views/dwe_peak_*.lib"
+
+[[rebuilt]]
+committed = "handoff/dwe_peak.*.sdc"
+built = "build/handoff/views/dwe_peak.*.sdc"
