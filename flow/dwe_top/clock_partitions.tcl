@@ -1,6 +1,8 @@
 # Partition clock pins on branches of their own from the root, at the
 # latency that their constraints assume, and the top's register tree delayed
-# to the mean arrival at the partitions' registers
+# to the mean arrival at the partitions' registers. These are placement
+# estimates, which read the branches up to 40 ps late: latency_eco.tcl sets
+# them again on extracted wires once the top is routed.
 
 set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
