@@ -36,3 +36,5 @@ signoff-29,fd9244a,dwe_top,signoff,27.6,0.0,7.3,,0,1141.7,85.1
 signoff-30,1e034c5,dwe_lane,signoff,81.5,0.0,9.4,,0,2190.4,54.7
 signoff-31,1e034c5,dwe_peak,signoff,-26.4,-32.5,5.9,,0,2905.5,61.0
 signoff-32,1e034c5,dwe_top,signoff,43.3,0.0,4.8,,0,1170.8,85.1
+clock-01,df03a84,dwe_top,6_final,-5.2,-5.2,5.6,,0,1288.6,85.1
+clock-02,df03a84,dwe_top,signoff,34.7,0.0,4.8,,0,1171.9,85.1
