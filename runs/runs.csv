@@ -45,3 +45,5 @@ spares-06,bacdaea,dwe_peak,5_1_grt,,,,8534,,,
 spares-07,61e5b98,dwe_peak,5_1_grt,,,,7934,,,
 spares-08,bacdaea,dwe_lane,6_final,,,,,,,
 spares-09,bacdaea,dwe_lane,6_final,,,,,,,
+clock-01,df03a84,dwe_top,6_final,-5.2,-5.2,5.6,,0,1288.6,85.1
+clock-02,df03a84,dwe_top,signoff,34.7,0.0,4.8,,0,1171.9,85.1
