@@ -18,9 +18,6 @@ BLOCK_GRID = 0.432
 # Partition outline
 UTILIZATION = 0.52
 PARTITION_MARGIN_X = 1.296
-# The peak's map pairs stand this far in from the core's ends, so that the
-# logic beside the lower pair can route out below it as well as above it
-PEAK_MACRO_INSET = 20.0
 PARTITION_MARGIN_Y = 1.08
 LANE_NORTH_SHARE = 0.6
 MACRO_HALO_X = 2.16
@@ -247,18 +244,17 @@ def peak_plan(outline, sizes, contents):
     width, height = outline["peak"]
     core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
             width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
-    x = snap_down(core[2] - macro_width, SITE_WIDTH)
-    step = snap_up(macro_height + MACRO_GAP, TRACK)
-    low = snap_up(core[1] + PEAK_MACRO_INSET, TRACK)
-    high = snap_down(core[3] - macro_height - PEAK_MACRO_INSET, TRACK)
-    rows = [low, low + step, high - step, high]
+    west = snap_up(core[0], SITE_WIDTH)
+    east = snap_down(core[2] - macro_width, SITE_WIDTH)
+    low = snap_up(core[1], TRACK)
+    high = low + snap_up(macro_height + MACRO_GAP, TRACK)
+    places = [(west, low, "MY"), (east, low, "R0"), (west, high, "MY"), (east, high, "R0")]
     return {
         "die": [0, 0, width, height],
         "core": list(core),
         "macro": macro,
-        "macros": [{"x": x, "y": y, "orient": "R0"} for y in rows],
-        "egress_gap": [low + step + macro_height, high - step],
-        "logic_width": x - core[0],
+        "macros": [{"x": x, "y": y, "orient": o} for x, y, o in places],
+        "pocket": [west + macro_width, low, east, high + macro_height],
     }
 
 
@@ -379,7 +375,7 @@ foreach inst $ordered column {{{columns}}} {{
 
 
 def peak_tcl(plan):
-    rows = " ".join(f"{{{um(m['y'])} {m['orient']}}}" for m in plan["macros"])
+    places = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["macros"])
     return (
         "# Written by flow/floorplan.py\n\n"
         + TCL_FIND
@@ -389,10 +385,9 @@ if {{[llength $maps] != 4}} {{
   error "peak floorplan: [llength $maps] {plan['macro']}, 4 expected"
 }}
 
-# Column on the east edge, pins west to the logic, egress between the pairs
-set x {um(plan['macros'][0]['x'])}
-foreach inst $maps row {{{rows}}} {{
-  lassign $row y orient
+# Two columns at the south end, pins facing each other across a pocket
+foreach inst $maps place {{{places}}} {{
+  lassign $place x y orient
   place_at $inst $x $y $orient
   puts "peak floorplan: [$inst getName] at $x $y $orient"
 }}

@@ -9,16 +9,25 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export PDN_TCL = $(FLOW_DIR)/pdn_partition.tcl
 
 # Placement
-# The logic strip beside the map column is the tightest routing in the chip.
-# From a clean build at 0.60 the placer packed the corner by the lower macro
-# pair so that global routing was four gcell edges short, so the peak spreads
-# its cells a little further than the other levels.
-export PLACE_DENSITY = 0.55
+# The list settles in the middle of the strip, and its rows of bits carry
+# most of the vertical wiring. At 0.50 they spread over a little more of the
+# strip than at 0.55, which took global routing from 25 tracks over its
+# derated capacity to 6 on this floorplan before the guides below
+# (runs/peak_floorplan.rst).
+export PLACE_DENSITY = 0.50
+# Map registers held in the map's pocket and the noise floor beside the
+# result pins while the cells are first spread
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/dwe_peak/place_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dwe_peak/after_global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dwe_peak/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export SCAN_PORT_EDGE = west
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
+
+# Clock tree
+# Scan chains follow the tree's leaves before timing repair
+export POST_CTS_TCL = $(FLOW_DIR)/dwe_peak/clock_scan.tcl
 
 # Routing
 export MAX_ROUTING_LAYER = M5

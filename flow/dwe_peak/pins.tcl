@@ -1,5 +1,5 @@
 # Peak pins: lane results and control on the west edge at the spine, egress
-# on the east edge between the two pairs of map macros
+# on the east edge across from them
 source [file join [file dirname [info script]] .. pin_helpers.tcl]
 
 lassign [die_size] width height
@@ -23,9 +23,11 @@ set control [bus clk rst_n scan_en scan_in scan_out ctl_tile ctl_last ctl_satell
 set_io_pin_constraint -pin_names $control \
   -region left:[expr {$middle + 24}]-[expr {$middle + 48}] -group -order
 
-# Egress between the macro pairs
-lassign [outlines fakeram7_256x32] map0 map1 map2 map3
-set low [expr {[lindex $map1 3] + 4}]
-set high [expr {[lindex $map2 1] - 4}]
+# Egress in the top's order, within the stretch of the top's own egress pins
+# and clear of the map's pocket
+set low [expr {$middle - 40}]
+foreach map [outlines fakeram7_256x32] {
+  set low [expr {max($low, [lindex $map 3] + 2)}]
+}
 set_io_pin_constraint -pin_names [bus eg_valid eg_ready eg_last eg_kind eg_data] \
-  -region right:$low-$high -group -order
+  -region right:$low-[expr {$middle + 40}] -group -order
