@@ -215,19 +215,67 @@ All lane pins are on the north edge, on M5:
 Peak
 ----
 
-The four map macros stand in a column on the east edge, R0, with their pins
-facing west into a logic strip of 22.7 um. The column is split into two
-stacked pairs (lanes 0 and 1 at the bottom, lanes 2 and 3 at the top, by
-instance name), 0.48 um apart within a pair. Each pair stands 20 um in from
-its end of the core, so that the logic beside the lower pair can route out
-below it as well as above it (``runs/peak_clean_rebuild.rst``). The gap of
-about 21 um between the pairs takes the egress pins in bit order, on M4. The
-peak places at a density of 0.55, against 0.60 for the other levels.
+The peak is a strip 31.1 um wide inside its margins, and its data run along
+it: the lane results enter on the west edge at mid-height, the egress beats
+leave on the east edge beside them, and the map, the sorter, the list and the
+egress buffer lie between. The four map macros therefore stand together at
+the south end, in two columns that face each other, so that the 146 um of
+the strip above them keep its full width for the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - x (um)
+     - y (um)
+   * - map, lanes 0 and 2, mirrored (MY), pins facing east
+     - 1.296 to 9.656
+     - 1.104 to 43.104, 43.584 to 85.584
+   * - pocket: map port and read data registers, hold buffers at the macro
+       pins
+     - 9.656 to 24.030
+     - 1.08 to 85.584
+   * - map, lanes 1 and 3, R0, pins facing west
+     - 24.030 to 32.390
+     - 1.104 to 43.104, 43.584 to 85.584
+   * - logic over the full width
+     - 1.296 to 32.400
+     - 86.7 to 231.12
+
+The macros of a column stand 0.48 um apart. Each macro's address, enable and
+clock pins are at the top of its pin edge, so those of the upper pair lie at
+the mouth of the pocket and those of the lower pair halfway down it.
 
 The lane results, in lane order, take the west edge within 24 um of the die's
 mid-height, which is the height of the spine at the top. Tile control, status,
-clock, reset and scan take the next 24 um above them. The sorter and the list
-then settle in the middle of the strip, close to the results.
+clock, reset and scan take the next 24 um above them. The egress pins, in the
+top's order (``eg_valid``, ``eg_ready``, ``eg_last``, ``eg_kind``,
+``eg_data``), may take the east edge within 40 um of mid-height, as the top's
+own egress pins do, but not beside the pocket. The pin placer packs each
+ordered group at the least pin spacing, so the results occupy about 21 um,
+from y = 119 um, and the egress pins about 13 um, from y = 100 um. Pins
+spread evenly over their stretch were tried and crowded the middle of the
+strip far more (``runs/peak_floorplan.rst``).
+
+Two placement guides (``flow/dwe_peak/place_guides.tcl``) hold modules where
+the data flow puts them while the cells are first spread, and are released
+after global placement, so that repair and the clock tree may put cells
+anywhere:
+
+- the map's registers in the pocket, which would otherwise fill with
+  loosely tied registers (tile and error fields) and their hold buffers, all
+  of whose wires must leave through the pocket's mouth;
+- the noise floor in the west half just above the pocket, below the result
+  pins, whose metrics it sums. Left free, its accumulator was split between
+  the two ends of the strip, with a 140 um carry path.
+
+The placer then puts the sorter beside the input registers and the list in
+the middle of the strip, laid out as rows of bits across the strip with
+each entry a column. Its select and compare wires run along the strip and are
+most of the peak's vertical wiring. The egress buffer takes both sides of the
+list. Guides that pushed the list to the north end made its own wiring
+denser and global routing far worse. The peak places at a density of 0.50,
+against 0.60 for the other levels.
 
 Power grid
 ----------
@@ -256,6 +304,13 @@ equal bands along the edge with the scan ports, one band a chain. A chain runs
 out from the edge on one half of its band and back on the other, in stripes
 that snake along the edge, so both of its ends are near the scan ports. No
 chain ends on a synchronizer's first stage.
+
+In the peak the chains are stitched again once the clock tree is built
+(``flow/scan_restitch.tcl``, before timing repair). The leaves are taken in
+order along the strip, each leaf's flops nearest first, and the walk is cut
+into four chains of equal length, so that all but a few links join two flops
+on the same leaf net. Such a link needs no hold buffer for clock skew. The
+chains keep their ports, and no chain ends on a synchronizer's first stage.
 
 .. list-table::
    :header-rows: 1
@@ -303,12 +358,12 @@ rests on the typical-only SRAM views, so they are estimates.
      - 13.1%
      - 24 s
    * - ``dwe_peak``
-     - +43.0
+     - +50.1
      - 0
-     - +11.6
-     - 54.1%
-     - 2.0%
-     - 30 s
+     - +11.0
+     - 54.6%
+     - 0.2%
+     - 31 s
    * - ``dwe_top``
      - +23.6 (+143.2 without ``scan_en``)
      - 0
@@ -318,7 +373,8 @@ rests on the typical-only SRAM views, so they are estimates.
      - 21 s
 
 The worst lane paths run from the candidate sums to the magnitudes, and the
-worst peak paths into the list's valid bits (the merge loop). At the top,
+worst peak paths from the sorted candidates into the list's entries (the
+merge). The peak's row is run ``peakfp-12``, on the floorplan above. At the top,
 ``scan_en`` in func mode is the worst start point. The flow leaves it free, so
 that shift paths get hold repair, and sign-off holds it at 0 in func mode.
 The records in ``runs/`` give the details.

@@ -36,3 +36,22 @@ signoff-29,fd9244a,dwe_top,signoff,27.6,0.0,7.3,,0,1141.7,85.1
 signoff-30,1e034c5,dwe_lane,signoff,81.5,0.0,9.4,,0,2190.4,54.7
 signoff-31,1e034c5,dwe_peak,signoff,-26.4,-32.5,5.9,,0,2905.5,61.0
 signoff-32,1e034c5,dwe_top,signoff,43.3,0.0,4.8,,0,1170.8,85.1
+peakfp-01,61e5b98,dwe_peak,3_place,35.0,0.0,9.9,9097,,2477.0,55.0
+peakfp-02,61e5b98,dwe_peak,5_1_grt,,,,7934,,,
+peakfp-03,61e5b98,dwe_peak,5_1_grt,,,,31,,,
+peakfp-04,61e5b98,dwe_peak,5_1_grt,,,,25,,,
+peakfp-05,61e5b98,dwe_peak,6_final,57.0,0.0,11.6,6,0,2442.9,54.6
+peakfp-06,61e5b98,dwe_peak,signoff,56.5,0.0,10.5,,0,2608.5,56.9
+peakfp-07,61e5b98,dwe_peak,5_1_grt,,,,370,,,
+peakfp-08,61e5b98,dwe_peak,5_1_grt,,,,547,,,
+peakfp-09,61e5b98,dwe_peak,5_1_grt,,,,5171,,,
+peakfp-10,61e5b98,dwe_peak,3_place,24.0,0.0,8.2,0,,2435.5,
+peakfp-10,61e5b98,dwe_peak,5_1_grt,,,,0,,,
+peakfp-11,61e5b98,dwe_peak,3_place,33.2,0.0,10.9,24,,,
+peakfp-11,61e5b98,dwe_peak,5_1_grt,,,,1,,,
+peakfp-12,a9260b5,dwe_peak,3_place,50.1,0.0,11.0,2,,2442.6,54.6
+peakfp-13,a9260b5,dwe_peak,5_1_grt,,,,1,,,
+peakfp-14,a9260b5,dwe_peak,5_1_grt,,,,1,,,
+peakfp-15,a9260b5,dwe_peak,6_final,69.8,0.0,5.6,1,0,,
+peakfp-16,a9260b5,dwe_peak,signoff,84.4,0.0,12.5,,0,2585.9,56.6
+peakfp-17,a9260b5,dwe_peak,signoff,84.4,0.0,12.5,,0,2585.9,56.6
