@@ -56,13 +56,17 @@ $(call flow_results,$(1))/2_1_floorplan.odb: flow/$(1)/config.mk flow/common.mk 
 		$(if $(filter dwe_top,$(1)),flow/dwe_top/pdn.tcl,flow/pdn_partition.tcl)
 	rm -f $$@
 
-$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl
+$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl $(wildcard flow/$(1)/place_guides.tcl)
+	rm -f $$@
+
+$(call flow_results,$(1))/3_3_place_gp.odb: flow/spares.tcl $(wildcard flow/$(1)/after_global_place.tcl)
 	rm -f $$@
 
 $(call flow_results,$(1))/3_2_place_iop.odb: flow/$(1)/pins.tcl flow/pin_helpers.tcl
 	rm -f $$@
 
-$(call flow_results,$(1))/4_1_cts.odb: flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl
+$(call flow_results,$(1))/4_1_cts.odb: flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl \
+		flow/scan_restitch.tcl
 	rm -f $$@
 
 .PHONY: place-$(1) report-$(1) check-$(1) image-$(1)
@@ -70,7 +74,8 @@ place-$(1): flow-floorplan $(call flow_results,$(1))/1_2_yosys.v \
 		$(call flow_results,$(1))/1_2_yosys.sdc \
 		$(call flow_results,$(1))/2_1_floorplan.odb \
 		$(call flow_results,$(1))/3_1_place_gp_skip_io.odb \
-		$(call flow_results,$(1))/3_2_place_iop.odb
+		$(call flow_results,$(1))/3_2_place_iop.odb \
+		$(call flow_results,$(1))/3_3_place_gp.odb
 	$$(call flow_orfs,$(1)) place
 	$$(call flow_report,$(1))
 

@@ -36,3 +36,6 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "input buffers: $added inputs buffered at their pins"
+
+# Spare cells, as at the other levels
+source [file join [file dirname [info script]] .. spares.tcl]
