@@ -66,3 +66,4 @@ four-state: $(TB_BUILD)/files.f
 	  $(SIM_BENCH) +period_ns=$(TB_PERIOD_NS)
 
 include tb/lane/lane.mk
+include tb/proofs/proofs.mk

@@ -1,0 +1,46 @@
+# Proofs for mutant survivors at their level's ports, and the lane's
+# differential run against a sign-off mutant build
+
+PROOF_BUILD ?= build/proofs
+PROOF_MUTANTS := top3 top6 peak29
+LANE_MUTANTS ?= build/mut_dwe_lane_1/mutants
+LANE_DIFF_BUILD ?= $(PROOF_BUILD)/lane_diff
+LANE_DIFF_MUTANTS ?= 0 14 26 93 96 106 13 29
+LANE_DIFF_SEEDS ?= 1 2 3
+
+.PHONY: proofs proof-sources lane-diff
+
+proof-sources:
+	for mutant in $(PROOF_MUTANTS); do \
+	  python3 tb/proofs/make_mutant.py $$mutant --out $(PROOF_BUILD)/src/$$mutant || exit 1; \
+	done
+
+# The tasks that bend an interface rule expect to fail, and sby then exits 0.
+# A cover task must reach every cover point.
+proofs: proof-sources
+	@failed=0; \
+	for job in frontend:top3 frontend:top3_free_host frontend:top3_cover regport:top6 regport:top6_fast_clk_reg \
+	    peak:peak29_inputs peak:peak29_early_stream noise:peak29_noise noise:peak29_noise_free; do \
+	  file=$${job%%:*}; task=$${job##*:}; \
+	  start=$$(date +%s); \
+	  sby -f -d $(PROOF_BUILD)/$$task tb/proofs/$$file.sby $$task > $(PROOF_BUILD)/$$task.log 2>&1; \
+	  status=$$?; \
+	  printf '%-22s %-28s %5d s\n' $$task "$$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(PROOF_BUILD)/$$task.log | tail -n 1)" $$(( $$(date +%s) - start )); \
+	  [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed
+
+$(LANE_DIFF_BUILD)/obj/Vlane_diff_tb: tb/proofs/lane_diff_tb.sv $(LANE_TB_RTL_FILES) $(LANE_MUTANTS)/mutated.v
+	mkdir -p $(LANE_DIFF_BUILD)
+	sed 's/^module dwe_lane(/module dwe_lane_mutated(/' $(LANE_MUTANTS)/mutated.v > $(LANE_DIFF_BUILD)/dwe_lane_mutated.v
+	verilator --binary --timing -j $(TB_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lane_diff_tb -Mdir $(LANE_DIFF_BUILD)/obj $(LANE_MUTANTS)/models.v $(LANE_TB_RTL_FILES) \
+	  $(LANE_DIFF_BUILD)/dwe_lane_mutated.v tb/proofs/lane_diff_tb.sv
+
+lane-diff: $(LANE_DIFF_BUILD)/obj/Vlane_diff_tb
+	@for mutant in 999 $(LANE_DIFF_MUTANTS); do \
+	  for seed in $(LANE_DIFF_SEEDS); do \
+	    printf 'mutant %-4s seed %s  ' $$mutant $$seed; \
+	    $< +signoff_mutant=$$mutant +seed=$$seed | grep -v '^-' | tr '\n' ' '; echo; \
+	  done; \
+	done
