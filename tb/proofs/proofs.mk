@@ -20,7 +20,7 @@ proof-sources:
 proofs: proof-sources
 	@failed=0; \
 	for job in frontend:top3 frontend:top3_free_host frontend:top3_cover regport:top6 regport:top6_fast_clk_reg \
-	    peak:peak29_inputs peak:peak29_early_stream noise:peak29_noise noise:peak29_noise_free; do \
+	    peak:peak29_inputs peak:peak29_cover peak:peak29_early_stream noise:peak29_noise noise:peak29_noise_free; do \
 	  file=$${job%%:*}; task=$${job##*:}; \
 	  start=$$(date +%s); \
 	  sby -f -d $(PROOF_BUILD)/$$task tb/proofs/$$file.sby $$task > $(PROOF_BUILD)/$$task.log 2>&1; \
