@@ -228,7 +228,7 @@ module peak_miter #(
 
 `ifdef NOISE_INPUTS
 `ifdef HELPERS
-    // Steps for induction, which hold once the first reset is over
+    // Lemmas for the induction, which hold once the first reset is over
     if (settled) begin
       if (probe_ended || probe_phase != 2'd0) begin
         assert (pending);
