@@ -13,8 +13,10 @@ proc port_bits {block name} {
   return [lsort -integer -index 0 $bits]
 }
 
+# Spare flops stand on no chain and keep their tied inputs
 proc is_scan_flop {inst} {
-  return [string match SDF* [[$inst getMaster] getName]]
+  return [expr {[string match SDF* [[$inst getMaster] getName]]
+    && ![string match spare_* [$inst getName]]}]
 }
 
 # Repair leaves buffers and inverter pairs on some links
