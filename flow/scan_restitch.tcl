@@ -240,7 +240,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} {
+    if {![is_buffer $inst] || [string match spare_* [$inst getName]]} {
       continue
     }
     set out [[$inst findITerm Y] getNet]
