@@ -796,6 +796,139 @@ module dwe_tb;
              write ? "write" : "read", performed, dropped);
   endtask
 
+  // Requests held high across a register-port reset
+  localparam int HOLD_CYCLES = 24;
+  localparam int QUIET_CYCLES = 8;
+  localparam logic [31:0] HELD_LOW = 32'h6E6E_0000;
+  localparam logic [31:0] HELD_HIGH = 32'h7F7F_0000;
+  localparam logic [31:0] AFTER_LOW = 32'h0123_0000;
+  localparam logic [31:0] AFTER_HIGH = 32'h4567_0000;
+
+  int held_misses = 0;
+
+  task automatic held_miss(input string label, input string message);
+    $display("MISS held request %s: %s", label, message);
+    held_misses++;
+  endtask
+
+  // The request is a write of AID_HI at word 0x40, raised either at falling
+  // edge number offset of clk_reg inside the reset or offset rising edges
+  // before the reset falls, and lowered HOLD_CYCLES after the reset ends.
+  task automatic held_request(input bit in_reset, input int offset);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] address;
+    logic [63:0] word;
+    int ack_edge;
+    int quiet_ack;
+    string label;
+
+    label = in_reset ? $sformatf("raised in the reset at falling edge %0d", offset)
+                     : $sformatf("raised %0d edges before the reset", offset);
+    low = HELD_LOW | (in_reset << 8) | offset;
+    high = HELD_HIGH | (in_reset << 8) | offset;
+    put_word(8'h40, WORD_FORTY);
+    reg_put(REG_AID_ADDR, 32'h40);
+    reg_put(REG_AID_LO, low);
+
+    // Raise, reset and release
+    @(negedge clk_reg);
+    fork
+      begin
+        if (in_reset) begin
+          repeat (offset) @(negedge clk_reg);
+        end
+        reg_write = 1'b1;
+        reg_addr = REG_AID_HI;
+        reg_wdata = high;
+        host_last_write = 1'b1;
+        reg_req = 1'b1;
+      end
+      begin
+        if (in_reset) begin
+          @(posedge clk_reg);
+        end else begin
+          repeat (offset) @(posedge clk_reg);
+        end
+        #(REG_PERIOD_NS * 0.17);
+        rst_reg_n = 1'b0;
+        repeat (REG_RESET_CYCLES) @(posedge clk_reg);
+        #(REG_PERIOD_NS * 0.17);
+        rst_reg_n = 1'b1;
+      end
+    join
+
+    // Held high after the reset
+    ack_edge = 0;
+    for (int edge_number = 1; edge_number <= HOLD_CYCLES; edge_number++) begin
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b0 && ack_edge == 0) begin
+        ack_edge = edge_number;
+      end
+    end
+    if (ack_edge != 0) begin
+      held_miss(label, $sformatf("reg_ack high at clk_reg edge %0d after the reset ended, reg_req still high",
+                                 ack_edge));
+    end
+
+    @(negedge clk_reg);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = ~REG_AID_HI;
+    reg_wdata = ~high;
+
+    quiet_ack = 0;
+    for (int edge_number = 1; edge_number <= QUIET_CYCLES; edge_number++) begin
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b0 && quiet_ack == 0) begin
+        quiet_ack = edge_number;
+      end
+    end
+    if (quiet_ack != 0 && ack_edge == 0) begin
+      held_miss(label, $sformatf("reg_ack high at clk_reg edge %0d after reg_req fell", quiet_ack));
+    end
+    while (reg_ack !== 1'b0) begin
+      @(posedge clk_reg);
+    end
+
+    // Performed never, or at most once when raised before the reset
+    reg_get(REG_AID_ADDR, address);
+    get_word(8'h40, word);
+    if (address == 32'h40 && word == WORD_FORTY) begin
+      $display("held request %s: not performed", label);
+    end else if (!in_reset && address == 32'h41 && word == {high, low}) begin
+      $display("held request %s: performed once before the reset", label);
+    end else if (in_reset) begin
+      held_miss(label, $sformatf("AID_ADDR %h and word 0x40 %h afterwards, expected 00000040 and %h",
+                                 address, word, WORD_FORTY));
+    end else begin
+      held_miss(label, $sformatf("AID_ADDR %h and word 0x40 %h afterwards, expected 00000040 and %h or 00000041 and %h",
+                                 address, word, WORD_FORTY, {high, low}));
+    end
+
+    // A normal access afterwards
+    put_word(8'h40, {AFTER_HIGH | offset, AFTER_LOW | offset});
+    reg_get(REG_AID_ADDR, address);
+    get_word(8'h40, word);
+    if (address != 32'h41 || word != {AFTER_HIGH | offset, AFTER_LOW | offset}) begin
+      held_miss(label, $sformatf("the next write left AID_ADDR %h and word %h", address, word));
+    end
+  endtask
+
+  task automatic held_requests();
+    $display("%s held requests at cycle %0d", test_name, cycle);
+    held_request(1'b0, 0);
+    held_request(1'b0, 1);
+    held_request(1'b0, 2);
+    held_request(1'b0, 6);
+    held_request(1'b1, 1);
+    held_request(1'b1, 5);
+    held_request(1'b1, 8);
+    if (held_misses != 0) begin
+      fail($sformatf("%0d misses with reg_req held across a register-port reset", held_misses));
+    end
+  endtask
+
   // Script interpreter
   int pc;
 
@@ -975,6 +1108,9 @@ module dwe_tb;
 
     wait_ingress_idle();
     wait_egress(expected_count);
+    if (test_name == "resetwindow") begin
+      held_requests();
+    end
     expect_idle(50);
     $display("%s: %0d ingress beats, %0d egress beats, %0d cycles, stalled %0d at the ingress and %0d at the egress",
              test_name, ig_beats_taken, sb_index, cycle, ig_stall_total, eg_stall_total);
