@@ -39,6 +39,7 @@ module dwe_reg_frontend (
   logic [31:0] port_wdata;
   logic        ack_synced;
   logic        abandoned;
+  logic        port_req_last;
   logic        start;
 
   // port registers
@@ -55,11 +56,16 @@ module dwe_reg_frontend (
     .sync_out(ack_synced)
   );
 
-  // A request that a reset cut short must fall before a new access can
-  // start. Otherwise a host that keeps reg_req high would see its write
-  // performed twice.
+  // A request that a reset cut short, or that was raised inside the reset,
+  // must fall before a new access can start. Otherwise a host that keeps
+  // reg_req high would see its write performed twice, or performed although
+  // the port was in reset. The synchronized reset ends a cycle behind the
+  // registered request, so a request only counts as raised inside the reset
+  // once it has been high for two cycles of it: one raised in the first
+  // cycle after rst_reg_n rises still starts.
   always_ff @(posedge clk_reg) begin
-    abandoned <= port_req & (abandoned | (reset & (state != IDLE)));
+    port_req_last <= port_req;
+    abandoned <= port_req & (abandoned | (reset & ((state != IDLE) | port_req_last)));
   end
 
   assign start = (state == IDLE) & port_req & ~abandoned & ~ack_synced;
