@@ -4,6 +4,8 @@
 FLOW_VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = slow typical fast
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv from these runs
+SIGNOFF_FLAGS ?=
 
 # The top reads the routed partitions' views, in place of the placed ones
 flow_top = $(call flow_orfs,dwe_top) FLOW_ABSTRACT=$(FLOW_VIEWS)
@@ -94,7 +96,7 @@ signoff:
 	$(MAKE) gds-dwe_top
 	status=0; \
 	for level in $(FLOW_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
