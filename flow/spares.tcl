@@ -97,6 +97,8 @@ for {set columns 1} {$columns <= $limit} {incr columns} {
     if {$points eq {} || [llength $found] < [llength $points]} {
       set points $found
       set grid "$columns x $rows"
+      set cell_w [expr {$core_w / $columns}]
+      set cell_h [expr {$core_h / $rows}]
     }
     break
   }
@@ -109,6 +111,91 @@ if {$points eq {}} {
 set chosen {}
 for {set k 0} {$k < $groups} {incr k} {
   lappend chosen [lindex $points [expr {int(($k + 0.5) * [llength $points] / $groups)}]]
+}
+
+# With SPARE_CLEAR_OF_WIRING set, each group moves within its grid cell to
+# the spot with the least wiring that global placement asks for there, judged
+# from the boxes of the nets (RUDY). On the peak the plain grid put groups in
+# the list's busiest rows, where the cells that a group pushes aside cost the
+# last vertical tracks.
+if {[info exists ::env(SPARE_CLEAR_OF_WIRING)] && $::env(SPARE_CLEAR_OF_WIRING)} {
+  set bin 0.54
+  set bins_x [expr {int(ceil($core_w / $bin))}]
+  set bins_y [expr {int(ceil($core_h / $bin))}]
+  array set wiring {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set left [expr {max(0, int(([tcl::mathfunc::min {*}$xs] / double($dbu) - $core_x0) / $bin))}]
+    set right [expr {min($bins_x - 1, int(([tcl::mathfunc::max {*}$xs] / double($dbu) - $core_x0) / $bin))}]
+    set bottom [expr {max(0, int(([tcl::mathfunc::min {*}$ys] / double($dbu) - $core_y0) / $bin))}]
+    set top [expr {min($bins_y - 1, int(([tcl::mathfunc::max {*}$ys] / double($dbu) - $core_y0) / $bin))}]
+    set width [expr {$right - $left + 1.0}]
+    set height [expr {$top - $bottom + 1.0}]
+    set demand [expr {($width + $height) / ($width * $height)}]
+    for {set i $left} {$i <= $right} {incr i} {
+      for {set j $bottom} {$j <= $top} {incr j} {
+        if {[info exists wiring($i,$j)]} {
+          set wiring($i,$j) [expr {$wiring($i,$j) + $demand}]
+        } else {
+          set wiring($i,$j) $demand
+        }
+      }
+    }
+  }
+
+  # Window of the group and a little over two rows either side
+  set reach_x [expr {int(ceil($half_width / $bin))}]
+  set reach_y 3
+  set moved {}
+  foreach point $chosen {
+    lassign $point x y
+    set best {}
+    for {set cx [expr {$x - $cell_w / 2 + $half_width}]} {$cx <= $x + $cell_w / 2 - $half_width} {set cx [expr {$cx + $bin}]} {
+      for {set cy [expr {$y - $cell_h / 2 + 1.0}]} {$cy <= $y + $cell_h / 2 - 1.0} {set cy [expr {$cy + $bin}]} {
+        if {[free_points 1 1 [list [expr {$cx - 0.5}] [expr {$cy - 0.5}] 1.0 1.0] $keepouts $half_width] eq {}} {
+          continue
+        }
+        set i0 [expr {int(($cx - $core_x0) / $bin)}]
+        set j0 [expr {int(($cy - $core_y0) / $bin)}]
+        set sum 0.0
+        for {set i [expr {$i0 - $reach_x}]} {$i <= $i0 + $reach_x} {incr i} {
+          for {set j [expr {$j0 - $reach_y}]} {$j <= $j0 + $reach_y} {incr j} {
+            if {[info exists wiring($i,$j)]} {
+              set sum [expr {$sum + $wiring($i,$j)}]
+            }
+          }
+        }
+        set cost [list $sum [expr {hypot($cx - $x, $cy - $y)}]]
+        if {$best eq {} || [lindex $cost 0] < [lindex $best 0]
+            || ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1])} {
+          set best [list {*}$cost $cx $cy]
+        }
+      }
+    }
+    if {$best eq {}} {
+      lappend moved $point
+    } else {
+      lappend moved [lrange $best 2 3]
+    }
+  }
+  set chosen $moved
 }
 
 # Row under a point, for its orientation and site grid
