@@ -181,3 +181,116 @@ Open
   and its clock latency is 412 ps at SS: the top must be placed again on
   views written from this layout.
 - The pending row and the recorded figures above.
+
+Spare cells in the list
+-----------------------
+
+Runs ``peakfp2-01`` to ``peakfp2-10`` (``dwe_peak``, 8 threads unless
+noted, on the netlist of ``e8db814``). The trials ran on the working tree
+from placement to global route. The flow change is ``93fce14``.
+
+With spare cells added (29 groups, 203 cells on a 3 x 13 grid) the clean
+build ends its global route 4 tracks over the derated capacity on 4 gcell
+edges (``peakfp2-01`` reproduces it)::
+
+  [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+  [INFO GRT-9011] Tightest area (14.8, 135.7) (17.1, 137.9) um: 109% of what detailed routing can fill; 3.6% of the die is above 100%.
+
+All four edges are vertical, in x = 16.5 to 25.7 um at y = 137 um, beside the
+M5 straps at x = 17.8 and 23.2 um, whose via stacks take tracks from M3 and
+M5. The band y = 130 to 140 um holds the list's densest rows (137 of its
+registers in 10 um), and the middle grid column dropped two groups there, at
+(15.3, 133.7) and (25.7, 133.7) um. The nets over the edges are of three
+kinds: the list's own select and compare nets, which run along one entry's
+column (``_06598_``, ``_10003_``, ``net1137``, all within x = 16.2 to 18.2 um
+from y = 136 to 161 um), two-pin wires of 50 to 70 um from the map readback
+and the result inputs in the south to the egress slots at the north end
+(``u_map.read_data[43]`` to ``g_slot[*].word[43]``, ``_03919_``), and the
+trunks of the egress slot clock gates, whose slots lie at both ends of the
+list.
+
+Each group now moves within its grid cell to the spot where global placement
+asks for the least wiring (a RUDY sum over the group and two rows either
+side), and the peak keeps 1% of its placed cells as spares, 160 asked for
+instead of 200. That grid has two columns, so every group sits on the west
+or east side of the strip, none inside the list's middle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Tracks over, 8 threads
+     - Placed setup at SS
+   * - ``peakfp2-01``
+     - none (as ``e8db814``)
+     - 4 on 4 edges
+     - +51.3 ps
+   * - ``peakfp2-02``
+     - groups moved within their cell, 3 x 13 grid
+     - 1 on 1 edge (x = 17.1 um, y = 137.4 um)
+     - +50.4 ps
+   * - ``peakfp2-03``
+     - as ``-02``, egress pins at the south end of their band
+     - 1
+     - +43.3 ps
+   * - ``peakfp2-04``
+     - as ``-02``, groups free along their whole row
+     - 2
+     - +52.2 ps
+   * - ``peakfp2-05``
+     - as ``-02``, egress pins free within their band
+     - 3
+     - +49.2 ps
+   * - ``peakfp2-06``
+     - as ``-02``, egress slots held between the pocket and their pins
+     - fails (GRT-0116)
+     - +88.7 ps
+   * - ``peakfp2-07``
+     - groups moved within their cell, 160 spares, 2 x 19 grid
+     - none
+     - +51.5 ps
+   * - ``peakfp2-08``
+     - as ``-07`` at 4 threads
+     - none
+     - +51.5 ps
+
+The overflow figure is the last global route of the stage, after the
+repairs' incremental routes. Runs ``-04`` to ``-06`` were dropped: ``-04``
+piled 17 groups at x = 1.3 um, and holding the egress slots in the south
+pushed the list north into a strip that could not route. ``-08`` gives the
+same placed DEF as ``-07``, and its global route ends with none over and
+the same tightest area::
+
+  [INFO GRT-9011] Tightest area (18.2, 135.7) (20.5, 137.9) um: 109% of what detailed routing can fill; 3.2% of the die is above 100%.
+
+The layout of ``-07`` routes with no violation, +58.3 ps of setup and
++11.5 ps of hold on the flow's extracted wires
+(``peakfp2-09``). It has 16,281 placed cells apart from taps and fill, of
+which 161 are spares (23 groups, 0.99%) and 1,152 hold buffers.
+
+``signoff run signoff/dwe_peak.toml -j 4 --out build/signoff_peak2_1``
+(``peakfp2-10``, on the layout of ``peakfp2-09``)::
+
+  PASS  slack        36 of 36 items passed, 307 s
+  PASS  drc          3 of 3 items passed, 731 s
+  ERROR rebuilt      0 of 1 items passed, 0 s
+          error run: rebuilt.built: there is no file build/handoff/views/dwe_peak.lef
+  FAIL  record       13 of 17 items passed, 0 s
+          fail cell_area_um2: 2609.9, recorded as 2905.5 (within 58.1)
+          fail power_mw: 18.862, recorded as 19.262 (within 0.385)
+          fail setup_slack_ns: 0.05269, recorded as -0.026426 (within 0.02)
+          fail wire_length_um: 1.6644e+05, recorded as 2.589e+05 (within 5.18e+03)
+  SIGNOFF FAIL dwe_peak (not signed off): 26 passed; failed: rebuilt, record; not applicable: lock, frozen, antenna, levels, goals, faults
+
+Setup at SS is +52.7 ps and hold at FF +11.3 ps over 12,768 endpoints. The
+two failures are bookkeeping: the hand-off views were not built in this
+tree, and the recorded figures predate the new floorplan.
+
+The margin is thin. The tightest area is still at 109% of what detailed
+routing fills, at (18.2, 135.7) um, and 3.2% of the die is above 100%. The
+through wires from the map readback and the result inputs to the egress
+slots at the north end remain, and they are the next thing to shorten.
+The peak's spare table in ``runs/spares.rst`` (29 groups, 203 cells) is now
+out of date, and the other levels were not run again, since the new step is
+off for them.

@@ -66,3 +66,13 @@ peakfp-14,a9260b5,dwe_peak,5_1_grt,,,,1,,,
 peakfp-15,a9260b5,dwe_peak,6_final,69.8,0.0,5.6,1,0,,
 peakfp-16,a9260b5,dwe_peak,signoff,84.4,0.0,12.5,,0,2585.9,56.6
 peakfp-17,a9260b5,dwe_peak,signoff,84.4,0.0,12.5,,0,2585.9,56.6
+peakfp2-01,87ede24,dwe_peak,5_1_grt,,,,4,,,
+peakfp2-02,87ede24,dwe_peak,5_1_grt,,,,1,,,
+peakfp2-03,87ede24,dwe_peak,5_1_grt,,,,1,,,
+peakfp2-04,87ede24,dwe_peak,5_1_grt,,,,2,,,
+peakfp2-05,87ede24,dwe_peak,5_1_grt,,,,3,,,
+peakfp2-06,87ede24,dwe_peak,5_1_grt,,,,,,,
+peakfp2-07,93fce14,dwe_peak,5_1_grt,,,,0,,,
+peakfp2-08,93fce14,dwe_peak,5_1_grt,,,,0,,,
+peakfp2-09,93fce14,dwe_peak,6_final,58.3,0.0,11.5,0,0,,
+peakfp2-10,93fce14,dwe_peak,signoff,52.7,0.0,11.3,,0,2609.9,
