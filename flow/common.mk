@@ -32,7 +32,7 @@ export PLACE_DENSITY = 0.60
 # Spare cells, about 1% of each level's final placed cells
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 SPARE_CELLS_dwe_lane = 150
-SPARE_CELLS_dwe_peak = 200
+SPARE_CELLS_dwe_peak = 160
 SPARE_CELLS_dwe_top = 95
 export SPARE_CELLS = $(SPARE_CELLS_$(DESIGN_NAME))
 

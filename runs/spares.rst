@@ -62,11 +62,13 @@ its point and legalized with the rest of the design.
        94 and 120 um, and down the middle of both logic regions between
        the record banks (x 40 and 94 um) every 13.5 um
    * - ``dwe_peak``
-     - 29
-     - 203
-     - 24.1
-     - two columns at x 6 and 16 um every 18 um from y 10 to 222 um, and
-       three at x 27 um below, between and above the map macro pairs
+     - 23
+     - 161
+     - 19.1
+     - along the strip's west side (x 1.3 um) and east side (x 22 to
+       29 um), each group where its grid cell asks least of global routing,
+       so that the list in the middle of the strip holds none
+       (``peakfp2-07``, ``runs/peak_floorplan.rst``)
    * - ``dwe_top``
      - 14
      - 98

@@ -19,12 +19,10 @@ export PLACE_DENSITY = 0.50
 # result pins while the cells are first spread
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/dwe_peak/place_guides.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/dwe_peak/after_global_place.tcl
-# Spare cells at 1% of the placed cells, which gives a grid of two columns,
-# and each group where its grid cell has the least wiring. The three columns
-# of 200 cells put a column of groups inside the list, and global routing
-# ended one to four tracks over its derated capacity there
-# (runs/peak_floorplan.rst).
-SPARE_CELLS_dwe_peak = 160
+# Spare cells (160, set in common.mk, which gives a grid of two columns),
+# each group where its grid cell has the least wiring. Three columns of 200
+# cells put a column of groups inside the list, and global routing ended one
+# to four tracks over its derated capacity there (runs/peak_floorplan.rst).
 export SPARE_CLEAR_OF_WIRING = 1
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dwe_peak/pins.tcl
 export IO_PLACER_H = M4
