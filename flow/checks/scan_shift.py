@@ -190,7 +190,7 @@ def main():
     # Structure of every chain
     scan_bits = [int(b) for b in re.findall(r"scan_in\[(\d+)\]", " ".join(design.top.bits("scan_in")))]
     scan_flops = {i for i, (name, cell, _) in enumerate(design.cells)
-                  if SCAN_FLOP.match(cell) and not name.startswith("spare_")}
+                  if SCAN_FLOP.match(cell) and not name.split("/")[-1].startswith("spare_")}
     plain = [design.cells[i][0] for i, (_, cell, _) in enumerate(design.cells)
              if PLAIN_FLOP.match(cell)]
     chains = {}
