@@ -40,6 +40,23 @@ verdict "constraints" [llength $sdc_warnings] \
 # Endpoints
 tee -quiet -variable setup_log {check_setup -verbose}
 set setup_lines [lsearch -all -inline -not -regexp [split $setup_log "\n"] {^\s*$}]
+
+# Spare flops have their clock tied by design. A warning on unclocked pins
+# stands when any other pin is listed under it.
+set spare_pins [lsearch -all -regexp $setup_lines {^\s*spare_[0-9]+_flop/}]
+set setup_lines [lsearch -all -inline -not -regexp $setup_lines {^\s*spare_[0-9]+_flop/}]
+set kept {}
+for {set k 0} {$k < [llength $setup_lines]} {incr k} {
+  set line [lindex $setup_lines $k]
+  set next [lindex $setup_lines [expr {$k + 1}]]
+  if {[llength $spare_pins] && [regexp {unclocked register/latch pins} $line]
+      && ($next eq "" || [regexp {^\s*Warning} $next])} {
+    puts "  [llength $spare_pins] spare flops unclocked, as placed"
+    continue
+  }
+  lappend kept $line
+}
+set setup_lines $kept
 foreach line [lrange $setup_lines 0 40] {
   puts "  $line"
 }

@@ -37,10 +37,26 @@ $(LANE_DIFF_BUILD)/obj/Vlane_diff_tb: tb/proofs/lane_diff_tb.sv $(LANE_TB_RTL_FI
 	  --top-module lane_diff_tb -Mdir $(LANE_DIFF_BUILD)/obj $(LANE_MUTANTS)/models.v $(LANE_TB_RTL_FILES) \
 	  $(LANE_DIFF_BUILD)/dwe_lane_mutated.v tb/proofs/lane_diff_tb.sv
 
+# Every run must end with a verdict. With no mutant the two lanes must agree,
+# and the two mutants that the bench catches must be shown, so that a harness
+# that compares nothing fails.
+LANE_DIFF_SHOWN ?= 13 29
+
 lane-diff: $(LANE_DIFF_BUILD)/obj/Vlane_diff_tb
-	@for mutant in 999 $(LANE_DIFF_MUTANTS); do \
+	@failed=0; \
+	for mutant in 999 $(LANE_DIFF_MUTANTS); do \
 	  for seed in $(LANE_DIFF_SEEDS); do \
-	    printf 'mutant %-4s seed %s  ' $$mutant $$seed; \
-	    $< +signoff_mutant=$$mutant +seed=$$seed | grep -v '^-' | tr '\n' ' '; echo; \
+	    result=$$($< +signoff_mutant=$$mutant +seed=$$seed | grep -v '^-' | tr '\n' ' '); \
+	    printf 'mutant %-4s seed %s  %s\n' $$mutant $$seed "$$result"; \
+	    case "$$result" in *"MUTANT "*) ;; *) echo "  no verdict"; failed=1;; esac; \
+	    if [ $$mutant = 999 ]; then \
+	      case "$$result" in *"MUTANT NOT SHOWN"*) ;; *) echo "  the lanes differ with no mutant"; failed=1;; esac; \
+	    fi; \
+	    for shown in $(LANE_DIFF_SHOWN); do \
+	      if [ $$mutant = $$shown ]; then \
+	        case "$$result" in *"MUTANT SHOWN"*) ;; *) echo "  mutant $$mutant not shown"; failed=1;; esac; \
+	      fi; \
+	    done; \
 	  done; \
-	done
+	done; \
+	exit $$failed
