@@ -19,8 +19,8 @@ RULES = [
     ("hold", r"hold\d+$", r"(BUF|HB|INV|CKINV)"),
     ("repair", r"(rebuffer|load_slew|max_length)\d+$", r"(BUF|HB|INV|CKINV)"),
     ("repair", r"remap\d+$", r"(INV|BUF|N?AND\d|X?N?OR\d|AOI?\d|OAI?\d|MAJ)"),
-    ("clock", r"(clkbuf_|clk_centre$)", r"(BUF|INV|CKINV|HB)"),
-    ("port", r"(input|output|port_buffer)\d+$", r"(BUF|INV)"),
+    ("clock", r"(clkbuf_|clk_centre\d*$)", r"(BUF|INV|CKINV|HB)"),
+    ("port", r"(input|output|port_buffer|input_buffer)\d+$", r"(BUF|INV|HB)"),
 ]
 
 ROWS = [
