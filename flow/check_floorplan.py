@@ -362,7 +362,9 @@ def check_scan(report, level, design):
                         todo.append(out)
         return found
 
-    flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
+    # Spare flops stand on no chain, with their scan enable tied low
+    flops = {n for n, c in components.items()
+             if c["master"].startswith("SDF") and not n.startswith("spare_")}
     plain = [n for n, c in components.items()
              if re.match(r"(DFF|ASYNC|DHL|DLL)", c["master"])]
     report.check("scan flops", not plain and bool(flops),
@@ -405,7 +407,7 @@ def check_scan(report, level, design):
 
     enable = net_of.get(("PIN", "scan_en"))
     enables = {n for n, c in components.items()
-               if c["master"].startswith(("SDF", "ICG"))}
+               if c["master"].startswith(("SDF", "ICG")) and not n.startswith("spare_")}
     reached = {inst for inst, _ in reach(enable, "SE")} if enable else set()
     fanout = len(loads.get(enable, [])) - 1 if enable else 0
     report.check("scan enable tree", reached == enables and fanout <= SCAN_EN_PORT_FANOUT_MAX,
