@@ -150,3 +150,81 @@ are named by their plusargs (``tb/README.rst``).
      - Top sign-off ``power`` and ``ir``, and
        ``make check-partition-power``, which fails when a partition carries
        no power of its own.
+
+Findings on the first full pass
+-------------------------------
+
+The first clean rebuild (``signoff-30`` to ``signoff-32``) was reviewed from
+its layout pictures, run records, constraints and pending list. Each finding
+below names the run that shows it closed, or what is still open. The release
+build is the fresh clone of ``ab1293d`` signed off as ``signoff-36`` (lane),
+``signoff-37`` (peak) and ``signoff-38`` (top).
+
+F1. The peak routed only at its edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The map column filled the east side of the peak strip over 170 um, so the
+list, the sorter and the egress buffer shared a 22.7 um strip, and a clean
+build failed global routing unless the map pairs were moved 20 um in from
+the core's ends. Chains stitched before the clock tree cost 1,736 hold
+buffers at scan inputs. The map macros now stand in two facing columns at
+the south end, the list takes the full width above them, the chains are
+stitched again along the tree's leaves, and the spare cells keep out of the
+list's densest rows (``runs/peak_floorplan.rst``). Global routing ends with
+no overflow on the derated capacity at 8 threads and at 4 (``peakfp2-07``
+and ``peakfp2-08``, the same placement), placed setup at SS is +51.5 ps,
+and the release build routed the peak first time with the same layout
+(``signoff-37``). The tightest area still asks 109% of what detailed
+routing fills, on 3.2% of the die.
+
+F2. The peak's ``eg_ready`` miss
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``eg_ready`` drove the egress port register's clock gate, whose enable
+setup added to the 570 ps port budget. The port register now loads through
+its own select (commit ``61e5b98``, ``doc/plan.rst``, "RTL freeze"), and the
+peak's budget is unchanged. ``signoff-37`` has no setup miss, and the top
+bench and the peak's mutants pass.
+
+F3. The top's clock missed the partitions' assumed latency
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree hook padded the partition clock pins on placement estimates, and
+the extracted layout reached the lanes 15 to 41 ps early. A scripted stage
+on the routed top (``flow/dwe_top/latency_eco.tcl``,
+``runs/top_clock_latency.rst``) now extracts the routes, pads each pin and
+the top's register tree to their targets and routes the change. On the
+release build ``make check-clocks`` passes at SS. At FF the pins are 75 to
+90 ps earlier than the single latency that the constraints assume, because
+every buffer's delay scales with the corner. This stays open in
+``signoff/pending``. Port budgets count from the mean clock arrival at each
+corner, and flat timing passes at FF.
+
+F4. The top's IR drop
+^^^^^^^^^^^^^^^^^^^^^
+
+Sign-off draws each partition's current from one row of its M5 pins and
+reads the top above its 2%, which stays a ``tool:`` row. The project's
+stand-in, ``make check-partition-ir``, spreads each partition's current over
+its pins and now also adds the partition's own drop from its sign-off run
+against the 3% rail budget. Both figures are in the release record
+(``runs/release_1.0.rst``).
+
+F5. Spare cells
+^^^^^^^^^^^^^^^
+
+Each level now carries about 1% spare cells for a metal-only change:
+groups of two inverters, a NAND2, a NOR2, an AO22 select and a scan flop on
+a tie-low cell, placed after global placement (``flow/spares.tcl``,
+``runs/spares.rst``). They are counted apart in every size figure
+(``make cell-breakdown``).
+
+A request raised inside a register-port reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A reading of the register front end suggested that a request raised while
+``rst_reg_n`` was low, with the front end idle, was not marked as abandoned.
+A check added to ``resetwindow`` from the interface's text confirmed it: the
+write was performed and acknowledged while ``reg_req`` was still high. The
+front end now abandons such a request (commit ``d626507``), and the check
+passes in both simulators (``tb/README.rst``).

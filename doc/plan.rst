@@ -358,7 +358,7 @@ RTL freeze
 
 The RTL was frozen at commit ``d030192``. A later RTL change needs a reason
 from a report, a review or a failing test, and goes through the same review
-as the plan. One change has been made since:
+as the plan. Two changes have been made since:
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +373,14 @@ as the plan. One change has been made since:
        gate's enable 26.4 ps short at SS, since the gate's enable setup adds
        to the 570 ps port budget. The top bench and the peak's mutants pass
        on the change.
+   * - ``d626507``
+     - The register front end also abandons a request that stays high for
+       two cycles of its synchronized reset.
+     - The held-request check in ``resetwindow`` failed: a request raised
+       inside a register-port reset and held after it was performed and
+       acknowledged while ``reg_req`` was still high, which the interface
+       forbids ("Resets"). All top runs pass in both simulators on the
+       change.
 
 Sizing
 ------

@@ -76,3 +76,9 @@ peakfp2-07,93fce14,dwe_peak,5_1_grt,,,,0,,,
 peakfp2-08,93fce14,dwe_peak,5_1_grt,,,,0,,,
 peakfp2-09,93fce14,dwe_peak,6_final,58.3,0.0,11.5,0,0,,
 peakfp2-10,93fce14,dwe_peak,signoff,52.7,0.0,11.3,,0,2609.9,
+signoff-33,e8db814,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
+signoff-34,e8db814,dwe_peak,signoff,62.3,0.0,9.8,,0,2658.2,57.6
+signoff-35,e8db814,dwe_top,signoff,87.8,0.0,7.7,,0,1201.4,85.2
+signoff-36,ab1293d,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
+signoff-37,ab1293d,dwe_peak,signoff,52.7,0.0,11.3,0,0,2609.9,56.9
+signoff-38,ab1293d,dwe_top,signoff,76.1,0.0,5.8,,0,1177.2,85.1
