@@ -30,11 +30,12 @@ Verdicts
      - SIGNOFF PASS, 28 checks, record within tolerance
    * - ``dwe_peak``
      - SIGNOFF PASS, 27 checks
-     - see ``doc/release.rst``
+     - SIGNOFF PASS, 28 checks, record within tolerance
    * - ``dwe_top``
      - SIGNOFF OPEN on ``ir`` alone (the two ``tool:`` rows), 27 checks
        passed, ``levels`` passing
-     - see ``doc/release.rst``
+     - SIGNOFF FAIL on ``ir`` alone, as a release allows no open item; 28
+       checks passed
 
 Timing
 ------
