@@ -255,9 +255,34 @@ at most 28%. The outline is 356.4 x 236.6 um (1.506 to 1, 84,321 um2 against
 the goal of at most 85,000), and every scan chain shifts (lane 4 chains of
 622 and 623 flops, peak 4 of 758 and 759, top 25).
 
+Hand-off
+--------
+
+``make handoff`` collected every file, then stopped in its comparison of the
+written constraints with their source form (``build/handoff/sdc_comparison.txt``)::
+
+  level     mode   corner endpoints  setup ps   hold ps  worst setup, hold (source)
+  dwe_lane  func   FF          5620     0.758     1.037  288.069, 6.870
+  dwe_peak  func   SS          6384     1.513     1.361  52.690, 27.827
+  dwe_top   func   SS          3241     2.025     4.050  76.053, 16.463
+  largest difference 4.050 ps, tolerance 3 ps
+  MISMATCH dwe_top func SS: slack differs by 4.050 ps
+
+The lane's and the peak's written forms, which go out with the hand-off and
+are committed under ``handoff/``, time every endpoint within 1.04 ps and
+1.51 ps of their source forms in both modes at SS, TT and FF. The top's
+written form misses the 3 ps tolerance by 1.05 ps at SS, since one
+reference pin stands for the three corners where the source form resolves
+one a corner. The top's written form is not a committed view, and this
+stays open. The manifest step, which the stop skipped, was then run on its
+own with the same arguments and the release runs named
+(``flow/handoff/manifest.py --run dwe_lane=release-01 ...``); its rows for
+the constraints carry ``ab1293d+changes`` because ``make signoff
+SIGNOFF_FLAGS=--record`` had renewed ``runs/signoff.csv`` in that checkout,
+and no other file differed.
+
 What was not run
 ----------------
 
-``make handoff``'s comparison and manifest are reported in
-``doc/handoff.rst``. No gate-level simulation beyond sign-off's own was run
-on the release layouts.
+No gate-level simulation beyond sign-off's own was run on the release
+layouts.
