@@ -83,6 +83,11 @@ Each row of ``signoff/pending`` stays open with its reason:
        arrival over the whole chip, 23 ps earlier at FF than the top's own
        registers. The top's own sign-off passes the same ports.
 
+``make handoff`` also stops on the top's written constraints, which time
+4.05 ps off their source form at SS against a 3 ps tolerance
+(``handoff-compare:dwe_top``). The top's written form is not a committed
+view. The lane's and the peak's, which are, agree within 1.04 and 1.51 ps.
+
 The chip holds 90,150 placed cells against the plan's estimate of about
 116,000, with the lane at ``STATES`` = 8, the largest legal value. Seven
 mutant survivors stay listed with their arguments (``tb/README.rst``). The
