@@ -189,17 +189,57 @@ input buffer, this gives the assumed source latencies of the constraints:
 The top's tree could not deliver them. Its root sits at the die centre,
 118 um below the ``clk`` port, and the port's own driver brings the edge
 there at about 130 ps at SS. The tree hook
-(``flow/dwe_top/clock_partitions.tcl``), which times on placement
-estimates, read the lane pins at 177 to 183 ps and the peak's at 222 ps.
-With the rebudget below, the constraints assume 185 ps at every lane pin
-and 225 ps at the peak's, and the hook pads the pins to these targets (the
-lanes to one latency, the longest that any lane reaches if that is later).
-The extracted layout reaches the pins sooner than the hook's estimate,
-though: ``check-clocks`` reads 143 to 165 ps at the lanes and 153 ps at the
-peak (``runs/rebudget_signoff.rst``). The top must also clock its bus
+(``flow/dwe_top/clock_partitions.tcl``) read the lane pins at 177 to 183 ps
+and the peak's at 222 ps on placement estimates. With the rebudget below,
+the constraints assume 185 ps at every lane pin and 225 ps at the peak's.
+
+The hook still pads each branch towards these targets, but the extracted
+routes are faster than its estimates, and by different amounts on the near
+and far lanes. A stage on the routed top (``5_4_latency_eco``,
+``flow/dwe_top/latency_eco.tcl``) therefore extracts the routes, measures
+every partition pin and the top's register tree, and adds, removes or sizes
+delay buffers, aiming for 1 ps, until no size comes closer
+(``runs/top_clock_latency.rst``). In the release build it stopped after
+four rounds with the lane pins at 184.3 to 189.5 ps and the peak's at
+227.2 ps on its own extraction. Sign-off's extraction reads the pins a few
+ps later, and ``make check-clocks`` on the release layouts (``signoff-38``,
+commit ``ab1293d``) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Assumed (ps)
+     - SS (ps)
+     - FF (ps)
+   * - ``u_lane0/clk``
+     - 185
+     - 192.5
+     - 110.1
+   * - ``u_lane1/clk``
+     - 185
+     - 185.2
+     - 104.4
+   * - ``u_lane2/clk``
+     - 185
+     - 191.8
+     - 109.7
+   * - ``u_lane3/clk``
+     - 185
+     - 187.0
+     - 105.6
+   * - ``u_peak/clk``
+     - 225
+     - 230.4
+     - 135.5
+
+Every pin is within the 30 ps allowance at SS, and the lanes spread over
+7.3 ps. The pins are judged at SS alone. The constraints carry one latency
+for all corners, while a buffered tree takes about 0.57 of its SS delay at
+FF, so no tree meets one figure at both. Since the budgets count from the
+mean arrival, the FF figure moves no budget. The top must also clock its bus
 stations close to the mean arrival at the partition registers behind them
-(the pin latency plus the partition's own tree), within the 30 ps allowance
-above.
+(the pin latency plus the partition's own tree), within the same allowance.
 
 Rebudget from flat timing
 -------------------------
@@ -465,6 +505,119 @@ and +677.4 and +6.1 at FF. Every lane group holds at least 412 ps of setup
 and 45 ps of hold flat, the peak's groups at least 55.6 and 34.8 ps, and the
 least slack of the chip (+29.8 ps setup at SS, +2.4 ps hold at FF) lies
 away from the partition ports.
+
+The after columns are renewed from the release layouts (``signoff-36``
+to ``signoff-38``, commit ``ab1293d``, ``make checks`` in the same clone).
+These layouts carry the peak's new floorplan, the spare cells and the top's
+routed-latency stage, on the same budgets. The table above, from
+``signoff-27`` to ``signoff-29``, stays as the first after-figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 618.7
+     - 106.9
+     - 770.9
+     - 61.9
+   * - ``u_lane0``
+     - ``res_*``
+     - 349.9
+     - 153.9
+     - 644.9
+     - 70.9
+   * - ``u_lane1``
+     - ``cell_*``
+     - 587.3
+     - 123.3
+     - 754.0
+     - 67.9
+   * - ``u_lane1``
+     - ``res_*``
+     - 572.6
+     - 99.9
+     - 766.2
+     - 39.0
+   * - ``u_lane2``
+     - ``cell_*``
+     - 618.8
+     - 113.6
+     - 767.5
+     - 65.5
+   * - ``u_lane2``
+     - ``res_*``
+     - 413.1
+     - 135.6
+     - 673.7
+     - 61.3
+   * - ``u_lane3``
+     - ``cell_*``
+     - 507.3
+     - 121.2
+     - 709.5
+     - 67.5
+   * - ``u_lane3``
+     - ``res_*``
+     - 565.6
+     - 88.8
+     - 762.0
+     - 33.4
+   * - ``u_peak``
+     - ``res_*``
+     - 388.4
+     - 144.5
+     - 660.8
+     - 65.2
+   * - ``u_peak``
+     - ``ctl_*``
+     - 230.7
+     - 334.4
+     - 574.2
+     - 201.7
+   * - ``u_peak``
+     - ``sts_*``
+     - 396.6
+     - 374.4
+     - 674.8
+     - 184.7
+   * - ``u_peak``
+     - ``eg_*``
+     - 101.8
+     - 19.8
+     - 262.9
+     - 8.5
+   * - whole design
+     - all
+     - 72.9
+     - -6.8
+     - 262.9
+     - -5.5
+
+Every lane group holds at least 349.9 ps of setup and 33.4 ps of hold flat,
+and the peak's groups at least 101.8 and 8.5 ps (``eg_*``). In ``shift``
+mode the whole design has +253.6 ps of setup and +24.6 ps of hold at SS,
+and +570.2 and +6.0 ps at FF.
+
+The whole design fails hold in ``func`` mode, away from the partition
+ports, so ``make flat-timing`` fails on these layouts. At both corners the
+worst path runs from the top's ``scan_in[23]`` port through two input
+buffers to the scan input of ``u_station_west.g_lane[1].value_q[4]``, at
+-6.8 ps at SS and -5.5 ps at FF. Flat at SS, the port's reference register
+is clocked at 383.2 ps and the station flop at 470.0 ps, and the port's
+minimum delay is 0. At FF three ingress registers fail as well
+(``u_ingress.spare_data[104]`` at -1.0 ps), for a total of -8.1 ps. In the
+top's own sign-off every hold path passes (``signoff-38``, +5.8 ps at FF),
+and the integrated build at ``e8db814`` passed flat with 3.4 ps of hold to
+spare at FF (``signoff-33`` to ``signoff-35``). This stays open.
+
+No second rebudget was made.
 
 Drivers and loads
 -----------------

@@ -16,6 +16,7 @@ Running them
    make -k checks                     # all of them
    make check-scan-dwe_top            # or any one target below
    make flat-timing CHECK_STAGE=routed CHECK_STAGE_dwe_top=placed
+   make cell-breakdown                # not part of checks
 
 By default every check reads the layouts that sign-off wrote
 (``build/signoff/LEVEL/layout/final.v`` and ``final.def``, and
@@ -60,14 +61,25 @@ set against 8 minutes) and serves for a first look
      - every level's netlist and parasitics, flat
      - no negative setup or hold slack, in both modes at SS and FF
    * - ``check-partition-ir``
-     - the top's sign-off layout and power, the partitions' power
+     - the top's sign-off layout and power, the partitions' power and drop
      - static drop at most 2% per rail, with each partition's current spread
-       over its M5 pins
+       over its M5 pins, and that drop plus the partition's own at most 3%
+   * - ``cell-breakdown``
+     - every level's DEF and synthesized netlist
+     - every placed cell has a known origin
 
 The partitions' start utilization (52%) is held by ``make check-LEVEL``
 (``flow/check_floorplan.py``) on the placed DEF, and sign-off's routing check
 holds signal and supply wires to each level's top layer (M5 in the
-partitions, M7 and M9 at the top). Neither is repeated here.
+partitions, M7 and M9 at the top). Neither is repeated here. The proofs that
+stand in for tests of three mutant survivors (``make proofs``) and the
+lane's differential run against a sign-off mutant build (``make
+lane-diff``) belong to the testbench and are described in
+``tb/README.rst``.
+
+On the release layouts (``signoff-36`` to ``signoff-38``, commit
+``ab1293d``) every check passed but ``flat-timing``, which failed on the
+whole design's hold (below).
 
 Scan shift
 ----------
@@ -78,17 +90,19 @@ out) to ``scan_out[i]``. That gives the chain's length, its count of
 inversions and the clock of every flop, traced back through the tree and the
 clock gates to a port. A chain that breaks, ends at another ``scan_out``,
 loops, or mixes ``clk`` and ``clk_reg`` fails, and so does any scan flop left
-off every chain. The script then writes a testbench that holds ``scan_en`` at
-1 and clocks a random pattern into every ``scan_in`` for the longest chain's
-length plus 128 cycles, one clock at a time while the other rests. It looks
-for the pattern at each ``scan_out`` and takes the first shift at which 128
-bits match, straight or inverted. That shift must equal the traced length and
-its inversion the parity of the traced count, and a chain of the resting
-clock must not move. At the top the 20 partition chains run on through the
-partitions' netlists, so all 25 chains are shifted at once. The simulator
-runs in four states from unknown flops, with cell models from the
-slow-corner Liberty and the testbench's models of the clock gate and the
-SRAMs (``tools/README.rst``).
+off every chain. The spare flops (``spare_NN_flop``, inside a partition
+instance too) stand on no chain by design, with their scan enable tied low,
+and are left out of that count. The script then writes a testbench that
+holds ``scan_en`` at 1 and clocks a random pattern into every ``scan_in`` for
+the longest chain's length plus 128 cycles, one clock at a time while the
+other rests. It looks for the pattern at each ``scan_out`` and takes the
+first shift at which 128 bits match, straight or inverted. That shift must
+equal the traced length and its inversion the parity of the traced count, and
+a chain of the resting clock must not move. At the top the 20 partition
+chains run on through the partitions' netlists, so all 25 chains are shifted
+at once. The simulator runs in four states from unknown flops, with cell
+models from the slow-corner Liberty and the testbench's models of the clock
+gate and the SRAMs (``tools/README.rst``).
 
 Outline and channels
 --------------------
@@ -168,7 +182,9 @@ group: ``cell_*`` and ``res_*`` of every lane, and ``res_*``, ``ctl_*``,
 
 Any negative slack fails, and so does a group with no timed path in ``func``
 mode. In ``shift`` mode ``scan_en`` is held at 1, so a group may have no path
-there.
+there. On the release layouts every port group passed, and the whole design
+failed hold in ``func`` mode by 6.8 ps at SS and 5.5 ps at FF, on paths
+from the top's own input ports (``doc/budgets.rst``).
 
 Partition current in the IR drop
 --------------------------------
@@ -196,3 +212,21 @@ The one-row solve serves to check the network, as it must repeat sign-off's
 figure. The spread solve must stay at or under the top's 2% on each rail,
 inside every partition and over the die.
 
+Each partition's own drop, as its sign-off run reads it per rail, is then
+added to the top's spread drop at that partition, and the sum must stay at
+or under the 3% rail budget. On the release layouts the worst spread drop
+was 1.22% on ``VDD`` and 1.53% on ``VSS`` (the whole die), and the worst
+sum 1.55% (``VSS`` at ``u_peak``, 1.18% plus 0.37%). The one-row solve gave
+4.81% and 6.86%, sign-off's 4.82% and 6.87%.
+
+Cell breakdown
+--------------
+
+``make cell-breakdown`` splits each level's placed cells by origin:
+synthesized logic (by name from the synthesized netlist), timing repair,
+hold buffers, clock tree, port buffers, taps and spares, each known by the
+name that its flow step gives and the cell families that step may use. Fill,
+decap and macros are counted apart, and the chip total counts each partition
+once per instance. A cell whose name and family match no rule fails the
+count, and so does a missing file. It is not part of ``make checks``. The
+release figures are in ``doc/floorplan.rst``.

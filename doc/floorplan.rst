@@ -252,10 +252,14 @@ clock, reset and scan take the next 24 um above them. The egress pins, in the
 top's order (``eg_valid``, ``eg_ready``, ``eg_last``, ``eg_kind``,
 ``eg_data``), may take the east edge within 40 um of mid-height, as the top's
 own egress pins do, but not beside the pocket. The pin placer packs each
-ordered group at the least pin spacing, so the results occupy about 21 um,
-from y = 119 um, and the egress pins about 13 um, from y = 100 um. Pins
-spread evenly over their stretch were tried and crowded the middle of the
-strip far more (``runs/peak_floorplan.rst``).
+ordered group at the least pin spacing somewhere within its stretch.
+In the release layout (``signoff-37``) the results take y = 92.6 to
+113.6 um, the south end of their stretch, tile control and status 140.2 to
+145.3 um, and the egress pins 143.3 to 156.0 um, the north end of theirs,
+beside the control group. The top's egress ports follow them (y = 145.5 to
+158.1 um on the die's east edge). Pins spread evenly over their stretch were
+tried and crowded the middle of the strip far more
+(``runs/peak_floorplan.rst``).
 
 Two placement guides (``flow/dwe_peak/place_guides.tcl``) hold modules where
 the data flow puts them while the cells are first spread, and are released
@@ -330,7 +334,107 @@ chains keep their ports, and no chain ends on a synchronizer's first stage.
    * - ``dwe_top``
      - ``scan_in[24:20]``, south edge
      - 4 on ``clk``, 1 on ``clk_reg``
-     - 286 and 287, and 121
+     - 286 and 287, and 122
+
+Spare cells
+-----------
+
+Every level holds about 1% of its placed cells as spare gates and flops for
+a later metal-only change, in groups of seven (two inverters, a NAND, a
+NOR, an AO22 select, a scan flop and a tie cell) that ``flow/spares.tcl``
+adds after global placement, once the chains are stitched. The groups stand
+on a grid of near-square cells clear of the macros and their halos. In the
+peak each group then moves within its cell to where global placement asks
+least of the routing, which keeps them out of the list's rows. The release
+layouts hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Where
+   * - ``dwe_lane``
+     - 21
+     - 147
+     - along the south and north edges, and down the middle of both logic
+       regions
+   * - ``dwe_peak``
+     - 23
+     - 161
+     - two in the map pocket, the rest along the strip's west and east sides
+   * - ``dwe_top``
+     - 14
+     - 98
+     - a column in the west strip and a row in the channel between the lane
+       rows
+
+``runs/spares.rst`` gives the places and the runs that set them.
+
+Placed cells of the release layouts
+-----------------------------------
+
+``make cell-breakdown`` splits each level's placed cells by the step that
+made them. The figures are from its version of ``78953ef``, run on the
+sign-off layouts of ``signoff-36`` to ``signoff-38``. The release commit's
+own version fails on these layouts, since it takes 19 of the peak's input
+buffers (resized to ``HB`` cells by hold repair) and the top's clock root
+(``clk_centre1302``) for cells of no known origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``dwe_lane``
+     - ``dwe_peak``
+     - ``dwe_top``
+     - chip
+   * - synthesized logic
+     - 11,462
+     - 13,101
+     - 4,203
+     - 63,152
+   * - timing repair
+     - 779
+     - 1,125
+     - 1,978
+     - 6,219
+   * - hold buffers
+     - 3,381
+     - 1,152
+     - 2,694
+     - 17,370
+   * - clock tree
+     - 215
+     - 220
+     - 107
+     - 1,187
+   * - port buffers
+     - 110
+     - 518
+     - 417
+     - 1,375
+   * - spares
+     - 147
+     - 161
+     - 98
+     - 847
+   * - placed cells, taps aside
+     - 16,094
+     - 16,277
+     - 9,497
+     - 90,150
+   * - taps, apart
+     - 1,970
+     - 1,973
+     - 4,001
+     - 13,854
+
+The chip counts the top once and the lane four times. Fill, decap and the
+macros are left out. The chip places 90,150 cells against the 116,000 of
+the plan, whose per-level counts were estimates that synthesis came in well
+under (``doc/plan.rst``, "Sizing"), with the lane at ``STATES`` = 8.
 
 Placement results
 -----------------

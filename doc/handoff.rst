@@ -5,10 +5,11 @@ Namangan-DWE goes out as three routed levels: the top ``dwe_top`` with four
 instances of the lane ``dwe_lane`` and one of the peak ``dwe_peak``. The
 lanes share one constraint set, and the peak has its own. This page says
 what the hand-off holds, how the partitions must be integrated, and what is
-still open. Unless a figure names another run, it comes from the clean
-rebuild at commit ``935aad8``, signed off at ``1e034c5`` as ``signoff-30``
-(lane), ``signoff-31`` (peak) and ``signoff-32`` (top), and from the
-project's checks (``make checks``) on the same layouts.
+still open. Unless a figure names another run, it comes from the release
+build, a clean clone of commit ``ab1293d`` built with ``make signoff`` on 8
+threads and signed off as ``signoff-36`` (lane), ``signoff-37`` (peak) and
+``signoff-38`` (top), from the project's checks (``make checks``) on the
+same layouts, and from ``make handoff`` in the same clone.
 
 Hand-off folder
 ---------------
@@ -21,8 +22,8 @@ checksums), or a top GDS without the partitions' layouts in it. The
 sign-off outputs are read from ``build/signoff`` (``HANDOFF_SIGNOFF=DIR``
 for another place), and the runs are named from ``runs/runs.csv``, whose
 recorded slacks must match the reports (``HANDOFF_RUNS='dwe_lane=RUN ...'``
-for others). On the clean rebuild it took 8 to 9 minutes on 4 threads,
-most of it in the comparison below.
+for others). In the release clone it ran for about 5 minutes on 8
+threads and stopped at the comparison below.
 
 .. list-table::
    :header-rows: 1
@@ -71,8 +72,9 @@ reads them as text. Sign-off holds them equal to the ones just built
 (``[[rebuilt]]`` in ``signoff/dwe_lane.toml`` and ``signoff/dwe_peak.toml``).
 The layout flow makes these copies in the same step as its partition views,
 with the layout tool's header line taken off, so that they exist before
-sign-off runs. After the release layouts are signed off, ``make handoff``
-and then ``make handoff-commit`` renew ``handoff/``.
+sign-off runs. Both partitions passed that check in the release runs
+(``signoff-36`` and ``signoff-37``, 6 of 6 items each), so the committed
+views are the release's.
 
 ``handoff/manifest.txt`` is written by ``flow/handoff/manifest.py`` in every
 ``make handoff``. It lists each file with its size, its SHA-256, the commit
@@ -85,7 +87,9 @@ extractions of the top's layout by sign-off (``signoff-32`` and a later
 partial run) only in the ``*DATE`` line of the SPEF. For these two kinds the
 manifest adds a checksum taken without the dates, on which the five lane
 streams agree. Two runs of ``make handoff`` on the same layouts wrote the
-same written constraints and views.
+same written constraints and views. The release build repeats two earlier
+layouts byte for byte: its lane DEF is that of the integrated build at
+``e8db814`` (``signoff-33``), and its peak DEF that of ``peakfp2-09``.
 
 Constraints in written form
 ---------------------------
@@ -98,7 +102,7 @@ where sign-off is installed. The written form is the same set with the mode
 chosen, every variable and budget written out, and the helper's answer
 replaced by what it resolves to on the routed layout::
 
-   set_input_delay -clock clk -reference_pin [get_pins {u_sums.cand[4]$_DFF_P_/CLK}] \
+   set_input_delay -clock clk -reference_pin [get_pins {u_select.acc[55]$_DFF_P_/CLK}] \
        -max 530 [get_ports {cell_* rst_n}]
 
 The reference pin is the register clock pin whose arrival lies nearest the
@@ -124,11 +128,12 @@ Every budget is a multiple of 10 ps, so a budget, latency or mode written
 wrong shows. A written lane form with a 540 ps budget on the cell inputs in
 place of 530 failed at 11.5 ps.
 
-The written forms were read back and time every level as the source forms
-do: over the three levels, both modes, the three corners and every
-endpoint, the largest slack difference was 1.55 ps, on the lane's hold in
-``func`` at SS (``make handoff`` on the layouts of ``signoff-30`` to
-``signoff-32``). Ten of the 18 comparisons agreed within 0.3 ps.
+The partitions' written forms were read back and time them as the source
+forms do. The top's do not, within the tolerance: over the three levels,
+both modes, the three corners and every endpoint, the largest slack
+difference was 4.05 ps, on the top's hold in ``func`` at SS (``make
+handoff`` on the release layouts), so ``make handoff`` stopped there. Nine
+of the 18 comparisons agreed within 0.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -137,14 +142,18 @@ endpoint, the largest slack difference was 1.55 ps, on the lane's hold in
      - Largest setup difference (ps)
      - Largest hold difference (ps)
    * - ``dwe_lane``
-     - 1.53
-     - 1.55
+     - 0.76
+     - 1.04
    * - ``dwe_peak``
-     - 1.54
-     - 1.19
+     - 1.51
+     - 1.36
    * - ``dwe_top``
-     - 1.14
-     - 0.60
+     - 2.99
+     - 4.05
+
+Because the comparison failed, the release hand-off has no manifest:
+``handoff/manifest.txt`` still lists the files of ``signoff-30`` to
+``signoff-32``.
 
 Lane
 ----
@@ -190,8 +199,8 @@ Clock, reset and scan
 The lane constraints assume that ``clk`` reaches the lane pin 185 ps after
 the die's clock edge at SS, and the top must deliver that within 30 ps, to
 all four lanes as nearly alike as its tree allows. Inside the lane the
-registers sit 201.0 ps behind the pin at SS (mean of 2,490 flops, none
-farther than 22.0 ps from it) and 117.9 ps at FF.
+registers sit 229.5 ps behind the pin at SS (mean of 2,490 flops, none
+farther than 41.3 ps from it) and 135.0 ps at FF (``make check-clocks``).
 
 ``rst_n`` is the top's synchronized core reset, registered once at the top
 and again at the lane input, and used as a synchronous reset. It has the
@@ -222,7 +231,8 @@ Each chain runs from its ``scan_in`` bit out from the north edge on one half
 of its band and back on the other, and ends on its ``scan_out`` bit. Clock
 gates take ``scan_en`` as their test enable. ``scan_en`` is held at 0 in
 ``func`` and 1 in ``shift``. ``make check-scan-dwe_lane`` shifted every
-chain through on the routed netlist.
+chain through on the routed netlist (753 shift cycles). The spare flops are
+on no chain.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -269,31 +279,43 @@ through the macros is an estimate on that basis.
 Spare cells
 ~~~~~~~~~~~
 
-The spare cells are being added to each partition and the top. Their count,
-mix and places will be given here with the layouts that carry them.
+Every level carries spare cells for a later metal-only change, about 1% of
+its placed cells, in groups of seven on a grid (``runs/spares.rst``). A
+group holds two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AO22x1`` as a
+2:1 select (the kit has no mux), an ``SDFHx1`` scan flop and the
+``TIELOx1`` that ties every input of the group low, the flop's clock, scan
+enable and scan input included. The instances are named
+``spare_NN_inv0`` to ``spare_NN_tie``. The gates and the tie cell are
+dont_touch. The flop is on no scan chain, gets no clock tree and is
+reported as unclocked by timing.
+
+The lane has 147 spare cells in 21 groups: along its south (y 8 um) and
+north (y 102 um) edges at x 14, 40, 67, 94 and 120 um, and down the middle
+of both logic regions (x 40 and 94 um) every 13.5 um.
 
 Open items
 ~~~~~~~~~~
 
-The lane passed sign-off (``signoff-30``: +81.5 ps setup at SS, +9.4 ps hold
-at FF). Its clock pins are open at the top: ``check-clocks`` on the clean
-rebuild read ``u_lane0`` and ``u_lane2`` at 144.7 and 144.2 ps at SS,
-outside the 30 ps allowance of 185 ps, and ``u_lane1`` and ``u_lane3`` at
-170.5 and 168.9 ps.
+None. ``signoff-36`` is SIGNOFF PASS with +82.5 ps of setup at SS and a
+hold margin of +6.9 ps at FF, and the top delivers its clock within the
+allowance at every lane pin (``check-clocks``, below).
 
 Peak
 ----
 
 ``dwe_peak`` is 33.696 x 232.200 um, a strip along the die's east edge
-placed as it is (R0). Its four ``fakeram7_256x32`` map macros stand in a
-column on the east side in two pairs, with a logic strip of 22.7 um to their
-west (``doc/floorplan.rst``).
+placed as it is (R0). Its data run along the strip. The four
+``fakeram7_256x32`` map macros stand at the south end in two columns that
+face each other (x 1.3 to 9.7 and 24.0 to 32.4 um, y 1.1 to 85.6 um), with
+the map's registers in the pocket between them, and the logic takes the full
+width of the strip above (``doc/floorplan.rst``).
 
 Pins
 ~~~~
 
 The pins are on M4, on the west edge facing the spine and on the east edge
-facing the die's egress ports. They run south to north in the order given.
+facing the die's egress ports. They run south to north in the order given,
+each group packed at the least pin spacing (positions from the release DEF).
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +324,7 @@ facing the die's egress ports. They run south to north in the order given.
      - y (um)
      - Pins in order
    * - west
-     - 119.0 to 140.1
+     - 92.6 to 113.6
      - ``res_valid[3:0]``, ``res_close[3:0]``, ``res_beat[7:0]``, then for
        each lane ``j`` from 0 to 3: ``res_metric``, ``res_state``,
        ``res_i`` and ``res_q`` of that lane
@@ -315,9 +337,12 @@ facing the die's egress ports. They run south to north in the order given.
        ``ctl_failed``, ``ctl_error[2:0]``, ``ctl_error_symbol[7:0]``,
        ``ctl_error_beat[7:0]``, ``sts_done``, ``sts_failed``
    * - east
-     - 109.6 to 122.3
+     - 143.3 to 156.0
      - ``eg_valid``, ``eg_ready``, ``eg_last``, ``eg_kind[1:0]``,
        ``eg_data[127:0]``
+
+On the die the egress pins lie at y = 145.5 to 158.1 um, level with the
+top's own egress ports.
 
 The supply pins are M5 straps as in the lane: 6 for ``VDD`` and 6 for
 ``VSS``, 0.12 um wide, y = 1.07 to 231.13 um, a pair every 5.4 um.
@@ -326,11 +351,10 @@ Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The peak constraints assume 225 ps at the peak's ``clk`` pin at SS, and the
-top must deliver that within 30 ps. The registers sit 285.3 ps behind the
-pin at SS (mean of 3,034 flops) and 173.5 ps at FF. The register farthest
-from the mean, ``u_egress.g_slot[7].word[14]``, lies 49.2 ps from it at SS,
-against the 50 ps that the project's check allows. Reset is as for the lane,
-with the budget of the ``ctl_*`` ports.
+top must deliver that within 30 ps. The registers sit 193.4 ps behind the
+pin at SS (mean of 3,034 flops) and 112.6 ps at FF. The register farthest
+from the mean, ``u_map.data_q[30]``, lies 14.2 ps from it at SS. Reset is
+as for the lane, with the budget of the ``ctl_*`` ports.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +375,11 @@ with the budget of the ``ctl_*`` ports.
      - 759
      - inverted
 
-The chains are stitched as in the lane, from the west edge.
-``make check-scan-dwe_peak`` shifted every chain through.
+The chains start and end at the west edge. They are stitched once after
+placement and again after the clock tree, leaf by leaf along the strip, so
+that most links join two flops on one clock leaf and need no hold buffer.
+``make check-scan-dwe_peak`` shifted every chain through (889 shift
+cycles).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -395,7 +422,8 @@ Port budgets
 
 Inputs are driven by a ``BUFx2_ASAP7_75t_L``. The ``sts_*`` outputs see
 10 fF, and the egress outputs 5 fF, since they reach the die edge through
-one port buffer of the top.
+one port buffer of the top. ``eg_ready`` drives no clock gate enable: the
+egress port register is held by its load select.
 
 SRAMs
 ~~~~~
@@ -406,19 +434,20 @@ SRAMs
 Spare cells
 ~~~~~~~~~~~
 
-The spare cells are being added to each partition and the top. Their count,
-mix and places will be given here with the layouts that carry them.
+The peak has 161 spare cells in 23 groups, of the lane's mix. Two groups
+stand in the map pocket (y 42 um), and the other 21 along the strip's west
+side (x 2 um) and east side (x 23 to 31 um) from y 87 to 229 um. Each group
+was moved within its grid cell to where global placement asks least of the
+routing, so that none lies in the middle of the list (``peakfp2-07``).
 
 Open items
 ~~~~~~~~~~
 
-``signoff-31`` is OPEN on setup at SS in ``func``: -26.4 ps on 2 of 6,247
-endpoints, from ``eg_ready`` to the enable of the egress port register's
-clock gate. Commit ``61e5b98`` holds that register by its load select
-instead of a clock gate, and awaits a layout and a run. The peak's
-global route needed its map pairs 20 um in from the core's ends and a
-placement density of 0.55, so its routing margin stays open
-(``runs/peak_clean_rebuild.rst``).
+None at sign-off: ``signoff-37`` is SIGNOFF PASS with +52.7 ps of setup at
+SS and +11.3 ps of hold at FF. The routing margin is thin. The release
+layout's global route ends with no overflow, but its tightest area, at
+(18.2, 135.7) um in the list, asks for 109% of what detailed routing fills,
+and 3.2% of the die is above 100%.
 
 Top
 ---
@@ -464,12 +493,12 @@ Two register stages of the top stand between the partitions: the west
 station (``u_station_west``), one register set for each lane's cell port,
 and the east station (``u_station_east``) between the lane outputs and the
 peak input. Placement spreads both along the spine, each register set near
-the partition pins that it joins: the west station's 124 flops lie between
-x = 25.8 and 225.3 um, the east station's 221 between x = 124.5 and
-312.6 um. From the west port to the east port a final-pass beat takes 15
-cycles against the 17 allowed (``doc/plan.rst``, "Pipeline and latency"),
-so two more stations could still be added without breaking the limit. The
-top's bench measured the 15 cycles in ``signoff-32``
+the partition pins that it joins: the west station's 120 flops lie between
+x = 71.1 and 224.2 um, the east station's 220 between x = 122.9 and
+312.4 um (release DEF). From the west port to the east port a final-pass
+beat takes 15 cycles against the 17 allowed (``doc/plan.rst``, "Pipeline
+and latency"), so two more stations could still be added without breaking
+the limit. The top's bench measured the 15 cycles in ``signoff-38``
 (``bench_latency_cycles``).
 
 Clock tree
@@ -478,41 +507,67 @@ Clock tree
 ``clk`` enters at the north edge (x = 171.9 um, M5). A ``BUFx16f`` root at
 the die centre (178.2, 118.3 um) feeds one branch to each partition pin and
 the tree of the top's own registers. The tree hook pads each partition
-branch to its target on placement estimates, and the estimates are longer
-than the extracted routes.
+branch on placement estimates, and a stage on the routed top
+(``flow/dwe_top/latency_eco.tcl``) then adds, removes or sizes delay
+buffers on extracted routes, aiming for 1 ps, until no size comes closer
+(``runs/top_clock_latency.rst``). In the release build it stopped after
+four rounds, with the lane pins at 184.3 to 189.5 ps and the peak's at
+227.2 ps on the flow's extraction and the top's registers 8.7 ps after
+their target. ``make check-clocks`` on the release layouts, with
+sign-off's parasitics:
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Assumed at SS (ps)
-     - SS, extracted (ps)
-     - FF, extracted (ps)
+     - SS (ps)
+     - FF (ps)
    * - ``u_lane0/clk``
      - 185
-     - 144.7
-     - 86.0
+     - 192.5
+     - 110.1
    * - ``u_lane1/clk``
      - 185
-     - 170.5
-     - 96.1
+     - 185.2
+     - 104.4
    * - ``u_lane2/clk``
      - 185
-     - 144.2
-     - 85.7
+     - 191.8
+     - 109.7
    * - ``u_lane3/clk``
      - 185
-     - 168.9
-     - 94.8
+     - 187.0
+     - 105.6
    * - ``u_peak/clk``
      - 225
-     - 206.0
-     - 121.2
+     - 230.4
+     - 135.5
 
-The lanes spread over 26.3 ps at SS. The top's own ``clk`` registers sit at
-a mean of 392.4 ps at SS, close to the lane registers' 185 + 201.0 ps that
-the constraints assume. ``clk_reg`` enters beside ``clk`` and has a tree of
-its own for the register port's 121 flops (mean 166.7 ps at SS).
+Every pin is within the 30 ps allowance at SS, and the lanes spread over
+7.3 ps. The pins are judged at SS alone, since the constraints carry one
+latency for all corners and the tree takes about 0.57 of its SS delay at FF
+(``signoff/pending``). The top's own ``clk`` registers sit at a mean of
+438.7 ps at SS (1,146 flops, none farther than 10.0 ps from it), against
+the 414.5 ps of the lane registers (185 + 229.5) and 418.4 ps of the peak's
+(225 + 193.4). ``clk_reg`` enters beside ``clk`` and has a tree of its own
+for the register port's 122 flops (mean 157.9 ps at SS).
+
+Scan
+~~~~
+
+The top stitches its own flops into four chains of 286 and 287 on ``clk``
+(``scan_in[23:20]``) and one of 122 on ``clk_reg`` (``scan_in[24]``), at
+the south edge. The other 20 ``scan_in`` bits run through the partitions'
+chains, four a partition. ``make check-scan-dwe_top`` shifted all 25 chains
+(14,262 scan flops) through the top's and the partitions' netlists at once.
+
+Spare cells
+~~~~~~~~~~~
+
+The top has 98 spare cells in 14 groups, of the partitions' mix: a column
+in the west strip at x 21 um (y 15 to 170 um, under the aiding table) and a
+row in the channel between the lane rows (y 118 um, x 21 to 295 um).
 
 Grid and bumps
 ~~~~~~~~~~~~~~
@@ -530,15 +585,35 @@ IR drop
 ~~~~~~~
 
 The 3% static drop per rail is split into 1% inside each partition and 2%
-in the top's grid. The partitions read 0.31% (lane, ``signoff-30``) and
-0.38% (peak, ``signoff-31``). Sign-off draws each partition's current from
-one row of its M5 pins, and on that loading the top reads 4.92% on ``VDD``
-and 7.01% on ``VSS`` at ``u_peak`` (``signoff-32``), both listed as
-``tool:`` rows in ``signoff/pending``. The project's own check,
-``make check-partition-ir``, spreads each partition's current over all its
-pins, as the partition draws it, and read at most 1.24% on ``VDD`` and
-1.56% on ``VSS`` on the same layouts. With the larger partition drop
-(0.38%) added, the worst rail comes to 1.94%, inside the 3%.
+in the top's grid. The partitions read 0.36% (lane, ``signoff-36``) and
+0.37% (peak, ``signoff-37``). Sign-off draws each partition's current from
+one row of its M5 pins, and on that loading the top reads 4.82% (33.7 mV)
+on ``VDD`` and 6.87% (48.1 mV) on ``VSS`` at ``u_peak`` (``signoff-38``),
+both listed as ``tool:`` rows in ``signoff/pending``.
+
+The project's own check, ``make check-partition-ir``, spreads each
+partition's current over all its pins, as the partition draws it. On the
+release layouts it repeats sign-off's one-row figures (4.81% and 6.86%) and
+reads, spread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Top, worst partition (limit 2%)
+     - Top, whole die
+     - Top plus the partition's own drop (limit 3%)
+   * - ``VDD``
+     - 1.22% (``u_peak``)
+     - 1.22%
+     - 1.53% (``u_peak``)
+   * - ``VSS``
+     - 1.18% (``u_peak``)
+     - 1.53%
+     - 1.55% (``u_peak``)
+
+The lanes read 0.98 to 1.12% on ``VDD`` and 0.91 to 1.17% on ``VSS``, and
+1.27 to 1.53% with their own 0.35 to 0.36% added.
 
 Register port crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,6 +650,13 @@ has no hold check.
 Open items
 ~~~~~~~~~~
 
-``signoff-32`` is OPEN on the two ``tool:`` IR rows above and on
-``levels`` while the peak is open. ``check-clocks`` fails on ``u_lane0`` and
-``u_lane2`` (table above).
+``signoff-38`` is SIGNOFF OPEN on the two ``tool:`` IR rows above alone,
+with +76.1 ps of setup at SS and +5.8 ps of hold at FF, and ``levels``
+passes. The top's run with ``--release`` (``release-03``) is SIGNOFF FAIL on
+the same two IR rows, where the partitions' release runs (``release-01``,
+``release-02``) pass. The top's written constraints time its hold up to 4.05
+ps apart from the source form (above). Flat timing of the release layouts
+fails hold in ``func`` mode by 6.8 ps at SS and 5.5 ps at FF, from the top's
+``scan_in[23]`` port to a west station flop (``doc/budgets.rst``). Every
+partition port group has positive flat slack. ``signoff/pending`` also keeps
+the FF clock pin latencies as not judged (see the clock tree above).
