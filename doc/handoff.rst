@@ -151,9 +151,10 @@ of the 18 comparisons agreed within 0.3 ps.
      - 2.99
      - 4.05
 
-Because the comparison failed, the release hand-off has no manifest:
-``handoff/manifest.txt`` still lists the files of ``signoff-30`` to
-``signoff-32``.
+Because the comparison stopped ``make handoff``, its manifest step was run
+on its own afterwards with the same arguments and the release runs named
+(``release-01`` to ``release-03``), so ``handoff/manifest.txt`` lists the
+release's 38 files (``runs/release_1.0.rst``).
 
 Lane
 ----
