@@ -3,7 +3,8 @@
 
 PROOF_BUILD ?= build/proofs
 PROOF_MUTANTS := top3 top6 peak29
-LANE_MUTANTS ?= build/mut_dwe_lane_1/mutants
+# Mutated lane from the lane's sign-off mutant run (CI's function step)
+LANE_MUTANTS ?= build/ci/function_dwe_lane/mutants
 LANE_DIFF_BUILD ?= $(PROOF_BUILD)/lane_diff
 LANE_DIFF_MUTANTS ?= 0 14 26 93 96 106 13 29
 LANE_DIFF_SEEDS ?= 1 2 3
