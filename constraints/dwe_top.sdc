@@ -65,6 +65,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival clk_reg]
 
+# Hold budget of the clk inputs that the top's own registers capture. Read
+# on the whole chip, these budgets count from the mean clk arrival over the
+# partitions' registers too, which the release's flat run put 24 ps (SS) and
+# 19 ps (FF) earlier than the top's own. The layout flow sets
+# SDC_INPUT_HOLD_MARGIN and repairs these inputs' hold against a budget that
+# much earlier, so that they hold read either way; sign-off and the flat run
+# read the budget itself. reg_* count from clk_reg, whose registers are all
+# the top's, and eg_ready is captured inside the peak, whose port group
+# holds flat.
+set core_min 0
+if {[info exists ::env(SDC_INPUT_HOLD_MARGIN)]} {
+  set core_min [expr {-$::env(SDC_INPUT_HOLD_MARGIN)}]
+}
+
 # Asynchronous resets
 # rst_n and rst_reg_n assert at any time and reach only the first stage of
 # their reset synchronizers, so they get a bound and no hold check. The zero
@@ -82,7 +96,7 @@ set_false_path -hold -from [get_ports rst_reg_n]
 # West edge, ingress
 set inputs [get_ports {ig_valid ig_data ig_tag}]
 set_input_delay {*}$core -max 400 $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min $core_min $inputs
 set_output_delay {*}$core -max 450 [get_ports ig_ready]
 set_output_delay {*}$core -min 0 [get_ports ig_ready]
 
@@ -109,7 +123,7 @@ for {set chain 0} {$chain < 24} {incr chain} {
 }
 set inputs [get_ports [concat scan_en [lmap chain $core_chains {string cat "scan_in\[" $chain "\]"}]]]
 set_input_delay {*}$core -max $scan_budget $inputs
-set_input_delay {*}$core -min 0 $inputs
+set_input_delay {*}$core -min $core_min $inputs
 set outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[" $chain "\]"}]]
 set_output_delay {*}$core -max $scan_budget $outputs
 set_output_delay {*}$core -min 0 $outputs

@@ -77,7 +77,7 @@ class Sources:
 def run_tool(timer, script, environment, log):
     command = shlex.split(timer) + [script]
     # The layout flow's switch would leave scan_en free in both modes
-    inherited = {k: v for k, v in os.environ.items() if k not in ("SDC_FREE_SCAN_EN", "SDC_MODE")}
+    inherited = {k: v for k, v in os.environ.items() if k not in ("SDC_FREE_SCAN_EN", "SDC_INPUT_HOLD_MARGIN", "SDC_MODE")}
     with open(log, "w") as text:
         run = subprocess.run(command, env={**inherited, **environment}, stdout=text,
                              stderr=subprocess.STDOUT)

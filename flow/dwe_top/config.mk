@@ -26,6 +26,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/dwe_top/clock_root.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/dwe_top/clock_partitions.tcl
 # No level above reads the top's hold worse than it does
 export HOLD_SLACK_MARGIN = 5
+# The clk inputs that the top's registers capture are repaired against a
+# hold budget 30 ps early: read on the whole chip, their budget counts from
+# a mean clk arrival up to 24 ps earlier than the top's own (dwe_top.sdc)
+export SDC_INPUT_HOLD_MARGIN = 30
 
 # Routing
 export MAX_ROUTING_LAYER = M7
