@@ -16,8 +16,7 @@ HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_RUNS ?=
 
 # Largest slack difference allowed between the written and the source form.
-# One reference pin serves the three corners, where sign-off picks one a
-# corner, and on the clean rebuild that moved a slack by up to 1.6 ps.
+# Each written file resolves the budgets at one corner, as sign-off does.
 # Every budget is a multiple of 10 ps, so a budget written wrong shows.
 HANDOFF_TOLERANCE_PS ?= 3
 
@@ -38,25 +37,27 @@ handoff_timer_env = HANDOFF_LEFS='$(HANDOFF_LEFS) $(call handoff_partition_views
 	HANDOFF_LIBS_TT='$(HANDOFF_LIBS_TT) $(call handoff_partition_views,$(1),_typical.lib)' \
 	HANDOFF_LIBS_FF='$(HANDOFF_LIBS_FF) $(call handoff_partition_views,$(1),_fast.lib)'
 
-# Written form of a level's constraints for each mode, resolved on the
-# routed layout with the kit's extraction rules and via resistances, the
-# parasitics that sign-off extracts too
+# Written form of a level's constraints for each mode and corner, resolved
+# on the routed layout with the kit's extraction rules and via resistances,
+# the parasitics that sign-off extracts too. One reference pin can't stand
+# for the mean arrival at three corners: on the release layouts the top's
+# best one was 4 ps off it at SS, so each corner gets its own file.
 define handoff_written
 	@echo "handoff: parasitics and written constraints of $(1)"
 	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_WORK)/views
 	@$(call handoff_timer_env,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DEF=$(call flow_results,$(1))/6_final.def \
 		HANDOFF_OUT=$(HANDOFF_WORK)/views/$(1).spef $(HANDOFF_TIMER) flow/handoff/extract.tcl \
 		> $(HANDOFF_WORK)/views/$(1).extract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views/$(1).extract.log; exit 1; }
-	@for mode in $(HANDOFF_MODES); do \
-		$(call handoff_timer_env,$(1)) HANDOFF_CORNERS='$(HANDOFF_CORNERS)' HANDOFF_MODE=$$mode \
+	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+		env $(call handoff_timer_env,$(1)) HANDOFF_CORNERS=$$corner HANDOFF_MODE=$$mode \
 		HANDOFF_DEF=$(call flow_results,$(1))/6_final.def \
 		HANDOFF_DEF_SHA=`sha256sum $(call flow_results,$(1))/6_final.def | cut -c1-12` \
-		$(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF_WORK)/views/$(1).spef) \
-		HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1).$$mode.sdc \
-		$(HANDOFF_TIMER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/views/$(1).$$mode.log 2>&1 \
-		|| { tail -5 $(HANDOFF_WORK)/views/$(1).$$mode.log; exit 1; }; \
-		grep -h "^reference pin" $(HANDOFF_WORK)/views/$(1).$$mode.log | sed "s/^/handoff: $(1) $$mode, /"; \
-	done
+		HANDOFF_SPEF_$$corner=$(HANDOFF_WORK)/views/$(1).spef \
+		HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1).$$mode.$$corner.sdc \
+		$(HANDOFF_TIMER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/views/$(1).$$mode.$$corner.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/views/$(1).$$mode.$$corner.log; exit 1; }; \
+		grep -h "^reference pin" $(HANDOFF_WORK)/views/$(1).$$mode.$$corner.log | sed "s/^/handoff: $(1) $$mode $$corner, /"; \
+	done; done
 endef
 
 # Views of a partition as they are committed under handoff/: the layout
@@ -92,7 +93,7 @@ HANDOFF_COMPARE_SESSIONS := $(foreach level,$(HANDOFF_PARTITIONS) dwe_top,$(fore
 HANDOFF_WRITTEN ?= $(HANDOFF_VIEWS)
 
 handoff_word = $(word $(2),$(subst ., ,$(notdir $(1))))
-handoff_sdc = $(if $(filter source,$(2)),constraints/$(1).sdc,$(HANDOFF_WRITTEN)/$(1).$(3).sdc)
+handoff_sdc = $(if $(filter source,$(2)),constraints/$(1).sdc,$(HANDOFF_WRITTEN)/$(1).$(3).$(4).sdc)
 
 $(HANDOFF_COMPARE_SESSIONS):
 	@mkdir -p $(@D)
@@ -100,7 +101,7 @@ $(HANDOFF_COMPARE_SESSIONS):
 	@$(call handoff_timer_env,$(call handoff_word,$@,1)) HANDOFF_CORNERS=$(call handoff_word,$@,3) HANDOFF_MODE=$(call handoff_word,$@,2) \
 		HANDOFF_DEF=$(call flow_results,$(call handoff_word,$@,1))/6_final.def \
 		HANDOFF_SPEF_$(call handoff_word,$@,3)=$(HANDOFF_SIGNOFF)/$(call handoff_word,$@,1)/parasitics/$(call handoff_word,$@,3).spef \
-		HANDOFF_SDC=$(call handoff_sdc,$(call handoff_word,$@,1),$(call handoff_word,$@,4),$(call handoff_word,$@,2)) \
+		HANDOFF_SDC=$(call handoff_sdc,$(call handoff_word,$@,1),$(call handoff_word,$@,4),$(call handoff_word,$@,2),$(call handoff_word,$@,3)) \
 		HANDOFF_OUT=$@ $(HANDOFF_TIMER) flow/handoff/time_sdc.tcl > $(@:.tsv=.log) 2>&1 \
 		|| { tail -5 $(@:.tsv=.log); exit 1; }
 

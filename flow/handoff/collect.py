@@ -29,7 +29,8 @@ def sources(level, flow, signoff, views, written):
     if level in PARTITIONS:
         files.append((f"{level}.lef", written / f"{level}.lef"))
         files += [(f"{level}_{corner}.lib", written / f"{level}_{corner}.lib") for corner in VIEW_CORNERS]
-    files += [(f"{level}.{mode}.sdc", written / f"{level}.{mode}.sdc") for mode in MODES]
+    files += [(f"{level}.{mode}.{corner}.sdc", written / f"{level}.{mode}.{corner}.sdc")
+              for mode in MODES for corner in CORNERS]
     return files
 
 

@@ -1,6 +1,6 @@
-# Written form of a level's constraints for one mode: every variable, mode
-# branch and budget evaluated, and the mean clock arrival replaced by the
-# reference pin that it picks on this layout over all loaded corners
+# Written form of a level's constraints for one mode and corner: every
+# variable, mode branch and budget evaluated, and the mean clock arrival
+# replaced by the reference pin that it picks on this layout at that corner
 
 source [file join [file dirname [info script]] load_level.tcl]
 
@@ -141,7 +141,7 @@ if {![regexp {^# ([^,]+), modes .*?(\(.*\))?$} $title -> name units]} {
   set units ""
 }
 set header [list \
-  "# $name, mode $mode $units" \
+  "# $name, mode $mode at [join $corners {, }] $units" \
   "# Written from [file tail $source_sdc] by flow/handoff/write_sdc.tcl for the routed layout" \
   "# with DEF sha256 $::env(HANDOFF_DEF_SHA). Port delays count from the register" \
   "# clock pin whose arrival lies nearest the mean at [join $corners {, }]." \
