@@ -638,3 +638,17 @@ free, so that repair sees the shift paths too. After the clock tree is
 built, the flow sets ``::clock_tree_built`` to 1 and reads the file again, so
 that every port delay counts from the register nearest the mean clock
 arrival.
+
+The top's flow also sets ``SDC_INPUT_HOLD_MARGIN`` to 30 (ps). The top's
+file then counts the hold budget of the ``clk`` inputs that its own
+registers capture (``ig_valid``, ``ig_data``, ``ig_tag``, ``scan_en`` and
+``scan_in[0]`` to ``scan_in[23]``) from 30 ps before the mean arrival, so
+that repair gives these inputs 30 ps more hold than the budget asks.
+Sign-off and the flat run read the budget itself (``-min 0``). The reason
+is the flat run's reference: read on the whole chip, ``at_mean_arrival
+clk`` averages over the partitions' registers too, and on the release 1.0
+layouts that mean was 24 ps (SS) and 19 ps (FF) earlier than the mean over
+the top's own registers, which the top's sign-off uses. ``reg_*`` and
+``scan_in[24]`` count from ``clk_reg``, whose registers are all the top's,
+and ``eg_ready`` is captured inside the peak, whose port group holds flat,
+so they keep the budget as it is.

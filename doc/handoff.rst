@@ -56,9 +56,10 @@ threads and stopped at the comparison below.
    * - ``LEVEL.sdc``
      - all
      - source constraints, both modes in one file
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+   * - ``LEVEL.MODE.CORNER.sdc``
      - all
-     - written form of the constraints, one file a mode
+     - written form of the constraints, one file for each mode (``func``,
+       ``shift``) and corner (``SS``, ``TT``, ``FF``)
 
 The kit draws no layout for its SRAMs: ``fakeram_256x128``,
 ``fakeram_256x64`` and ``fakeram7_256x32`` appear in every GDS as empty
@@ -106,12 +107,17 @@ replaced by what it resolves to on the routed layout::
        -max 530 [get_ports {cell_* rst_n}]
 
 The reference pin is the register clock pin whose arrival lies nearest the
-mean at SS, TT and FF together. ``flow/handoff/extract.tcl`` first extracts
+mean at the file's corner, which is the pin that sign-off picks when it
+times that corner. An earlier form wrote one file a mode, with the pin
+nearest the mean at SS, TT and FF together; on the release 1.0 layouts the
+top's best such pin was 4.05 ps off the mean at SS, above the comparison's
+3 ps, since the top's register clock arrivals do not scale alike between
+corners. ``flow/handoff/extract.tcl`` first extracts
 the routed DEF with the kit's rules and via resistances, which gives the
 parasitics that sign-off extracts (on the clean rebuild all three levels'
 came out equal to sign-off's byte for byte, but for the date line). Then
-``flow/handoff/write_sdc.tcl`` reads the source file in the timer with all
-three corners loaded, takes the pin that the helper chose, and writes the
+``flow/handoff/write_sdc.tcl`` reads the source file in the timer with the
+file's corner loaded, takes the pin that the helper chose, and writes the
 file. It also writes ``set_propagated_clock``, which the helper sets as a
 side effect, and ``set_units``, since the source relies on the library's
 units. The top's constraints are written the same way in ``make handoff``,
@@ -120,9 +126,8 @@ once the partitions' views exist, but are not committed.
 ``make handoff-compare`` times each level in both modes at SS, TT and
 FF, once with the source form and once with the written form, on the same
 DEF and sign-off's parasitics, and compares the setup and hold slack of
-every endpoint. Sign-off resolves the source form in one session a corner,
-so each corner gets its own nearest register, while the written form has
-one pin for all three. The comparison fails on any endpoint that one form
+every endpoint. Both forms are resolved one corner at a time, as sign-off
+does. The comparison fails on any endpoint that one form
 times and the other does not, and on any slack difference above 3 ps.
 Every budget is a multiple of 10 ps, so a budget, latency or mode written
 wrong shows. A written lane form with a 540 ps budget on the cell inputs in

@@ -17,7 +17,7 @@ RULES = [
     ("tap", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_", r"TAPCELL_"),
     ("fill", r"FILLER_", r"(FILLER|DECAP)"),
     ("hold", r"hold\d+$", r"(BUF|HB|INV|CKINV)"),
-    ("repair", r"(rebuffer|load_slew|max_length)\d+$", r"(BUF|HB|INV|CKINV)"),
+    ("repair", r"(rebuffer|load_slew|max_length|wire)\d+$", r"(BUF|HB|INV|CKINV)"),
     ("repair", r"remap\d+$", r"(INV|BUF|N?AND\d|X?N?OR\d|AOI?\d|OAI?\d|MAJ)"),
     ("clock", r"(clkbuf_|clk_centre\d*$)", r"(BUF|INV|CKINV|HB)"),
     ("port", r"(input|output|port_buffer|input_buffer)\d+$", r"(BUF|INV|HB)"),
