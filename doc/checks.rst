@@ -77,9 +77,11 @@ lane's differential run against a sign-off mutant build (``make
 lane-diff``) belong to the testbench and are described in
 ``tb/README.rst``.
 
-On the release layouts (``signoff-36`` to ``signoff-38``, commit
-``ab1293d``) every check passed but ``flat-timing``, which failed on the
-whole design's hold (below).
+On the release 1.1 layouts (``signoff-39`` to ``signoff-41``, commit
+``9427057``) every check passed (``make -k checks``). On the release 1.0
+layouts (``signoff-36`` to ``signoff-38``, commit ``ab1293d``)
+``flat-timing`` had failed on the whole design's hold at three of the top's
+input ports (``doc/budgets.rst``).
 
 Scan shift
 ----------
@@ -159,8 +161,10 @@ reads each level's parasitics (the lane's four times, with ``-path`` for each
 instance) and the top's constraints, and times both modes at SS and FF with
 the clocks propagated. For each session it writes the whole design's setup
 and hold WNS and TNS, and the worst setup and hold slack through each port
-group: ``cell_*`` and ``res_*`` of every lane, and ``res_*``, ``ctl_*``,
-``sts_*`` and ``eg_*`` of the peak. The table goes to
+group: ``cell_*`` and ``res_*`` of every lane, ``res_*``, ``ctl_*``,
+``sts_*`` and ``eg_*`` of the peak, and the top's own ``ig_*``, ``eg_*``,
+``reg_*``, ``scan_in*`` and ``scan_out*`` (``scan_en`` is held by case
+analysis in both modes and times nothing). The table goes to
 ``build/checks/flat/flat_timing.csv`` (ps):
 
 .. list-table::
@@ -171,8 +175,9 @@ group: ``cell_*`` and ``res_*`` of every lane, and ``res_*``, ``ctl_*``,
    * - ``mode``, ``corner``
      - ``func`` or ``shift``, ``SS`` or ``FF``
    * - ``instance``, ``ports``
-     - ``dwe_top`` and ``all`` for the whole design, else an instance and
-       its port group
+     - ``dwe_top`` and ``all`` for the whole design, ``dwe_top`` and a
+       port group for the top's own ports, else an instance and its port
+       group
    * - ``pins``
      - pins in the group
    * - ``setup_wns_ps``, ``hold_wns_ps``
@@ -182,9 +187,19 @@ group: ``cell_*`` and ``res_*`` of every lane, and ``res_*``, ``ctl_*``,
 
 Any negative slack fails, and so does a group with no timed path in ``func``
 mode. In ``shift`` mode ``scan_en`` is held at 1, so a group may have no path
-there. On the release layouts every port group passed, and the whole design
-failed hold in ``func`` mode by 6.8 ps at SS and 5.5 ps at FF, on paths
-from the top's own input ports (``doc/budgets.rst``).
+there. On the release 1.0 layouts every port group passed, and the whole
+design failed hold in ``func`` mode by 6.8 ps at SS and 5.5 ps at FF, on
+paths from the top's own input ports. On the release 1.1 layouts, whose top
+gives those inputs 30 ps of hold to spare, every slack is positive: the
+whole design has +5.6 ps of hold at FF and +72.9 ps of setup at SS
+(``doc/budgets.rst``).
+
+The top's file counts its port budgets from ``at_mean_arrival``, which in a
+flat session averages over the partitions' registers too. That is how an
+integrator who reads the top's source constraints on the whole chip times
+it, and it is harder on the top's inputs than the top's own sign-off, which
+averages over the top's registers alone (24 ps at SS and 19 ps at FF on the
+release 1.0 layouts). The check keeps the harder reading.
 
 Partition current in the IR drop
 --------------------------------

@@ -10,8 +10,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sessions  # noqa: E402
 
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+# The top's own ports are named without an instance ("-"). scan_en is left
+# out: case analysis holds it in both modes, so it times no path.
 GROUPS = [(lane, pattern) for lane in LANES for pattern in ("cell_*", "res_*")] + \
-    [("u_peak", pattern) for pattern in ("res_*", "ctl_*", "sts_*", "eg_*")]
+    [("u_peak", pattern) for pattern in ("res_*", "ctl_*", "sts_*", "eg_*")] + \
+    [("-", pattern) for pattern in ("ig_*", "eg_*", "reg_*", "scan_in*", "scan_out*")]
 MODES = ("func", "shift")
 FIELDS = ["mode", "corner", "instance", "ports", "pins", "setup_wns_ps", "setup_tns_ps",
           "hold_wns_ps", "hold_tns_ps"]
@@ -61,7 +64,8 @@ def main():
                              "setup_tns_ps": summary["setup_tns"], "hold_wns_ps": summary["hold_wns"],
                              "hold_tns_ps": summary["hold_tns"]})
                 for group in result["groups"]:
-                    rows.append({"mode": mode, "corner": corner, "instance": group["instance"],
+                    instance = "dwe_top" if group["instance"] == "-" else group["instance"]
+                    rows.append({"mode": mode, "corner": corner, "instance": instance,
                                  "ports": group["pattern"], "pins": group["pins"],
                                  "setup_wns_ps": "none" if group["setup"] is None else group["setup"],
                                  "setup_tns_ps": "", "hold_wns_ps": "none" if group["hold"] is None else group["hold"],
