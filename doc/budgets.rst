@@ -615,7 +615,108 @@ minimum delay is 0. At FF three ingress registers fail as well
 (``u_ingress.spare_data[104]`` at -1.0 ps), for a total of -8.1 ps. In the
 top's own sign-off every hold path passes (``signoff-38``, +5.8 ps at FF),
 and the integrated build at ``e8db814`` passed flat with 3.4 ps of hold to
-spare at FF (``signoff-33`` to ``signoff-35``). This stays open.
+spare at FF (``signoff-33`` to ``signoff-35``).
+
+The release 1.1 build closes it (``signoff-39`` to ``signoff-41``, commit
+``9427057``, ``make checks`` in the same clone). Its lane and peak are the
+release 1.0 layouts byte for byte; the top's flow now repairs its ``clk``
+inputs' hold with 30 ps to spare (see "Modes and the layout flow" below),
+on the same budgets. Flat timing passes in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 619.3
+     - 107.5
+     - 770.4
+     - 62.6
+   * - ``u_lane0``
+     - ``res_*``
+     - 372.2
+     - 147.0
+     - 653.4
+     - 69.9
+   * - ``u_lane1``
+     - ``cell_*``
+     - 596.7
+     - 118.2
+     - 757.0
+     - 66.8
+   * - ``u_lane1``
+     - ``res_*``
+     - 567.2
+     - 96.1
+     - 765.1
+     - 36.1
+   * - ``u_lane2``
+     - ``cell_*``
+     - 618.6
+     - 112.5
+     - 767.2
+     - 65.3
+   * - ``u_lane2``
+     - ``res_*``
+     - 427.6
+     - 142.1
+     - 683.0
+     - 64.9
+   * - ``u_lane3``
+     - ``cell_*``
+     - 510.6
+     - 118.5
+     - 709.7
+     - 66.6
+   * - ``u_lane3``
+     - ``res_*``
+     - 560.9
+     - 98.8
+     - 760.2
+     - 38.4
+   * - ``u_peak``
+     - ``res_*``
+     - 381.9
+     - 142.9
+     - 657.6
+     - 65.2
+   * - ``u_peak``
+     - ``ctl_*``
+     - 234.3
+     - 385.4
+     - 567.0
+     - 205.7
+   * - ``u_peak``
+     - ``sts_*``
+     - 382.8
+     - 384.5
+     - 667.1
+     - 192.2
+   * - ``u_peak``
+     - ``eg_*``
+     - 96.9
+     - 23.0
+     - 261.9
+     - 9.5
+   * - whole design
+     - all
+     - 72.9
+     - 17.6
+     - 261.9
+     - 5.6
+
+Every lane group holds at least 372.2 ps of setup and 36.1 ps of hold flat,
+and the peak's groups at least 96.9 and 9.5 ps (``eg_*``). The whole
+design's worst hold, +5.6 ps at FF, is the top's ``reg_wdata[2]`` input on
+``clk_reg``, as in the top's own sign-off. In ``shift`` mode the whole
+design has +231.5 ps of setup and +23.5 ps of hold at SS, and +563.1 and
++5.6 ps at FF.
 
 No second rebudget was made.
 

@@ -228,3 +228,39 @@ A check added to ``resetwindow`` from the interface's text confirmed it: the
 write was performed and acknowledged while ``reg_req`` was still high. The
 front end now abandons such a request (commit ``d626507``), and the check
 passes in both simulators (``tb/README.rst``).
+
+Findings on the release 1.0 build
+---------------------------------
+
+The release 1.0 build (``signoff-36`` to ``signoff-38``, ``runs/release_1.0.rst``)
+left two of the project's own checks failing. Both were traced to their
+cause and closed in the release 1.1 build (``signoff-39`` to ``signoff-41``,
+``runs/release_1.1.rst``).
+
+G1. Flat hold at the top's input ports
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Flat timing failed hold at ``scan_in[23]`` (-5.5 ps at FF, -6.8 ps at SS)
+and at two ``ig_data`` bits (-1.0 ps at FF), though the top's own sign-off
+passed them. Read on the whole chip, the top's constraints count these
+budgets from the mean clock arrival over every register, and the
+partitions' registers pull that mean 24 ps (SS) and 19 ps (FF) earlier than
+the mean over the top's own registers. The budget stays
+as the specification gives it. The top's layout flow now repairs the hold
+of the ``clk`` inputs that its registers capture against a budget 30 ps
+early (``SDC_INPUT_HOLD_MARGIN``, ``doc/budgets.rst``), which cost 744 hold
+buffers. ``make flat-timing`` on the release 1.1 layouts passes in both
+modes at both corners, with +5.6 ps of hold at FF over the whole design, at
+a ``clk_reg`` input whose budget reads the same flat.
+
+G2. The top's written constraints
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hand-off wrote one constraint file a mode, with one reference pin for
+the three corners, and the top's timed 4.05 ps off its source form at SS,
+above the 3 ps tolerance: no register of the top lies near the mean arrival
+at SS, TT and FF at once. The written form is now one file a mode and
+corner, each with the pin that sign-off resolves at that corner
+(``doc/handoff.rst``). On the release 1.1 layouts ``make handoff`` found
+every level's written form to time as its source form to 0.000 ps, in both
+modes at SS, TT and FF.

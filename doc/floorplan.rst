@@ -376,11 +376,12 @@ Placed cells of the release layouts
 -----------------------------------
 
 ``make cell-breakdown`` splits each level's placed cells by the step that
-made them. The figures are from its version of ``78953ef``, run on the
-sign-off layouts of ``signoff-36`` to ``signoff-38``. The release commit's
-own version fails on these layouts, since it takes 19 of the peak's input
-buffers (resized to ``HB`` cells by hold repair) and the top's clock root
-(``clk_centre1302``) for cells of no known origin.
+made them. The figures are from the release 1.1 layouts (``signoff-39`` to
+``signoff-41``). The release commit's own version took one buffer that
+repair put on a long wire of the top (``wire4624``) for a cell of no known
+origin and failed; the rule for timing repair now takes that name too
+(release 1.0's figures, in ``runs/release_1.0.rst``, were counted by an
+earlier version in the same way).
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +399,13 @@ buffers (resized to ``HB`` cells by hold repair) and the top's clock root
    * - timing repair
      - 779
      - 1,125
-     - 1,978
-     - 6,219
+     - 1,994
+     - 6,235
    * - hold buffers
      - 3,381
      - 1,152
-     - 2,694
-     - 17,370
+     - 3,438
+     - 18,114
    * - clock tree
      - 215
      - 220
@@ -423,8 +424,8 @@ buffers (resized to ``HB`` cells by hold repair) and the top's clock root
    * - placed cells, taps aside
      - 16,094
      - 16,277
-     - 9,497
-     - 90,150
+     - 10,257
+     - 90,910
    * - taps, apart
      - 1,970
      - 1,973
@@ -432,9 +433,12 @@ buffers (resized to ``HB`` cells by hold repair) and the top's clock root
      - 13,854
 
 The chip counts the top once and the lane four times. Fill, decap and the
-macros are left out. The chip places 90,150 cells against the 116,000 of
+macros are left out. The chip places 90,910 cells against the 116,000 of
 the plan, whose per-level counts were estimates that synthesis came in well
-under (``doc/plan.rst``, "Sizing"), with the lane at ``STATES`` = 8.
+under (``doc/plan.rst``, "Sizing"), with the lane at ``STATES`` = 8. The
+top's hold buffers rose from 2,694 in release 1.0 to 3,438, from the 30 ps
+of hold that its flow now gives the inputs that its registers capture
+(``doc/budgets.rst``).
 
 Placement results
 -----------------

@@ -6,10 +6,12 @@ instances of the lane ``dwe_lane`` and one of the peak ``dwe_peak``. The
 lanes share one constraint set, and the peak has its own. This page says
 what the hand-off holds, how the partitions must be integrated, and what is
 still open. Unless a figure names another run, it comes from the release
-build, a clean clone of commit ``ab1293d`` built with ``make signoff`` on 8
-threads and signed off as ``signoff-36`` (lane), ``signoff-37`` (peak) and
-``signoff-38`` (top), from the project's checks (``make checks``) on the
-same layouts, and from ``make handoff`` in the same clone.
+1.1 build, a clean clone of commit ``9427057`` built with ``make signoff`` on
+8 threads and signed off as ``signoff-39`` (lane), ``signoff-40`` (peak) and
+``signoff-41`` (top), from the project's checks (``make checks``) on the
+same layouts, and from ``make handoff`` in the same clone. Its lane and
+peak are those of release 1.0 (``signoff-36`` and ``signoff-37``) byte for
+byte.
 
 Hand-off folder
 ---------------
@@ -73,9 +75,11 @@ reads them as text. Sign-off holds them equal to the ones just built
 (``[[rebuilt]]`` in ``signoff/dwe_lane.toml`` and ``signoff/dwe_peak.toml``).
 The layout flow makes these copies in the same step as its partition views,
 with the layout tool's header line taken off, so that they exist before
-sign-off runs. Both partitions passed that check in the release runs
-(``signoff-36`` and ``signoff-37``, 6 of 6 items each), so the committed
-views are the release's.
+sign-off runs. Both partitions passed that check in the release 1.1 runs
+(``signoff-39`` and ``signoff-40``, 10 of 10 items each: the LEF, three
+Liberty files and six constraint files), so the committed views are the
+release's. The constraint files were first written on the release 1.0
+layouts, which the release 1.1 build repeated byte for byte.
 
 ``handoff/manifest.txt`` is written by ``flow/handoff/manifest.py`` in every
 ``make handoff``. It lists each file with its size, its SHA-256, the commit
@@ -133,33 +137,19 @@ Every budget is a multiple of 10 ps, so a budget, latency or mode written
 wrong shows. A written lane form with a 540 ps budget on the cell inputs in
 place of 530 failed at 11.5 ps.
 
-The partitions' written forms were read back and time them as the source
-forms do. The top's do not, within the tolerance: over the three levels,
-both modes, the three corners and every endpoint, the largest slack
-difference was 4.05 ps, on the top's hold in ``func`` at SS (``make
-handoff`` on the release layouts), so ``make handoff`` stopped there. Nine
-of the 18 comparisons agreed within 0.3 ps.
+On the release 1.1 layouts every level's written forms, both modes at SS,
+TT and FF, time every endpoint as the source form does, to 0.000 ps
+(``make handoff``). In release 1.0, with one file a mode and one reference
+pin for the three corners, the top's differed by up to 4.05 ps (hold,
+``func``, SS), the lane's by 1.04 ps and the peak's by 1.51 ps.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Largest setup difference (ps)
-     - Largest hold difference (ps)
-   * - ``dwe_lane``
-     - 0.76
-     - 1.04
-   * - ``dwe_peak``
-     - 1.51
-     - 1.36
-   * - ``dwe_top``
-     - 2.99
-     - 4.05
-
-Because the comparison stopped ``make handoff``, its manifest step was run
-on its own afterwards with the same arguments and the release runs named
-(``release-01`` to ``release-03``), so ``handoff/manifest.txt`` lists the
-release's 38 files (``runs/release_1.0.rst``).
+``make handoff`` ends with the manifest, which names by default the last
+sign-off run of each level in ``runs/runs.csv``. In a fresh clone those are
+the previous release's until the new runs are recorded, and the step then
+stops on the differing figures. For release 1.1 it ran again with
+``HANDOFF_RUNS="dwe_lane=signoff-39 dwe_peak=signoff-40 dwe_top=signoff-41"``,
+and ``handoff/manifest.txt`` lists the release's 50 files
+(``runs/release_1.1.rst``).
 
 Lane
 ----
@@ -302,7 +292,7 @@ of both logic regions (x 40 and 94 um) every 13.5 um.
 Open items
 ~~~~~~~~~~
 
-None. ``signoff-36`` is SIGNOFF PASS with +82.5 ps of setup at SS and a
+None. ``signoff-39`` is SIGNOFF PASS with +82.5 ps of setup at SS and a
 hold margin of +6.9 ps at FF, and the top delivers its clock within the
 allowance at every lane pin (``check-clocks``, below).
 
@@ -449,7 +439,7 @@ routing, so that none lies in the middle of the list (``peakfp2-07``).
 Open items
 ~~~~~~~~~~
 
-None at sign-off: ``signoff-37`` is SIGNOFF PASS with +52.7 ps of setup at
+None at sign-off: ``signoff-40`` is SIGNOFF PASS with +52.7 ps of setup at
 SS and +11.3 ps of hold at FF. The routing margin is thin. The release
 layout's global route ends with no overflow, but its tightest area, at
 (18.2, 135.7) um in the list, asks for 109% of what detailed routing fills,
@@ -504,7 +494,7 @@ x = 71.1 and 224.2 um, the east station's 220 between x = 122.9 and
 312.4 um (release DEF). From the west port to the east port a final-pass
 beat takes 15 cycles against the 17 allowed (``doc/plan.rst``, "Pipeline
 and latency"), so two more stations could still be added without breaking
-the limit. The top's bench measured the 15 cycles in ``signoff-38``
+the limit. The top's bench measured the 15 cycles in ``signoff-41``
 (``bench_latency_cycles``).
 
 Clock tree
@@ -516,9 +506,9 @@ the tree of the top's own registers. The tree hook pads each partition
 branch on placement estimates, and a stage on the routed top
 (``flow/dwe_top/latency_eco.tcl``) then adds, removes or sizes delay
 buffers on extracted routes, aiming for 1 ps, until no size comes closer
-(``runs/top_clock_latency.rst``). In the release build it stopped after
-four rounds, with the lane pins at 184.3 to 189.5 ps and the peak's at
-227.2 ps on the flow's extraction and the top's registers 8.7 ps after
+(``runs/top_clock_latency.rst``). In the release 1.1 build it stopped after
+three rounds, with the lane pins at 184.4 to 188.6 ps and the peak's at
+226.5 ps on the flow's extraction and the top's registers 7.6 ps after
 their target. ``make check-clocks`` on the release layouts, with
 sign-off's parasitics:
 
@@ -531,33 +521,33 @@ sign-off's parasitics:
      - FF (ps)
    * - ``u_lane0/clk``
      - 185
-     - 192.5
-     - 110.1
+     - 190.9
+     - 108.9
    * - ``u_lane1/clk``
      - 185
-     - 185.2
-     - 104.4
+     - 186.6
+     - 104.3
    * - ``u_lane2/clk``
      - 185
-     - 191.8
-     - 109.7
+     - 191.4
+     - 109.2
    * - ``u_lane3/clk``
      - 185
-     - 187.0
-     - 105.6
+     - 189.2
+     - 106.5
    * - ``u_peak/clk``
      - 225
      - 230.4
      - 135.5
 
 Every pin is within the 30 ps allowance at SS, and the lanes spread over
-7.3 ps. The pins are judged at SS alone, since the constraints carry one
+4.8 ps. The pins are judged at SS alone, since the constraints carry one
 latency for all corners and the tree takes about 0.57 of its SS delay at FF
 (``signoff/pending``). The top's own ``clk`` registers sit at a mean of
-438.7 ps at SS (1,146 flops, none farther than 10.0 ps from it), against
+438.5 ps at SS (1,146 flops, none farther than 10.9 ps from it), against
 the 414.5 ps of the lane registers (185 + 229.5) and 418.4 ps of the peak's
 (225 + 193.4). ``clk_reg`` enters beside ``clk`` and has a tree of its own
-for the register port's 122 flops (mean 157.9 ps at SS).
+for the register port's 122 flops (mean 158.8 ps at SS).
 
 Scan
 ~~~~
@@ -591,10 +581,10 @@ IR drop
 ~~~~~~~
 
 The 3% static drop per rail is split into 1% inside each partition and 2%
-in the top's grid. The partitions read 0.36% (lane, ``signoff-36``) and
-0.37% (peak, ``signoff-37``). Sign-off draws each partition's current from
+in the top's grid. The partitions read 0.36% (lane, ``signoff-39``) and
+0.37% (peak, ``signoff-40``). Sign-off draws each partition's current from
 one row of its M5 pins, and on that loading the top reads 4.82% (33.7 mV)
-on ``VDD`` and 6.87% (48.1 mV) on ``VSS`` at ``u_peak`` (``signoff-38``),
+on ``VDD`` and 6.87% (48.1 mV) on ``VSS`` at ``u_peak`` (``signoff-41``),
 both listed as ``tool:`` rows in ``signoff/pending``.
 
 The project's own check, ``make check-partition-ir``, spreads each
@@ -656,13 +646,11 @@ has no hold check.
 Open items
 ~~~~~~~~~~
 
-``signoff-38`` is SIGNOFF OPEN on the two ``tool:`` IR rows above alone,
-with +76.1 ps of setup at SS and +5.8 ps of hold at FF, and ``levels``
-passes. The top's run with ``--release`` (``release-03``) is SIGNOFF FAIL on
-the same two IR rows, where the partitions' release runs (``release-01``,
-``release-02``) pass. The top's written constraints time its hold up to 4.05
-ps apart from the source form (above). Flat timing of the release layouts
-fails hold in ``func`` mode by 6.8 ps at SS and 5.5 ps at FF, from the top's
-``scan_in[23]`` port to a west station flop (``doc/budgets.rst``). Every
-partition port group has positive flat slack. ``signoff/pending`` also keeps
-the FF clock pin latencies as not judged (see the clock tree above).
+``signoff-41`` is SIGNOFF OPEN on the two ``tool:`` IR rows above alone,
+with +73.7 ps of setup at SS and +5.6 ps of hold at FF, and ``levels``
+passes. The top's run with ``--release`` (``release-06``) is SIGNOFF FAIL on
+the same two IR rows, where the partitions' release runs (``release-04``,
+``release-05``) pass. Flat timing of the release layouts passes in both
+modes at SS and FF, at every partition port group and at the top's own
+ports (``doc/budgets.rst``). ``signoff/pending`` also keeps the FF clock pin
+latencies as not met (see the clock tree above).

@@ -85,3 +85,9 @@ signoff-38,ab1293d,dwe_top,signoff,76.1,0.0,5.8,,0,1177.2,85.1
 release-01,ab1293d,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
 release-02,ab1293d,dwe_peak,signoff,52.7,0.0,11.3,,0,2609.9,56.9
 release-03,ab1293d,dwe_top,signoff,76.1,0.0,5.8,,0,1177.2,85.1
+signoff-39,9427057,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
+signoff-40,9427057,dwe_peak,signoff,52.7,0.0,11.3,0,0,2609.9,56.9
+signoff-41,9427057,dwe_top,signoff,73.7,0.0,5.6,,0,1237.6,85.2
+release-04,9427057,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
+release-05,9427057,dwe_peak,signoff,52.7,0.0,11.3,,0,2609.9,56.9
+release-06,9427057,dwe_top,signoff,73.7,0.0,5.6,,0,1237.6,85.2

@@ -30,16 +30,16 @@ dwe_peak,wire_length_um,166437
 dwe_top,bench_latency_cycles,15
 dwe_top,bench_tail_cycles,11
 dwe_top,bench_update_rate,4
-dwe_top,cell_area_um2,1177.22
+dwe_top,cell_area_um2,1237.56
 dwe_top,core_area_um2,81753
 dwe_top,die_area_um2,84321.4
 dwe_top,excepted_endpoints,308
 dwe_top,exceptions,9
-dwe_top,hold_slack_ns,0.005846
+dwe_top,hold_slack_ns,0.005561
 dwe_top,max_delays_ns,1
 dwe_top,period_ns,1
-dwe_top,power_mw,156.31
-dwe_top,setup_slack_ns,0.076053
+dwe_top,power_mw,156.507
+dwe_top,setup_slack_ns,0.073663
 dwe_top,synth_cells,4213
 dwe_top,timed_endpoints,6434
-dwe_top,wire_length_um,103637
+dwe_top,wire_length_um,105006
