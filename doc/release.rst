@@ -9,8 +9,10 @@ pinned count, which signed off the three levels as ``signoff-39`` to
 ``release-04`` to ``release-06``, and ``make handoff`` collected the
 hand-off. Figures and excerpts are in ``runs/release_1.1.rst`` and
 ``runs/excerpts``. Commits after ``9427057`` change only documents, run
-records, the pending list and the cell count's naming rule, which ``make
-signoff`` does not run.
+records, the pending list, the cell count's naming rule, which ``make
+signoff`` does not run, and ``make flat-timing``, which now also reports
+the top's own port groups; it was run again on the release layouts and
+repeated every earlier figure (``runs/release_1.1.rst``).
 
 Release 1.1 follows release 1.0 (``ab1293d``, ``runs/release_1.0.rst``).
 The lane and the peak are the same layouts byte for byte. The top's flow

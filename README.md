@@ -28,8 +28,10 @@ built and signed off with `make signoff SIGNOFF_FLAGS=--record` as runs
 `signoff-39` (lane), `signoff-40` (peak) and `signoff-41` (top), with the
 project's checks on the same layouts (`runs/release_1.1.rst`, excerpts in
 `runs/excerpts`). Later commits change only documents, run records, the
-pending list and the cell count's naming rule (`make cell-breakdown`, which
-`make signoff` does not run). Timing through the SRAMs rests on their
+pending list and two project checks: the cell count's naming rule (`make
+cell-breakdown`, which `make signoff` does not run) and the top's own port
+groups in `make flat-timing`, which was run again on the same layouts and
+repeated every earlier figure. Timing through the SRAMs rests on their
 typical-only views, derated by 10%, so every slack is an estimate.
 
 | Target | Required | Measured | Status |
