@@ -27,7 +27,8 @@ define backend_level
 $(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/config.mk tools/pnr.mk \
 		$(wildcard flow/$(1)/clock_*.tcl)
 
-$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb flow/port_buffers.tcl
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb flow/port_buffers.tcl \
+		flow/grt_repair.tcl flow/hold_repair.tcl
 	rm -f $$@
 
 $(call flow_results,$(1))/5_2_route.odb: $(call flow_results,$(1))/5_1_grt.odb tools/routed_timing.tcl
@@ -113,3 +114,22 @@ image-route-$(1): $(call flow_results,$(1))/6_final.gds
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call backend_image,$(level))))
+
+# Hold buffers of each routed level by the path that each repairs
+# (flow/hold_classes.tcl): a table a level under build/checks/hold
+HOLD_CLASSES_DIR = $(CURDIR)/build/checks/hold
+.PHONY: hold-classes hold-classes-probe $(addprefix hold-classes-,$(FLOW_LEVELS))
+hold-classes: $(addprefix hold-classes-,$(FLOW_LEVELS))
+
+$(addprefix hold-classes-,$(FLOW_LEVELS)): hold-classes-%:
+	mkdir -p $(HOLD_CLASSES_DIR)
+	HOLD_CLASSES_OUT=$(HOLD_CLASSES_DIR)/$*.txt $(call flow_stage,$*) run \
+		RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl RUN_LOG_NAME_STEM=6_hold_classes
+
+# The table must fail on a hold buffer that no path passes: the probe adds
+# one to the routed lane, and passes only if the table then fails on it
+hold-classes-probe:
+	mkdir -p $(HOLD_CLASSES_DIR)
+	! HOLD_CLASSES_OUT=$(HOLD_CLASSES_DIR)/probe.txt $(call flow_orfs,dwe_lane) run \
+		RUN_SCRIPT=$(CURDIR)/flow/hold_classes_probe.tcl RUN_LOG_NAME_STEM=6_hold_classes_probe
+	grep "FAIL  hold999999" $(HOLD_CLASSES_DIR)/probe.txt
