@@ -51,3 +51,6 @@ export HOLD_SLACK_MARGIN = 8
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/port_buffers.tcl
+# Repair on the global routes runs in the hook below, with hold apart
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl

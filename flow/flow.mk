@@ -66,7 +66,7 @@ $(call flow_results,$(1))/3_2_place_iop.odb: flow/$(1)/pins.tcl flow/pin_helpers
 	rm -f $$@
 
 $(call flow_results,$(1))/4_1_cts.odb: flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl \
-		$(if $(wildcard flow/$(1)/clock_scan.tcl),flow/scan_restitch.tcl)
+		flow/hold_repair.tcl $(if $(filter dwe_top,$(1)),,flow/clock_scan.tcl flow/scan_restitch.tcl)
 	rm -f $$@
 
 .PHONY: place-$(1) report-$(1) check-$(1) image-$(1)

@@ -53,8 +53,14 @@ proc distance {pin inst} {
 # needs 50 ps of hold, which on the leaf cost four or five hold buffers on
 # every address and data pin. The read data is registered a cycle later and
 # has the time to spare.
+#
+# SRAM_CLOCK_LEAD sets how many levels above the leaf the buffer is fed (2
+# when unset) and SRAM_CLOCK_CELL its cell (the leaf driver's when unset).
 set ::sram_buffers 0
 set ::sram_clock_lead 2
+if {[info exists ::env(SRAM_CLOCK_LEAD)]} {
+  set ::sram_clock_lead $::env(SRAM_CLOCK_LEAD)
+}
 proc sram_buffer {pin leaf} {
   set block [ord::get_db_block]
   set driver [leaf_driver $leaf]
@@ -67,7 +73,11 @@ proc sram_buffer {pin leaf} {
     set tap $above
   }
   set name "clkbuf_sram_[incr ::sram_buffers]"
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set master [$driver getMaster]
+  if {[info exists ::env(SRAM_CLOCK_CELL)]} {
+    set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_CELL)]
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_clk"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $tap
@@ -133,6 +143,9 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 
 estimate_parasitics -placement
-repair_timing_helper
+# Setup first, then hold with the hold cells (hold_repair.tcl)
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+hold_repair $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,18 @@ export IO_PLACER_V = M5
 export SCAN_PORT_EDGE = north
 export SCAN_CHAIN_CLOCKS = clk clk clk clk
 
+# Clock tree
+# Scan chains follow the tree's leaves before timing repair. Stitched by
+# place before the tree, 937 of the release 1.1 lane's 3,381 hold buffers
+# served scan links between leaves (runs/hold_recovery.rst).
+export POST_CTS_TCL = $(FLOW_DIR)/clock_scan.tcl
+# Record banks clocked from three levels above their leaf through a cell of
+# their own, about 50 ps (fast corner) ahead of the registers that write
+# them: on the release 1.1 lane, fed two levels up through the leaf's cell,
+# they came 36 ps after them and their write data took 1,453 hold buffers
+export SRAM_CLOCK_LEAD = 3
+export SRAM_CLOCK_CELL = BUFx6f_ASAP7_75t_L
+
 # Routing
 export MAX_ROUTING_LAYER = M5
 # Hold repaired once more on the extracted routes, so that 4 to 6 ps stay

@@ -32,7 +32,7 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk
 
 # Clock tree
 # Scan chains follow the tree's leaves before timing repair
-export POST_CTS_TCL = $(FLOW_DIR)/dwe_peak/clock_scan.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_scan.tcl
 
 # Routing
 export MAX_ROUTING_LAYER = M5
