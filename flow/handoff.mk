@@ -11,9 +11,11 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_PYTHON ?= python3
 HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 
-# Sign-off runs that the hand-off names, by default the last one recorded
-# for each level in runs/runs.csv
+# Sign-off runs that the hand-off names: by default those recorded in
+# runs/runs.csv at the build's commit (HANDOFF_COMMIT, the checkout's by
+# default) with the build's setup and hold; HANDOFF_RUNS=LEVEL=RUN names one
 HANDOFF_RUNS ?=
+HANDOFF_COMMIT ?=
 
 # Largest slack difference allowed between the written and the source form.
 # Each written file resolves the budgets at one corner, as sign-off does.
@@ -131,7 +133,13 @@ handoff: handoff-check
 
 handoff-manifest:
 	$(HANDOFF_PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
-		--runs runs/runs.csv $(addprefix --run ,$(HANDOFF_RUNS)) --out handoff/manifest.txt
+		--runs runs/runs.csv $(addprefix --run ,$(HANDOFF_RUNS)) $(addprefix --commit ,$(HANDOFF_COMMIT)) \
+		--out handoff/manifest.txt
+
+# The build's sign-off runs into the run table, named on from the last
+.PHONY: handoff-record-runs
+handoff-record-runs:
+	$(HANDOFF_PYTHON) flow/handoff/record_runs.py --signoff $(HANDOFF_SIGNOFF) --runs runs/runs.csv
 
 # The committed views, renewed from the last hand-off
 handoff-commit:

@@ -45,25 +45,36 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
-def runs_of(table, chosen, signoff):
-    """Run name, commit and verdict of each level's sign-off, checked against its report."""
+def runs_of(table, chosen, signoff, commit):
+    """Run name, commit and verdict of each level's sign-off in this build.
+
+    A level's run is the first signoff row of the table recorded at the
+    build's commit whose setup and hold equal those of the build's report,
+    or the row named with --run, which must match the same way. A build
+    whose runs are not recorded stops the manifest.
+    """
     with open(table) as handle:
         rows = [row for row in csv.DictReader(handle) if row["stage"] == "signoff"]
     found = {}
     for level in LEVELS:
         report = json.loads((signoff / level / "report.json").read_text())
+        figures = report["figures"]
+        measured = (round(figures["setup_slack_ns"] * 1000, 1), round(figures["hold_slack_ns"] * 1000, 1))
         candidates = [row for row in rows if row["level"] == level]
         if level in chosen:
             candidates = [row for row in candidates if row["run"] == chosen[level]]
-        if not candidates:
-            raise SystemExit(f"manifest: no sign-off run of {level} in {table}")
-        row = candidates[-1]
-        figures = report["figures"]
-        measured = (round(figures["setup_slack_ns"] * 1000, 1), round(figures["hold_slack_ns"] * 1000, 1))
-        recorded = (float(row["wns_ps"]), float(row["hold_ps"]))
-        if measured != recorded:
-            raise SystemExit(f"manifest: {signoff / level} reads setup and hold {measured} ps, run {row['run']} "
-                             f"recorded {recorded}; name the run with HANDOFF_RUNS=LEVEL=RUN")
+            if not candidates:
+                raise SystemExit(f"manifest: no sign-off run {chosen[level]} of {level} in {table}")
+        matching = [row for row in candidates
+                    if commit.startswith(row["commit"]) and (float(row["wns_ps"]), float(row["hold_ps"])) == measured]
+        if not matching:
+            last = candidates[-1] if candidates else None
+            seen = f"; the last recorded is {last['run']} at {last['commit']} with ({last['wns_ps']}, {last['hold_ps']}) ps" \
+                if last else ""
+            raise SystemExit(f"manifest: no recorded sign-off run of {level} matches this build (commit {commit[:7]}, "
+                             f"setup and hold {measured} ps in {signoff / level}){seen}; record the build's runs "
+                             f"with make handoff-record-runs")
+        row = matching[0]
         found[level] = (row["run"], row["commit"], report["verdict"])
     return found
 
@@ -74,11 +85,13 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--runs", type=Path, required=True, help="the run table")
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN, where the last one is not the run")
+    parser.add_argument("--commit", help="commit that built the layouts, the checkout's by default")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
     chosen = dict(item.split("=", 1) for item in args.run)
-    runs = runs_of(args.runs, chosen, args.signoff)
+    build_commit = args.commit or git("rev-parse", "HEAD")
+    runs = runs_of(args.runs, chosen, args.signoff, build_commit)
     head = git("rev-parse", "--short", "HEAD")
     if git("status", "--porcelain", "--untracked-files=no"):
         head += "+changes"
