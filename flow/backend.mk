@@ -14,12 +14,15 @@ flow_stage = $(if $(filter dwe_top,$(1)),$(flow_top),$(call flow_orfs,$(1)))
 top_views = $(foreach level,dwe_lane dwe_peak,$(FLOW_VIEWS)/$(level).lef)
 
 # The top's partition clock pins and register tree are set on extracted
-# wires once it is routed, in a session of the slow corner alone, and the
-# result goes on as the routed database
+# wires once it is routed, in a session of the slow corner alone, then hold
+# is repaired on extracted wires at both corners, and the result goes on as
+# the routed database
 TOP_RESULTS = $(call flow_results,dwe_top)
 top_clock_eco = $(flow_top) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/latency_eco.tcl \
 		RUN_LOG_NAME_STEM=5_4_latency_eco CORNERS=slow && \
-	cp $(TOP_RESULTS)/5_4_latency_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(flow_top) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/routed_hold.tcl \
+		RUN_LOG_NAME_STEM=5_5_routed_hold ROUTED_TIMING_TCL=$(CURDIR)/tools/routed_timing.tcl && \
+	cp $(TOP_RESULTS)/5_5_routed_hold.odb $(TOP_RESULTS)/5_route.odb
 
 # Per level: a stage runs again when a script or setting that it reads
 # changes, and each stage keeps its database
@@ -36,7 +39,8 @@ $(call flow_results,$(1))/5_2_route.odb: $(call flow_results,$(1))/5_1_grt.odb t
 
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/3_place.odb \
 		$(call flow_results,$(1))/4_1_cts.odb $(call flow_results,$(1))/5_1_grt.odb \
-		$(call flow_results,$(1))/5_2_route.odb $(if $(filter dwe_top,$(1)),flow/dwe_top/latency_eco.tcl)
+		$(call flow_results,$(1))/5_2_route.odb \
+		$(if $(filter dwe_top,$(1)),flow/dwe_top/latency_eco.tcl flow/dwe_top/routed_hold.tcl tools/routed_timing.tcl)
 	$$(call flow_stage,$(1)) route
 	$(if $(filter dwe_top,$(1)),$$(top_clock_eco))
 

@@ -11,14 +11,18 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
 hold_repair $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -global_routing}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+# The stock step's report names; a report is written only where overflow is
+# left
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
