@@ -21,9 +21,11 @@ export SCAN_CHAIN_CLOCKS = clk clk clk clk
 # served scan links between leaves (runs/hold_recovery.rst).
 export POST_CTS_TCL = $(FLOW_DIR)/clock_scan.tcl
 # Record banks clocked from three levels above their leaf through a cell of
-# their own, about 50 ps (fast corner) ahead of the registers that write
-# them: on the release 1.1 lane, fed two levels up through the leaf's cell,
-# they came 36 ps after them and their write data took 1,453 hold buffers
+# their own. Fed two levels up through the leaf's cell, as in release 1.1,
+# their clocks came at 323 to 347 ps (fast corner) against 341 to 353 ps at
+# the registers that write them, and their write data took 1,453 hold
+# buffers; so fed, they come 56 to 63 ps ahead and take none
+# (runs/hold_recovery.rst)
 export SRAM_CLOCK_LEAD = 3
 export SRAM_CLOCK_CELL = BUFx6f_ASAP7_75t_L
 
