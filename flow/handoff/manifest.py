@@ -93,7 +93,9 @@ def main():
     build_commit = args.commit or git("rev-parse", "HEAD")
     runs = runs_of(args.runs, chosen, args.signoff, build_commit)
     head = git("rev-parse", "--short", "HEAD")
-    if git("status", "--porcelain", "--untracked-files=no"):
+    # Run records and this manifest change with every build and bear on no
+    # constraint
+    if git("status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs", ":!handoff/manifest.txt"):
         head += "+changes"
 
     rows = []
