@@ -1,6 +1,6 @@
 # Hypothesis lane, mode func at TT (ps, fF)
 # Written from dwe_lane.sdc by flow/handoff/write_sdc.tcl for the routed layout
-# with DEF sha256 fbdd8a57d130. Port delays count from the register
+# with DEF sha256 cc8c96f061bf. Port delays count from the register
 # clock pin whose arrival lies nearest the mean at TT.
 
 set_units -time ps -capacitance fF
@@ -32,15 +32,15 @@ set_load 10 [all_outputs]
 set_propagated_clock [get_clocks clk]
 
 # West bus station to lane input register, reset register likewise
-set_input_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -max 530 [get_ports {cell_* rst_n}]
-set_input_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -min 0 [get_ports {cell_* rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -max 530 [get_ports {cell_* rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -min 0 [get_ports {cell_* rst_n}]
 
 # Lane output register to east bus station
-set_output_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -max 600 [get_ports res_*]
-set_output_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -min 0 [get_ports res_*]
+set_output_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -max 600 [get_ports res_*]
+set_output_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -min 0 [get_ports res_*]
 
 # Scan chains and enable, half a period on each side
-set_input_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -max 500 [get_ports {scan_en scan_in}]
-set_input_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in}]
-set_output_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -max 500 [get_ports scan_out]
-set_output_delay -clock clk -reference_pin [get_pins {u_select.acc[36]$_DFF_P_/CLK}] -min 0 [get_ports scan_out]
+set_input_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -max 500 [get_ports {scan_en scan_in}]
+set_input_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in}]
+set_output_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -max 500 [get_ports scan_out]
+set_output_delay -clock clk -reference_pin [get_pins {u_sums.cand[428]$_DFF_P_/CLK}] -min 0 [get_ports scan_out]

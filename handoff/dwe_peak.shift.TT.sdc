@@ -1,6 +1,6 @@
 # Peak partition, mode shift at TT (ps, fF)
 # Written from dwe_peak.sdc by flow/handoff/write_sdc.tcl for the routed layout
-# with DEF sha256 258c4af3142b. Port delays count from the register
+# with DEF sha256 a2752859483c. Port delays count from the register
 # clock pin whose arrival lies nearest the mean at TT.
 
 set_units -time ps -capacitance fF
@@ -35,25 +35,25 @@ set_load 5 [get_ports eg_*]
 set_propagated_clock [get_clocks clk]
 
 # East bus station to peak input register
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 570 [get_ports res_*]
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports res_*]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 570 [get_ports res_*]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports res_*]
 
 # Sequencer to peak, reset register likewise, from the west strip
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 600 [get_ports {ctl_* rst_n}]
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports {ctl_* rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 600 [get_ports {ctl_* rst_n}]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports {ctl_* rst_n}]
 
 # Peak status to sequencer
-set_output_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 580 [get_ports sts_*]
-set_output_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports sts_*]
+set_output_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 580 [get_ports sts_*]
+set_output_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports sts_*]
 
 # East edge: the top's 500 ps, its port buffer and the skew between levels
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 570 [get_ports eg_ready]
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports eg_ready]
-set_output_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 570 [get_ports {eg_valid eg_data eg_kind eg_last}]
-set_output_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports {eg_valid eg_data eg_kind eg_last}]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 570 [get_ports eg_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports eg_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 570 [get_ports {eg_valid eg_data eg_kind eg_last}]
+set_output_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports {eg_valid eg_data eg_kind eg_last}]
 
 # Scan chains and enable, half a period on each side
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 5000 [get_ports {scan_en scan_in}]
-set_input_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in}]
-set_output_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -max 5000 [get_ports scan_out]
-set_output_delay -clock clk -reference_pin [get_pins {in_q[2]$_DFF_P_/CLK}] -min 0 [get_ports scan_out]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 5000 [get_ports {scan_en scan_in}]
+set_input_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports {scan_en scan_in}]
+set_output_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -max 5000 [get_ports scan_out]
+set_output_delay -clock clk -reference_pin [get_pins {u_noise.beat_sum[5]$_DFF_P_/CLK}] -min 0 [get_ports scan_out]
