@@ -137,3 +137,16 @@ hold-classes-probe:
 	! HOLD_CLASSES_OUT=$(HOLD_CLASSES_DIR)/probe.txt $(call flow_orfs,dwe_lane) run \
 		RUN_SCRIPT=$(CURDIR)/flow/hold_classes_probe.tcl RUN_LOG_NAME_STEM=6_hold_classes_probe
 	grep "FAIL  hold999999" $(HOLD_CLASSES_DIR)/probe.txt
+
+# Trial: hold repaired again after the tree on a level's database, each way
+# in turn (flow/hold_rerepair.tcl); prints one line a way
+HOLD_RERUN_WAYS = buffers:0:0 hold:0:0 hold:1:0 hold:1:1
+.PHONY: $(addprefix hold-rerepair-,$(FLOW_LEVELS))
+$(addprefix hold-rerepair-,$(FLOW_LEVELS)): hold-rerepair-%:
+	for way in $(HOLD_RERUN_WAYS); do \
+		cells=$${way%%:*}; rest=$${way#*:}; missed=$${rest%%:*}; trim=$${rest#*:}; \
+		HOLD_RERUN_CELLS=$$cells HOLD_RERUN_MISSED=$$missed HOLD_RERUN_TRIM=$$trim \
+		HOLD_RERUN_MARGIN=$(or $(HOLD_RERUN_MARGIN),8) $(call flow_stage,$*) run \
+			RUN_SCRIPT=$(CURDIR)/flow/hold_rerepair.tcl RUN_LOG_NAME_STEM=4_hold_rerepair_$$cells$$missed$$trim \
+			| grep "^hold rerepair" || exit 1; \
+	done
