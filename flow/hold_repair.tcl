@@ -5,8 +5,9 @@
 # cells leaves out of every other step: repair_design took them for slew
 # buffers on the top's setup paths. On the release 1.1 lane after its tree,
 # hold repair took 1,301 cells with them where buffers alone took 2,553, and
-# 1,089 with -hold_missed_only, which pads no end that meets the margin
-# already (runs/hold_recovery.rst).
+# 1,089 when it pads no end that meets the margin already: the options that
+# ask for that come from the tools' settings (HOLD_REPAIR_ARGS,
+# runs/hold_recovery.rst).
 #
 # Hold repair pads a failing end with whole buffers and, where an end stays
 # behind, goes on padding others: on the release 1.1 layouts the paths
@@ -19,6 +20,14 @@
 # hold_trim MARGIN ESTIMATE: MARGIN in ps, the library unit; ESTIMATE the
 # command that estimates parasitics again once the buffers are out. Returns
 # the count removed.
+
+# Options of hold repair from the tools' settings, none where unset
+proc hold_repair_args {} {
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    return $::env(HOLD_REPAIR_ARGS)
+  }
+  return {}
+}
 
 proc hold_trim_corners {} {
   set names {}
@@ -91,7 +100,7 @@ proc hold_trim {margin estimate} {
   set worst [lindex $worst end]
   if {$worst < min($margin, $before) - 0.5} {
     puts "hold trim: worst hold slack $worst ps, repaired again to $margin"
-    repair_timing -hold -hold_margin $margin -hold_missed_only
+    repair_timing -hold -hold_margin $margin {*}[hold_repair_args]
   }
   return $removed
 }
@@ -99,7 +108,7 @@ proc hold_trim {margin estimate} {
 proc hold_repair {margin estimate} {
   set cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_args] -verbose
   hold_trim $margin $estimate
   set_dont_use $cells
 }

@@ -4,7 +4,8 @@
 #
 # HOLD_RERUN_CELLS  buffers (the flow's list of cells) or hold (HB1xp67 to
 #                   HB4xp67 allowed as well)
-# HOLD_RERUN_MISSED 1 pads only the ends that miss the margin
+# HOLD_RERUN_MISSED 1 pads only the ends that miss the margin, with the
+#                   options of HOLD_REPAIR_ARGS
 # HOLD_RERUN_TRIM   1 takes buffers beyond the margin out again
 # HOLD_RERUN_MARGIN the margin, ps (the level's HOLD_SLACK_MARGIN)
 
@@ -25,7 +26,7 @@ if {$::env(HOLD_RERUN_CELLS) eq "hold"} {
 }
 set options {}
 if {$::env(HOLD_RERUN_MISSED)} {
-  lappend options -hold_missed_only
+  set options $::env(HOLD_REPAIR_ARGS)
 }
 repair_timing -hold -hold_margin $margin {*}$options
 set repaired [llength [get_cells -quiet hold*]]
