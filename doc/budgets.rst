@@ -718,6 +718,137 @@ design's worst hold, +5.6 ps at FF, is the top's ``reg_wdata[2]`` input on
 design has +231.5 ps of setup and +23.5 ps of hold at SS, and +563.1 and
 +5.6 ps at FF.
 
+The release 1.2 build (``signoff-42`` to ``signoff-44``, commit
+``c369016``, ``make checks`` in the same clone) changes no budget. Its hold
+repair aims at the margins alone, without the padding of release 1.1
+(``runs/hold_recovery.rst``), so hold flat sits closer to those margins.
+Flat timing passes in both modes at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 730.4
+     - 66.3
+     - 844.6
+     - 28.9
+   * - ``u_lane0``
+     - ``res_*``
+     - 352.5
+     - 110.6
+     - 627.2
+     - 65.5
+   * - ``u_lane1``
+     - ``cell_*``
+     - 659.7
+     - 73.4
+     - 821.3
+     - 24.5
+   * - ``u_lane1``
+     - ``res_*``
+     - 527.4
+     - 65.8
+     - 724.2
+     - 41.5
+   * - ``u_lane2``
+     - ``cell_*``
+     - 714.9
+     - 65.0
+     - 835.9
+     - 24.6
+   * - ``u_lane2``
+     - ``res_*``
+     - 402.0
+     - 158.4
+     - 647.9
+     - 94.4
+   * - ``u_lane3``
+     - ``cell_*``
+     - 556.1
+     - 69.0
+     - 761.0
+     - 18.3
+   * - ``u_lane3``
+     - ``res_*``
+     - 524.8
+     - 73.3
+     - 721.0
+     - 45.0
+   * - ``u_peak``
+     - ``res_*``
+     - 452.1
+     - 73.7
+     - 715.1
+     - 13.0
+   * - ``u_peak``
+     - ``ctl_*``
+     - 303.8
+     - 318.0
+     - 633.5
+     - 157.8
+   * - ``u_peak``
+     - ``sts_*``
+     - 344.9
+     - 418.0
+     - 640.0
+     - 221.4
+   * - ``u_peak``
+     - ``eg_*``
+     - 52.8
+     - 52.6
+     - 245.3
+     - 25.0
+   * - ``dwe_top`` (own ports)
+     - ``ig_*``
+     - 207.7
+     - 93.7
+     - 383.4
+     - 48.5
+   * - ``dwe_top`` (own ports)
+     - ``eg_*``
+     - 52.8
+     - 52.6
+     - 245.3
+     - 25.0
+   * - ``dwe_top`` (own ports)
+     - ``reg_*``
+     - 5304.5
+     - 23.7
+     - 5385.4
+     - 6.0
+   * - ``dwe_top`` (own ports)
+     - ``scan_in*``
+     - 167.0
+     - 79.5
+     - 343.3
+     - 56.2
+   * - ``dwe_top`` (own ports)
+     - ``scan_out*``
+     - 158.1
+     - 116.0
+     - 335.2
+     - 43.5
+   * - whole design
+     - all
+     - 52.8
+     - 12.3
+     - 245.3
+     - 5.2
+
+Every lane group holds at least 352.5 ps of setup and 18.3 ps of hold flat,
+the peak's groups at least 52.8 and 13.0 ps, and the top's own groups at
+least 6.0 ps of hold (``reg_*``, on ``clk_reg``). The whole design's worst
+hold, +5.2 ps at FF, equals the top's own worst in ``signoff-44``. In ``shift``
+mode the whole design has +263.9 ps of setup and +22.6 ps of hold at SS,
+and +583.2 and +5.2 ps at FF.
+
 No second rebudget was made.
 
 Drivers and loads

@@ -67,6 +67,11 @@ set against 8 minutes) and serves for a first look
    * - ``cell-breakdown``
      - every level's DEF and synthesized netlist
      - every placed cell has a known origin
+   * - ``hold-classes``
+     - every level's routed database and extracted parasitics, in the
+       layout tool
+     - every hold buffer has a class (the path it repairs); not part of
+       checks
 
 The partitions' start utilization (52%) is held by ``make check-LEVEL``
 (``flow/check_floorplan.py``) on the placed DEF, and sign-off's routing check
@@ -82,6 +87,24 @@ On the release 1.1 layouts (``signoff-39`` to ``signoff-41``, commit
 layouts (``signoff-36`` to ``signoff-38``, commit ``ab1293d``)
 ``flat-timing`` had failed on the whole design's hold at three of the top's
 input ports (``doc/budgets.rst``).
+
+Hold buffers
+------------
+
+``make hold-classes`` (``flow/hold_classes.tcl``) runs in the layout tool on
+each level's routed database with the flow's extracted parasitics, both
+corners loaded, and writes ``build/checks/hold/LEVEL.txt`` and a row a
+buffer in ``LEVEL.txt.csv``. Each cell that hold repair added (``hold<n>``)
+goes into a class by the startpoint and endpoint of the worst early path
+through its output: input port by group, output port, SRAM read data,
+address, write data or enable, partition pin, scan input (``SI``) or
+register to register. The endpoint gives the mode that asks for it, and the
+corner with the smaller slack is the one that binds it. A buffer that no
+timed path passes, or whose path fits no class, fails the run. ``make
+hold-classes-probe`` adds such a buffer to the routed lane and passes only
+if the table fails on it (``runs/hold_recovery.rst``). ``make
+hold-rerepair-LEVEL`` is a trial that repairs hold again after the tree in
+four ways on the same placement and prints the count each way.
 
 Scan shift
 ----------

@@ -264,3 +264,36 @@ corner, each with the pin that sign-off resolves at that corner
 (``doc/handoff.rst``). On the release 1.1 layouts ``make handoff`` found
 every level's written form to time as its source form to 0.000 ps, in both
 modes at SS, TT and FF.
+
+Findings on the release 1.1 build
+---------------------------------
+
+The release 1.1 build (``signoff-39`` to ``signoff-41``) met every check,
+but placed 18,114 hold buffers, a fifth of its cells. Reading them by the
+path each one repairs (``make hold-classes``, ``runs/hold_recovery.rst``)
+gave two findings, both handled in release 1.2.
+
+H1. Hold repair padded far beyond its margin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The median path through a hold buffer kept 21 to 97 ps of hold slack
+against margins of 5 and 8 ps. The router's hold repair padded ends that
+already met the margin, used buffers alone since the platform's cell list
+bars the hold cells, and at the top kept padding while one end stayed
+behind. Hold is now repaired on its own after setup, with the hold cells,
+only at ends that miss the margin, and the buffers beyond the margin come
+out again. Lane scan chains follow the tree's leaves and the lane's record
+banks are clocked ahead of the registers that write them. The chip holds
+3,351 hold buffers in release 1.2.
+
+H2. The top's latency ECO came after its last hold repair
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's partition clock pins and register tree are set on extracted
+wires after routing. In release 1.1 the padding of H1 left enough hold
+slack for that move to go unseen. With the padding gone, a trial build
+failed sign-off's hold at ``eg_ready`` into the peak by 18.1 ps, and flat
+timing at the peak's ``eg_*`` group by 6.1 ps. The top now repairs hold on
+extracted wires at both corners after the ECO
+(``flow/dwe_top/routed_hold.tcl``); the trial build's top then read +5.2 ps
+of hold at sign-off, and flat timing passed.

@@ -309,8 +309,9 @@ out from the edge on one half of its band and back on the other, in stripes
 that snake along the edge, so both of its ends are near the scan ports. No
 chain ends on a synchronizer's first stage.
 
-In the peak the chains are stitched again once the clock tree is built
-(``flow/scan_restitch.tcl``, before timing repair). The leaves are taken in
+In both partitions the chains are stitched again once the clock tree is
+built (``flow/clock_scan.tcl`` and ``flow/scan_restitch.tcl``, before timing
+repair; the peak since release 1.0, the lane since release 1.2). The leaves are taken in
 order along the strip, each leaf's flops nearest first, and the walk is cut
 into four chains of equal length, so that all but a few links join two flops
 on the same leaf net. Such a link needs no hold buffer for clock skew. The
@@ -376,12 +377,8 @@ Placed cells of the release layouts
 -----------------------------------
 
 ``make cell-breakdown`` splits each level's placed cells by the step that
-made them. The figures are from the release 1.1 layouts (``signoff-39`` to
-``signoff-41``). The release commit's own version took one buffer that
-repair put on a long wire of the top (``wire4624``) for a cell of no known
-origin and failed; the rule for timing repair now takes that name too
-(release 1.0's figures, in ``runs/release_1.0.rst``, were counted by an
-earlier version in the same way).
+made them. The figures are from the release 1.2 layouts (``signoff-42`` to
+``signoff-44``); release 1.1's are in ``runs/release_1.1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -392,40 +389,40 @@ earlier version in the same way).
      - ``dwe_top``
      - chip
    * - synthesized logic
-     - 11,462
+     - 11,463
      - 13,101
-     - 4,203
-     - 63,152
+     - 4,198
+     - 63,151
    * - timing repair
-     - 779
+     - 770
      - 1,125
-     - 1,994
-     - 6,235
+     - 1,900
+     - 6,105
    * - hold buffers
-     - 3,381
-     - 1,152
-     - 3,438
-     - 18,114
+     - 525
+     - 332
+     - 919
+     - 3,351
    * - clock tree
      - 215
      - 220
-     - 107
-     - 1,187
+     - 111
+     - 1,191
    * - port buffers
-     - 110
+     - 112
      - 518
-     - 417
-     - 1,375
+     - 420
+     - 1,386
    * - spares
      - 147
      - 161
      - 98
      - 847
    * - placed cells, taps aside
-     - 16,094
-     - 16,277
-     - 10,257
-     - 90,910
+     - 13,232
+     - 15,457
+     - 7,646
+     - 76,031
    * - taps, apart
      - 1,970
      - 1,973
@@ -433,12 +430,10 @@ earlier version in the same way).
      - 13,854
 
 The chip counts the top once and the lane four times. Fill, decap and the
-macros are left out. The chip places 90,910 cells against the 116,000 of
+macros are left out. The chip places 76,031 cells against the 116,000 of
 the plan, whose per-level counts were estimates that synthesis came in well
-under (``doc/plan.rst``, "Sizing"), with the lane at ``STATES`` = 8. The
-top's hold buffers rose from 2,694 in release 1.0 to 3,438, from the 30 ps
-of hold that its flow now gives the inputs that its registers capture
-(``doc/budgets.rst``).
+under (``doc/plan.rst``, "Sizing"), with the lane at ``STATES`` = 8. Hold
+buffers fell from 18,114 in release 1.1 to 3,351 (``runs/hold_recovery.rst``).
 
 Placement results
 -----------------

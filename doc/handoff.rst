@@ -6,12 +6,12 @@ instances of the lane ``dwe_lane`` and one of the peak ``dwe_peak``. The
 lanes share one constraint set, and the peak has its own. This page says
 what the hand-off holds, how the partitions must be integrated, and what is
 still open. Unless a figure names another run, it comes from the release
-1.1 build, a clean clone of commit ``9427057`` built with ``make signoff`` on
-8 threads and signed off as ``signoff-39`` (lane), ``signoff-40`` (peak) and
-``signoff-41`` (top), from the project's checks (``make checks``) on the
-same layouts, and from ``make handoff`` in the same clone. Its lane and
-peak are those of release 1.0 (``signoff-36`` and ``signoff-37``) byte for
-byte.
+1.2 build, a clean clone of commit ``c369016`` built with ``make signoff`` on
+8 threads and signed off as ``signoff-42`` (lane), ``signoff-43`` (peak) and
+``signoff-44`` (top), from the project's checks (``make checks``) on the
+same layouts, and from ``make handoff`` in the same clone. Release 1.2
+changes no port, budget or constraint of release 1.1; it removes most of
+the hold buffers (``runs/hold_recovery.rst``).
 
 Hand-off folder
 ---------------
@@ -22,9 +22,11 @@ input stops it, and so does a layout or constraint file that differs from
 the one that the level's sign-off run read (the run's report lists their
 checksums), or a top GDS without the partitions' layouts in it. The
 sign-off outputs are read from ``build/signoff`` (``HANDOFF_SIGNOFF=DIR``
-for another place), and the runs are named from ``runs/runs.csv``, whose
-recorded slacks must match the reports (``HANDOFF_RUNS='dwe_lane=RUN ...'``
-for others). In the release clone it ran for about 5 minutes on 8
+for another place), and the runs are named from ``runs/runs.csv``: for
+each level the first sign-off run recorded at the build's commit whose
+setup and hold equal the report's (``make handoff-record-runs`` records a
+build's runs; ``HANDOFF_RUNS='dwe_lane=RUN ...'`` names others, which must
+match the same way). In the release clone it ran for about 5 minutes on 8
 threads and stopped at the comparison below.
 
 .. list-table::
@@ -75,11 +77,12 @@ reads them as text. Sign-off holds them equal to the ones just built
 (``[[rebuilt]]`` in ``signoff/dwe_lane.toml`` and ``signoff/dwe_peak.toml``).
 The layout flow makes these copies in the same step as its partition views,
 with the layout tool's header line taken off, so that they exist before
-sign-off runs. Both partitions passed that check in the release 1.1 runs
-(``signoff-39`` and ``signoff-40``, 10 of 10 items each: the LEF, three
+sign-off runs. Both partitions passed that check in the release 1.2 runs
+(``signoff-42`` and ``signoff-43``, 10 of 10 items each: the LEF, three
 Liberty files and six constraint files), so the committed views are the
-release's. The constraint files were first written on the release 1.0
-layouts, which the release 1.1 build repeated byte for byte.
+release's. They were written by a clone of ``c7947f5``, whose flow is that
+of the release commit and whose layouts the release build repeated byte for
+byte, and committed in ``c369016``. The LEFs are those of release 1.1.
 
 ``handoff/manifest.txt`` is written by ``flow/handoff/manifest.py`` in every
 ``make handoff``. It lists each file with its size, its SHA-256, the commit
@@ -137,19 +140,23 @@ Every budget is a multiple of 10 ps, so a budget, latency or mode written
 wrong shows. A written lane form with a 540 ps budget on the cell inputs in
 place of 530 failed at 11.5 ps.
 
-On the release 1.1 layouts every level's written forms, both modes at SS,
-TT and FF, time every endpoint as the source form does, to 0.000 ps
-(``make handoff``). In release 1.0, with one file a mode and one reference
+On the release 1.2 layouts, as on release 1.1's, every level's written
+forms, both modes at SS, TT and FF, time every endpoint as the source form
+does, to 0.000 ps (``make handoff``). In release 1.0, with one file a mode and one reference
 pin for the three corners, the top's differed by up to 4.05 ps (hold,
 ``func``, SS), the lane's by 1.04 ps and the peak's by 1.51 ps.
 
-``make handoff`` ends with the manifest, which names by default the last
-sign-off run of each level in ``runs/runs.csv``. In a fresh clone those are
-the previous release's until the new runs are recorded, and the step then
-stops on the differing figures. For release 1.1 it ran again with
-``HANDOFF_RUNS="dwe_lane=signoff-39 dwe_peak=signoff-40 dwe_top=signoff-41"``,
-and ``handoff/manifest.txt`` lists the release's 50 files
-(``runs/release_1.1.rst``).
+``make handoff`` ends with the manifest, which names the sign-off runs of
+the build that it collects: for each level, the first run recorded in
+``runs/runs.csv`` at the build's commit (``HANDOFF_COMMIT``, the checkout's
+by default) whose setup and hold equal the build's report. ``make
+handoff-record-runs``, run after ``make signoff``, records a build's runs,
+named on from the last ``signoff-N``. Where none matches, the manifest stops
+and says what it found. In release 1.1 it named the last recorded runs
+instead, which in the fresh clone were release 1.0's, and stopped on their
+figures. For release 1.2 it named ``signoff-42`` to ``-44`` unaided, and
+``handoff/manifest.txt`` lists the release's 50 files
+(``runs/release_1.2.rst``).
 
 Lane
 ----
@@ -195,8 +202,10 @@ Clock, reset and scan
 The lane constraints assume that ``clk`` reaches the lane pin 185 ps after
 the die's clock edge at SS, and the top must deliver that within 30 ps, to
 all four lanes as nearly alike as its tree allows. Inside the lane the
-registers sit 229.5 ps behind the pin at SS (mean of 2,490 flops, none
-farther than 41.3 ps from it) and 135.0 ps at FF (``make check-clocks``).
+registers sit 228.3 ps behind the pin at SS (mean of 2,490 flops, none
+farther than 11.6 ps from it) and 135.0 ps at FF (``make check-clocks``).
+The lane's four record banks are clocked ahead of its registers, at 349.2
+to 359.3 ps at SS against a mean of 413.3 ps from the die's clock edge.
 
 ``rst_n`` is the top's synchronized core reset, registered once at the top
 and again at the lane input, and used as a synchronous reset. It has the
@@ -223,8 +232,10 @@ Every flop is a scan flop. The four chains are stitched after placement:
      - 623
      - inverted
 
-Each chain runs from its ``scan_in`` bit out from the north edge on one half
-of its band and back on the other, and ends on its ``scan_out`` bit. Clock
+The chains start and end at the north edge. They are stitched once after
+placement and again after the clock tree, leaf by leaf, so that most links
+join two flops on one clock leaf (2,352 of 2,486) and need no hold buffer;
+each ends on its ``scan_out`` bit. Clock
 gates take ``scan_en`` as their test enable. ``scan_en`` is held at 0 in
 ``func`` and 1 in ``shift``. ``make check-scan-dwe_lane`` shifted every
 chain through on the routed netlist (753 shift cycles). The spare flops are
@@ -292,8 +303,8 @@ of both logic regions (x 40 and 94 um) every 13.5 um.
 Open items
 ~~~~~~~~~~
 
-None. ``signoff-39`` is SIGNOFF PASS with +82.5 ps of setup at SS and a
-hold margin of +6.9 ps at FF, and the top delivers its clock within the
+None. ``signoff-42`` is SIGNOFF PASS with +52.8 ps of setup at SS and a
+hold margin of +6.3 ps at FF, and the top delivers its clock within the
 allowance at every lane pin (``check-clocks``, below).
 
 Peak
@@ -347,9 +358,9 @@ Clock, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~
 
 The peak constraints assume 225 ps at the peak's ``clk`` pin at SS, and the
-top must deliver that within 30 ps. The registers sit 193.4 ps behind the
-pin at SS (mean of 3,034 flops) and 112.6 ps at FF. The register farthest
-from the mean, ``u_map.data_q[30]``, lies 14.2 ps from it at SS. Reset is
+top must deliver that within 30 ps. The registers sit 192.8 ps behind the
+pin at SS (mean of 3,034 flops) and 112.3 ps at FF. The register farthest
+from the mean, ``u_map.data_q[87]``, lies 15.4 ps from it at SS. Reset is
 as for the lane, with the budget of the ``ctl_*`` ports.
 
 .. list-table::
@@ -439,11 +450,11 @@ routing, so that none lies in the middle of the list (``peakfp2-07``).
 Open items
 ~~~~~~~~~~
 
-None at sign-off: ``signoff-40`` is SIGNOFF PASS with +52.7 ps of setup at
-SS and +11.3 ps of hold at FF. The routing margin is thin. The release
-layout's global route ends with no overflow, but its tightest area, at
-(18.2, 135.7) um in the list, asks for 109% of what detailed routing fills,
-and 3.2% of the die is above 100%.
+None at sign-off: ``signoff-43`` is SIGNOFF PASS with +77.6 ps of setup at
+SS and +6.0 ps of hold at FF. The routing margin is thin. The release
+layout's global route ends with no overflow at 8 and 4 threads, but its
+tightest area, at (3.4, 135.7) um, asks for 110% of what detailed routing
+fills, and 3.1% of the die is above 100%.
 
 Top
 ---
@@ -494,7 +505,7 @@ x = 71.1 and 224.2 um, the east station's 220 between x = 122.9 and
 312.4 um (release DEF). From the west port to the east port a final-pass
 beat takes 15 cycles against the 17 allowed (``doc/plan.rst``, "Pipeline
 and latency"), so two more stations could still be added without breaking
-the limit. The top's bench measured the 15 cycles in ``signoff-41``
+the limit. The top's bench measured the 15 cycles in ``signoff-44``
 (``bench_latency_cycles``).
 
 Clock tree
@@ -506,11 +517,12 @@ the tree of the top's own registers. The tree hook pads each partition
 branch on placement estimates, and a stage on the routed top
 (``flow/dwe_top/latency_eco.tcl``) then adds, removes or sizes delay
 buffers on extracted routes, aiming for 1 ps, until no size comes closer
-(``runs/top_clock_latency.rst``). In the release 1.1 build it stopped after
-three rounds, with the lane pins at 184.4 to 188.6 ps and the peak's at
-226.5 ps on the flow's extraction and the top's registers 7.6 ps after
-their target. ``make check-clocks`` on the release layouts, with
-sign-off's parasitics:
+(``runs/top_clock_latency.rst``). In the release 1.2 build it stopped after
+three rounds, with the lane pins at 185.1 to 194.2 ps and the peak's at
+232.8 ps on the flow's extraction and the top's registers 2.7 ps after
+their target. A stage after it repairs hold on extracted wires at both
+corners (``flow/dwe_top/routed_hold.tcl``). ``make check-clocks`` on the
+release layouts, with sign-off's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -521,33 +533,34 @@ sign-off's parasitics:
      - FF (ps)
    * - ``u_lane0/clk``
      - 185
-     - 190.9
-     - 108.9
+     - 193.3
+     - 110.7
    * - ``u_lane1/clk``
      - 185
-     - 186.6
-     - 104.3
+     - 187.4
+     - 105.7
    * - ``u_lane2/clk``
      - 185
-     - 191.4
-     - 109.2
+     - 195.4
+     - 111.9
    * - ``u_lane3/clk``
      - 185
-     - 189.2
-     - 106.5
+     - 186.5
+     - 106.0
    * - ``u_peak/clk``
      - 225
-     - 230.4
-     - 135.5
+     - 235.6
+     - 139.3
 
 Every pin is within the 30 ps allowance at SS, and the lanes spread over
-4.8 ps. The pins are judged at SS alone, since the constraints carry one
-latency for all corners and the tree takes about 0.57 of its SS delay at FF
+8.9 ps (4.8 ps in release 1.1). The pins are judged at SS alone, since the
+constraints carry one latency for all corners and the tree takes about 0.57
+of its SS delay at FF
 (``signoff/pending``). The top's own ``clk`` registers sit at a mean of
-438.5 ps at SS (1,146 flops, none farther than 10.9 ps from it), against
-the 414.5 ps of the lane registers (185 + 229.5) and 418.4 ps of the peak's
-(225 + 193.4). ``clk_reg`` enters beside ``clk`` and has a tree of its own
-for the register port's 122 flops (mean 158.8 ps at SS).
+394.4 ps at SS (1,146 flops, none farther than 17.2 ps from it), against
+the 413.3 ps of the lane registers (185 + 228.3) and 417.8 ps of the peak's
+(225 + 192.8). ``clk_reg`` enters beside ``clk`` and has a tree of its own
+for the register port's 122 flops (mean 145.3 ps at SS).
 
 Scan
 ~~~~
@@ -581,15 +594,15 @@ IR drop
 ~~~~~~~
 
 The 3% static drop per rail is split into 1% inside each partition and 2%
-in the top's grid. The partitions read 0.36% (lane, ``signoff-39``) and
-0.37% (peak, ``signoff-40``). Sign-off draws each partition's current from
-one row of its M5 pins, and on that loading the top reads 4.82% (33.7 mV)
-on ``VDD`` and 6.87% (48.1 mV) on ``VSS`` at ``u_peak`` (``signoff-41``),
+in the top's grid. The partitions read 0.38% (lane, ``signoff-42``) and
+0.37% (peak, ``signoff-43``). Sign-off draws each partition's current from
+one row of its M5 pins, and on that loading the top reads 4.80% (33.6 mV)
+on ``VDD`` and 6.84% (47.9 mV) on ``VSS`` at ``u_peak`` (``signoff-44``),
 both listed as ``tool:`` rows in ``signoff/pending``.
 
 The project's own check, ``make check-partition-ir``, spreads each
 partition's current over all its pins, as the partition draws it. On the
-release layouts it repeats sign-off's one-row figures (4.81% and 6.86%) and
+release layouts it repeats sign-off's one-row figures (4.80% and 6.83%) and
 reads, spread:
 
 .. list-table::
@@ -600,16 +613,16 @@ reads, spread:
      - Top, whole die
      - Top plus the partition's own drop (limit 3%)
    * - ``VDD``
-     - 1.22% (``u_peak``)
-     - 1.22%
-     - 1.53% (``u_peak``)
+     - 1.20% (``u_peak``)
+     - 1.20%
+     - 1.51% (``u_peak``)
    * - ``VSS``
-     - 1.18% (``u_peak``)
-     - 1.53%
-     - 1.55% (``u_peak``)
+     - 1.17% (``u_peak``)
+     - 1.64%
+     - 1.54% (``u_peak``)
 
-The lanes read 0.98 to 1.12% on ``VDD`` and 0.91 to 1.17% on ``VSS``, and
-1.27 to 1.53% with their own 0.35 to 0.36% added.
+The lanes read 0.94 to 1.09% on ``VDD`` and 0.87 to 1.13% on ``VSS``, and
+1.26 to 1.52% with their own 0.36 to 0.38% added.
 
 Register port crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,11 +659,11 @@ has no hold check.
 Open items
 ~~~~~~~~~~
 
-``signoff-41`` is SIGNOFF OPEN on the two ``tool:`` IR rows above alone,
-with +73.7 ps of setup at SS and +5.6 ps of hold at FF, and ``levels``
-passes. The top's run with ``--release`` (``release-06``) is SIGNOFF FAIL on
-the same two IR rows, where the partitions' release runs (``release-04``,
-``release-05``) pass. Flat timing of the release layouts passes in both
-modes at SS and FF, at every partition port group and at the top's own
-ports (``doc/budgets.rst``). ``signoff/pending`` also keeps the FF clock pin
+``signoff-44`` is SIGNOFF OPEN on the two ``tool:`` IR rows above alone,
+with +72.3 ps of setup at SS and +5.2 ps of hold at FF, and ``levels``
+passes. The top is therefore not signed off. Its run with ``--release``
+(``release-09``) is SIGNOFF FAIL on the same two IR rows, where the
+partitions' release runs (``release-07``, ``release-08``) pass. Flat timing
+of the release layouts passes in both modes at SS and FF, at every
+partition port group and at the top's own ports (``doc/budgets.rst``). ``signoff/pending`` also keeps the FF clock pin
 latencies as not met (see the clock tree above).

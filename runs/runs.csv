@@ -91,3 +91,9 @@ signoff-41,9427057,dwe_top,signoff,73.7,0.0,5.6,,0,1237.6,85.2
 release-04,9427057,dwe_lane,signoff,82.5,0.0,6.9,,0,2269.0,55.3
 release-05,9427057,dwe_peak,signoff,52.7,0.0,11.3,,0,2609.9,56.9
 release-06,9427057,dwe_top,signoff,73.7,0.0,5.6,,0,1237.6,85.2
+signoff-42,c369016,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-43,c369016,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-44,c369016,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-07,c369016,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-08,c369016,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-09,c369016,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9

@@ -1,45 +1,45 @@
 name,figure,value
 dwe_lane,bench_cycles,8192
-dwe_lane,cell_area_um2,2268.98
+dwe_lane,cell_area_um2,2006.7
 dwe_lane,core_area_um2,14370
 dwe_lane,die_area_um2,14943
 dwe_lane,excepted_endpoints,0
 dwe_lane,exceptions,1
-dwe_lane,hold_slack_ns,0.00687
+dwe_lane,hold_slack_ns,0.006342
 dwe_lane,period_ns,1
-dwe_lane,power_mw,32.5378
-dwe_lane,setup_slack_ns,0.082489
+dwe_lane,power_mw,31.142
+dwe_lane,setup_slack_ns,0.052788
 dwe_lane,synth_cells,11564
 dwe_lane,timed_endpoints,11240
-dwe_lane,wire_length_um,117884
+dwe_lane,wire_length_um,114404
 dwe_peak,bench_latency_cycles,15
 dwe_peak,bench_tail_cycles,11
 dwe_peak,bench_update_rate,4
-dwe_peak,cell_area_um2,2609.92
+dwe_peak,cell_area_um2,2560.32
 dwe_peak,core_area_um2,7155.16
 dwe_peak,die_area_um2,7824.21
 dwe_peak,excepted_endpoints,0
 dwe_peak,exceptions,1
-dwe_peak,hold_slack_ns,0.011262
+dwe_peak,hold_slack_ns,0.005963
 dwe_peak,period_ns,1
-dwe_peak,power_mw,18.8621
-dwe_peak,setup_slack_ns,0.05269
+dwe_peak,power_mw,18.8122
+dwe_peak,setup_slack_ns,0.077612
 dwe_peak,synth_cells,13191
 dwe_peak,timed_endpoints,12768
-dwe_peak,wire_length_um,166437
+dwe_peak,wire_length_um,165770
 dwe_top,bench_latency_cycles,15
 dwe_top,bench_tail_cycles,11
 dwe_top,bench_update_rate,4
-dwe_top,cell_area_um2,1237.56
+dwe_top,cell_area_um2,1027.51
 dwe_top,core_area_um2,81753
 dwe_top,die_area_um2,84321.4
 dwe_top,excepted_endpoints,308
 dwe_top,exceptions,9
-dwe_top,hold_slack_ns,0.005561
+dwe_top,hold_slack_ns,0.005223
 dwe_top,max_delays_ns,1
 dwe_top,period_ns,1
-dwe_top,power_mw,156.507
-dwe_top,setup_slack_ns,0.073663
+dwe_top,power_mw,150.281
+dwe_top,setup_slack_ns,0.072344
 dwe_top,synth_cells,4213
 dwe_top,timed_endpoints,6434
-dwe_top,wire_length_um,105006
+dwe_top,wire_length_um,99670.3
