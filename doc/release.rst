@@ -8,9 +8,14 @@ pinned count, which signed off the three levels as ``signoff-42`` to
 ``signoff run signoff/LEVEL.toml --release`` ran for each level as
 ``release-07`` to ``release-09``, and ``make handoff`` collected the
 hand-off. Figures and excerpts are in ``runs/release_1.2.rst`` and
-``runs/excerpts``. Commits after ``c369016`` change only documents, run
+``runs/excerpts``. Commits after ``c369016`` change documents, run
 records, the pending list and a trial target (``make
-hold-rerepair-LEVEL``) that ``make signoff`` does not run.
+hold-rerepair-LEVEL``) that ``make signoff`` does not run, and move one
+option of the hold repair from the flow's script into ``tools/``
+(``HOLD_REPAIR_ARGS``). A fresh clone of ``9a5e94f``, which has that move,
+built the same three routed DEFs (SHA-256 ``cc8c96f061bf...`` lane,
+``a2752859483c...`` peak, ``f1dedf125296...`` top) and the same partition
+views, byte for byte.
 
 Release 1.2 follows release 1.1 (``9427057``, ``runs/release_1.1.rst``).
 It recovers hold buffers, area and power at every level and changes

@@ -38,8 +38,11 @@ built and signed off with `make signoff SIGNOFF_FLAGS=--record` as runs
 project's checks on the same layouts (`runs/release_1.2.rst`, excerpts in
 `runs/excerpts`). Release 1.2 recovers hold buffers, area and power and
 changes nothing that a user of the block sees (`runs/hold_recovery.rst`).
-Later commits change only documents, run records, the pending list and a
-trial target (`make hold-rerepair-LEVEL`) that `make signoff` does not run.
+Later commits change documents, run records, the pending list and a
+trial target (`make hold-rerepair-LEVEL`) that `make signoff` does not run,
+and move one option of the hold repair from the flow's script into
+`tools/` (`HOLD_REPAIR_ARGS`); a fresh clone of `9a5e94f` built the same
+three routed DEFs and partition views byte for byte.
 Timing through the SRAMs rests on their typical-only views, derated by
 10%, so every slack is an estimate.
 
