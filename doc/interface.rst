@@ -315,8 +315,8 @@ acknowledge.
    * - 0x00
      - ``ID``
      - RO
-     - 0x44574531
-     - identifier
+     - 0x44574531 (A), 0x44574532 (B)
+     - identifier, which gives the revision
    * - 0x01
      - ``STATUS``
      - RO
@@ -335,7 +335,8 @@ acknowledge.
      - RW1C
      - 0
      - [0] ``TILE`` written with the queue full, [1] a tile failed on a tag
-       mismatch. Writing 1 clears a bit.
+       mismatch, [2] ``wrapped`` (revision B; reads 0 in revision A).
+       Writing 1 clears a bit.
    * - 0x04
      - ``COUNT``
      - RO
@@ -362,6 +363,30 @@ acknowledge.
        ``AID_ADDR`` (wrapping)
 
 Unlisted addresses read 0 and ignore writes. Bits not named read 0.
+
+Revisions
+~~~~~~~~~
+
+Revision A is release 1.2. Revision B differs from it only in ``ID`` and in
+``ERRORS.wrapped``, and is built as a metal-only change of the same layout.
+A host tells them apart by ``ID``.
+
+``ERRORS.wrapped`` is set at the rising edge of ``clk`` where a summary is
+counted into a ``COUNT`` field that holds 0xFFFF, so that the field wraps to
+0. The bit and the field change at the same edge, so any access that shows
+the field past its wrap also shows the bit. One bit serves both fields, and
+it does not count wraps. Like bits 0 and 1, it stays set until a write to
+``ERRORS`` with bit 2 at 1 or a core reset, and a write with bit 2 at 0
+leaves it. A core reset clears it and both ``COUNT`` fields at the same
+edge, whatever their values. A register-port reset leaves it.
+
+A host that reads ``COUNT`` seldom keeps its totals in this order: it writes
+``ERRORS`` with bit 2 at 1, reads ``COUNT``, then reads ``ERRORS``. If bit 2
+is set, at least one field wrapped after the ``ERRORS`` write, and the
+host adds 65,536 to the field that reads lower than it did before, or to
+both if it can't tell. Since a read is performed some cycles after it is
+requested, a wrap between the ``COUNT`` read and the ``ERRORS`` read also
+sets the bit, and the host then simply repeats the sequence.
 
 Tile queue
 ~~~~~~~~~~
@@ -413,6 +438,15 @@ Requests that meet
      - held at the ingress until the pending summary is taken
    * - a following tile's close marker while output is pending
      - held at the ingress likewise
+   * - ``COUNT`` field wrapping in the cycle where a write to ``ERRORS``
+       with bit 2 at 1 is performed (revision B)
+     - the wrap wins: ``ERRORS.wrapped`` is set after that cycle, whether it
+       was set before or not, as bits 0 and 1 are when their event meets a
+       clearing write
+   * - ``COUNT`` field wrapping while ``rst_n`` is low (revision B)
+     - until the reset takes effect (see "Resets") the field wraps and sets
+       ``ERRORS.wrapped`` as usual; from then on no summary is counted, and
+       the reset clears both fields and the bit
    * - ``rst_n`` during a register access
      - see "Resets" below
    * - ``rst_reg_n`` during a register access
@@ -443,6 +477,12 @@ is asserted.
        request
 
 Neither reset clears the SRAM contents (aiding table, records, map).
+
+The core reset clears the register bank (``ERRORS``, ``COUNT``, ``TILE``,
+``AID_ADDR``, ``AID_LO``) at the 4th rising edge of ``clk`` after ``rst_n``
+falls. At the first three edges the bank still runs, so a summary counted
+there still counts, and an access performed there completes on the old
+state.
 
 A core reset alone:
 
