@@ -7,6 +7,7 @@ include flow/synth.mk
 include flow/flow.mk
 include flow/ci.mk
 include flow/backend.mk
+include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
 include tb/tb.mk

@@ -1,0 +1,68 @@
+# Revision B: a metal-only change of the routed release 1.2 top (eco/revb)
+#
+# The RTL and testbench of revision B are the release's own with the patches
+# of eco/revb applied, in a copy under build/eco/revb/src. The change itself
+# starts from the routed top that the flow builds for revision A.
+
+ECO_BUILD = $(CURDIR)/build/eco/revb
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(sort $(wildcard eco/revb/*.patch))
+ECO_RESULTS = $(FLOW_BUILD)/dwe_top/results/asap7/dwe_top/revb
+ECO_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_*_TT_*))
+flow_revb = $(flow_top) FLOW_VARIANT=revb
+
+# Patched sources, with the bench's cases made again from the patched model.
+# Files whose content is unchanged keep their dates, so that the synthesis
+# below runs again only when a patch changes the RTL.
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_BUILD)/src.new
+	mkdir -p $(ECO_BUILD)/src.new
+	cp -r rtl tb model tests $(ECO_BUILD)/src.new/
+	for patch in $(ECO_PATCHES); do \
+		patch -s -d $(ECO_BUILD)/src.new -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_BUILD)/src.new && python3 model/gen_cases.py --out tests/cases > $(ECO_BUILD)/gen_cases.log 2>&1 \
+		|| { tail -5 $(ECO_BUILD)/gen_cases.log; exit 1; }
+	mkdir -p $(ECO_SRC)
+	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
+	rm -rf $(ECO_BUILD)/src.new
+
+# Synthesis of the patched top, for sign-off's equivalence check
+ECO_RTL_dwe_top = $(addprefix $(ECO_SRC)/,$(RTL_dwe_top))
+
+.PHONY: eco-synth
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth-dwe_top SYNTH_DIR=$(ECO_BUILD)/synth 'RTL_dwe_top=$(ECO_RTL_dwe_top)'
+
+# The change on the routed revision A top, then its final report and GDS
+$(ECO_RESULTS)/6_1_fill.odb: $(call flow_results,dwe_top)/6_final.gds flow/dwe_top/eco_revb.tcl \
+		flow/eco_nets.py eco/revb/taps.py
+	mkdir -p $(@D)
+	cp $(call flow_results,dwe_top)/6_final.odb $(@D)/6_0_start.odb
+	cp $(call flow_results,dwe_top)/6_final.sdc $(@D)/6_0_start.sdc
+	python3 flow/eco_nets.py --netlist $(call flow_results,dwe_top)/6_final.v --lib $(ECO_LIBS) \
+		--taps eco/revb/taps.py --out $(@D)/6_0_taps.tcl
+	$(flow_revb) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/eco_revb.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_TAPS=$(@D)/6_0_taps.tcl
+	test -s $@
+	cp $(@D)/6_0_start.sdc $(@D)/6_1_fill.sdc
+
+# What changed against revision A: no component, pin or grid layer may
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/eco_diff.py
+	rm -f $(@D)/6_final.*
+	$(flow_revb) do-6_report do-gds
+	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
+	python3 flow/eco_diff.py --start $(call flow_results,dwe_top)/6_final.def --final $(@D)/6_final.def \
+		--frozen M8 V8 M9 > $(@D)/eco_diff.txt || { tail -5 $(@D)/eco_diff.txt; rm -f $@; exit 1; }
+	tail -1 $(@D)/eco_diff.txt
+	test -s $@
+
+.PHONY: eco-dwe_top
+eco-dwe_top: $(ECO_RESULTS)/6_final.gds eco-synth
+
+# The project's checks on revision B's top, with the partitions' runs
+.PHONY: checks-revb
+checks-revb:
+	$(MAKE) -k check-scan-dwe_top check-outline check-vt check-clocks check-layers flat-timing \
+		check-partition-ir CHECK_TOP=dwe_top_revb CHECK_DIR=$(BUILD)/checks/dwe_top_revb
