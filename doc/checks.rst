@@ -115,9 +115,12 @@ out) to ``scan_out[i]``. That gives the chain's length, its count of
 inversions and the clock of every flop, traced back through the tree and the
 clock gates to a port. A chain that breaks, ends at another ``scan_out``,
 loops, or mixes ``clk`` and ``clk_reg`` fails, and so does any scan flop left
-off every chain. The spare flops (``spare_NN_flop``, inside a partition
-instance too) stand on no chain by design, with their scan enable tied low,
-and are left out of that count. The script then writes a testbench that
+off every chain. An unused spare flop (``spare_NN_flop``, inside a partition
+instance too) stands on no chain, with its clock, scan enable and scan
+input tied low, and is left out of that count. A spare flop that a
+metal-only change puts to use joins a chain of its clock and counts with the
+rest, as ``spare_13_flop`` does on chain 21 of revision B's top
+(``make checks-revb``). The script then writes a testbench that
 holds ``scan_en`` at 1 and clocks a random pattern into every ``scan_in`` for
 the longest chain's length plus 128 cycles, one clock at a time while the
 other rests. It looks for the pattern at each ``scan_out`` and takes the

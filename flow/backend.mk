@@ -89,8 +89,10 @@ endef
 
 $(foreach level,dwe_lane dwe_peak,$(eval $(call backend_views,$(level))))
 
-# Every level from the RTL to GDS, then the whole sign-off of each, one run
-# at a time
+# Every level from the RTL to GDS and revision B's top, then the whole
+# sign-off of each, one run at a time
+SIGNOFF_CONFIGS = $(FLOW_LEVELS) dwe_top_revb
+
 .PHONY: signoff
 signoff:
 	$(MAKE) $(addprefix synth-,$(FLOW_LEVELS))
@@ -99,11 +101,13 @@ signoff:
 	$(MAKE) gds-dwe_peak views-dwe_peak
 	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
 	$(MAKE) gds-dwe_top
+	$(MAKE) eco-dwe_top
 	status=0; \
-	for level in $(FLOW_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-revb || status=1; \
 	exit $$status
 
 # Picture of a routed level

@@ -9,10 +9,13 @@ CHECK_LEVELS := dwe_lane dwe_peak dwe_top
 CHECK_STAGE ?= signoff
 check_stage = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
 check_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
-check_netlist = $(if $(filter signoff,$(call check_stage,$(1))),$(BUILD)/signoff/$(1)/layout/final.v,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.v,6_final.v))
-check_def = $(if $(filter signoff,$(call check_stage,$(1))),$(BUILD)/signoff/$(1)/layout/final.def,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.def,6_final.def))
+# The top's sign-off run: dwe_top, or dwe_top_revb for revision B
+CHECK_TOP ?= dwe_top
+check_signoff = $(BUILD)/signoff/$(if $(filter dwe_top,$(1)),$(CHECK_TOP),$(1))
+check_netlist = $(if $(filter signoff,$(call check_stage,$(1))),$(call check_signoff,$(1))/layout/final.v,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.v,6_final.v))
+check_def = $(if $(filter signoff,$(call check_stage,$(1))),$(call check_signoff,$(1))/layout/final.def,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.def,6_final.def))
 check_view = $(BUILD)/flow/$(if $(filter placed,$(call check_stage,$(1))),abstract,views)/$(1).lef
-check_stages = $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_stage,$(level)))
+check_stages = $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_stage,$(level))$(if $(and $(filter dwe_top,$(level)),$(filter-out dwe_top,$(CHECK_TOP))),:$(CHECK_TOP)))
 
 # Timer of the clock and flat sessions. The layout tool's own timer read the
 # lane's setup 13 ps short of sign-off's and a flat hold 3 ps long, so
@@ -77,7 +80,8 @@ flat-timing:
 # solver's own thread pool is held to THREADS.
 check-partition-ir:
 	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(CHECK_PYTHON) flow/checks/check_partition_ir.py \
-		--signoff $(BUILD)/signoff --work $(CHECK_DIR)/partition_ir
+		--signoff $(BUILD)/signoff --top $(call check_signoff,dwe_top) --config signoff/$(CHECK_TOP).toml \
+		--work $(CHECK_DIR)/partition_ir
 
 # Placed cells of each level by origin, spares apart, the top's last
 CELL_LEVELS ?= $(CHECK_LEVELS)

@@ -288,8 +288,9 @@ def main():
                             f"{'~' if expected_inverted else ''}")
         print(f"{index:>5} {clock:<8} {length:>5} {chain['inversions']:>4} {measured:>9}  {result}")
 
+    # Spare flops count once a change has put them on a chain
     total = sum(len(c["flops"]) for c in chains.values())
-    print(f"{len(chains)} chains, {total} of {len(scan_flops)} scan flops, "
+    print(f"{len(chains)} chains, {total} of {len(scan_flops | on_chains)} scan flops, "
           f"{cycles} shift cycles on each of {' '.join(domains)}; '~' marks an inverted chain")
     for failure in failures:
         print(f"FAIL  {failure}")

@@ -30,8 +30,9 @@ class Sources:
         self.work = work
         self.libs = libs
         results = os.path.join(build, "flow", level, "results", "asap7", level, "base")
-        if stage == "signoff":
-            out = os.path.join(build, "signoff", level)
+        if stage.startswith("signoff"):
+            # signoff:RUN takes the layout of another sign-off run of the level
+            out = os.path.join(build, "signoff", stage.partition(":")[2] or level)
             self.netlist = need(os.path.join(out, "layout", "final.v"))
             self.spefs = {c: need(os.path.join(out, "parasitics", f"{c}.spef")) for c in CORNERS}
         elif stage == "routed":
