@@ -125,9 +125,10 @@ everywhere), with release 1.1 in brackets:
 
 ``shift`` mode has at least +287 ps of setup at every level (the top's at
 SS). Every level keeps at least +30 ps of setup at SS. The lane's setup
-fell from +82.5 to +52.8 ps. Its worst path is now an adder between two of
-its registers (``u_sums.cand`` to ``u_magnitude.metric``), not an SRAM
-path; what moved it by 30 ps was not traced. Hold keeps the margins that
+fell from +82.5 to +52.8 ps. Its worst path is an adder between two of its
+registers (``u_sums.cand`` to ``u_magnitude.metric``), as it was in release
+1.1, where an earlier draft of this record said the path was new. The cause
+of the 30 ps was traced later, in ``runs/lane_setup_trace.rst``. Hold keeps the margins that
 the repair aims at: with the padding gone, hold at FF is 5 to 7 ps at
 every level, where the peak had 11.3 ps.
 
