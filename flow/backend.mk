@@ -108,6 +108,7 @@ signoff:
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-revb || status=1; \
+	$(MAKE) eco-wrap-test || status=1; \
 	exit $$status
 
 # Picture of a routed level

@@ -66,3 +66,17 @@ eco-dwe_top: $(ECO_RESULTS)/6_final.gds eco-synth
 checks-revb:
 	$(MAKE) -k check-scan-dwe_top check-outline check-vt check-clocks check-layers flat-timing \
 		check-partition-ir CHECK_TOP=dwe_top_revb CHECK_DIR=$(BUILD)/checks/dwe_top_revb
+
+# The long revision B run: both COUNT fields through their wrap and three
+# core resets with them at 0x8000 or more, 52 million cycles on the RTL. It
+# stays out of sign-off's bench, whose netlist and mutant runs repeat every
+# run many times, and runs here instead.
+ECO_TB_BUILD = $(ECO_BUILD)/tbsim
+ECO_TB_RUNS ?= revbwrap
+
+.PHONY: eco-wrap-test
+eco-wrap-test: eco-src
+	$(MAKE) --no-print-directory sim-verilator TB_BUILD=$(ECO_TB_BUILD) TB_RUNS='$(ECO_TB_RUNS)' \
+		TB_RTL_DIRS='$(addprefix $(ECO_SRC)/rtl/,common lane peak top)' \
+		TB_FILES='$(addprefix $(ECO_SRC)/tb/,dwe_tb_common_pkg.sv dwe_tb_pkg.sv dwe_tb.sv)' \
+		TB_MODEL_FILES='$(sort $(wildcard tb/models/*.sv))'

@@ -1,0 +1,264 @@
+Revision B testbench
+====================
+
+Revision B changes ``ID`` to 0x44574532 and adds ``ERRORS.wrapped`` (bit 2),
+which is set when either ``COUNT`` field wraps from 0xFFFF to 0. The rules are
+in ``doc/interface.rst`` under "Revisions" and "Requests that meet". The
+revision B testbench is revision A's with ``eco/revb/tb.patch`` applied after
+``rtl.patch``, and ``make eco-src`` writes both into ``build/eco/revb/src``.
+
+Changes to the bench
+--------------------
+
+The scripts in ``tests/cases`` were generated for revision A, so the bench
+expects the revision B identifier whenever a script reads ``ID``. No other
+expected value changes. No scripted run comes near a wrap, so bit 2 of
+``ERRORS`` reads 0 in all of them.
+
+Two runs are added. Sign-off allows twelve runs and revision A already has
+eleven, so sign-off's bench takes the short one, ``revb``, which checks
+``ID`` after each reset and finds the cycle offsets below, in 175,290 cycles. The
+long one, ``revbwrap``, does all of ``revb`` and then every check that needs
+a ``COUNT`` field to wrap. At 52 million cycles it can't stand among
+sign-off's runs, whose netlist and mutant checks repeat every run many
+times, so ``make eco-wrap-test`` runs it on the revision B RTL (and
+``make signoff`` calls that target). Neither run has case files.
+The bench makes its own tiles with zero data and checks the order of their
+beats, the beat kinds and counts, and every summary field up to the expected
+beat, but not the map and list contents. It also keeps its own copy of
+``COUNT`` and ``ERRORS``, updated from the summaries taken and the writes
+made, and compares every read of either register with it in full. A check of
+one ``ERRORS`` bit is therefore also a check that the other bits did not move.
+
+Tiles are made as cheaply as the interface allows. A completed tile has one
+symbol (``L`` = 0), which is 256 ingress beats, and the next tile's final pass
+cannot start before its summary is taken. A failed tile has two symbols and
+fails on the first beat of the tile after it, where it expects
+``{id, 0, 1}``. It costs one ingress beat and one summary beat, and its
+``TILE`` write is made while a completed tile streams. A completed and a
+failed tile together take about 320 cycles. The completed field is the
+expensive one, and taking it to 0xFFFF took 21.06 million cycles.
+
+The run ``revbwrap``
+--------------------
+
+The run logs the cycle where each core reset is applied. Both fields reach
+the top at cycle 21.06 million, and the three core resets follow at 31.55,
+42.04 and 52.52 million. Each climb from 0 to 0x8000 takes 10.49 million
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What is checked
+   * - ID
+     - ``ID`` reads 0x44574532 after power-up, after ``rst_n`` alone, after
+       ``rst_reg_n`` alone and after both. ``ERRORS`` and ``COUNT`` read 0
+       after power-up.
+   * - Same cycle
+     - Offset sweeps of a ``COUNT`` read and of an ``ERRORS`` read and write
+       (see below).
+   * - Completed field
+     - 65,535 completed and 65,533 failed tiles in all. ``COUNT`` reads
+       0xFFFDFFFF and ``wrapped`` is 0. One more completed tile, then
+       ``COUNT`` reads 0xFFFD0000 and ``ERRORS`` 0x6.
+   * - Clearing
+     - With the queue overfilled ``ERRORS`` reads 0x7. Writing 0 leaves 0x7,
+       writing 0x3 leaves 0x4. One failed tile and another overfill give
+       0x7. Writing 0x4 leaves 0x3.
+   * - Failed field
+     - One more failed tile takes the failed field to 0xFFFF, and
+       ``wrapped`` is still 0. The field then wraps in the cycle where a
+       write of 0x4 to ``ERRORS`` is performed. The wrap wins, so ``ERRORS``
+       reads 0x7 and the failed field 0.
+   * - ``rst_reg_n``
+     - After a register-port reset alone, ``ERRORS`` (0x7) and ``COUNT``
+       read as before.
+   * - Core resets
+     - Both fields are taken to 0x8000, then a 16-cycle core reset is
+       applied alone (``wrapped`` set before it), with ``rst_reg_n``, and in
+       traffic (two tiles queued, the reset after 64 map beats). The first
+       access after each reset is an ``ERRORS`` read, which must return 0,
+       and ``COUNT`` must read 0 next. At the end, one completed and one
+       failed tile give ``COUNT`` 0x00010001.
+
+``wrapped`` is set before the first core reset only. Setting it again before
+the other two would take another 65,536 tiles of one field each time, so
+those two resets check the fields and not the bit.
+
+Wrap and clearing write in one cycle
+------------------------------------
+
+The bench moves the cycle of a wrap through the egress. It holds the summary
+beat with ``eg_ready`` low and releases it a chosen number of ``clk`` cycles
+(the offset) after it raises ``reg_req``. Both clocks have fixed periods and
+the host raises ``reg_req`` on a falling edge of ``clk_reg``, so the access is
+performed a fixed number of cycles after ``reg_req`` rises, and the count
+moves a fixed number of cycles after the release. No signal inside the
+design is read, since sign-off does not allow the bench to reach inside it.
+
+The offset is found with ``COUNT`` reads against a held failed summary, at
+offsets 0 to 63. Reads show the new count up to offset 24 and the old count
+from 25, so at 25 the count moves at the edge where the read is performed.
+
+The trial needs a write, so the bench also checks that writes and reads of
+``ERRORS`` are performed at the same point of the handshake. It uses
+``ERRORS.mismatch``, which is set when a failed tile's close marker leaves
+the ingress. The marker waits while an earlier summary is pending, so it
+moves with the release too. A read shows the bit up to offset 23 and not from
+24. After a write of 1 to the bit, it is gone up to offset 23 and still set
+from 24, because the event wins as the document says for bits 0 and 1. Both
+sweeps change at 24, so writes and reads are performed in the same cycle.
+After the trial, offsets 24 and 25 are swept again and give 25 again. The
+trial write at offset 25 was therefore performed in the cycle of the wrap,
+and the exact cycle was hit.
+
+Results
+-------
+
+All twelve of sign-off's runs pass on the revision B RTL in its bench
+(``signoff run signoff/dwe_top_revb.toml --only lock,design,bench -j 4 --out
+build/eco/revb/so_bench2``), in 5.6 s of simulation together, and
+``revbwrap`` passes in ``make eco-wrap-test`` (311.9 s). The times of the
+first table are processor seconds from an earlier sign-off run, in which the
+long checks still stood in ``revb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Time
+     - Revision B
+     - Revision A
+   * - ten scripted runs, ``registers`` aside
+     - 5,690 to 342,050
+     - 0.03 to 1.35 s
+     - pass
+     - pass
+   * - ``registers``
+     - 160,590
+     - 0.64 s
+     - pass
+     - fail
+   * - ``revb`` (short)
+     - 175,290
+     - about 2 s (sign-off's bench, ``so_bench2``)
+     - pass
+     - fail
+   * - ``revbwrap``
+     - 52,524,220
+     - 297 s
+     - pass
+     - fail
+
+On revision A (``TB_RTL_DIRS`` at ``rtl/``, with the patched bench, built by
+``make sim-verilator``) the failures come at the first ``ID`` read, at cycle
+200 (the run was then still named ``revb``)::
+
+   ERROR registers phase 1, 200.4 ns, cycle 200: register 00 read 44574531, expected 44574532 under mask ffffffff
+   ERROR revb phase 0, 200.4 ns, cycle 200: ID after power-up: register 00 read 44574531, expected 44574532
+
+To see the next check that revision A fails, the long run was also run on it
+from a scratch copy of the bench that expects the revision A identifier. That
+copy was taken from an earlier version of the patch, before the ``ERRORS``
+sweeps and the last failed tile were added. It failed where the completed
+field wrapped, because bit 2 stays 0::
+
+   ERROR revb phase 0, 20988480.4 ns, cycle 20988480: ERRORS after the completed field wrapped: register 03 read 00000002, expected 00000006
+
+The length of ``revbwrap`` is set by the completed field. Its 65,536 tiles
+need 16.8 million ingress beats at least, and the three core resets need
+another 32,768 each, so the run cannot be made much shorter without dropping
+one of those checks. ``seconds`` in the bench entry of
+``designs/dwe_top_revb.json`` stays at 40.
+
+Mutants
+-------
+
+Sign-off's mutant check on revision B (``signoff run
+signoff/dwe_top_revb.toml --only lock,design,bench,coverage,mutants -j 4
+--out build/eco/revb/so_mutants``) passed, and took 1,570 s for the
+mutants. It caught 28 of 30 mutants over all modules and 19 of 20 in control
+logic. Mutant 101 was proved equivalent and replaced by 110, which was
+caught. Coverage passed in the same run, with 99.7% of lines and 99.3% of
+branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change (sign-off's text)
+     - Status
+   * - 3
+     - ``start`` also true in ``LOAD`` (``state[0]`` stuck at 0 in
+       ``state == IDLE``, ``dwe_reg_frontend.sv``)
+     - survived
+   * - 6
+     - ``access_addr`` loads on every cycle of the synchronized request
+       (``!request_seen`` stuck at 1, ``dwe_regfile.sv``)
+     - survived
+   * - 94
+     - lane 1 writes a record on a close marker (``~pipe_close[8]`` stuck
+       at 1, ``dwe_lane.sv``)
+     - survived
+
+These are revision A's own three survivors, with the same numbers, and
+``tb/README.rst`` ("Mutant survivors") gives their arguments and the proofs
+that stand in for 3 and 6. Those proofs were not run again on revision B,
+whose register file now holds the ``wrapped`` logic. No mutant of the draw
+falls in the new logic (``wrapped``, the count wrap, ``ID`` or the
+``ERRORS`` read), so the draw alone says nothing about it.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+To cover the new logic, the long run was run on seven hand-made mutants of the
+patched ``dwe_regfile.sv``, each a scratch copy outside the repository, with
+``make sim-verilator``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - clear wins
+     - ``wrapped <= (wrapped | count_wrap) & ~access_wdata[2]``
+     - caught at 21.06 M (``ERRORS`` 0x3 after the wrap met the write)
+   * - failed field ignored
+     - ``count_wrap`` from the completed field only
+     - caught at 21.06 M (``ERRORS`` 0x3 after the wrap met the write)
+   * - completed field ignored
+     - ``count_wrap`` from the failed field only
+     - caught at 21.06 M (``ERRORS`` 0x2 after the completed field wrapped)
+   * - no core reset
+     - ``wrapped`` keeps its value in a core reset
+     - caught at 31.55 M (``ERRORS`` 0x4 as the first access after ``rst_n``)
+   * - failed field early
+     - ``&failed_count[15:1]``, which also sets the bit when a failed tile
+       is counted at 0xFFFE
+     - caught at 21.06 M (``ERRORS`` 0x7 with the failed field at 0xFFFF)
+   * - port reset clears
+     - ``wrapped`` also cleared by ``port_reset_seen``
+     - caught at 21.07 M (``ERRORS`` 0x3 after ``rst_reg_n`` alone)
+   * - any write clears
+     - every ``ERRORS`` write clears ``wrapped``, whatever bit 2 is
+     - caught at 21.06 M (``ERRORS`` 0x3 after a write of 0)
+
+In a first version of the run the failed field passed 0xFFFE while
+``wrapped`` was already set, which hides the early mutant of that field. The
+run now takes the field to 0xFFFF with the bit clear and reads ``ERRORS``
+there.
+
+Not run
+-------
+
+The long run was not simulated on a netlist. At 52.5 million cycles it is
+far longer than the other runs together, and sign-off's netlist check runs
+each of its runs eight times. The short ``revb`` runs in that check on the
+synthesized and the final netlist like every other run of sign-off's bench.
+The proofs in ``tb/proofs`` were not run on revision B. Since the wrap can't
+be reached in a short run, a mutant of the new logic drawn by sign-off
+would survive its bench; the hand-made mutants above stand in.
