@@ -29,6 +29,9 @@ build's runs; ``HANDOFF_RUNS='dwe_lane=RUN ...'`` names others, which must
 match the same way). In the release clone it ran for about 5 minutes on 8
 threads and stopped at the comparison below.
 
+Revision B's top is collected in the same way, as a fourth level named
+``dwe_top_revb`` (see "Revision B" below).
+
 .. list-table::
    :header-rows: 1
 
@@ -157,6 +160,83 @@ instead, which in the fresh clone were release 1.0's, and stopped on their
 figures. For release 1.2 it named ``signoff-42`` to ``-44`` unaided, and
 ``handoff/manifest.txt`` lists the release's 50 files
 (``runs/release_1.2.rst``).
+
+Revision B
+----------
+
+Revision B is a metal-only change of the release 1.2 top that adds
+``ERRORS.wrapped``, so that a host that reads ``COUNT`` seldom can keep its
+totals (``eco/revb/plan.rst``). It uses four of the top's spare groups and
+reroutes 37 nets below M8. Every cell, the fill, the grid, the top's pins
+and outline, and the placement of the partitions stay as in revision A. The
+partitions are the same layouts with the same LEF, Liberty and constraints.
+A receiving team therefore sees the change in the top alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - ``ID`` (0x00)
+     - 0x44574531
+     - 0x44574532
+   * - ``ERRORS`` bit 2
+     - reads 0
+     - ``wrapped``, set when a ``COUNT`` field wraps (``doc/interface.rst``,
+       "Revisions")
+   * - top's ``clk`` chain 21 (``scan_in[21]`` to ``scan_out[21]``)
+     - 287 flops, inverted
+     - 288 flops, true
+
+The extra flop on chain 21 is the ``wrapped`` register. It sits just ahead
+of ``u_sequencer.next_config[13]`` and feeds that register's scan input from
+its ``QN``, so test patterns for revision B must shift chain 21 one cycle longer and expect its
+data out without the inversion. The other 24 chains are unchanged.
+
+The hand-off keeps the revisions apart by folder and file name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Revision
+   * - ``build/handoff/dwe_lane/``, ``build/handoff/dwe_peak/`` and the
+       views committed under ``handoff/``
+     - both
+   * - ``build/handoff/dwe_top/`` (``dwe_top.*``)
+     - A
+   * - ``build/handoff/dwe_top_revb/`` (``dwe_top_revb.*``)
+     - B
+
+Revision B's folder holds the same 14 files as revision A's top, named
+``dwe_top_revb.*``. The layout files come from the flow's ``revb`` results
+(``make eco-dwe_top``) and the parasitics from the run of
+``signoff/dwe_top_revb.toml`` in ``build/signoff/dwe_top_revb``. Inside the
+files the design is still named ``dwe_top`` (DEF, netlist and the GDS top
+cell), so the two revisions can't share one library without a rename. Both
+revisions take their constraints from ``constraints/dwe_top.sdc``, and
+``dwe_top_revb.sdc`` is a copy of it. The written forms are resolved on each
+revision's own layout and carry that DEF's checksum in their header. The
+reference pin can differ between the revisions, since the new flop moves
+the mean clock arrival a little.
+
+The hand-off checks revision B's top as it checks revision A's. In
+addition, revision B's sign-off run must be the run of ``dwe_top_revb`` and
+must list revision B's DEF among its inputs, because it also reads revision
+A's DEF as the start of its frozen-layout check. The manifest names revision
+B's run on a fourth line, picked from the rows of ``runs/runs.csv`` whose
+level is ``dwe_top_revb`` in the same way as for the other levels, and
+``make handoff-record-runs`` records it after the three levels.
+
+On this build's layouts, with the parasitics of revision B's sign-off
+extraction, ``make handoff-compare`` timed revision B's written forms as the
+source form to 0.000 ps in both modes at SS, TT and FF, on 3,243 endpoints
+against revision A's 3,241. The reference pin of ``clk`` differed between
+the revisions in ``func`` at FF and in ``shift`` at SS. A written form of
+revision B with the ``ig_*`` input budget at 410 ps in place of 400 failed
+at 10.000 ps. A whole ``make handoff`` with revision B has not been run
+yet, so ``handoff/manifest.txt`` still lists revision A's 50 files only.
 
 Lane
 ----

@@ -1,5 +1,6 @@
 # Hand-off of the routed levels: databases, streams, netlists, parasitics,
-# partition views and constraints, collected under build/handoff
+# partition views and constraints, collected under build/handoff, with
+# revision B's top beside revision A's
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_VIEWS = $(HANDOFF_DIR)/views
@@ -8,14 +9,18 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_PARTITIONS := dwe_lane dwe_peak
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_TOPS := dwe_top dwe_top_revb
 HANDOFF_PYTHON ?= python3
 HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 
 # Sign-off runs that the hand-off names: by default those recorded in
 # runs/runs.csv at the build's commit (HANDOFF_COMMIT, the checkout's by
-# default) with the build's setup and hold; HANDOFF_RUNS=LEVEL=RUN names one
+# default) with the build's setup and hold; HANDOFF_RUNS=LEVEL=RUN names one,
+# and revision B's top goes by its sign-off configuration, dwe_top_revb
 HANDOFF_RUNS ?=
 HANDOFF_COMMIT ?=
+HANDOFF_TABLE ?= runs/runs.csv
+HANDOFF_MANIFEST ?= handoff/manifest.txt
 
 # Largest slack difference allowed between the written and the source form.
 # Each written file resolves the budgets at one corner, as sign-off does.
@@ -32,8 +37,14 @@ HANDOFF_LIBS_SS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 HANDOFF_LIBS_TT = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 HANDOFF_LIBS_FF = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS)) $(MACRO_LIBS)
 
+# Revision B's top is the design dwe_top, routed as the flow's revb variant
+handoff_design = $(if $(filter dwe_top_revb,$(1)),dwe_top,$(1))
+handoff_results = $(if $(filter dwe_top_revb,$(1)),$(FLOW_BUILD)/dwe_top/results/asap7/dwe_top/revb,$(call flow_results,$(1)))
+handoff_def = $(call handoff_results,$(1))/6_final.def
+handoff_source = constraints/$(call handoff_design,$(1)).sdc
+
 # The top takes the partitions by the layout flow's views of them
-handoff_partition_views = $(if $(filter dwe_top,$(1)),$(foreach level,$(HANDOFF_PARTITIONS),$(FLOW_VIEWS)/$(level)$(2)))
+handoff_partition_views = $(if $(filter $(HANDOFF_TOPS),$(1)),$(foreach level,$(HANDOFF_PARTITIONS),$(FLOW_VIEWS)/$(level)$(2)))
 handoff_timer_env = HANDOFF_LEFS='$(HANDOFF_LEFS) $(call handoff_partition_views,$(1),.lef)' \
 	HANDOFF_LIBS_SS='$(HANDOFF_LIBS_SS) $(call handoff_partition_views,$(1),_slow.lib)' \
 	HANDOFF_LIBS_TT='$(HANDOFF_LIBS_TT) $(call handoff_partition_views,$(1),_typical.lib)' \
@@ -47,15 +58,16 @@ handoff_timer_env = HANDOFF_LEFS='$(HANDOFF_LEFS) $(call handoff_partition_views
 define handoff_written
 	@echo "handoff: parasitics and written constraints of $(1)"
 	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF_WORK)/views
-	@$(call handoff_timer_env,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DEF=$(call flow_results,$(1))/6_final.def \
+	@test -s $(call handoff_def,$(1)) || { echo "handoff: missing $(call handoff_def,$(1))"; exit 1; }
+	@$(call handoff_timer_env,$(1)) PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DEF=$(call handoff_def,$(1)) \
 		HANDOFF_OUT=$(HANDOFF_WORK)/views/$(1).spef $(HANDOFF_TIMER) flow/handoff/extract.tcl \
 		> $(HANDOFF_WORK)/views/$(1).extract.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views/$(1).extract.log; exit 1; }
 	@for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		env $(call handoff_timer_env,$(1)) HANDOFF_CORNERS=$$corner HANDOFF_MODE=$$mode \
-		HANDOFF_DEF=$(call flow_results,$(1))/6_final.def \
-		HANDOFF_DEF_SHA=`sha256sum $(call flow_results,$(1))/6_final.def | cut -c1-12` \
+		HANDOFF_DEF=$(call handoff_def,$(1)) \
+		HANDOFF_DEF_SHA=`sha256sum $(call handoff_def,$(1)) | cut -c1-12` \
 		HANDOFF_SPEF_$$corner=$(HANDOFF_WORK)/views/$(1).spef \
-		HANDOFF_SOURCE=constraints/$(1).sdc HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1).$$mode.$$corner.sdc \
+		HANDOFF_SOURCE=$(call handoff_source,$(1)) HANDOFF_OUT=$(HANDOFF_VIEWS)/$(1).$$mode.$$corner.sdc \
 		$(HANDOFF_TIMER) flow/handoff/write_sdc.tcl > $(HANDOFF_WORK)/views/$(1).$$mode.$$corner.log 2>&1 \
 		|| { tail -5 $(HANDOFF_WORK)/views/$(1).$$mode.$$corner.log; exit 1; }; \
 		grep -h "^reference pin" $(HANDOFF_WORK)/views/$(1).$$mode.$$corner.log | sed "s/^/handoff: $(1) $$mode $$corner, /"; \
@@ -81,27 +93,32 @@ endef
 
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_views,$(level))))
 
-# The top's written constraints go out with the hand-off alone, since the
-# partitions' views that they are resolved with come first
-.PHONY: handoff-views-dwe_top
-handoff-views-dwe_top:
-	$(call handoff_written,dwe_top)
+# The tops' written constraints go out with the hand-off alone, since the
+# partitions' views that they are resolved with come first. Both revisions
+# take constraints/dwe_top.sdc, each resolved on its own layout.
+define handoff_top_views
+.PHONY: handoff-views-$(1)
+handoff-views-$(1):
+	$$(call handoff_written,$(1))
+endef
+
+$(foreach top,$(HANDOFF_TOPS),$(eval $(call handoff_top_views,$(top))))
 
 # Written form against source form: endpoint slacks of each level, mode
 # and corner on sign-off's layout parasitics, one timer session each
-HANDOFF_COMPARE_SESSIONS := $(foreach level,$(HANDOFF_PARTITIONS) dwe_top,$(foreach mode,$(HANDOFF_MODES), \
+HANDOFF_COMPARE_SESSIONS := $(foreach level,$(HANDOFF_PARTITIONS) $(HANDOFF_TOPS),$(foreach mode,$(HANDOFF_MODES), \
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach form,source written, \
 	$(HANDOFF_WORK)/compare/$(level).$(mode).$(corner).$(form).tsv))))
 HANDOFF_WRITTEN ?= $(HANDOFF_VIEWS)
 
 handoff_word = $(word $(2),$(subst ., ,$(notdir $(1))))
-handoff_sdc = $(if $(filter source,$(2)),constraints/$(1).sdc,$(HANDOFF_WRITTEN)/$(1).$(3).$(4).sdc)
+handoff_sdc = $(if $(filter source,$(2)),$(call handoff_source,$(1)),$(HANDOFF_WRITTEN)/$(1).$(3).$(4).sdc)
 
 $(HANDOFF_COMPARE_SESSIONS):
 	@mkdir -p $(@D)
 	@echo "handoff: timing $(notdir $(@:.tsv=))"
 	@$(call handoff_timer_env,$(call handoff_word,$@,1)) HANDOFF_CORNERS=$(call handoff_word,$@,3) HANDOFF_MODE=$(call handoff_word,$@,2) \
-		HANDOFF_DEF=$(call flow_results,$(call handoff_word,$@,1))/6_final.def \
+		HANDOFF_DEF=$(call handoff_def,$(call handoff_word,$@,1)) \
 		HANDOFF_SPEF_$(call handoff_word,$@,3)=$(HANDOFF_SIGNOFF)/$(call handoff_word,$@,1)/parasitics/$(call handoff_word,$@,3).spef \
 		HANDOFF_SDC=$(call handoff_sdc,$(call handoff_word,$@,1),$(call handoff_word,$@,4),$(call handoff_word,$@,2),$(call handoff_word,$@,3)) \
 		HANDOFF_OUT=$@ $(HANDOFF_TIMER) flow/handoff/time_sdc.tcl > $(@:.tsv=.log) 2>&1 \
@@ -125,7 +142,7 @@ handoff-check:
 # stand (-o), so that a newer script in the checkout can't start the flow
 handoff: handoff-check
 	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_PARTITIONS),-o $(FLOW_VIEWS)/$(level).lef) \
-		$(addprefix handoff-views-,$(HANDOFF_PARTITIONS) dwe_top)
+		$(addprefix handoff-views-,$(HANDOFF_PARTITIONS) $(HANDOFF_TOPS))
 	$(HANDOFF_PYTHON) flow/handoff/collect.py --flow $(FLOW_BUILD) --signoff $(HANDOFF_SIGNOFF) \
 		--views $(FLOW_VIEWS) --out $(HANDOFF_DIR)
 	$(MAKE) --no-print-directory handoff-compare
@@ -133,13 +150,13 @@ handoff: handoff-check
 
 handoff-manifest:
 	$(HANDOFF_PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
-		--runs runs/runs.csv $(addprefix --run ,$(HANDOFF_RUNS)) $(addprefix --commit ,$(HANDOFF_COMMIT)) \
-		--out handoff/manifest.txt
+		--runs $(HANDOFF_TABLE) $(addprefix --run ,$(HANDOFF_RUNS)) $(addprefix --commit ,$(HANDOFF_COMMIT)) \
+		--out $(HANDOFF_MANIFEST)
 
 # The build's sign-off runs into the run table, named on from the last
 .PHONY: handoff-record-runs
 handoff-record-runs:
-	$(HANDOFF_PYTHON) flow/handoff/record_runs.py --signoff $(HANDOFF_SIGNOFF) --runs runs/runs.csv
+	$(HANDOFF_PYTHON) flow/handoff/record_runs.py --signoff $(HANDOFF_SIGNOFF) --runs $(HANDOFF_TABLE)
 
 # The committed views, renewed from the last hand-off
 handoff-commit:

@@ -1,4 +1,4 @@
-"""Collects the hand-off files of the three levels into one folder."""
+"""Collects the hand-off files of the three levels and of revision B's top into one folder."""
 
 import argparse
 import hashlib
@@ -7,23 +7,35 @@ import shutil
 import sys
 from pathlib import Path
 
-LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
 PARTITIONS = ("dwe_lane", "dwe_peak")
 CORNERS = ("SS", "TT", "FF")
 VIEW_CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
 
+# Hand-off name of each top, with the flow variant that routed it
+TOPS = {"dwe_top": "base", "dwe_top_revb": "revb"}
+
+
+def design(level):
+    return "dwe_top" if level in TOPS else level
+
+
+def results_of(level, flow):
+    name = design(level)
+    return flow / name / "results" / "asap7" / name / TOPS.get(level, "base")
+
 
 def sources(level, flow, signoff, views, written):
     """Hand-off name and the file that it is copied from, for one level."""
-    results = flow / level / "results" / "asap7" / level / "base"
+    results = results_of(level, flow)
     files = [
         (f"{level}.odb", results / "6_final.odb"),
         (f"{level}.def", results / "6_final.def"),
         (f"{level}.gds", results / "6_final.gds"),
         (f"{level}.v", results / "6_final.v"),
-        (f"{level}.sdc", Path("constraints") / f"{level}.sdc"),
+        (f"{level}.sdc", Path("constraints") / f"{design(level)}.sdc"),
     ]
     files += [(f"{level}.{corner}.spef", signoff / level / "parasitics" / f"{corner}.spef") for corner in CORNERS]
     if level in PARTITIONS:
@@ -103,18 +115,29 @@ def main():
     for level in LEVELS:
         problems += judged_files(level, args.flow, args.signoff)
 
-    # The top's stream holds the partitions' layouts; the kit draws no SRAM
-    top_gds = args.flow / "dwe_top" / "results" / "asap7" / "dwe_top" / "base" / "6_final.gds"
-    cells = gds_cells(top_gds)
-    for name in PARTITIONS:
-        if not cells.get(name):
-            problems.append(f"dwe_top: {top_gds} holds no layout of {name}")
+    # Revision B's run also read revision A's DEF, as the start of the
+    # change, so it must be seen to have read its own
+    report = json.loads((args.signoff / "dwe_top_revb" / "report.json").read_text())
+    revb_def = results_of("dwe_top_revb", args.flow) / "6_final.def"
+    read = {args.flow.joinpath(*Path(name).parts[2:]) for name in report["inputs"]
+            if Path(name).parts[:2] == ("build", "flow")}
+    if report.get("name") != "dwe_top_revb" or revb_def not in read:
+        problems.append(f"dwe_top_revb: {args.signoff / 'dwe_top_revb'} is not a sign-off run of {revb_def}")
+
+    # Each top's stream holds the partitions' layouts; the kit draws no SRAM
+    empty = set()
+    for top in TOPS:
+        top_gds = results_of(top, args.flow) / "6_final.gds"
+        cells = gds_cells(top_gds)
+        for name in PARTITIONS:
+            if not cells.get(name):
+                problems.append(f"{top}: {top_gds} holds no layout of {name}")
+        empty.update(name for name in SRAMS if name in cells and not cells[name])
     if problems:
         print("handoff: " + "\n  ".join(problems), file=sys.stderr)
         return 1
-    empty = [name for name in SRAMS if name in cells and not cells[name]]
-    print(f"handoff: inputs present; top GDS holds {', '.join(PARTITIONS)}; "
-          f"SRAM cells without layout (the kit draws none): {', '.join(empty) or 'none'}")
+    print(f"handoff: inputs present; the GDS of {' and '.join(TOPS)} holds {', '.join(PARTITIONS)}; "
+          f"SRAM cells without layout (the kit draws none): {', '.join(n for n in SRAMS if n in empty) or 'none'}")
     if args.check:
         return 0
 

@@ -40,7 +40,7 @@ def main():
         print(f"compare: no sessions in {args.work}", file=sys.stderr)
         return 1
 
-    lines = [f"{'level':<9} {'mode':<6} {'corner':<6} {'endpoints':>9} {'setup ps':>9} {'hold ps':>9}  worst setup, hold (source)"]
+    lines = [f"{'level':<12} {'mode':<6} {'corner':<6} {'endpoints':>9} {'setup ps':>9} {'hold ps':>9}  worst setup, hold (source)"]
     failed = []
     largest = 0.0
     for source_path in sessions:
@@ -60,7 +60,7 @@ def main():
         finite = [source[n] for n in names if abs(source[n][0]) < 1e29]
         worst_setup = min((s for s, _ in finite), default=math.inf)
         worst_hold = min((h for _, h in finite if abs(h) < 1e29), default=math.inf)
-        lines.append(f"{level:<9} {mode:<6} {corner:<6} {len(names):>9} {setup:>9.3f} {hold:>9.3f}  "
+        lines.append(f"{level:<12} {mode:<6} {corner:<6} {len(names):>9} {setup:>9.3f} {hold:>9.3f}  "
                      f"{worst_setup:.3f}, {worst_hold:.3f}")
         largest = max(largest, setup, hold)
         if max(setup, hold) > args.tolerance:

@@ -10,7 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+# Revision B's top is named after its sign-off configuration
+LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
 
 # GDS records whose twelve 2-byte words are the creation and access dates
 GDS_DATED = {0x01, 0x05}

@@ -9,7 +9,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+# Revision B's top is named after its sign-off configuration
+LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
 
 
 def main():
@@ -25,6 +26,10 @@ def main():
         reader = csv.DictReader(handle)
         fields = reader.fieldnames
         rows = list(reader)
+    missing = [str(args.signoff / level / "report.json") for level in LEVELS
+               if not (args.signoff / level / "report.json").is_file()]
+    if missing:
+        raise SystemExit(f"runs: no sign-off report {', '.join(missing)}; nothing recorded")
     numbers = [int(m.group(1)) for row in rows if (m := re.fullmatch(rf"{args.prefix}-(\d+)", row["run"]))]
     number = max(numbers, default=0)
     new = []
