@@ -156,7 +156,8 @@ handoff-manifest:
 # The build's sign-off runs into the run table, named on from the last
 .PHONY: handoff-record-runs
 handoff-record-runs:
-	$(HANDOFF_PYTHON) flow/handoff/record_runs.py --signoff $(HANDOFF_SIGNOFF) --runs $(HANDOFF_TABLE)
+	$(HANDOFF_PYTHON) flow/handoff/record_runs.py --signoff $(HANDOFF_SIGNOFF) --runs $(HANDOFF_TABLE) \
+		$(addprefix --commit ,$(HANDOFF_COMMIT))
 
 # The committed views, renewed from the last hand-off
 handoff-commit:

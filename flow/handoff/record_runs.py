@@ -18,10 +18,11 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off folder of the build")
     parser.add_argument("--runs", type=Path, required=True, help="the run table")
     parser.add_argument("--prefix", default="signoff", help="run names: PREFIX-N, N counting on")
+    parser.add_argument("--commit", help="commit that built the layouts, the checkout's by default")
     args = parser.parse_args()
 
-    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], check=True, capture_output=True,
-                            text=True).stdout.strip()
+    commit = subprocess.run(["git", "rev-parse", "--short", args.commit or "HEAD"], check=True,
+                            capture_output=True, text=True).stdout.strip()
     with open(args.runs) as handle:
         reader = csv.DictReader(handle)
         fields = reader.fieldnames
