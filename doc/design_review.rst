@@ -297,3 +297,86 @@ timing at the peak's ``eg_*`` group by 6.1 ps. The top now repairs hold on
 extracted wires at both corners after the ECO
 (``flow/dwe_top/routed_hold.tcl``); the trial build's top then read +5.2 ps
 of hold at sign-off, and flat timing passed.
+
+Revision B
+^^^^^^^^^^
+
+The plan of revision B (``eco/revb/plan.rst``), its RTL patch and the
+register section of the interface document were reviewed against the
+requirements by working cases through them at resets and limits. The RTL
+and the gate logic of the plan were compared over all 64 addresses and 17
+control and state bits, with no difference. Rows B1 to B7 keep what was
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Revision B's bench read revision A's cases, so the first ``ID`` read
+       in ``registers`` failed, and no run reached a wrap, so a mutant of
+       the new logic would survive.
+     - high
+     - The reference model is patched too (``eco/revb/model.patch``) and
+       the cases are made again from it in the patched copy. New runs count
+       both fields through their wrap.
+     - ``registers`` and ``revb`` in sign-off's bench, ``revbwrap``
+       (``make eco-wrap-test``), and seven hand-made mutants of the new
+       logic, all caught (``eco/revb/tests.rst``).
+   * - B2
+     - The document did not say when the core reset reaches the register
+       bank. A summary counted 1 or 2 edges after ``rst_n`` falls can still
+       wrap a field and set the bit, and a read in those edges returns it.
+     - medium
+     - "Resets" states that the bank clears at the 4th rising edge of
+       ``clk`` after ``rst_n`` falls and runs until then, and the meet row
+       is worded from it.
+     - Document only. ``revbwrap`` applies minimum-length core resets with
+       the fields at 0x8000 and reads ``ERRORS`` first after each, but no
+       run places a wrap within those three edges.
+   * - B3
+     - One bit serves both fields and counts no wraps, so a host that read
+       ``COUNT`` before a wrap and ``ERRORS`` after it could add 65,536 to
+       a reading taken before the wrap.
+     - medium
+     - "Revisions" says that the bit is shared and gives the host's order:
+       clear, read ``COUNT``, read ``ERRORS``, repeat while the bit is set.
+     - Document only; the bit's set and clear are tested in ``revbwrap``.
+   * - B4
+     - Revision B differs at the scan ports too: the top's chain 21 gains
+       the new flop and one inversion, which revision A's patterns would not
+       expect.
+     - medium
+     - The chain is stated in the plan, the hand-off notes and
+       ``doc/checks.rst`` (287 to 288 flops, no longer inverted end to end).
+     - ``make checks-revb`` (``check-scan-dwe_top`` on revision B's
+       layout).
+   * - B5
+     - The ECO script took a clock leaf by its name, which a ``clk_reg``
+       leaf or one behind a clock gate could also match in another build.
+     - low
+     - Each leaf is traced through buffers alone up to the ``clk`` port.
+     - Sign-off's ``equiv`` (each register's clock and edge) and the
+       script's log line naming the leaf.
+   * - B6
+     - Every touched net loses its whole wire, the clock leaf, the scan
+       enable and ``pending`` among them, and the plan gave slack only at
+       the taps, with no fallback if the new scan hop missed hold.
+     - medium
+     - The plan's timing section covers the rerouted loads and the new
+       ends, and keeps two spare inverters free as a delay pair.
+     - Sign-off's ``slack`` and ``clocks`` on revision B, ``make
+       checks-revb`` (flat timing, clock arrivals), and the figures in
+       ``runs/eco_revb.rst``.
+   * - B7
+     - Wording: the meet row said the bit "stays set" where it may have
+       been 0; the plan left out the unused flops; a docstring claimed that
+       complements match.
+     - low
+     - Reworded.
+     - Read again.

@@ -209,10 +209,13 @@ netlist (3,279 cells of no known origin). With the lane routed
 The lane's 16,094 equals sign-off's ``placed_cells``. Fill and decap (28,561
 in the lane) and the macros are listed apart.
 
-Still open
-----------
+Later use
+---------
 
-The chip total against the planned cells needs the peak and the top routed,
-and so waits on F1. ``check-clocks``, ``flat-timing`` and
-``check-partition-ir`` were not run, and the peak and top were not signed off
-with spares.
+The peak and the top have since been routed and signed off with their
+spares (release 1.2, ``signoff-42`` to ``-44``). Revision B of the top
+(``runs/eco_revb.rst``) is the first change that uses them: 15 cells of the
+four top groups nearest the register file (``spare_13``, ``spare_12``,
+``spare_04``, ``spare_03``), with one flop on a clock leaf and scan chain
+21. The top keeps 69 unused spare cells, ten whole groups among them. The
+lane and peak spares are untouched.
