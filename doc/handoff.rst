@@ -82,7 +82,8 @@ The layout flow makes these copies in the same step as its partition views,
 with the layout tool's header line taken off, so that they exist before
 sign-off runs. Both partitions passed that check in the release 1.2 runs
 (``signoff-42`` and ``signoff-43``, 10 of 10 items each: the LEF, three
-Liberty files and six constraint files), so the committed views are the
+Liberty files and six constraint files) and again in the release 1.3 runs
+(``signoff-45`` and ``signoff-46``), so the committed views are the
 release's. They were written by a clone of ``c7947f5``, whose flow is that
 of the release commit and whose layouts the release build repeated byte for
 byte, and committed in ``c369016``. The LEFs are those of release 1.1.
@@ -235,8 +236,11 @@ source form to 0.000 ps in both modes at SS, TT and FF, on 3,243 endpoints
 against revision A's 3,241. The reference pin of ``clk`` differed between
 the revisions in ``func`` at FF and in ``shift`` at SS. A written form of
 revision B with the ``ig_*`` input budget at 410 ps in place of 400 failed
-at 10.000 ps. A whole ``make handoff`` with revision B has not been run
-yet, so ``handoff/manifest.txt`` still lists revision A's 50 files only.
+at 10.000 ps. In the release 1.3 build, ``make handoff`` collected both
+revisions: ``handoff/manifest.txt`` lists 64 files and names ``signoff-45``
+to ``signoff-48``, and the written forms of every level timed as the source
+forms to 0.000 ps (``dwe_top_revb`` func SS: 3,243 endpoints, worst setup
+72.238 ps, as sign-off's).
 
 Lane
 ----

@@ -1,30 +1,25 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of Namangan-DWE is commit ``c369016``. It was built in a fresh
-clone with ``make signoff SIGNOFF_FLAGS=--record`` on 8 threads, the flow's
-pinned count, which signed off the three levels as ``signoff-42`` to
-``signoff-44`` and ran the project's checks on the same layouts. Then
-``signoff run signoff/LEVEL.toml --release`` ran for each level as
-``release-07`` to ``release-09``, and ``make handoff`` collected the
-hand-off. Figures and excerpts are in ``runs/release_1.2.rst`` and
-``runs/excerpts``. Commits after ``c369016`` change documents, run
-records, the pending list and a trial target (``make
-hold-rerepair-LEVEL``) that ``make signoff`` does not run, and move one
-option of the hold repair from the flow's script into ``tools/``
-(``HOLD_REPAIR_ARGS``). A fresh clone of ``9a5e94f``, which has that move,
-built the same three routed DEFs (SHA-256 ``cc8c96f061bf...`` lane,
-``a2752859483c...`` peak, ``f1dedf125296...`` top) and the same partition
-views, byte for byte.
+Release 1.3 of Namangan-DWE is commit ``d2dd86f``. It holds two revisions of
+the top. Revision A is release 1.2 (``c369016``), rebuilt byte for byte.
+Revision B is a metal-only change of revision A's routed top, made with the
+top's spare cells: ``ID`` reads 0x44574532, and ``ERRORS`` bit 2
+(``wrapped``) is set when either ``COUNT`` field wraps
+(``doc/interface.rst``, "Revisions"). Only the top's metal masks, M1 to M7
+and the vias between them, differ between the revisions; the partitions,
+the cells, the fill, the pins and the grid are the same.
 
-Release 1.2 follows release 1.1 (``9427057``, ``runs/release_1.1.rst``).
-It recovers hold buffers, area and power at every level and changes
-nothing that a user of the block sees: the RTL, the testbench, the ports,
-the constraints and their budgets, the uncertainties, the OCV, the SRAM
-derates and the partition latencies are those of release 1.1. The chip's
-hold buffers fell from 18,114 to 3,351, its cell area from 12,923 to
-11,615 um2, and its power at TT from 156.5 to 150.3 mW
-(``runs/hold_recovery.rst``).
+The release was built in a fresh clone with ``make signoff
+SIGNOFF_FLAGS=--record`` on 8 threads, the flow's pinned count. That built
+revision A from synthesis to GDS, made revision B from it
+(``make eco-dwe_top``), signed off all four configurations as ``signoff-45``
+to ``signoff-48``, ran the project's checks on both tops' layouts (``make
+checks``, ``make checks-revb``) and the long revision B run (``make
+eco-wrap-test``). Then ``signoff run signoff/NAME.toml --release`` ran for
+each configuration as ``release-10`` to ``release-13``, and ``make
+handoff`` collected both revisions. Figures and excerpts are in
+``runs/release_1.3.rst``, ``runs/eco_revb.rst`` and ``runs/excerpts``.
 
 Verdicts
 --------
@@ -32,55 +27,55 @@ Verdicts
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Configuration
      - Sign-off
      - ``--release``
    * - ``dwe_lane``
-     - SIGNOFF PASS (``signoff-42``)
-     - SIGNOFF PASS (``release-07``)
+     - SIGNOFF PASS (``signoff-45``)
+     - SIGNOFF PASS (``release-10``)
    * - ``dwe_peak``
-     - SIGNOFF PASS (``signoff-43``)
-     - SIGNOFF PASS (``release-08``)
-   * - ``dwe_top``
-     - SIGNOFF OPEN on ``ir`` (``signoff-44``)
-     - SIGNOFF FAIL on ``ir`` alone (``release-09``): a release allows no
-       open item, so the two ``tool:`` rows fail there. Every other check
-       passed (28), ``record`` and ``levels`` among them.
+     - SIGNOFF PASS (``signoff-46``)
+     - SIGNOFF PASS (``release-11``)
+   * - ``dwe_top``, revision A
+     - SIGNOFF OPEN on ``ir`` alone (``signoff-47``)
+     - SIGNOFF FAIL on ``ir`` alone (``release-12``)
+   * - ``dwe_top_revb``, revision B
+     - SIGNOFF OPEN on ``ir`` alone (``signoff-48``)
+     - SIGNOFF FAIL on ``ir`` alone (``release-13``)
 
-**The top is not signed off**, and so neither is the chip: only SIGNOFF
-PASS counts. Its sign-off stays OPEN on the IR-drop check, which reads
-4.80% (VDD) and 6.84% (VSS) at ``u_peak`` against 2% because it draws each
-partition's current from one row of its M5 pins; the project's own check
-spreads that current over the pins and reads at most 1.64%
-(``make check-partition-ir``), which stands in and does not sign off.
+**Neither top is signed off**, and so neither is the chip: only SIGNOFF
+PASS counts. Both tops' sign-off stays OPEN on the IR-drop check, which
+reads 4.80% (VDD) and 6.84% (VSS) at ``u_peak`` against 2% because it draws
+each partition's current from one row of its M5 pins. A release allows no
+open item, so the same two rows fail the ``--release`` runs. The project's
+own check spreads that current over the pins and reads at most 1.64% on
+either revision (``make check-partition-ir``); it stands in and does not
+sign off.
 
-The hand-off is described in ``doc/handoff.rst``. The committed views
-(``handoff/``) are the partitions' LEF, their Liberty models at SS, TT and
-FF, and their constraints in written form for both modes at the three
-corners, renewed for this release; sign-off's ``rebuilt`` check holds them
-equal to the views that the release build made. ``handoff/manifest.txt``
-lists every hand-off file with its checksum and names the runs of this
-build.
+The hand-off is described in ``doc/handoff.rst``, which also lists what
+integration sees change between the revisions: ``ID``, ``ERRORS.wrapped``,
+and the top's scan chain 21, which holds the new flop (288 flops, no longer
+inverted end to end). ``handoff/manifest.txt`` lists every hand-off file of
+both revisions with its checksum and names the runs of this build.
 
 Closed
 ------
 
-* Hold buffers: 3,351 over the chip against at most 9,000 (18,114 in
-  release 1.1), each classified by the path it repairs (``make
-  hold-classes``, ``runs/hold_recovery.rst``).
-* Power at TT with the workload's activity is lower at every level: lane
-  31.14 mW (32.54), peak 18.81 mW (18.86), chip 150.28 mW (156.51).
-* Everything that release 1.1 met stays met: lane and peak SIGNOFF PASS;
-  setup at SS at least +52.8 ps at every level; hold positive at FF at
-  every level in sign-off (+5.2 ps at worst) and in flat timing, in both
-  modes at SS and FF, at every lane instance and port group;
-  ``check-clocks`` at SS; outline, channels, start utilization, SLVT
-  share (7.4%), spares and scan chains; and the peak's global route with no
-  overflow at 8 and 4 threads.
-* The hand-off manifest names the runs of the build that it collects, and
-  stops where none is recorded (``doc/handoff.rst``).
-* The top's hold is repaired once more after its latency ECO, which the
-  padding of release 1.1 had hidden (``doc/design_review.rst``, H2).
+* Revision B is a metal-only change: sign-off's ``frozen`` check passes
+  against revision A's routed top with no cell added, removed, resized or
+  moved, the ports, pins, pin order, outline and clock tree kept (the new
+  flop allowed as one more sink of a leaf) and M8, V8 and M9 unchanged.
+* Revision B equals its own RTL: ``equiv`` against the patched RTL's
+  synthesis and ``rtl`` against the patched RTL pass.
+* Revision B keeps every figure of revision A: setup at SS +72.2 ps (at
+  least +30 ps asked), hold at FF +5.4 ps, flat timing in both modes at SS
+  and FF, the partition clock pins at SS, power, scan and the hand-off's
+  written constraints.
+* The new behaviour is tested from the interface document: the short run in
+  sign-off's bench and the long run (``make eco-wrap-test``), which counts
+  both fields through their wrap (``eco/revb/tests.rst``).
+* The cause of the lane's setup loss between releases 1.1 and 1.2 is named
+  (``runs/lane_setup_trace.rst``).
 
 Open
 ----
@@ -93,13 +88,14 @@ Each row of ``signoff/pending`` stays open with its reason:
    * - Item
      - Figure
      - Reason
-   * - ``dwe_top:ir:drop/VDD`` and ``drop/VSS``
-     - 4.80% and 6.84% at ``u_peak`` against 2%
+   * - ``dwe_top:ir:drop/VDD`` and ``drop/VSS``, and the same rows of
+       ``dwe_top_revb``
+     - 4.80% and 6.84% at ``u_peak`` against 2%, on both revisions
      - ``tool:`` sign-off draws each partition's current from one row of its
-       M5 pins; sign-off 1.6d reads the same as on release 1.1. Spread over
-       the pins, the top's drop is 1.64% at worst, and 1.54% with a
-       partition's own drop added, against the 3% rail budget (``make
-       check-partition-ir``).
+       M5 pins; sign-off 1.6d reads the same as on releases 1.1 and 1.2.
+       Spread over the pins, the top's drop is 1.64% at worst, and 1.54%
+       with a partition's own drop added, against the 3% rail budget
+       (``make check-partition-ir``).
    * - ``check-clocks:FF``
      - lane pins 105.7 to 111.9 ps, the peak's 139.3 ps, against 185 and
        225 ps
@@ -109,9 +105,11 @@ Each row of ``signoff/pending`` stays open with its reason:
        and flat timing passes at FF.
 
 The chip holds 76,031 placed cells against the plan's estimate of about
-116,000, with the lane at ``STATES`` = 8, the largest legal value. Seven
-mutant survivors stay listed with their arguments (``tb/README.rst``). The
-SRAMs are timed by typical-only views derated by 10%, so every slack through
-them is an estimate. The lane's setup at SS fell from +82.5 to +52.8 ps,
-and what moved it was not traced (``runs/release_1.2.rst``). No gate-level
-simulation beyond sign-off's own was run on the release layouts.
+116,000, with the lane at ``STATES`` = 8, the largest legal value. The
+mutant survivors of revision A stay listed with their arguments
+(``tb/README.rst``); sign-off drew no mutant in revision B's new logic, and
+seven hand-made ones were all caught by the long run. The long run was not
+simulated on a netlist, since it takes 52 million cycles; the short one is,
+in sign-off's netlist check. The lane's setup fix would change base layers
+and waits for a full-mask release. The SRAMs are timed by typical-only
+views derated by 10%, so every slack through them is an estimate.

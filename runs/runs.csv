@@ -97,3 +97,11 @@ signoff-44,c369016,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
 release-07,c369016,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
 release-08,c369016,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
 release-09,c369016,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-45,d2dd86f,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-46,d2dd86f,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-47,d2dd86f,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-48,d2dd86f,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+release-10,d2dd86f,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-11,d2dd86f,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-12,d2dd86f,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-13,d2dd86f,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9

@@ -43,3 +43,19 @@ dwe_top,setup_slack_ns,0.072344
 dwe_top,synth_cells,4213
 dwe_top,timed_endpoints,6434
 dwe_top,wire_length_um,99670.3
+dwe_top_revb,bench_latency_cycles,15
+dwe_top_revb,bench_tail_cycles,11
+dwe_top_revb,bench_update_rate,4
+dwe_top_revb,cell_area_um2,1027.51
+dwe_top_revb,core_area_um2,81753
+dwe_top_revb,die_area_um2,84321.4
+dwe_top_revb,excepted_endpoints,308
+dwe_top_revb,exceptions,9
+dwe_top_revb,hold_slack_ns,0.005383
+dwe_top_revb,max_delays_ns,1
+dwe_top_revb,period_ns,1
+dwe_top_revb,power_mw,150.283
+dwe_top_revb,setup_slack_ns,0.072238
+dwe_top_revb,synth_cells,4220
+dwe_top_revb,timed_endpoints,6438
+dwe_top_revb,wire_length_um,101178
