@@ -48,7 +48,10 @@ Verdicts
 Neither top is signed off: only SIGNOFF PASS counts, and both stay OPEN on
 the two IR-drop rows of ``signoff/pending``. The ``--release`` runs of the
 tops ran side by side on 6 threads each (10:03 to 10:27 UTC). Excerpts of all
-eight runs are in ``runs/excerpts``.
+eight runs are in ``runs/excerpts``. The ``lock`` check was not applicable
+in the release clone, which has no locked copy of the limits beside it; in
+the working tree ``signoff lock`` passes, and CI runs it first. The
+excerpts leave that line out.
 
 Figures
 -------
