@@ -7,8 +7,24 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::env(SDC_MODE)
 }
 
+# Speed grade: the release runs at 1,000 ps. DWE_GRADE = 1100, a Tcl or
+# environment variable (sign-off's [[mode]] vars, or the flow's environment),
+# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst).
+# Any other grade stops the read.
+set grade 1000
+if {[info exists ::DWE_GRADE]} {
+  set grade $::DWE_GRADE
+} elseif {[info exists ::env(DWE_GRADE)]} {
+  set grade $::env(DWE_GRADE)
+}
+# Core period and port budgets of each grade (ps)
+set budget [dict get {
+  1000 {period 1000 cell 530 res 600}
+  1100 {period 909 cell 480 res 540}
+} $grade]
+
 # clk
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set clk_period [expr {$mode eq "shift" ? 10000 : [dict get $budget period]}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -50,11 +66,11 @@ set outside [at_mean_arrival clk]
 
 # West bus station to lane input register, reset register likewise
 set inputs [get_ports {cell_* rst_n}]
-set_input_delay {*}$outside -max 530 $inputs
+set_input_delay {*}$outside -max [dict get $budget cell] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Lane output register to east bus station
-set_output_delay {*}$outside -max 600 [get_ports res_*]
+set_output_delay {*}$outside -max [dict get $budget res] [get_ports res_*]
 set_output_delay {*}$outside -min 0 [get_ports res_*]
 
 # Scan chains and enable, half a period on each side

@@ -7,8 +7,24 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::env(SDC_MODE)
 }
 
+# Speed grade: the release runs at 1,000 ps. DWE_GRADE = 1100, a Tcl or
+# environment variable (sign-off's [[mode]] vars, or the flow's environment),
+# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst).
+# Any other grade stops the read.
+set grade 1000
+if {[info exists ::DWE_GRADE]} {
+  set grade $::DWE_GRADE
+} elseif {[info exists ::env(DWE_GRADE)]} {
+  set grade $::env(DWE_GRADE)
+}
+# Core period and port budgets of each grade (ps)
+set budget [dict get {
+  1000 {period 1000 res 570 ctl 600 sts 580 eg_in 570 eg_out 570}
+  1100 {period 909 res 490 ctl 580 sts 590 eg_in 600 eg_out 600}
+} $grade]
+
 # clk
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set clk_period [expr {$mode eq "shift" ? 10000 : [dict get $budget period]}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -52,23 +68,23 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # East bus station to peak input register
-set_input_delay {*}$outside -max 570 [get_ports res_*]
+set_input_delay {*}$outside -max [dict get $budget res] [get_ports res_*]
 set_input_delay {*}$outside -min 0 [get_ports res_*]
 
 # Sequencer to peak, reset register likewise, from the west strip
 set inputs [get_ports {ctl_* rst_n}]
-set_input_delay {*}$outside -max 600 $inputs
+set_input_delay {*}$outside -max [dict get $budget ctl] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Peak status to sequencer
-set_output_delay {*}$outside -max 580 [get_ports sts_*]
+set_output_delay {*}$outside -max [dict get $budget sts] [get_ports sts_*]
 set_output_delay {*}$outside -min 0 [get_ports sts_*]
 
 # East edge: the top's 500 ps, its port buffer and the skew between levels
-set_input_delay {*}$outside -max 570 [get_ports eg_ready]
+set_input_delay {*}$outside -max [dict get $budget eg_in] [get_ports eg_ready]
 set_input_delay {*}$outside -min 0 [get_ports eg_ready]
 set outputs [get_ports {eg_valid eg_data eg_kind eg_last}]
-set_output_delay {*}$outside -max 570 $outputs
+set_output_delay {*}$outside -max [dict get $budget eg_out] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Scan chains and enable, half a period on each side

@@ -7,8 +7,26 @@ if {[info exists ::SIGNOFF_MODE]} {
   set mode $::env(SDC_MODE)
 }
 
+# Speed grade: the release runs at 1,000 ps. DWE_GRADE = 1100, a Tcl or
+# environment variable (sign-off's [[mode]] vars, or the flow's environment),
+# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst).
+# Any other grade stops the read.
+set grade 1000
+if {[info exists ::DWE_GRADE]} {
+  set grade $::DWE_GRADE
+} elseif {[info exists ::env(DWE_GRADE)]} {
+  set grade $::env(DWE_GRADE)
+}
+# Core period of each grade (ps). The top's port budgets are the
+# specification's, in ns at the die edge, and the same for every grade.
+set budget [dict get {
+  1000 {period 1000}
+  1100 {period 909}
+} $grade]
+
 # clk
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set core_period [dict get $budget period]
+set clk_period [expr {$mode eq "shift" ? 10000 : $core_period}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -23,8 +41,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 # two-flop synchronizers, and address, data and read data are held while the
 # level that qualifies them is high. One core period bounds every path across,
 # so the held bits arrive together, well before the synchronized level.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
 # No hold relation exists between asynchronous clocks
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks
@@ -86,10 +104,10 @@ if {[info exists ::env(SDC_INPUT_HOLD_MARGIN)]} {
 # the first stages unconstrained and the bound unused.
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports rst_reg_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous assertion, no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_reg_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_reg_n]
 # Asynchronous assertion, no hold relation to clk_reg
 set_false_path -hold -from [get_ports rst_reg_n]
 
