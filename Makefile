@@ -2,6 +2,21 @@
 
 LEVELS := dwe_lane dwe_peak dwe_top
 
+# Speed grade: none builds release 1.3 (1.0 GHz) under build/. GRADE=1100
+# builds the 1.1 GHz grade from revision B's sources under build/g1100, with
+# the grade's constraints (DWE_GRADE in the SDC) and flow settings.
+GRADE ?=
+GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
+ifneq ($(GRADE),)
+BUILD := build/g$(GRADE)
+export DWE_GRADE := $(GRADE)
+else
+unexport DWE_GRADE
+endif
+BUILD ?= build
+# The layout flow's own make reads the build folder from here
+export DWE_BUILD = $(CURDIR)/$(BUILD)
+
 include tools/tools.mk
 include flow/synth.mk
 include flow/flow.mk

@@ -28,6 +28,7 @@ top_clock_eco = $(flow_top) run RUN_SCRIPT=$(CURDIR)/flow/dwe_top/latency_eco.tc
 # changes, and each stage keeps its database
 define backend_level
 $(call flow_results,$(1))/4_1_cts.odb: flow/set_rc.tcl flow/common.mk flow/$(1)/config.mk tools/pnr.mk \
+		$(wildcard flow/grade_$(GRADE).mk) \
 		$(wildcard flow/$(1)/clock_*.tcl)
 
 $(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_1_cts.odb flow/port_buffers.tcl \
@@ -89,26 +90,74 @@ endef
 
 $(foreach level,dwe_lane dwe_peak,$(eval $(call backend_views,$(level))))
 
-# Every level from the RTL to GDS and revision B's top, then the whole
-# sign-off of each, one run at a time
-SIGNOFF_CONFIGS = $(FLOW_LEVELS) dwe_top_revb
-
-.PHONY: signoff
-signoff:
+# Every level of the build folder from the RTL to GDS: the partitions and
+# their views, then the top
+.PHONY: build-levels
+build-levels:
 	$(MAKE) $(addprefix synth-,$(FLOW_LEVELS))
 	$(MAKE) place-dwe_lane place-dwe_peak
 	$(MAKE) gds-dwe_lane views-dwe_lane
 	$(MAKE) gds-dwe_peak views-dwe_peak
 	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
 	$(MAKE) gds-dwe_top
+
+# The speed grades, each in its own build folder from revision B's sources
+GRADES = 1100
+
+.PHONY: $(addprefix build-grade-,$(GRADES))
+$(addprefix build-grade-,$(GRADES)): build-grade-%: eco-src
+	$(MAKE) GRADE=$* build-levels
+
+# Release 1.3's revisions A and B: every level, the metal-only change, the
+# sign-off of each configuration one run at a time, the project's checks on
+# both tops and the long revision B run
+RELEASE_CONFIGS = $(FLOW_LEVELS) dwe_top_revb
+
+.PHONY: signoff-release
+signoff-release:
+	$(MAKE) build-levels
 	$(MAKE) eco-dwe_top
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(RELEASE_CONFIGS); do \
 		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-revb || status=1; \
 	$(MAKE) eco-wrap-test || status=1; \
+	exit $$status
+
+# A speed grade: every level, the sign-off of its partitions and then its
+# top, which reads theirs, and the project's checks
+GRADE_SIGNOFF_JOBS ?= 6
+
+.PHONY: $(addprefix signoff-grade-,$(GRADES))
+$(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
+	$(MAKE) GRADE=$* build-levels
+	status=0; \
+	for level in $(FLOW_LEVELS); do \
+		signoff run signoff/$${level}_$*.toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) -k checks GRADE=$* || status=1; \
+	exit $$status
+
+# Everything from a clean checkout. Release 1.3 and the grades build in
+# folders of their own, so they run side by side, each grade's log in its
+# build folder. Revision B's sources are written once, before either starts.
+.PHONY: signoff
+signoff:
+	$(MAKE) eco-src
+	status=0; jobs=; \
+	for grade in $(GRADES); do \
+		mkdir -p build/g$$grade; \
+		$(MAKE) signoff-grade-$$grade > build/g$$grade/signoff.log 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	$(MAKE) signoff-release || status=1; \
+	for job in $$jobs; do \
+		wait $$job || status=1; \
+	done; \
+	for grade in $(GRADES); do \
+		grep "^SIGNOFF\|^make.*Error" build/g$$grade/signoff.log; \
+	done; \
 	exit $$status
 
 # Picture of a routed level
@@ -119,14 +168,14 @@ image-route-$(1): $(call flow_results,$(1))/6_final.gds
 		OPENROAD_EXE=$(shell command -v openroad) IMAGE_STAGE=6_final \
 		RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image
 	mkdir -p doc/images
-	convert $(call flow_reports,$(1))/6_final.png -colors 16 doc/images/$(1)_route.png
+	convert $(call flow_reports,$(1))/6_final.png -colors 16 doc/images/$(1)$(GRADE_SUFFIX)_route.png
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call backend_image,$(level))))
 
 # Hold buffers of each routed level by the path that each repairs
 # (flow/hold_classes.tcl): a table a level under build/checks/hold
-HOLD_CLASSES_DIR = $(CURDIR)/build/checks/hold
+HOLD_CLASSES_DIR = $(CURDIR)/$(BUILD)/checks/hold
 .PHONY: hold-classes hold-classes-probe $(addprefix hold-classes-,$(FLOW_LEVELS))
 hold-classes: $(addprefix hold-classes-,$(FLOW_LEVELS))
 
@@ -154,4 +203,15 @@ $(addprefix hold-rerepair-,$(FLOW_LEVELS)): hold-rerepair-%:
 		HOLD_RERUN_MARGIN=$(or $(HOLD_RERUN_MARGIN),8) $(call flow_stage,$*) run \
 			RUN_SCRIPT=$(CURDIR)/flow/hold_rerepair.tcl RUN_LOG_NAME_STEM=4_hold_rerepair_$$cells$$missed$$trim \
 			| grep "^hold rerepair" || exit 1; \
+	done
+
+# Threshold of the lane's adder cone at each saved stage (flow/cone_vt.tcl)
+CONE_STAGES = 3_place 4_1_cts 5_1_grt 6_final
+.PHONY: cone-vt
+cone-vt:
+	for stage in $(CONE_STAGES); do \
+		CONE_STAGE=$$stage $(call flow_orfs,dwe_lane) run RUN_SCRIPT=$(CURDIR)/flow/cone_vt.tcl \
+			RUN_LOG_NAME_STEM=6_cone_vt_$$stage > $(FLOW_BUILD)/cone_vt.log 2>&1; \
+		grep "^cone vt" $(FLOW_BUILD)/cone_vt.log || { tail -5 $(FLOW_BUILD)/cone_vt.log; exit 1; }; \
+		! grep -q "^cone vt: .* FAIL" $(FLOW_BUILD)/cone_vt.log || exit 1; \
 	done

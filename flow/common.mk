@@ -7,7 +7,9 @@ export PLATFORM = asap7
 export DESIGN_NICKNAME = $(DESIGN_NAME)
 
 # Netlist and constraints from synthesis
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/$(DESIGN_NAME)/synth.v
+# The project's make gives the build folder (build/, or a speed grade's)
+DWE_BUILD ?= $(PROJECT_DIR)/build
+export SYNTH_NETLIST_FILES = $(DWE_BUILD)/synth/$(DESIGN_NAME)/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).sdc
 # scan_en stays free, so that shift paths get hold repair in the same runs
 export SDC_FREE_SCAN_EN = 1

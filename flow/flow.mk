@@ -2,9 +2,9 @@
 
 FLOW_LEVELS := dwe_lane dwe_peak dwe_top
 FLOW_CORES ?= 8
-FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_BUILD := $(CURDIR)/$(BUILD)/flow
 FLOW_PYTHON ?= python3
-FLOW_SYNTH ?= $(CURDIR)/build/synth
+FLOW_SYNTH ?= $(CURDIR)/$(BUILD)/synth
 FLOW_ABSTRACT = $(FLOW_BUILD)/abstract
 
 -include $(CURDIR)/tools/pnr.mk
@@ -51,7 +51,7 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
 	cp $$< $$@
 	rm -f $$(@D)/1_synth.odb
 
-$(call flow_results,$(1))/2_1_floorplan.odb: flow/$(1)/config.mk flow/common.mk \
+$(call flow_results,$(1))/2_1_floorplan.odb: flow/$(1)/config.mk flow/common.mk $(wildcard flow/grade_$(GRADE).mk) \
 		flow/scan_swap.tcl $(wildcard $(FLOW_BUILD)/$(1)/floorplan.mk) \
 		$(if $(filter dwe_top,$(1)),flow/dwe_top/pdn.tcl,flow/pdn_partition.tcl)
 	rm -f $$@

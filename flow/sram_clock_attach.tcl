@@ -143,8 +143,13 @@ if {[info exists ::env(FLOW_SDC)]} {
 }
 
 estimate_parasitics -placement
-# Setup first, then hold with the hold cells (hold_repair.tcl)
-repair_timing_helper -setup
+# Setup first, then hold with the hold cells (hold_repair.tcl). With
+# TREE_REPAIR_KEEP_SIZES set, setup repair may size cells up but never down.
+set keep_sizes {}
+if {[info exists ::env(TREE_REPAIR_KEEP_SIZES)] && $::env(TREE_REPAIR_KEEP_SIZES)} {
+  set keep_sizes -skip_size_down
+}
+repair_timing_helper -setup {*}$keep_sizes
 source [file join [file dirname [info script]] hold_repair.tcl]
 hold_repair $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
 detailed_placement

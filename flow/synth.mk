@@ -2,20 +2,23 @@
 
 LEVELS = dwe_lane dwe_peak dwe_top
 
-COMMON_RTL = $(wildcard rtl/common/*.sv)
+# The speed grade synthesizes revision B's sources, as make eco-src writes them
+RTL_ROOT = $(if $(GRADE),build/eco/revb/src/)
 
-RTL_dwe_lane = $(COMMON_RTL) $(wildcard rtl/lane/*.sv)
+COMMON_RTL = $(wildcard $(RTL_ROOT)rtl/common/*.sv)
+
+RTL_dwe_lane = $(COMMON_RTL) $(wildcard $(RTL_ROOT)rtl/lane/*.sv)
 SDC_dwe_lane = constraints/dwe_lane.sdc
 CLOCKS_dwe_lane = clk
 RESETS_dwe_lane = rst_n
 
-RTL_dwe_peak = $(COMMON_RTL) $(wildcard rtl/peak/*.sv)
+RTL_dwe_peak = $(COMMON_RTL) $(wildcard $(RTL_ROOT)rtl/peak/*.sv)
 SDC_dwe_peak = constraints/dwe_peak.sdc
 CLOCKS_dwe_peak = clk
 RESETS_dwe_peak = rst_n
 
 # The lanes and the peak are hardened apart, so the top sees their ports only
-RTL_dwe_top = $(COMMON_RTL) $(wildcard rtl/top/*.sv) rtl/lane/dwe_lane.sv rtl/peak/dwe_peak.sv
+RTL_dwe_top = $(COMMON_RTL) $(wildcard $(RTL_ROOT)rtl/top/*.sv) $(RTL_ROOT)rtl/lane/dwe_lane.sv $(RTL_ROOT)rtl/peak/dwe_peak.sv
 SDC_dwe_top = constraints/dwe_top.sdc
 CLOCKS_dwe_top = clk clk_reg
 RESETS_dwe_top = rst_n rst_reg_n

@@ -34,3 +34,8 @@ export MAX_ROUTING_LAYER = M5
 # Hold repaired once more on the extracted routes, so that 4 to 6 ps stay
 # inside the partition when the chip is timed flat
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/routed_timing.tcl
+
+# A speed grade's own settings (DWE_GRADE), after the release's
+ifdef DWE_GRADE
+include $(FLOW_DIR)/grade_$(DWE_GRADE).mk
+endif

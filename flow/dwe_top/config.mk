@@ -2,7 +2,7 @@ export DESIGN_NAME = dwe_top
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Aiding table and the partitions' views, one Liberty file a corner
-FLOW_ABSTRACT = $(PROJECT_DIR)/build/flow/abstract
+FLOW_ABSTRACT = $(DWE_BUILD)/flow/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(FLOW_ABSTRACT)/dwe_lane.lef $(FLOW_ABSTRACT)/dwe_peak.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -35,6 +35,11 @@ export SDC_INPUT_HOLD_MARGIN = 30
 export MAX_ROUTING_LAYER = M7
 
 # GDS: the partitions' own streams go in
-PARTITION_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results/asap7/$(1)/base
+PARTITION_RESULTS = $(DWE_BUILD)/flow/$(1)/results/asap7/$(1)/base
 export ADDITIONAL_GDS = $(call PARTITION_RESULTS,dwe_lane)/6_final.gds \
 	$(call PARTITION_RESULTS,dwe_peak)/6_final.gds
+
+# A speed grade's own settings (DWE_GRADE), after the release's
+ifdef DWE_GRADE
+include $(FLOW_DIR)/grade_$(DWE_GRADE).mk
+endif
