@@ -1,0 +1,78 @@
+include = "signoff/dwe_peak_1100.limits.toml"
+design = "designs/dwe_peak_1100.json"
+
+# The layout's own copy of the netlist, from which it was placed
+[files]
+synth = "build/g1100/flow/dwe_peak/results/asap7/dwe_peak/base/1_2_yosys.v"
+def = "build/g1100/flow/dwe_peak/results/asap7/dwe_peak/base/6_final.def"
+gds = "build/g1100/flow/dwe_peak/results/asap7/dwe_peak/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dwe_peak.sdc"]
+vars = { DWE_GRADE = "1100" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dwe_peak.sdc"]
+vars = { DWE_GRADE = "1100" }
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+# Used by the rest of the design in the bench
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Used by the rest of the design in the bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The grade's partition budgets (doc/budgets.rst)
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "res_*"
+input_ns = [0.0, 0.49]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "ctl_*"
+input_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.58]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "sts_*"
+output_ns = [0.0, 0.59]
+load_ff = 10.0
+
+[[timing.port]]
+name = "eg_*"
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
