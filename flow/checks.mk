@@ -9,13 +9,31 @@ CHECK_LEVELS := dwe_lane dwe_peak dwe_top
 CHECK_STAGE ?= signoff
 check_stage = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
 check_results = $(BUILD)/flow/$(1)/results/asap7/$(1)/base
-# The top's sign-off run: dwe_top, or dwe_top_revb for revision B
-CHECK_TOP ?= dwe_top
-check_signoff = $(BUILD)/signoff/$(if $(filter dwe_top,$(1)),$(CHECK_TOP),$(1))
+# Sign-off writes every configuration's run under build/signoff, a speed
+# grade's too (signoff/LEVEL_GRADE.toml, build/signoff/LEVEL_GRADE), while
+# the grade's layouts, views and checks are under its own build folder
+CHECK_SIGNOFF ?= $(if $(GRADE),build/signoff,$(BUILD)/signoff)
+# Sign-off configuration of each level: a speed grade's own (LEVEL_GRADE)
+CHECK_SUFFIX = $(if $(GRADE),_$(GRADE))
+# The top's sign-off run: dwe_top, or dwe_top_revb for revision B, or the
+# grade's dwe_top_GRADE
+CHECK_TOP ?= dwe_top$(CHECK_SUFFIX)
+check_run = $(if $(filter dwe_top,$(1)),$(CHECK_TOP),$(1)$(CHECK_SUFFIX))
+ifneq ($(and $(GRADE),$(filter dwe_top_revb,$(CHECK_TOP))),)
+$(error revision B's top (CHECK_TOP=dwe_top_revb) is release 1.3's: run checks-revb without GRADE)
+endif
+check_signoff = $(CHECK_SIGNOFF)/$(call check_run,$(1))
 check_netlist = $(if $(filter signoff,$(call check_stage,$(1))),$(call check_signoff,$(1))/layout/final.v,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.v,6_final.v))
 check_def = $(if $(filter signoff,$(call check_stage,$(1))),$(call check_signoff,$(1))/layout/final.def,$(call check_results,$(1))/$(if $(filter placed,$(call check_stage,$(1))),3_place.def,6_final.def))
 check_view = $(BUILD)/flow/$(if $(filter placed,$(call check_stage,$(1))),abstract,views)/$(1).lef
-check_stages = $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_stage,$(level))$(if $(and $(filter dwe_top,$(level)),$(filter-out dwe_top,$(CHECK_TOP))),:$(CHECK_TOP)))
+# A grade's signoff stages name their runs (signoff:LEVEL_GRADE); its routed
+# and placed stages are its own build folder's
+check_stages = $(foreach level,$(CHECK_LEVELS),$(level)=$(call check_stage,$(level))$(if $(GRADE),$(if $(filter signoff,$(call check_stage,$(level))),:$(call check_run,$(level))),$(if $(and $(filter dwe_top,$(level)),$(filter-out dwe_top,$(CHECK_TOP))),:$(CHECK_TOP))))
+# The timer scripts look for sign-off's runs under BUILD/signoff unless told
+# otherwise, and a grade's sessions must read its constraints: the scripts
+# check that DWE_GRADE came through and that the clock has the grade's period
+check_timer_options = $(if $(filter-out $(BUILD)/signoff,$(CHECK_SIGNOFF)),--signoff $(CHECK_SIGNOFF)) \
+	$(if $(GRADE),--grade $(GRADE))
 
 # Timer of the clock and flat sessions. The layout tool's own timer read the
 # lane's setup 13 ps short of sign-off's and a flat hold 3 ps long, so
@@ -66,12 +84,12 @@ check-layers:
 		--view $(foreach level,dwe_lane dwe_peak,$(level)=$(call check_view,$(level)))
 
 check-clocks:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/check_clocks.py --build $(BUILD) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/check_clocks.py --build $(BUILD)$(if $(strip $(check_timer_options)), $(strip $(check_timer_options))) \
 		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
 		--timer '$(CHECK_TIMER)' --estimator '$(PNR_TCL)' --work $(CHECK_DIR)/clocks
 
 flat-timing:
-	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/flat_timing.py --build $(BUILD) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PYTHON) flow/checks/flat_timing.py --build $(BUILD)$(if $(strip $(check_timer_options)), $(strip $(check_timer_options))) \
 		--stages $(check_stages) --libs-SS $(CHECK_LIBS_SS) --libs-FF $(CHECK_LIBS_FF) \
 		--timer '$(CHECK_TIMER)' --estimator '$(PNR_TCL)' --work $(CHECK_DIR)/flat \
 		--table $(CHECK_DIR)/flat/flat_timing.csv
@@ -80,8 +98,8 @@ flat-timing:
 # solver's own thread pool is held to THREADS.
 check-partition-ir:
 	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(CHECK_PYTHON) flow/checks/check_partition_ir.py \
-		--signoff $(BUILD)/signoff --top $(call check_signoff,dwe_top) --config signoff/$(CHECK_TOP).toml \
-		--work $(CHECK_DIR)/partition_ir
+		--signoff $(CHECK_SIGNOFF) --top $(call check_signoff,dwe_top) --config signoff/$(CHECK_TOP).toml \
+		$(if $(GRADE),--partition-runs $(foreach level,dwe_lane dwe_peak,$(level)=$(call check_run,$(level))) )--work $(CHECK_DIR)/partition_ir
 
 # Placed cells of each level by origin, spares apart, the top's last
 CELL_LEVELS ?= $(CHECK_LEVELS)

@@ -69,6 +69,8 @@ def by_clock(registers):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", help="sign-off's run folders; default BUILD/signoff")
+    parser.add_argument("--grade", help="speed grade that the sessions time (DWE_GRADE); default the release")
     parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
     parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
     parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
@@ -82,8 +84,13 @@ def main():
     libs = {"SS": args.libs_SS, "FF": args.libs_FF}
     stages = dict(s.split("=") for s in args.stages)
     try:
+        grade = sessions.grade_of(args.grade)
+    except sessions.WrongGrade as error:
+        print(f"FAIL  {error}")
+        return 1
+    try:
         sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
-                                          args.work, libs)
+                                          args.work, libs, args.signoff)
                    for level in ("dwe_lane", "dwe_peak", "dwe_top")}
     except sessions.Missing as missing:
         print(f"FAIL  input missing: {missing}")
@@ -93,6 +100,7 @@ def main():
 
     report = Report()
     level_means = {}
+    periods = []
     try:
         # Each partition alone, from its own clock pin
         for level in sessions.PARTITIONS:
@@ -102,6 +110,7 @@ def main():
                 result = sessions.session(args.timer, args.work, f"{level}_{corner}", level, libs[corner],
                                           [source.netlist], [("-", source.spef(corner))], sdc,
                                           "func", corner)
+                periods.append(sessions.expect_period(result, grade, "func", f"{level}_{corner}"))
                 for clock, arrivals in by_clock(result["registers"]).items():
                     mean = spread(report, level, corner, clock, arrivals, result["ports"].get(clock))
                     level_means[level, corner, clock] = mean
@@ -114,6 +123,7 @@ def main():
             result = sessions.session(args.timer, args.work, f"dwe_top_{corner}", "dwe_top",
                                       libs[corner] + top.view_libs(corner), [top.netlist],
                                       [("-", top.spef(corner))], sdc, "func", corner, pins=pins)
+            periods.append(sessions.expect_period(result, grade, "func", f"dwe_top_{corner}"))
             for clock, arrivals in by_clock(result["registers"]).items():
                 spread(report, "dwe_top", corner, clock, arrivals, result["ports"].get(clock))
             for pin in pins:
@@ -127,6 +137,7 @@ def main():
             spefs = [("-", top.spef(corner))] + [(i, sources[l].spef(corner)) for i, l in INSTANCES.items()]
             result = sessions.session(args.timer, args.work, f"flat_{corner}", "dwe_top", libs[corner],
                                       netlists, spefs, sdc, "func", corner)
+            periods.append(sessions.expect_period(result, grade, "func", f"flat_{corner}"))
             grouped = defaultdict(list)
             for clock, pin, cell, time in result["registers"]:
                 instance = pin.split("/")[0] if pin.split("/")[0] in INSTANCES else "top"
@@ -145,6 +156,8 @@ def main():
         print(f"FAIL  {error}")
         return 1
 
+    print(f"grade {grade}: clk period {', '.join(sorted({f'{p:g}' for p in periods}))} ps in all {len(periods)} "
+          f"sessions (DWE_GRADE={os.environ.get('DWE_GRADE', '(unset)')})")
     print(f"clocks: {report.failed} of the checks failed" if report.failed else "clocks: every check passed")
     return 1 if report.failed else 0
 

@@ -138,9 +138,9 @@ def solve(first, second, ohms, loads, sources, volts):
     return {name: x[group[k]] for name, k in index.items()}
 
 
-def own_drops(signoff, level):
+def own_drops(signoff, level, run=None):
     """The partition's own drop per rail, from its sign-off run's ir items."""
-    path = os.path.join(signoff, level, "report.json")
+    path = os.path.join(signoff, run or level, "report.json")
     try:
         checks = json.load(open(path))["checks"]
         items = checks["ir"]["items"]
@@ -166,12 +166,31 @@ def main():
     parser.add_argument("--limit", type=float, default=None, help="percent; default the top's")
     parser.add_argument("--work", default="build/checks/partition_ir")
     parser.add_argument("--openroad", default="openroad -threads 1 -exit")
+    parser.add_argument("--partition-runs", nargs="+", default=[], metavar="LEVEL=RUN",
+                        help="the partition's own sign-off run under --signoff (a speed grade's, "
+                             "dwe_lane=dwe_lane_1100); default the run named after the level")
     args = parser.parse_args()
+    runs = {level: level for level in ("dwe_lane", "dwe_peak")}
+    for item in args.partition_runs:
+        level, _, run = item.partition("=")
+        if level not in runs or not run:
+            sys.exit(f"FAIL  --partition-runs {item}: not LEVEL=RUN for dwe_lane or dwe_peak")
+        runs[level] = run
 
     os.makedirs(args.work, exist_ok=True)
     config = tomllib.load(open(args.config, "rb"))
     limits = tomllib.load(open(config["include"], "rb"))
     limit = args.limit if args.limit is not None else limits["limits"]["ir_drop_pct"]
+
+    # A configuration that names its partitions' sign-off reports (a speed
+    # grade's) must name the runs whose figures are read here
+    for macro in config.get("macro", []):
+        if macro.get("name") in runs and "report" in macro:
+            read = os.path.join(args.signoff, runs[macro["name"]], "report.json")
+            if os.path.realpath(macro["report"]) != os.path.realpath(read):
+                sys.exit(f"FAIL  {args.config} takes {macro['name']} from {macro['report']}, "
+                         f"and its own drop and power would be read from {read}")
+    print("partition runs: " + ", ".join(os.path.join(args.signoff, runs[level]) for level in runs))
 
     # Bumps, the top's cells and each partition's own run
     for net, sources in config["power"]["sources"].items():
@@ -180,7 +199,7 @@ def main():
                 out.write(f"{x}, {y}, {PAD}, {VOLTS if net == 'VDD' else 0.0}\n")
     top = args.top or os.path.join(args.signoff, "dwe_top")
     try:
-        own = {level: json.load(open(os.path.join(args.signoff, level, "report.json")))["figures"]["power_mw"] / 1000
+        own = {level: json.load(open(os.path.join(args.signoff, runs[level], "report.json")))["figures"]["power_mw"] / 1000
                for level in ("dwe_lane", "dwe_peak")}
         power = {}
         lines = open(os.path.join(top, "power", "instances.tsv")).read().splitlines()[1:]
@@ -208,7 +227,7 @@ def main():
         name, *box = line.split()
         partitions[name] = tuple(int(v) for v in box)
     masters = {fields.split("\t")[0]: fields.split("\t")[1] for fields in lines}
-    own_drop = {level: own_drops(args.signoff, level) for level in ("dwe_lane", "dwe_peak")}
+    own_drop = {level: own_drops(args.signoff, level, runs[level]) for level in ("dwe_lane", "dwe_peak")}
     totals = []
 
     failed = False

@@ -23,6 +23,8 @@ FIELDS = ["mode", "corner", "instance", "ports", "pins", "setup_wns_ps", "setup_
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", help="sign-off's run folders; default BUILD/signoff")
+    parser.add_argument("--grade", help="speed grade that the sessions time (DWE_GRADE); default the release")
     parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
     parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
     parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
@@ -37,8 +39,13 @@ def main():
     libs = {"SS": args.libs_SS, "FF": args.libs_FF}
     stages = dict(s.split("=") for s in args.stages)
     try:
+        grade = sessions.grade_of(args.grade)
+    except sessions.WrongGrade as error:
+        print(f"FAIL  {error}")
+        return 1
+    try:
         sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
-                                          args.work, libs)
+                                          args.work, libs, args.signoff)
                    for level in ("dwe_top",) + sessions.PARTITIONS}
     except sessions.Missing as missing:
         print(f"FAIL  input missing: {missing}")
@@ -51,6 +58,7 @@ def main():
 
     rows = []
     failures = []
+    periods = []
     try:
         for mode in MODES:
             for corner in sessions.CORNERS:
@@ -58,6 +66,7 @@ def main():
                     [(i, sources[level].spef(corner)) for i, level in instances.items()]
                 result = sessions.session(args.timer, args.work, f"flat_{mode}_{corner}", "dwe_top",
                                           libs[corner], netlists, spefs, args.sdc, mode, corner, GROUPS)
+                periods.append((mode, sessions.expect_period(result, grade, mode, f"flat_{mode}_{corner}")))
                 summary = result["summary"]
                 rows.append({"mode": mode, "corner": corner, "instance": "dwe_top", "ports": "all",
                              "pins": "", "setup_wns_ps": summary["setup_wns"],
@@ -99,6 +108,8 @@ def main():
         print(f"{row['mode']:<6}{row['corner']:<7}{row['instance']:<9}{row['ports']:<8}{row['pins']:>5}"
               + "".join(cells))
     print(f"table: {args.table} (ps)")
+    print(f"grade {grade}: clk period " + ", ".join(f"{p:g} ps in {m}" for m, p in dict(periods).items())
+          + f" (DWE_GRADE={os.environ.get('DWE_GRADE', '(unset)')})")
     for failure in failures:
         print(f"FAIL  {failure}")
     print(f"flat timing: {len(failures)} negative or missing slacks" if failures else

@@ -9,8 +9,51 @@ CORNERS = {"SS": "slow", "FF": "fast"}
 PARTITIONS = ("dwe_lane", "dwe_peak")
 
 
+# Period of the core clock clk in func mode at each speed grade (ps): the
+# release's 1,000 ps and the 1.1 GHz grade's 909 ps. The constraints take the
+# grade from DWE_GRADE (constraints/*.sdc), and so do the timer sessions,
+# which inherit it; the scan shift clock is 10 ns at every grade.
+RELEASE_GRADE = "1000"
+GRADE_PERIOD_PS = {"1000": 1000.0, "1100": 909.0}
+SHIFT_PERIOD_PS = 10000.0
+PERIOD_TOLERANCE_PS = 0.01
+
+
 class Missing(Exception):
     pass
+
+
+class WrongGrade(RuntimeError):
+    pass
+
+
+def grade_of(grade):
+    """The grade that the sessions must time, from --grade (None: the
+    release). DWE_GRADE in the environment, which every timer session
+    inherits and the constraints read, must name the same grade."""
+    grade = grade or RELEASE_GRADE
+    if grade not in GRADE_PERIOD_PS:
+        raise WrongGrade(f"no period is known for grade {grade} (known: {', '.join(GRADE_PERIOD_PS)})")
+    inherited = os.environ.get("DWE_GRADE")
+    if (inherited or RELEASE_GRADE) != grade:
+        raise WrongGrade(f"the timer sessions would read the constraints with DWE_GRADE="
+                         f"{inherited if inherited is not None else '(unset)'}, not grade {grade}; "
+                         f"run through make{' GRADE=' + grade if grade != RELEASE_GRADE else ' without GRADE'}, "
+                         f"which exports DWE_GRADE")
+    return grade
+
+
+def expect_period(result, grade, mode, name):
+    """The session's effective clk period must be the grade's (func) or the
+    shift clock's: constraints read at another grade stop the check."""
+    want = SHIFT_PERIOD_PS if mode == "shift" else GRADE_PERIOD_PS[grade]
+    got = result["periods"].get("clk")
+    if got is None:
+        raise WrongGrade(f"{name}: the session reports no clk period")
+    if abs(got - want) > PERIOD_TOLERANCE_PS:
+        raise WrongGrade(f"{name}: clk period {got:g} ps in {mode} mode, where grade {grade} has {want:g} ps; "
+                         f"the constraints were read at another grade (DWE_GRADE={os.environ.get('DWE_GRADE', '(unset)')})")
+    return got
 
 
 def need(path):
@@ -22,7 +65,7 @@ def need(path):
 class Sources:
     """Where a level's netlist, parasitics and views come from at one stage."""
 
-    def __init__(self, build, level, stage, estimator, work, libs):
+    def __init__(self, build, level, stage, estimator, work, libs, signoff=None):
         self.build = build
         self.level = level
         self.stage = stage
@@ -31,8 +74,9 @@ class Sources:
         self.libs = libs
         results = os.path.join(build, "flow", level, "results", "asap7", level, "base")
         if stage.startswith("signoff"):
-            # signoff:RUN takes the layout of another sign-off run of the level
-            out = os.path.join(build, "signoff", stage.partition(":")[2] or level)
+            # signoff:RUN takes the layout of another sign-off run of the level.
+            # Runs are under BUILD/signoff unless the sign-off folder is given.
+            out = os.path.join(signoff or os.path.join(build, "signoff"), stage.partition(":")[2] or level)
             self.netlist = need(os.path.join(out, "layout", "final.v"))
             self.spefs = {c: need(os.path.join(out, "parasitics", f"{c}.spef")) for c in CORNERS}
         elif stage == "routed":
@@ -69,10 +113,15 @@ class Sources:
             self.spefs = {c: need(path) for c in CORNERS}
         return self.spefs[corner]
 
+    def show(self, path):
+        """A path inside the build folder from there, any other as given."""
+        inside = os.path.relpath(path, self.build)
+        return path if inside.startswith(os.pardir + os.sep) else inside
+
     def describe(self):
         parasitics = "placement estimate" if self.stage == "placed" else \
-            ", ".join(sorted({os.path.relpath(s, self.build) for s in self.spefs.values()}))
-        return f"{self.level}: {self.stage}, {os.path.relpath(self.netlist, self.build)}, {parasitics}"
+            ", ".join(sorted({self.show(s) for s in self.spefs.values()}))
+        return f"{self.level}: {self.stage}, {self.show(self.netlist)}, {parasitics}"
 
 
 def run_tool(timer, script, environment, log):
@@ -103,7 +152,11 @@ def session(timer, work, name, top, libs, netlists, spefs, sdc, mode, corner, gr
     }
     run_tool(timer, os.path.join(HERE, "timing.tcl"), environment, out + ".log")
 
-    result = {"summary": {}, "groups": [], "registers": [], "pins": {}, "ports": {}}
+    result = {"summary": {}, "groups": [], "registers": [], "pins": {}, "ports": {}, "periods": {}}
+    with open(out + ".periods") as text:
+        for line in text:
+            clock, period = line.split()
+            result["periods"][clock] = float(period)
     with open(out + ".summary") as text:
         for line in text:
             key, value = line.split()

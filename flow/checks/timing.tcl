@@ -32,6 +32,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 set out $::env(CHECK_OUT)
 
+# Effective period of every clock, by which the checks see the grade that
+# the constraints were read at (DWE_GRADE)
+set periods [open $out.periods w]
+foreach clock [all_clocks] {
+  puts $periods "[get_name $clock] [get_property $clock period]"
+  puts "clock [get_name $clock] period [get_property $clock period]"
+}
+close $periods
+
 # Whole design
 set summary [open $out.summary w]
 foreach {name command} {

@@ -2,8 +2,32 @@
 
 import argparse
 import math
+import re
 import sys
 from pathlib import Path
+
+# Period of clk in func mode at each speed grade (ps), by the level's name:
+# dwe_lane for the release, dwe_lane_1100 for the 1.1 GHz grade. Shift is
+# 10 ns at every grade. A form read at another grade (DWE_GRADE) stops the
+# comparison, since both forms would agree on the wrong constraints.
+GRADE_PERIOD_PS = {"": 1000.0, "1100": 909.0}
+SHIFT_PERIOD_PS = 10000.0
+
+
+def grade_of(level):
+    found = re.search(r"_(\d+)$", level)
+    return found[1] if found else ""
+
+
+def periods(path):
+    """Clock periods that the session read, from its side file."""
+    found = {}
+    side = path.with_name(path.name + ".periods")
+    if side.exists():
+        for line in side.read_text().splitlines():
+            clock, period = line.split()
+            found[clock] = float(period)
+    return found
 
 
 def read(path):
@@ -43,12 +67,25 @@ def main():
     lines = [f"{'level':<12} {'mode':<6} {'corner':<6} {'endpoints':>9} {'setup ps':>9} {'hold ps':>9}  worst setup, hold (source)"]
     failed = []
     largest = 0.0
+    clock_periods = {}
     for source_path in sessions:
         level, mode, corner = source_path.name.split(".")[:3]
         written_path = source_path.with_name(f"{level}.{mode}.{corner}.written.tsv")
         if not written_path.exists():
             failed.append(f"{level} {mode} {corner}: no session with the written form")
             continue
+        grade = grade_of(level)
+        if grade not in GRADE_PERIOD_PS:
+            failed.append(f"{level} {mode} {corner}: no clk period known for grade {grade}")
+            continue
+        want = SHIFT_PERIOD_PS if mode == "shift" else GRADE_PERIOD_PS[grade]
+        for form, path in (("source", source_path), ("written", written_path)):
+            got = periods(path).get("clk")
+            if got is None or abs(got - want) > 0.01:
+                failed.append(f"{level} {mode} {corner}: the {form} form gives clk "
+                              f"{'no period' if got is None else f'a period of {got:g} ps'}, "
+                              f"where {'the release' if not grade else 'grade ' + grade} has {want:g} ps")
+        clock_periods.setdefault((mode, want), set()).add(level)
         source, written = read(source_path), read(written_path)
         if source.keys() != written.keys():
             only = sorted(set(source) ^ set(written))
@@ -67,6 +104,8 @@ def main():
             failed.append(f"{level} {mode} {corner}: slack differs by {max(setup, hold):.3f} ps")
 
     lines.append(f"largest difference {largest:.3f} ps, tolerance {args.tolerance:g} ps")
+    for (mode, period), levels in sorted(clock_periods.items()):
+        lines.append(f"clk period {period:g} ps in {mode}: {', '.join(sorted(levels))}")
     lines += [f"MISMATCH {item}" for item in failed]
     args.report.parent.mkdir(parents=True, exist_ok=True)
     args.report.write_text("\n".join(lines) + "\n")

@@ -12,6 +12,14 @@ from pathlib import Path
 
 # Revision B's top is named after its sign-off configuration
 LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
+# and so are the speed grades' levels, LEVEL_GRADE (signoff/dwe_lane_1100.toml),
+# collected by default (--grade, or --release-only for none)
+GRADES = ("1100",)
+GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+
+
+def levels_of(grades):
+    return list(LEVELS) + [f"{level}_{grade}" for grade in grades for level in GRADE_LEVELS]
 
 # GDS records whose twelve 2-byte words are the creation and access dates
 GDS_DATED = {0x01, 0x05}
@@ -46,7 +54,7 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
-def runs_of(table, chosen, signoff, commit):
+def runs_of(table, chosen, signoff, commit, levels=LEVELS):
     """Run name, commit and verdict of each level's sign-off in this build.
 
     A level's run is the first signoff row of the table recorded at the
@@ -57,7 +65,7 @@ def runs_of(table, chosen, signoff, commit):
     with open(table) as handle:
         rows = [row for row in csv.DictReader(handle) if row["stage"] == "signoff"]
     found = {}
-    for level in LEVELS:
+    for level in levels:
         report = json.loads((signoff / level / "report.json").read_text())
         figures = report["figures"]
         measured = (round(figures["setup_slack_ns"] * 1000, 1), round(figures["hold_slack_ns"] * 1000, 1))
@@ -88,11 +96,19 @@ def main():
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN, where the last one is not the run")
     parser.add_argument("--commit", help="commit that built the layouts, the checkout's by default")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--grade", action="append", help=f"a speed grade in the hand-off; default {', '.join(GRADES)}")
+    parser.add_argument("--release-only", action="store_true", help="release 1.3 alone, no grade")
     args = parser.parse_args()
+    if args.release_only and args.grade:
+        parser.error("--release-only and --grade exclude each other")
+    levels = levels_of([] if args.release_only else args.grade or GRADES)
 
     chosen = dict(item.split("=", 1) for item in args.run)
+    unknown = sorted(set(chosen) - set(levels))
+    if unknown:
+        parser.error(f"--run names {', '.join(unknown)}, which the hand-off does not hold")
     build_commit = args.commit or git("rev-parse", "HEAD")
-    runs = runs_of(args.runs, chosen, args.signoff, build_commit)
+    runs = runs_of(args.runs, chosen, args.signoff, build_commit, levels)
     head = git("rev-parse", "--short", "HEAD")
     # Run records and this manifest change with every build and bear on no
     # constraint
@@ -100,7 +116,7 @@ def main():
         head += "+changes"
 
     rows = []
-    for level in LEVELS:
+    for level in levels:
         folder = args.handoff / level
         files = sorted(folder.iterdir()) if folder.is_dir() else []
         if not files:
@@ -128,7 +144,7 @@ def main():
         "#",
         "# level     run         commit   verdict",
     ]
-    for level in LEVELS:
+    for level in levels:
         run, run_commit, verdict = runs[level]
         lines.append(f"# {level:<9} {run:<11} {run_commit:<8} {verdict}")
     lines.append("#")

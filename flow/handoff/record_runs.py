@@ -9,8 +9,14 @@ import subprocess
 import sys
 from pathlib import Path
 
-# Revision B's top is named after its sign-off configuration
-LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
+# Sign-off configurations whose runs a build records: release 1.3's three
+# levels and revision B's top, then each speed grade's levels
+# (signoff/dwe_lane_1100.toml). Revision B's top and the grades' levels are
+# named after their configurations.
+RELEASE = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
+GRADES = ("1100",)
+GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+LEVELS = RELEASE + tuple(f"{level}_{grade}" for grade in GRADES for level in GRADE_LEVELS)
 
 
 def main():
@@ -19,7 +25,15 @@ def main():
     parser.add_argument("--runs", type=Path, required=True, help="the run table")
     parser.add_argument("--prefix", default="signoff", help="run names: PREFIX-N, N counting on")
     parser.add_argument("--commit", help="commit that built the layouts, the checkout's by default")
+    parser.add_argument("--grade", action="append",
+                        help=f"record this speed grade's runs (default every grade: {', '.join(GRADES)})")
+    parser.add_argument("--release-only", action="store_true",
+                        help="record release 1.3's runs alone, for a build that has no grade runs")
     args = parser.parse_args()
+    if args.release_only and args.grade:
+        parser.error("--release-only and --grade exclude each other")
+    grades = [] if args.release_only else args.grade or GRADES
+    levels = RELEASE + tuple(f"{level}_{grade}" for grade in grades for level in GRADE_LEVELS)
 
     commit = subprocess.run(["git", "rev-parse", "--short", args.commit or "HEAD"], check=True,
                             capture_output=True, text=True).stdout.strip()
@@ -27,14 +41,17 @@ def main():
         reader = csv.DictReader(handle)
         fields = reader.fieldnames
         rows = list(reader)
-    missing = [str(args.signoff / level / "report.json") for level in LEVELS
+    missing = [str(args.signoff / level / "report.json") for level in levels
                if not (args.signoff / level / "report.json").is_file()]
     if missing:
-        raise SystemExit(f"runs: no sign-off report {', '.join(missing)}; nothing recorded")
+        graded = all(Path(path).parent.name not in RELEASE for path in missing)
+        hint = "; a build without the grades' runs records release 1.3 alone with --release-only " \
+            "(make handoff-record-runs HANDOFF_GRADES=)" if graded and grades else ""
+        raise SystemExit(f"runs: no sign-off report {', '.join(missing)}; nothing recorded{hint}")
     numbers = [int(m.group(1)) for row in rows if (m := re.fullmatch(rf"{args.prefix}-(\d+)", row["run"]))]
     number = max(numbers, default=0)
     new = []
-    for level in LEVELS:
+    for level in levels:
         report = json.loads((args.signoff / level / "report.json").read_text())
         figures = report["figures"]
         number += 1

@@ -6,6 +6,15 @@ source [file join [file dirname [info script]] load_level.tcl]
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 
+# Effective period of every clock, by which the comparison sees the grade
+# that the constraints were read at (DWE_GRADE for the source form)
+set handle [open $::env(HANDOFF_OUT).periods w]
+foreach clock [all_clocks] {
+  puts $handle "[get_name $clock] [get_property $clock period]"
+  puts "clock [get_name $clock] period [get_property $clock period]"
+}
+close $handle
+
 # Timed once before the endpoints are listed, which drops the pins that
 # case analysis holds constant
 set worst_setup [sta::worst_slack_cmd max]
