@@ -380,3 +380,63 @@ found.
      - low
      - Reworded.
      - Read again.
+
+1.1 GHz grade
+^^^^^^^^^^^^^
+
+The grade's section of the plan ("1.1 GHz grade") was reviewed against the
+requirements and the grade's limits by working its budgets through both
+levels and both corners. The review also timed release 1.3's signed-off lane
+and peak again with the grade's constraints, and stopped at five faults.
+Rows G1 to G5 keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The peak's noise-floor paths were missing from the table. At
+       909 ps the 26-bit accumulator ``u_noise.total`` reads -5.8 ps and
+       ``in_valid`` into ``u_noise.pair_low`` -1.1 ps on release 1.3's
+       layout. The row named as the insertion loop was the sorted
+       candidates into the list; the loop itself has 22.4 ps.
+     - medium
+     - Both paths are in the table, closed by the grade's synthesis and
+       repair. The rows are relabelled and the loop's figure added.
+     - The grade's peak sign-off (``slack``) and the grade's flat run
+       (``runs/grade_1100_closure.rst``).
+   * - G2
+     - The top's IR-drop rows in ``signoff/pending`` name ``dwe_top`` and
+       ``dwe_top_revb`` only, so the grade's top would read FAIL on the
+       same two items rather than OPEN.
+     - medium
+     - The plan says that the grade's top reaches OPEN at best. Rows for
+       ``dwe_top_1100`` carry the grade's own figures, and ``make
+       check-partition-ir`` runs on the grade's layout.
+     - The grade's top sign-off and ``make checks GRADE=1100``.
+   * - G3
+     - "Over 600 ps to spare" on SRAM reads held for the peak only. The
+       lane's read reaches its record register with 515.1 ps at 909 ps,
+       and 315.4 ps through the bank select.
+     - low
+     - The lane has rows of its own in the table.
+     - The grade's lane sign-off.
+   * - G4
+     - The egress output row carried the ``eg_ready`` input's -35.9 ps.
+       The outputs keep +19.3 ps at the peak's budget and about +54 ps at
+       the top.
+     - low
+     - The row is split, and the outputs need no repair.
+     - The grade's flat run, ``eg_*`` group.
+   * - G5
+     - The constraints and the plan cited ``doc/budgets.rst`` for the
+       grade's budgets, which it did not hold.
+     - low
+     - ``doc/budgets.rst`` has a section for the grade with its sets and
+       the flat figures.
+     - Read again.

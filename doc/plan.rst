@@ -407,3 +407,188 @@ run, which is measured on the top-level workload for that instance, and the
 macros count with their estimated power (2.5 mW for each ``fakeram_256x128``,
 1.2 mW for each ``fakeram7_256x32`` and for the ``fakeram_256x64``). A top
 run in which a partition carries no power fails.
+
+1.1 GHz grade
+-------------
+
+The grade is a full-mask build of every level at a core period of 909 ps
+(1.1 GHz) at SS, 0.63 V, 100 C. Every other target of the specification
+stays as it is: 30 ps setup and 8 ps hold uncertainty, 5% OCV, the port
+budgets at the die edge in ns, scan shift and ``clk_reg`` at 100 MHz, the
+IR-drop shares, the layers, the cell ceilings, throughput, latency and the
+outline. Its sources are revision B's, the frozen RTL with the patches of
+``eco/revb`` as ``make eco-src`` writes them, and its top bench is revision
+B's. No RTL changes for the grade. A path that can't close without one is
+listed in ``signoff/pending`` with its figure and cause after three
+different, well-founded attempts, and the RTL change waits for a later
+revision.
+
+The grade is a flow variant. ``make GRADE=1100`` builds it in
+``build/g1100`` and sets ``DWE_GRADE`` to 1100, which the constraints read
+for the grade's period and budgets, and which each level's flow settings read
+for the grade's own file (``flow/grade_1100.mk``). Without ``GRADE`` the
+constraints give release 1.3's figures, so revisions A and B build exactly
+as before. The grade shares with release 1.3 the floorplan method, which
+sizes every level from its netlists (``doc/floorplan.rst``), the pin and
+macro plans, the power grids, the clock plan with its assumed partition
+latencies (185 ps at the lanes, 225 ps at the peak), the hold margins, the
+tree's skew bound and the spare cells. Its sign-off
+configurations are ``dwe_lane_1100``, ``dwe_peak_1100`` and
+``dwe_top_1100``.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The period loses 91 ps. Release 1.3's figures below (``signoff-45`` to
+``signoff-48`` and the flat run of revision B in the same build) show where
+that lands. A figure at 909 ps is the release figure less 91 ps, before any
+repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 1.3 (ps)
+     - At 909 ps (ps)
+     - Closed by
+   * - West inputs (``ig_*``) to the ingress registers, 400 ps outside
+     - 210.0 flat
+     - 119.0 of the 509 inside the die
+     - nothing needed
+   * - ``eg_ready`` to the peak's egress port register, 500 ps outside
+     - 55.1 flat
+     - -35.9 of the 409 inside the die
+     - the peak's repair, against a budget of 600 ps (below)
+   * - The peak's egress port register to ``eg_*``, 500 ps outside
+     - 144.9 (top), 140.3 (peak at 570 ps)
+     - 53.9 (top), 19.3 (peak at 600 ps)
+     - nothing needed
+   * - Lane record register (after the SRAM read) into the state sums
+     - 97.4 (lane)
+     - 6.4
+     - the grade's synthesis and repair
+   * - Lane adder cone, ``u_sums.cand`` to ``u_magnitude.metric``
+     - 52.8 (lane)
+     - -38.2
+     - the grade's synthesis, and a repair that keeps the cone's SLVT cells
+   * - Peak sorted candidates into the list, ``u_sort.sorted_metric`` to
+       ``u_list``
+     - 91.0 (peak)
+     - 0.0
+     - the grade's synthesis and repair
+   * - Peak insertion loop, ``u_list.entry_metric`` to ``u_list.entry_cell``
+     - 113.4 (peak)
+     - 22.4
+     - nothing needed
+   * - Peak noise floor, the 26-bit accumulator ``u_noise.total`` and
+       ``in_valid`` into ``u_noise.pair_low``
+     - 85.2 and 89.9 (peak)
+     - -5.8 and -1.1
+     - the grade's synthesis and repair
+   * - SRAM read into its register, peak's map
+     - 707.5 (peak)
+     - 616.5
+     - nothing needed
+   * - SRAM read into the lane's record register, direct and through the
+       bank select (``fetch_read``)
+     - 606.1 and 406.4 (lane)
+     - 515.1 and 315.4
+     - nothing needed
+
+An SRAM read takes 218 ps at the typical-only view, 240 ps with the 10% late
+derate, and every macro output is registered in the next stage, so the read
+itself has over 500 ps to spare at the lanes and 600 ps at the peak. The paths that follow the read register
+bind: the 256-bit record fans out into the 16 sums of the state update and
+the magnitude, which is the lane's adder cone above. ``eg_ready`` no longer
+reaches a clock gate's enable: since commit ``61e5b98`` the egress port
+register loads through its own select, so the enable setup that cost 26.4 ps
+at 1.0 GHz is gone, and the path ends at the register's data input through
+the select of its 133 bits.
+
+Hold does not depend on the period. The trees, the hold margins and the
+uncertainty are release 1.3's, so hold at FF is expected near release
+1.3's figures (lane +6.3 ps, top +5.4 ps). Scan shift runs at 10 ns and is
+unaffected. In ``func`` the scan ports take half the period at a partition
+(454 ps) and 40% at the top (363 ps), which release 1.3 met with at least
+155 ps flat.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The first sets split the flat slack at 909 ps evenly between the two sides
+at the worst instance, as the release's rebudget did (``doc/budgets.rst``),
+and round the budget down to 10 ps. At 909 ps a budget left unchanged gives
+the partition's side all 91 ps of the loss. The top's side of each group is
+taken from release 1.3 as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.3 budget (ps)
+     - Flat (ps)
+     - Partition side (ps)
+     - Flat at 909 ps (ps)
+     - Grade budget (ps)
+   * - lane ``cell_*``, ``rst_n`` in
+     - 530
+     - 556.1 (``u_lane3``)
+     - 278.7
+     - 465.1
+     - 480
+   * - lane ``res_*`` out
+     - 600
+     - 352.5 (``u_lane0``)
+     - 166.2
+     - 261.5
+     - 540
+   * - peak ``res_*`` in
+     - 570
+     - 452.1
+     - 200.3
+     - 361.1
+     - 490
+   * - peak ``ctl_*``, ``rst_n`` in
+     - 600
+     - 303.5
+     - 182.2
+     - 212.5
+     - 580
+   * - peak ``sts_*`` out
+     - 580
+     - 345.0
+     - 233.7
+     - 254.0
+     - 590
+   * - peak ``eg_*``, both ways
+     - 570
+     - 55.1
+     - 77.6 (in), 140.3 (out)
+     - -35.9
+     - 600
+
+For example, the lane inputs have 465.1 ps flat at 909 ps, so each side
+should keep 232.6 ps. The lane's side would have 187.7 ps on the old budget,
+so the budget drops by 44.9 ps, to 485.1 ps, and we write 480.
+
+The egress group can't be split, since the specification fixes the top's
+outside share at 500 ps. At release 1.3 the top's side of ``eg_ready`` (its
+port buffer, the wire to the peak pin and the offset between the two levels'
+mean clock arrivals) took 92.5 ps, 22.5 ps more than the 70 ps that the
+budget of 570 ps left it: the flat slack is 55.1 ps where the peak alone
+reads 77.6 ps. The grade's budget of 600 ps gives the top's side what it
+took, and the peak must find the rest. Its side of ``eg_ready`` reads
+77.6 - 91 - 30 = -43.4 ps before repair, and its outputs 19.3 ps.
+
+These sets are rebudgeted at most once, after the grade's first flat run
+with extracted parasitics across both levels. ``doc/budgets.rst`` keeps the
+sets before and after, with the flat slack at every port group of every
+instance (section "1.1 GHz grade").
+
+The top's IR drop stays open in the grade as in release 1.3. Sign-off's
+drop with each partition's current at one row of its pins reads about 4.8%
+and 6.8% against the top's 2%, a fault of the way the command loads the
+partitions, and the grade's power is about 10% higher at the faster clock.
+The grade's top can therefore reach OPEN at best, on its own ``tool:`` rows
+in ``signoff/pending``, with ``make check-partition-ir`` on the grade's
+layout standing in.
