@@ -64,3 +64,16 @@ output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
+# Hand-off views of the grade's routed lane, committed for the grade's top
+# and for the receiving team (doc/handoff.rst)
+[[rebuilt]]
+committed = "handoff/dwe_lane_1100.lef"
+built = "build/g1100/handoff/views/dwe_lane_1100.lef"
+
+[[rebuilt]]
+committed = "handoff/dwe_lane_1100_*.lib"
+built = "build/g1100/handoff/views/dwe_lane_1100_*.lib"
+
+[[rebuilt]]
+committed = "handoff/dwe_lane_1100.*.sdc"
+built = "build/g1100/handoff/views/dwe_lane_1100.*.sdc"
