@@ -884,3 +884,241 @@ the top's own registers, which the top's sign-off uses. ``reg_*`` and
 ``scan_in[24]`` count from ``clk_reg``, whose registers are all the top's,
 and ``eg_ready`` is captured inside the peak, whose port group holds flat,
 so they keep the budget as it is.
+
+1.1 GHz grade
+-------------
+
+The grade runs the same floorplan method, clock plan and assumed latencies
+at a period of 909 ps. Its first sets are derived in the plan ("1.1 GHz
+grade", "Partition budgets") by splitting release 1.3's flat slack, less the
+91 ps of the shorter period, evenly between the two levels. The constraint
+files hold both sets and take the grade's when ``DWE_GRADE`` is 1100.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.3 (ps)
+     - Grade, first set (ps)
+     - Grade, signed off (ps)
+   * - lane ``cell_*``, ``rst_n`` in
+     - 530
+     - 480
+     - 480
+   * - lane ``res_*`` out
+     - 600
+     - 540
+     - 540
+   * - peak ``res_*`` in
+     - 570
+     - 490
+     - 490
+   * - peak ``ctl_*``, ``rst_n`` in
+     - 600
+     - 580
+     - 580
+   * - peak ``sts_*`` out
+     - 580
+     - 590
+     - 590
+   * - peak ``eg_ready`` in, ``eg_*`` out
+     - 570
+     - 600
+     - 600
+
+The grade's first flat run (``make flat-timing GRADE=1100
+CHECK_STAGE=routed``, on the flow's extracted parasitics of the first
+build, ``runs/grade_1100_closure.rst``) passed every group at both corners,
+so the sets were not rebudgeted. Worst slack per port group in ``func``
+mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 618.2
+     - 73.3
+     - 753.7
+     - 20.3
+   * - ``u_lane0``
+     - ``res_*``
+     - 202.5
+     - 63.9
+     - 500.7
+     - 40.5
+   * - ``u_lane1``
+     - ``cell_*``
+     - 462.5
+     - 91.9
+     - 674.6
+     - 29.1
+   * - ``u_lane1``
+     - ``res_*``
+     - 411.0
+     - 65.6
+     - 616.9
+     - 39.5
+   * - ``u_lane2``
+     - ``cell_*``
+     - 572.2
+     - 78.3
+     - 731.3
+     - 22.1
+   * - ``u_lane2``
+     - ``res_*``
+     - 273.8
+     - 69.1
+     - 539.8
+     - 43.0
+   * - ``u_lane3``
+     - ``cell_*``
+     - 338.7
+     - 84.6
+     - 602.1
+     - 28.6
+   * - ``u_lane3``
+     - ``res_*``
+     - 404.9
+     - 68.9
+     - 613.5
+     - 41.2
+   * - ``u_peak``
+     - ``res_*``
+     - 287.1
+     - 134.8
+     - 581.0
+     - 50.4
+   * - ``u_peak``
+     - ``ctl_*``
+     - 193.5
+     - 249.4
+     - 515.3
+     - 150.3
+   * - ``u_peak``
+     - ``sts_*``
+     - 225.0
+     - 422.9
+     - 537.5
+     - 220.3
+   * - ``u_peak``
+     - ``eg_*``
+     - 62.4
+     - 47.8
+     - 198.7
+     - 21.2
+   * - whole design
+     - all
+     - 33.6
+     - 12.6
+     - 198.7
+     - 6.1
+
+The grade's lane was then built again with the one flow change of the
+grade (``runs/grade_1100_closure.rst``), and the release 1.4 build signed off
+all three levels on the same budgets (``signoff-53`` to ``signoff-55``,
+commit ``27ec716``). Flat timing on those sign-off layouts (``make checks
+GRADE=1100`` in the same clone), worst slack per port group in ``func``
+mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 618.4
+     - 68.9
+     - 753.7
+     - 18.9
+   * - ``u_lane0``
+     - ``res_*``
+     - 259.6
+     - 65.8
+     - 532.7
+     - 37.7
+   * - ``u_lane1``
+     - ``cell_*``
+     - 493.4
+     - 80.8
+     - 691.4
+     - 24.8
+   * - ``u_lane1``
+     - ``res_*``
+     - 403.2
+     - 65.5
+     - 615.9
+     - 36.2
+   * - ``u_lane2``
+     - ``cell_*``
+     - 592.4
+     - 69.4
+     - 738.6
+     - 19.2
+   * - ``u_lane2``
+     - ``res_*``
+     - 266.3
+     - 70.8
+     - 539.0
+     - 39.2
+   * - ``u_lane3``
+     - ``cell_*``
+     - 362.3
+     - 80.4
+     - 617.2
+     - 24.8
+   * - ``u_lane3``
+     - ``res_*``
+     - 398.2
+     - 66.0
+     - 613.6
+     - 35.6
+   * - ``u_peak``
+     - ``res_*``
+     - 302.2
+     - 124.0
+     - 580.8
+     - 48.5
+   * - ``u_peak``
+     - ``ctl_*``
+     - 213.0
+     - 235.3
+     - 531.7
+     - 138.6
+   * - ``u_peak``
+     - ``sts_*``
+     - 238.9
+     - 420.2
+     - 538.1
+     - 222.7
+   * - ``u_peak``
+     - ``eg_*``
+     - 68.5
+     - 48.4
+     - 200.5
+     - 19.2
+   * - whole design
+     - all
+     - 43.9
+     - 17.6
+     - 200.5
+     - 6.0
+
+``shift`` mode passes with +290.7 ps of setup and +23.2 ps of hold at SS,
+and +561.2 and +6.0 at FF. Every lane group holds at least 259.6 ps of setup
+and 18.9 ps of hold flat, the peak's groups at least 68.5 and 19.2 ps. The
+partitions' own sides in their sign-off runs are +225.2 ps at the lanes'
+``cell_*`` and +149.1 ps at their ``res_*``, and the peak's +220.7
+(``res_*``), +120.9 (``ctl_*``), +89.1 (``sts_*``), +42.1 (``eg_ready``) and
++76.1 ps (``eg_*`` out).

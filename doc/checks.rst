@@ -27,6 +27,15 @@ extracted parasitics, so the timer estimates them from the placement, and its
 clock tree is not built yet: placed figures only show that a script runs.
 Everything is written under ``build/checks``.
 
+``make checks GRADE=1100`` runs the same checks on the 1.1 GHz grade. They
+read the grade's sign-off runs (``build/signoff/LEVEL_1100``) or its flow
+results in ``build/g1100/flow``, write under ``build/g1100/checks``, and give
+the top's IR check the grade's partition runs. Make exports ``DWE_GRADE``,
+so every timer session reads the constraints at the grade's period, and each
+session's clock period is checked against its grade (909 ps, or 1,000 ps for
+the release, and 10 ns in ``shift``): constraints read at the wrong grade
+stop the check.
+
 The clock and flat sessions run in OpenSTA, which times as sign-off does.
 The layout tool's own timer is about six times faster (40 s for the whole
 set against 8 minutes) and serves for a first look

@@ -408,8 +408,9 @@ Rows G1 to G5 keep them.
      - medium
      - Both paths are in the table, closed by the grade's synthesis and
        repair. The rows are relabelled and the loop's figure added.
-     - The grade's peak sign-off (``slack``) and the grade's flat run
-       (``runs/grade_1100_closure.rst``).
+     - The grade's peak sign-off, ``slack`` passing with +42.1 ps
+       (``signoff-54``), and flat timing on the grade's sign-off layouts
+       (``make checks GRADE=1100``, ``runs/release_1.4.rst``).
    * - G2
      - The top's IR-drop rows in ``signoff/pending`` name ``dwe_top`` and
        ``dwe_top_revb`` only, so the grade's top would read FAIL on the
@@ -418,21 +419,23 @@ Rows G1 to G5 keep them.
      - The plan says that the grade's top reaches OPEN at best. Rows for
        ``dwe_top_1100`` carry the grade's own figures, and ``make
        check-partition-ir`` runs on the grade's layout.
-     - The grade's top sign-off and ``make checks GRADE=1100``.
+     - ``signoff-55``, OPEN on these two rows alone (5.12% and 7.24%), and
+       ``make check-partition-ir`` on the grade (1.64% at worst).
    * - G3
      - "Over 600 ps to spare" on SRAM reads held for the peak only. The
        lane's read reaches its record register with 515.1 ps at 909 ps,
        and 315.4 ps through the bank select.
      - low
      - The lane has rows of its own in the table.
-     - The grade's lane sign-off.
+     - The grade's lane sign-off (``signoff-53``, ``slack`` passing).
    * - G4
      - The egress output row carried the ``eg_ready`` input's -35.9 ps.
        The outputs keep +19.3 ps at the peak's budget and about +54 ps at
        the top.
      - low
      - The row is split, and the outputs need no repair.
-     - The grade's flat run, ``eg_*`` group.
+     - The grade's flat run, ``eg_*`` group: +68.5 ps setup at SS on the
+       sign-off layouts.
    * - G5
      - The constraints and the plan cited ``doc/budgets.rst`` for the
        grade's budgets, which it did not hold.
