@@ -105,3 +105,28 @@ release-10,d2dd86f,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
 release-11,d2dd86f,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
 release-12,d2dd86f,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
 release-13,d2dd86f,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+g1100-01,1efb9a8,dwe_lane,3_place,59.6,0.0,7.7,2,,,53.0
+g1100-02,1efb9a8,dwe_peak,3_place,38.3,0.0,7.2,0,,,55.0
+g1100-03,1efb9a8,dwe_top,3_place,70.1,0.0,-15.9,2,,,85.0
+g1100-04,1efb9a8,dwe_lane,signoff,88.4,0.0,6.9,,0,2036.0,
+g1100-05,1efb9a8,dwe_peak,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+g1100-06,1efb9a8,dwe_lane,6_final,53.7,0.0,,,,,
+g1100-07,1efb9a8,dwe_lane,6_final,41.4,0.0,,,,,
+g1100-08,1efb9a8,dwe_lane,6_final,30.7,0.0,,,,,
+g1100-09,1efb9a8,dwe_lane,6_final,57.1,0.0,,11,0,,
+g1100-10,1efb9a8,dwe_lane,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+g1100-11,1efb9a8,dwe_top,signoff,73.5,0.0,6.0,,0,1025.6,84.9
+signoff-49,27ec716,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-50,27ec716,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-51,27ec716,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-52,27ec716,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+signoff-53,27ec716,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+signoff-54,27ec716,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+signoff-55,27ec716,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+release-14,27ec716,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-15,27ec716,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-16,27ec716,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-17,27ec716,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+release-18,27ec716,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+release-19,27ec716,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+release-20,27ec716,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0

@@ -12,6 +12,19 @@ dwe_lane,setup_slack_ns,0.052788
 dwe_lane,synth_cells,11564
 dwe_lane,timed_endpoints,11240
 dwe_lane,wire_length_um,114404
+dwe_lane_1100,bench_cycles,8192
+dwe_lane_1100,cell_area_um2,2036.26
+dwe_lane_1100,core_area_um2,14416.7
+dwe_lane_1100,die_area_um2,14990.6
+dwe_lane_1100,excepted_endpoints,0
+dwe_lane_1100,exceptions,1
+dwe_lane_1100,hold_slack_ns,0.006012
+dwe_lane_1100,period_ns,0.909
+dwe_lane_1100,power_mw,33.3663
+dwe_lane_1100,setup_slack_ns,0.068215
+dwe_lane_1100,synth_cells,11677
+dwe_lane_1100,timed_endpoints,11240
+dwe_lane_1100,wire_length_um,115352
 dwe_peak,bench_latency_cycles,15
 dwe_peak,bench_tail_cycles,11
 dwe_peak,bench_update_rate,4
@@ -27,6 +40,21 @@ dwe_peak,setup_slack_ns,0.077612
 dwe_peak,synth_cells,13191
 dwe_peak,timed_endpoints,12768
 dwe_peak,wire_length_um,165770
+dwe_peak_1100,bench_latency_cycles,15
+dwe_peak_1100,bench_tail_cycles,11
+dwe_peak_1100,bench_update_rate,4
+dwe_peak_1100,cell_area_um2,2506.21
+dwe_peak_1100,core_area_um2,7155.16
+dwe_peak_1100,die_area_um2,7824.21
+dwe_peak_1100,excepted_endpoints,0
+dwe_peak_1100,exceptions,1
+dwe_peak_1100,hold_slack_ns,0.004481
+dwe_peak_1100,period_ns,0.909
+dwe_peak_1100,power_mw,20.0449
+dwe_peak_1100,setup_slack_ns,0.042064
+dwe_peak_1100,synth_cells,13215
+dwe_peak_1100,timed_endpoints,12768
+dwe_peak_1100,wire_length_um,150073
 dwe_top,bench_latency_cycles,15
 dwe_top,bench_tail_cycles,11
 dwe_top,bench_update_rate,4
@@ -43,6 +71,22 @@ dwe_top,setup_slack_ns,0.072344
 dwe_top,synth_cells,4213
 dwe_top,timed_endpoints,6434
 dwe_top,wire_length_um,99670.3
+dwe_top_1100,bench_latency_cycles,15
+dwe_top_1100,bench_tail_cycles,11
+dwe_top_1100,bench_update_rate,4
+dwe_top_1100,cell_area_um2,1025.63
+dwe_top_1100,core_area_um2,81953.6
+dwe_top_1100,die_area_um2,84525.8
+dwe_top_1100,excepted_endpoints,308
+dwe_top_1100,exceptions,9
+dwe_top_1100,hold_slack_ns,0.006046
+dwe_top_1100,max_delays_ns,0.909
+dwe_top_1100,period_ns,0.909
+dwe_top_1100,power_mw,161
+dwe_top_1100,setup_slack_ns,0.073468
+dwe_top_1100,synth_cells,4239
+dwe_top_1100,timed_endpoints,6438
+dwe_top_1100,wire_length_um,103766
 dwe_top_revb,bench_latency_cycles,15
 dwe_top_revb,bench_tail_cycles,11
 dwe_top_revb,bench_update_rate,4
