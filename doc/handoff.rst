@@ -30,7 +30,9 @@ match the same way). In the release clone it ran for about 5 minutes on 8
 threads and stopped at the comparison below.
 
 Revision B's top is collected in the same way, as a fourth level named
-``dwe_top_revb`` (see "Revision B" below).
+``dwe_top_revb`` (see "Revision B" below), and the 1.1 GHz grade's three
+levels as ``dwe_lane_1100``, ``dwe_peak_1100`` and ``dwe_top_1100`` (see
+"1.1 GHz grade"). ``HANDOFF_GRADES=`` leaves the grade out.
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +243,82 @@ revisions: ``handoff/manifest.txt`` lists 64 files and names ``signoff-45``
 to ``signoff-48``, and the written forms of every level timed as the source
 forms to 0.000 ps (``dwe_top_revb`` func SS: 3,243 endpoints, worst setup
 72.238 ps, as sign-off's).
+
+1.1 GHz grade
+-------------
+
+The grade is a second full-mask build of every level, at a core period of
+909 ps, from revision B's sources (``doc/plan.rst``, "1.1 GHz grade"). Its
+levels are handed off beside release 1.3's under the names of their
+sign-off configurations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Level
+   * - ``build/handoff/dwe_lane_1100/`` and the views committed as
+       ``handoff/dwe_lane_1100*``
+     - the grade's lane
+   * - ``build/handoff/dwe_peak_1100/`` and ``handoff/dwe_peak_1100*``
+     - the grade's peak
+   * - ``build/handoff/dwe_top_1100/``
+     - the grade's top, with the grade's lane and peak in its GDS
+
+Each folder holds the same kinds of file as the release's level of the same
+design: routed database, DEF, GDS, netlist and the SPEF of each corner, and
+for a partition its LEF, its Liberty at the three corners and the written
+constraints of each mode and corner. The layouts come from the grade's own
+build folder (``build/g1100``, ``make GRADE=1100``) and the parasitics from
+the grade's sign-off runs in ``build/signoff/LEVEL_1100``. Inside the files
+the designs keep their names (``dwe_lane``, ``dwe_peak``, ``dwe_top``), so
+a grade's level and the release's can't share one library without a
+rename.
+
+The grade's constraints are the release's files, read with ``DWE_GRADE`` set
+to 1100, which gives the 909 ps period and the grade's partition budgets
+(``doc/budgets.rst``, "1.1 GHz grade"). Read without it they give release
+1.3's constraints, so every tool that reads ``dwe_LEVEL.sdc`` for the grade
+must set that variable. The written forms have it resolved, and their
+header names the grade's DEF. The hand-off compares each written form with
+the source form read at the grade, and stops if either gives another clock
+period than 909 ps in ``func`` or 10 ns in ``shift``.
+
+Integration sees these differences from revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B (1.0 GHz)
+     - Grade (1.1 GHz)
+   * - ``clk`` in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - Die
+     - 356.4 x 236.6 um
+     - 357.264 x 236.592 um
+   * - Lane and peak budgets
+     - ``doc/budgets.rst``
+     - ``doc/budgets.rst``, "1.1 GHz grade"
+   * - Register map and ``ID``
+     - revision B's
+     - the same, from the same RTL
+   * - Scan chains
+     - 25 at the top and 4 in each partition, chain 21 of the top with 288
+       flops
+     - the same ports and counts, stitched again by placement, so the
+       order and length of each chain differ (the top's five chains of its
+       own registers hold 286, 287, 287, 287 and 122 flops)
+
+In the release 1.4 build (``27ec716``), ``make handoff`` collected 114
+files, the 64 of release 1.3 and 50 of the grade, and the manifest names
+``signoff-49`` to ``signoff-55``. Every written form, the grade's included,
+timed as its source form to 0.000 ps in both modes at SS, TT and FF (3 ps
+allowed). The grade's top reads 3,243 endpoints in ``func`` at SS with a
+worst setup of 73.468 ps, as its sign-off does. The grade's committed views
+(``handoff/dwe_lane_1100*``, ``handoff/dwe_peak_1100*``) passed sign-off's
+``rebuilt`` check in the grade's runs (10 of 10 items each).
 
 Lane
 ----

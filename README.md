@@ -6,97 +6,104 @@ code-Doppler cells, combines them coherently over up to 256 navigation
 symbols while it wipes off the network-aided data bits and searches the
 unknown ones (eight bit hypotheses per cell), and hands the metric map, a
 sorted top-32 candidate list and a noise-floor estimate to the location hub.
-It is built in ASAP7 at 1.0 GHz as a two-level hierarchy: the top
-`dwe_top`, four instances of the hardened lane `dwe_lane` and the hardened
-peak partition `dwe_peak`, with 21 SRAM macros.
+It is built in ASAP7 at 1.0 GHz, and in a speed grade at 1.1 GHz, as a
+two-level hierarchy: the top `dwe_top`, four instances of the hardened lane
+`dwe_lane` and the hardened peak partition `dwe_peak`, with 21 SRAM macros.
 
-**Release 1.3** is built from commit `d2dd86f` (`doc/release.rst`). It holds
-two revisions of the top. Revision A is the release 1.2 layout, rebuilt byte
-for byte. Revision B is a metal-only change of it, made with the top's spare
-cells, that reads `ID` as 0x44574532 and adds `ERRORS.wrapped`, set when a
-`COUNT` field wraps (`doc/interface.rst`, "Revisions"; `runs/eco_revb.rst`).
-Only the top's metal masks differ between them. Sign-off, from a fresh clone
-with `make signoff` on the flow's 8 threads:
+**Release 1.4** is built from commit `27ec716` (`doc/release.rst`). It holds
+release 1.3's two revisions of the top, rebuilt byte for byte, and a 1.1 GHz
+speed grade of revision B. Revision A is the release 1.2 layout. Revision B
+is a metal-only change of it, made with the top's spare cells, that reads
+`ID` as 0x44574532 and adds `ERRORS.wrapped`, set when a `COUNT` field wraps
+(`doc/interface.rst`, "Revisions"; `runs/eco_revb.rst`). The grade is a
+full-mask build of every level from revision B's sources at a core period of
+909 ps, with every other target of the specification unchanged
+(`doc/plan.rst`, "1.1 GHz grade"; `runs/grade_1100_closure.rst`). Sign-off,
+from a fresh clone with `make signoff`:
 
-| Configuration | Sign-off (`signoff-45` to `-48`) | `--release` (`release-10` to `-13`) |
+| Configuration | Sign-off (`signoff-49` to `-55`) | `--release` (`release-14` to `-20`) |
 |---|---|---|
 | `dwe_lane` | SIGNOFF PASS | SIGNOFF PASS |
 | `dwe_peak` | SIGNOFF PASS | SIGNOFF PASS |
 | `dwe_top` (revision A) | SIGNOFF OPEN on `ir` alone (two `tool:` rows) | SIGNOFF FAIL on `ir` alone, since a release allows no open item |
 | `dwe_top_revb` (revision B) | SIGNOFF OPEN on `ir` alone (two `tool:` rows) | SIGNOFF FAIL on `ir` alone |
+| `dwe_lane_1100` (grade) | SIGNOFF PASS | SIGNOFF PASS |
+| `dwe_peak_1100` (grade) | SIGNOFF PASS | SIGNOFF PASS |
+| `dwe_top_1100` (grade) | SIGNOFF OPEN on `ir` alone (two `tool:` rows) | SIGNOFF FAIL on `ir` alone |
 
-**The top, in either revision, and with it the chip, is not signed off.**
-Only SIGNOFF PASS counts, and both tops' sign-off ends OPEN: the IR-drop
-check reads 4.80% (VDD) and 6.84% (VSS) at `u_peak` against the 2% limit.
+**No top is signed off, in either revision or in the grade, and so the chip
+is not signed off.** Only SIGNOFF PASS counts, and every top's sign-off ends
+OPEN: the IR-drop check reads 4.80% (VDD) and 6.84% (VSS) at `u_peak` on
+revisions A and B, and 5.12% and 7.24% on the grade, against the 2% limit.
 The check draws each partition's whole current from one row of that
 partition's M5 supply pins. The project's own check, which spreads the same
-current over all of the pins, reads at most 1.64%, but it only stands in:
-the rows stay open in `signoff/pending` with a `tool:` reason until
-sign-off itself passes them. The lane and the peak are signed off.
+current over all of the pins, reads at most 1.64% on every top, but it only
+stands in: the rows stay open in `signoff/pending` with a `tool:` reason
+until sign-off itself passes them. The lanes and the peaks of both clock
+rates are signed off.
 
 ![routed top](doc/images/dwe_top_route.png)
 
 ## Targets and results
 
-The figures come from the release 1.3 build: a fresh clone of `d2dd86f`,
+The figures come from the release 1.4 build: a fresh clone of `27ec716`,
 built and signed off with `make signoff SIGNOFF_FLAGS=--record` as runs
-`signoff-45` (lane), `signoff-46` (peak), `signoff-47` (top, revision A) and
-`signoff-48` (top, revision B), with the project's checks on the same
-layouts (`make checks` and `make checks-revb`; `runs/release_1.3.rst`,
-excerpts in `runs/excerpts`). Revision A's three routed DEFs are those of
-release 1.2 byte for byte, so its figures are release 1.2's. Later commits
-change hand-off scripts, documents and run records, which `make signoff`
-does not read. Timing through the SRAMs rests on their typical-only views,
-derated by 10%, so every slack is an estimate.
+`signoff-49` to `signoff-55`, with the project's checks on the same layouts
+(`make checks`, `make checks-revb` and `make checks GRADE=1100`;
+`runs/release_1.4.rst`, excerpts in `runs/excerpts`). Revisions A and B are
+release 1.3's layouts byte for byte, and sign off with release 1.3's
+figures. Later commits add run records, documents and the hand-off
+manifest, which `make signoff` does not read. Timing through the SRAMs rests on their typical-only views, derated
+by 10%, so every slack is an estimate.
 
-| Target | Required | Revision A (and partitions) | Revision B | Status |
-|---|---|---|---|---|
-| Sign-off, `dwe_lane` | SIGNOFF PASS | PASS | same partitions | closed |
-| Sign-off, `dwe_peak` | SIGNOFF PASS | PASS | same partitions | closed |
-| Sign-off, top | SIGNOFF PASS | OPEN on `ir` alone; `levels` passes | OPEN on `ir` alone; `levels` passes | open, `tool:` rows |
-| Metal-only change | no cell added, removed, moved or resized; M8 and M9 unchanged; ports, pins and outline kept | | `frozen` passes all 11 items: 0 cells added, removed, resized or moved, 37 nets rerouted on M1 to M7, the clock tree's one new sink allowed | met |
-| Function of revision B | `equiv` with its own synthesis, `rtl` with its RTL, the new behaviour tested | | `equiv` and `rtl` pass; sign-off's bench passes with the short `revb` run, and `make eco-wrap-test` counts both fields through their wrap (`eco/revb/tests.rst`) | met |
-| Core clock at SS, func, setup | 1.0 GHz, 30 ps uncertainty, 5% OCV; revision B at least +30 ps | lane +52.8 ps, peak +77.6 ps, top +72.3 ps | top +72.2 ps | met |
-| Hold, worst corner (FF) | 8 ps uncertainty | lane +6.3 ps, peak +6.0 ps, top +5.2 ps | top +5.4 ps | met |
-| Register clock and scan shift | 100 MHz | shift setup at least +287 ps at every level | as revision A | met |
-| Throughput | 4 updates per cycle | 4.000 (`FIGURE update_rate`, workload) | 4.000 | met |
-| Latency, west port to east port | at most 17 cycles | 15 (`FIGURE latency_cycles`) | 15 | met |
-| Hold buffers | at most 9,000 over the chip | 3,351: lane 525, peak 332, top 919 (`make hold-classes`) | no cell added | met |
-| Power at TT, workload activity | lower than release 1.1 (156.51 mW) | chip 150.28 mW, lane 31.14 mW, peak 18.81 mW | chip 150.28 mW | met |
-| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.38%, peak 0.37%; top 4.80% VDD and 6.84% VSS as sign-off reads it (1.6d); 1.64% with each partition's current spread over its pins, 1.54% with a partition's own drop added (`make check-partition-ir`) | 4.80% and 6.84% as sign-off reads it; 1.64% and 1.54% by `make checks-revb`, as revision A | open, `tool:` rows |
-| Outline | about 1.5 : 1, at most 85,000 um2 | 356.4 x 236.6 um, 1.51, 84,321 um2 | unchanged | met |
-| Partition start utilization | 52% | lane 51.9%, peak 51.7% | unchanged | met |
-| Plain top channels | at most 12 um | widest 11.95 um (spine) | unchanged | met |
-| SLVT share | at most 28% of cells | 7.4% over the chip (lane 10.3%, peak 0.3%, top 2.1%) | unchanged | met |
-| Routing layers | partitions M1-M5, top M1-M7, power M8-M9 | as required, no router violation, DRC and LVS clean | as required; DRC and LVS clean | met |
-| Peak routing margin | no global-route overflow at 8 threads and one other count | none at 8 and 4 threads (`runs/release_1.2.rst`) | partitions unchanged | met |
-| Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan`) | every chain shifts; chain 21 has 288 flops with the new one (`make checks-revb`) | met |
-| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted once | passes in both modes at SS and FF: lane groups at least +352.5 ps setup and +18.3 ps hold, peak groups +52.8 and +13.0 ps, whole design +52.8 and +5.2 ps (`doc/budgets.rst`) | passes in both modes at SS and FF: lane groups at least +352.5 ps setup and +18.3 ps hold, peak groups +55.1 and +13.0 ps, whole design +52.8 and +5.4 ps (`make checks-revb`) | met |
-| Partition clock pins | the assumed 185 ps (lanes) and 225 ps (peak) within 30 ps | SS: lanes 186.5 to 195.4 ps, peak 235.6 ps; FF: 105.7 to 111.9 ps and 139.3 ps (`make check-clocks`) | the same | met at SS, open at FF |
-| Hand-off constraints | written form times as the source form | equal to 0.000 ps (3 ps allowed) at every level, mode and corner (`make handoff`) | the same, with its own written files | met |
-| Spare cells | about 1% of each level | lane 147, peak 161, top 98 cells | top: 15 used, 69 left unused (`runs/spares.rst`) | met |
-| Size | about 116,000 placed cells, 21 SRAMs | 76,031 placed cells (4 x 13,232 + 15,457 + 7,646), 847 of them spares, 21 SRAMs | unchanged | estimate not reached |
+| Target | Required | Revision A (and partitions) | Revision B | 1.1 GHz grade | Status |
+|---|---|---|---|---|---|
+| Sign-off, lane | SIGNOFF PASS | PASS | same partitions | PASS | closed |
+| Sign-off, peak | SIGNOFF PASS | PASS | same partitions | PASS | closed |
+| Sign-off, top | SIGNOFF PASS | OPEN on `ir` alone; `levels` passes | OPEN on `ir` alone; `levels` passes | OPEN on `ir` alone; `levels` passes | open, `tool:` rows |
+| Metal-only change (revision B) | no cell added, removed, moved or resized; M8 and M9 unchanged; ports, pins and outline kept | | `frozen` passes all 11 items: 0 cells added, removed, resized or moved, 37 nets rerouted on M1 to M7, the clock tree's one new sink allowed | a full-mask build, not a change of revision B's layout | met |
+| Function | `equiv` with the level's synthesis, `rtl` with its RTL, the bench | pass | `equiv` and `rtl` pass; sign-off's bench passes with the short `revb` run, and `make eco-wrap-test` counts both fields through their wrap (`eco/revb/tests.rst`) | revision B's RTL and bench: `equiv`, `rtl`, bench, coverage and mutants pass at every level | met |
+| Core clock at SS, func, setup | 30 ps uncertainty, 5% OCV; 1.0 GHz (revision B at least +30 ps), the grade 1.1 GHz | lane +52.8 ps, peak +77.6 ps, top +72.3 ps | top +72.2 ps | at 909 ps: lane +68.2 ps, peak +42.1 ps, top +73.5 ps | met |
+| Hold, worst corner (FF) | 8 ps uncertainty | lane +6.3 ps, peak +6.0 ps, top +5.2 ps | top +5.4 ps | lane +6.0 ps, peak +4.5 ps, top +6.0 ps | met |
+| Register clock and scan shift | 100 MHz | shift setup at least +287 ps at every level | as revision A | shift setup at least +282 ps at every level | met |
+| Throughput | 4 updates per cycle | 4.000 (`FIGURE update_rate`, workload) | 4.000 | 4.000 | met |
+| Latency, west port to east port | at most 17 cycles | 15 (`FIGURE latency_cycles`) | 15 | 15 | met |
+| Hold buffers | at most 9,000 over the chip | 3,351: lane 525, peak 332, top 919 (`make hold-classes`) | no cell added | 2,789: lane 464, peak 275, top 658 (`make hold-classes GRADE=1100`) | met |
+| Power at TT, workload activity | release 1.3: lower than release 1.1 (156.51 mW); the grade: energy a cycle at most 5% above release 1.3's 150.28 pJ | chip 150.28 mW, lane 31.14 mW, peak 18.81 mW | chip 150.28 mW | chip 161.0 mW at 1.1 GHz, 146.4 pJ a cycle (2.6% below); lane 33.37 mW, peak 20.05 mW | met |
+| Static IR drop | 3% per rail: 1% per partition, 2% top | lane 0.38%, peak 0.37%; top 4.80% VDD and 6.84% VSS as sign-off reads it (1.6d); 1.64% with each partition's current spread over its pins, 1.54% with a partition's own drop added (`make check-partition-ir`) | 4.80% and 6.84% as sign-off reads it; 1.64% and 1.54% by `make checks-revb`, as revision A | top 5.12% VDD and 7.24% VSS as sign-off reads it; 1.64% spread over the pins, 1.63% with a partition's own drop added | open, `tool:` rows |
+| Outline | about 1.5 : 1, at most 85,000 um2 | 356.4 x 236.6 um, 1.51, 84,321 um2 | unchanged | 357.3 x 236.6 um, 1.51, 84,526 um2 | met |
+| Partition start utilization | 52% | lane 51.9%, peak 51.7% | unchanged | lane 51.9%, peak 51.8% | met |
+| Plain top channels | at most 12 um | widest 11.95 um (spine) | unchanged | widest 11.95 um (spine) | met |
+| SLVT share | at most 28% of cells | 7.4% over the chip (lane 10.3%, peak 0.3%, top 2.1%) | unchanged | 8.4% over the chip (lane 10.1%, peak 4.9%, top 3.5%) | met |
+| Routing layers | partitions M1-M5, top M1-M7, power M8-M9 | as required, no router violation, DRC and LVS clean | as required; DRC and LVS clean | as required, DRC and LVS clean | met |
+| Peak routing margin | no global-route overflow at 8 threads and one other count | none at 8 and 4 threads (`runs/release_1.2.rst`) | partitions unchanged | none at 8 threads (release) and 4 (the working build, the same DEF) | met |
+| Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan`) | every chain shifts; chain 21 has 288 flops with the new one (`make checks-revb`) | every chain shifts (`make checks GRADE=1100`) | met |
+| Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted at most once | passes in both modes at SS and FF: lane groups at least +352.5 ps setup and +18.3 ps hold, peak groups +52.8 and +13.0 ps, whole design +52.8 and +5.2 ps (`doc/budgets.rst`) | passes in both modes at SS and FF: lane groups at least +352.5 ps setup and +18.3 ps hold, peak groups +55.1 and +13.0 ps, whole design +52.8 and +5.4 ps (`make checks-revb`) | passes in both modes at SS and FF with the grade's first sets, not rebudgeted: lane groups at least +259.6 ps setup and +18.9 ps hold, peak groups +68.5 and +19.2 ps, whole design +43.9 and +6.0 ps | met |
+| Partition clock pins | the assumed 185 ps (lanes) and 225 ps (peak) within 30 ps | SS: lanes 186.5 to 195.4 ps, peak 235.6 ps; FF: 105.7 to 111.9 ps and 139.3 ps (`make check-clocks`) | the same | SS: lanes 179.6 to 189.3 ps, peak 229.5 ps; FF: 101.6 to 109.9 ps and 134.7 ps | met at SS, open at FF |
+| Hand-off constraints | written form times as the source form | equal to 0.000 ps (3 ps allowed) at every level, mode and corner (`make handoff`) | the same, with its own written files | equal to 0.000 ps at every level, mode and corner; 114 files in the manifest with release 1.3's | met |
+| Spare cells | about 1% of each level | lane 147, peak 161, top 98 cells | top: 15 used, 69 left unused (`runs/spares.rst`) | lane 147, peak 161, top 98 cells, the top's in groups for a later metal change | met |
+| Size | about 116,000 placed cells, 21 SRAMs | 76,031 placed cells (4 x 13,232 + 15,457 + 7,646), 847 of them spares, 21 SRAMs | unchanged | 75,431 placed cells (4 x 13,159 + 15,221 + 7,574), 21 SRAMs | estimate not reached |
 
 The lane is built with `STATES` = 8, the largest legal value, and still
-synthesizes to 11,568 cells against a planned 21,000, so the chip is
-smaller than the plan's estimate (`doc/plan.rst`, "Sizing";
-`runs/release_1.2.rst` splits every level's cells by origin). With 14,763
-fewer hold buffers than release 1.1 it is smaller still. The design is
+synthesizes to 11,568 cells (11,681 at 909 ps) against a planned 21,000, so
+the chip is smaller than the plan's estimate (`doc/plan.rst`, "Sizing";
+`runs/release_1.2.rst` splits every level's cells by origin). The design is
 neither padded nor cut to reach a size.
 
 Every open item stands in `signoff/pending` with its figure. The tops' IR
-drop is listed with a `tool:` reason, as above, for each revision. The
-partition clock pins meet the assumed latency at SS; at FF the same tree is
-80 to 96 ps faster, which one latency figure can't follow. Release 1.2
-(`c369016`, `runs/release_1.2.rst`) met every target but the same rows;
-release 1.3 rebuilds it as revision A and adds revision B. The lane's setup
-fell from +82.5 ps in release 1.1 to +52.8 ps in release 1.2 because the
-repair after the tree left an adder cone on LVT cells; putting them back to
-SLVT would change base layers and is left for a later full-mask release
-(`runs/lane_setup_trace.rst`). The RTL was frozen at commit `d030192` and
-changed twice since, at `61e5b98` and `d626507` (`doc/plan.rst`, "RTL
-freeze"). Revision A's RTL and testbench are unchanged; revision B's are
-theirs with the patches of `eco/revb` applied.
+drop is listed with a `tool:` reason, as above, for each revision and for
+the grade. The partition clock pins meet the assumed latency at SS; at FF
+the same tree is 75 to 90 ps faster, which one latency figure can't follow.
+The grade's lane keeps the SLVT cells of its adder cone through the repair
+after the tree, since that repair may only size cells up there
+(`runs/grade_1100_closure.rst`); release 1.3's lane stays as built, where the
+same cone lost them (`runs/lane_setup_trace.rst`). The RTL was frozen at
+commit `d030192` and changed twice since, at `61e5b98` and `d626507`
+(`doc/plan.rst`, "RTL freeze"). Revision A's RTL and testbench are
+unchanged; revision B's, and with them the grade's, are theirs with the
+patches of `eco/revb` applied.
+
+![routed top of the 1.1 GHz grade](doc/images/dwe_top_1100_route.png)
 
 ## Using the repository
 
@@ -108,14 +115,16 @@ theirs with the patches of `eco/revb` applied.
 | `make equiv-LEVEL` | equivalence of the synthesized netlist with the RTL |
 | `make sim-verilator`, `make sim-fourstate` | the top-level testbench in two simulators |
 | `make model-test` | unit tests of the reference model |
-| `make signoff` | every level from a clean checkout to GDS and revision B's top, then the full sign-off of all four configurations and the project's checks (`SIGNOFF_FLAGS=--record` renews the recorded figures) |
+| `make signoff` | every level from a clean checkout to GDS, revision B's top and the 1.1 GHz grade, then the full sign-off of all seven configurations and the project's checks on each top (`SIGNOFF_FLAGS=--record` renews the recorded figures); release 1.3 and the grade run side by side |
+| `make GRADE=1100 TARGET` | any flow or check target for the 1.1 GHz grade, in `build/g1100` (`doc/plan.rst`, "1.1 GHz grade") |
+| `make cone-vt` | SLVT cells of the lane's adder cone at each saved stage |
 | `make checks`, `make cell-breakdown` | the project's own checks on the signed-off layouts (`doc/checks.rst`) |
 | `make hold-classes` | every level's hold buffers by the path each repairs, on the routed databases (`runs/hold_recovery.rst`) |
 | `make proofs`, `make lane-diff` | the proofs and the differential run behind the mutant survivors (`tb/README.rst`) |
 | `make eco-dwe_top` | revision B: the patched sources, their synthesis, and the metal-only change of the routed revision A top (`eco/revb/plan.rst`) |
 | `make eco-wrap-test` | the long revision B run on its RTL, both `COUNT` fields through their wrap |
 | `make checks-revb` | the project's checks on revision B's layout |
-| `make handoff` | after `make signoff` and `make handoff-record-runs`: the hand-off views of both revisions, written constraints and manifest (`doc/handoff.rst`) |
+| `make handoff` | after `make signoff` and `make handoff-record-runs`: the hand-off views of both revisions and the grade, written constraints and manifest (`doc/handoff.rst`) |
 
 `build/` may be a link to a cache folder. The project needs the machine's
 OpenROAD flow scripts (`$FLOW_HOME`), Verilator, KLayout, Python 3 with
@@ -132,7 +141,7 @@ equivalence tools are named only in `tools/` (see `tools/README.rst`).
 | `doc/floorplan.rst` | floorplan derived from the netlists |
 | `doc/budgets.rst` | partition port budgets and the rebudget record |
 | `doc/handoff.rst` | hand-off contents and integration notes |
-| `doc/release.rst` | release 1.3: what is closed and what is open |
+| `doc/release.rst` | release 1.4: what is closed and what is open |
 | `doc/design_review.rst` | review findings and the tests that cover them |
 | `eco/revb/` | revision B: patches, plan of the metal-only change, its tests |
 | `tb/README.rst` | testbench runs and the data generator |
