@@ -592,3 +592,151 @@ partitions, and the grade's power is about 10% higher at the faster clock.
 The grade's top can therefore reach OPEN at best, on its own ``tool:`` rows
 in ``signoff/pending``, with ``make check-partition-ir`` on the grade's
 layout standing in.
+
+Derivative M256
+---------------
+
+The derivative M256 is a full-mask build of revision B's function at
+1.0 GHz in which each lane's two record banks sit on one
+``fakeram7_256x256`` macro each, in place of two ``fakeram_256x128``. The
+chip then has 13 macros: two in each lane, the peak's four ``fakeram7_256x32``
+and the aiding table. Ports, registers, ``ID``, the benches, the 1.0 GHz
+clock and every other target stay as in release 1.3. Its configurations are
+``dwe_lane_m256`` and ``dwe_top_m256``. The peak is release 1.3's hardened
+``dwe_peak``, reused as it is with its layout, views and sign-off run.
+
+Record bank on one macro
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank holds 256 records of eight 32-bit accumulators, 256 bits a record, so
+one 256x256 macro holds a whole bank with the record address as its word
+address. The bank scheme of section "Record banks" is unchanged: the bank tag
+flops, the read to the tagged bank, the write to the other bank, one access a
+macro a cycle. Each macro takes the bank's enable, write strobe and address,
+as both 256x128 macros of a bank did, and the write data is the full record
+(``write_data[7:0]``), where each 256x128 took four accumulators. The read
+data of each macro is the full record, selected by ``fetch_bank`` into the
+record register at edge 5 as before.
+
+The RTL change is confined to ``dwe_lane_records``: ``MACROS`` becomes
+``STATES / 8`` and the macro wrapper ``dwe_sram_256x256`` takes the place of
+``dwe_sram_256x128``. The tags, the bank select, the assertions, the record
+register and every other module are revision B's. The derivative's sources
+are revision B's with the patches of ``eco/m256`` applied, as
+``make m256-src`` writes them to ``build/eco/m256/src``, so the frozen RTL
+and revision B's patches are untouched and revisions A and B and the grade
+build exactly as in release 1.4. The macro's simulation model
+(``tb/models/fakeram7_256x256.sv``) is written from the kit's Liberty and
+LEF like the other models: a write replaces the word, and a read returns the
+word in the next cycle and holds it until the next enabled cycle.
+
+The 256x256 has the 256x128's Liberty arcs: 218 ps access, 50 ps setup and
+hold, a typical view alone. It is 33.25 x 84 um, one 256x128 doubled in
+width, and every pin is on its west edge on M4 (in R0). From the bottom up,
+``rd_out`` runs over 0.05 to 36.8 um and ``wd_in`` over 39.7 to 76.5 um, each
+bit 0.144 um from the next, and ``addr_in``, ``we_in``, ``ce_in`` and ``clk``
+sit above 79 um. A bank's 512 data pins thus leave one 77 um stretch of one
+edge at three M4 tracks a pin, twice the 256x128's density (0.288 um). M1 to
+M4 are blocked over the whole macro, so every data wire leaves along M4 or
+drops to M2 and M3 next to the edge. The lane routes on M2 to M5.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The data flow sets the order. Cells come in at the north edge, the state
+update forms the record, which is written into both banks (the same
+``write_data`` goes to either macro), and the record read from one bank goes
+through the bank select into the record register and fans out into the 16
+sums and the magnitude, whose result leaves at the north edge for the peak.
+Both banks' pins therefore face one logic region between them: bank 0 stands
+at the core's west end mirrored (``MY``, pins east) and bank 1 at its east
+end (``R0``, pins west), at the same height, as release 1.3's pairs did.
+Release 1.3 had two regions of 32.8 um, each between the two halves of a
+record. The derivative has one region of 66.1 um between the banks, so a
+read bit travels at most half of it to a select cell near the region's
+middle, about the distance that release 1.3's read bits travelled.
+
+The logic region's lower 37 um holds the read side: the select and the
+record register stand between the two ``rd_out`` columns, and the sums and
+magnitude above and beside them. Its upper part holds the write side, the
+state update and the write-data registers between the two ``wd_in``
+columns. Every ``rd_out`` bit of bank 0 lies at the height of the same bit of
+bank 1, so a bit's two wires and its select cell share one M4 track and
+cross no other read bit. The macros stand 40% of the free height from the
+south core edge, which leaves 14.4 um north of them for the port logic and
+9.6 um south.
+
+The lane's outline comes from the same rule as release 1.3's (52% of the
+core at the first synthesis), with the height fixed by the reused peak: the
+peak's outline is 2 x lane height + spine, so the lane keeps release 1.3's
+110.16 um, and its width follows from its area. At the first synthesis
+(11,551 cells, 7,162 um2 of cells and macros with the scan swap) the lane is
+135.216 x 110.16 um against release 1.3's 135.648 x 110.16 um. The lane's
+pins stay on the north edge over the logic region, cells over its west
+third, clock, reset and scan over the middle, results over its east third,
+in release 1.3's west-to-east order.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top is release 1.3's plan around the new lane and the reused peak: four
+lanes in two rows on the spine, lanes 2 and 3 mirrored, the peak along the
+east edge, the aiding table and the top's logic in the west strip, the same
+4.32 um channels and 11.952 um spine. The die is 355.536 x 236.592 um
+(84,117 um2, 1.50 : 1) against release 1.3's 356.4 x 236.592 um (84,321 um2),
+under the ceiling of 85,000 um2. The top's RTL is revision B's, so its own
+logic, pins, grid, clock tree and partition clock latencies (185 ps at the
+lanes, 225 ps at the peak) are release 1.3's plan.
+
+Lane budgets
+~~~~~~~~~~~~
+
+The first set is release 1.3's lane set: cells in at 530 ps, results out at
+600 ps, scan at half the period, with the clock source latency of 185 ps.
+The ports see the same logic as in release 1.3, since the macro change sits
+between the lane's own registers. The set is rebudgeted at most once, after
+the derivative's first flat run with extracted parasitics across both
+levels, and ``doc/budgets.rst`` keeps both sets and the flat slack at every
+lane port of every instance at SS and FF.
+
+The record read path is the one that moves. Release 1.3's lane timed the read
+into the record register at 606.1 ps slack directly and 406.4 ps through the
+bank select (``fetch_read``), and the record register into the sums at
+97.4 ps. With the wider region the read wire can be up to 33 um, about 15 ps
+at SS on M4, so the read keeps hundreds of picoseconds and the register into
+the sums stays the lane's binding path. It is compared with release 1.3's
+lane in the derivative's run record.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Each 256x256 counts 5.0 mW, the two 256x128 macros that it replaces, as the
+specification estimates. A lane's macros thus take 10 mW, as in release 1.3,
+and the chip's 8 record macros 40 mW. The release's chip power was
+150.28 mW, and the derivative must come no higher at TT with the workload's
+activity. Each macro's current now enters at one strap column instead of
+two, so the lane's own drop (1%) near the macros is checked at the lane's
+sign-off, and the top's drop stays open on its ``tool:`` rows as in release
+1.3, with ``make check-partition-ir`` on the derivative's layout standing in.
+
+Flow variant
+~~~~~~~~~~~~
+
+The derivative is a flow variant like the grade. ``make GRADE=m256`` builds
+it in ``build/gm256`` from ``build/eco/m256/src`` with ``DWE_GRADE`` set to
+``m256``, which the lane's and the top's constraints read for its budgets.
+Its settings are in ``flow/grade_m256.mk`` alone: the lane reads the
+256x256's LEF and Liberty and its own pin script, and the top reads the
+derivative's lane views and release 1.3's peak views and GDS from
+``build/flow``, so release 1.3 must be built first. The floorplan script
+sizes the lane and top from their netlists and takes the peak's outline and
+contents from release 1.3's floorplan (``--reuse-peak``). Everything else is
+release 1.3's: the uncertainty, derates, hold margins, the input hold margin,
+the tree's skew bound, the SRAM clock attach, the grid, the spare cells and
+the repair settings.
+
+The SRAM derate covers the new macro in every constraint set that times it:
+the lane's, and the top's when the chip is timed flat. Each set lists the
+typical-only macros that it derates, and a session stops on a macro instance
+of any master outside its list, so a new macro can't be timed without the
+derate.
