@@ -29,12 +29,12 @@ SLOW_CELL_LIBS = $(foreach vt,LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
-MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(LIB_DIR)/$(macro).lib)
+MACRO_LIBS = $(foreach macro,$(SYNTH_MACROS),$(LIB_DIR)/$(macro).lib)
 SLOW_LIBS = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
 SYNTH_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # Cells that synthesis leaves alone: the platform's own list, flops without a
 # scan twin, latches, scan flops and clock gates
