@@ -2,9 +2,12 @@
 
 LEVELS := dwe_lane dwe_peak dwe_top
 
-# Speed grade: none builds release 1.3 (1.0 GHz) under build/. GRADE=1100
-# builds the 1.1 GHz grade from revision B's sources under build/g1100, with
-# the grade's constraints (DWE_GRADE in the SDC) and flow settings.
+# Speed grade or derivative: none builds release 1.3 (1.0 GHz) under build/.
+# GRADE=1100 builds the 1.1 GHz grade from revision B's sources under
+# build/g1100, with the grade's constraints (DWE_GRADE in the SDC) and flow
+# settings. GRADE=m256 builds the derivative M256 likewise under build/gm256,
+# from its own sources (make m256-src: revision B's with the lane's record
+# banks on one 256x256 macro each), and reuses release 1.3's hardened peak.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 ifneq ($(GRADE),)

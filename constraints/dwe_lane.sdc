@@ -9,8 +9,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 # Speed grade: the release runs at 1,000 ps. DWE_GRADE = 1100, a Tcl or
 # environment variable (sign-off's [[mode]] vars, or the flow's environment),
-# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst).
-# Any other grade stops the read.
+# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst);
+# DWE_GRADE = m256 gives the derivative M256's lane its own budgets at
+# 1,000 ps. Any other grade stops the read.
 set grade 1000
 if {[info exists ::DWE_GRADE]} {
   set grade $::DWE_GRADE
@@ -21,6 +22,7 @@ if {[info exists ::DWE_GRADE]} {
 set budget [dict get {
   1000 {period 1000 cell 530 res 600}
   1100 {period 909 cell 480 res 540}
+  m256 {period 1000 cell 530 res 600}
 } $grade]
 
 # clk
@@ -31,13 +33,33 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # The top's tree delivers clk to every lane pin at this latency, and the top
 # balances its bus stations to the lane registers behind it (doc/budgets.rst).
-set_clock_latency -source 185 [get_clocks clk]
+# The derivative M256's lane has a tree about 55 ps shorter than release
+# 1.3's, so its pins take clk that much later, which keeps its registers at
+# release 1.3's arrival beside the reused peak.
+set pin_latency [dict get {1000 185 1100 185 m256 240} $grade]
+set_clock_latency -source $pin_latency [get_clocks clk]
 
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+# Macros with only a typical view get the SRAM derate: each of the record macros, release 1.3's
+# and the derivative M256's,
+# that a session loads, and no other. A macro instance of any other
+# master stops the read, so that none is timed without it.
+set typical_only_macros {fakeram_256x128 fakeram7_256x256}
+foreach macro $typical_only_macros {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+  }
+}
+foreach macro_inst [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
+  set macro_master [get_property $macro_inst ref_name]
+  if {$macro_master ni $typical_only_macros} {
+    error "[get_full_name $macro_inst]: macro $macro_master has no SRAM derate in this constraint set"
+  }
+}
 
 # Mode select
 # The layout flow sets SDC_FREE_SCAN_EN and leaves scan_en free, so that the

@@ -36,8 +36,23 @@ set_clock_latency -source 225 [get_clocks clk]
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+# Macros with only a typical view get the SRAM derate: each of the map macros
+# that a session loads, and no other. A macro instance of any other
+# master stops the read, so that none is timed without it.
+set typical_only_macros {fakeram7_256x32}
+foreach macro $typical_only_macros {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+  }
+}
+foreach macro_inst [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
+  set macro_master [get_property $macro_inst ref_name]
+  if {$macro_master ni $typical_only_macros} {
+    error "[get_full_name $macro_inst]: macro $macro_master has no SRAM derate in this constraint set"
+  }
+}
 
 # Mode select
 # The layout flow sets SDC_FREE_SCAN_EN and leaves scan_en free, so that the

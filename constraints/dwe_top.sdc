@@ -9,8 +9,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 
 # Speed grade: the release runs at 1,000 ps. DWE_GRADE = 1100, a Tcl or
 # environment variable (sign-off's [[mode]] vars, or the flow's environment),
-# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst).
-# Any other grade stops the read.
+# gives the 1.1 GHz grade its 909 ps and its own budgets (doc/budgets.rst);
+# DWE_GRADE = m256, the derivative M256, runs at 1,000 ps. Any other grade
+# stops the read.
 set grade 1000
 if {[info exists ::DWE_GRADE]} {
   set grade $::DWE_GRADE
@@ -22,6 +23,7 @@ if {[info exists ::DWE_GRADE]} {
 set budget [dict get {
   1000 {period 1000}
   1100 {period 909}
+  m256 {period 1000}
 } $grade]
 
 # clk
@@ -51,8 +53,24 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+# Macros with only a typical view get the SRAM derate: each of the aiding table's
+# and, when the chip is timed flat, the partitions' macros
+# that a session loads, and no other. A macro instance of any other
+# master stops the read, so that none is timed without it.
+set typical_only_macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_256x256}
+foreach macro $typical_only_macros {
+  set macro_cells [get_lib_cells -quiet */$macro]
+  if {[llength $macro_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $macro_cells
+    set_timing_derate -late -cell_delay 1.10 $macro_cells
+  }
+}
+foreach macro_inst [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*" *] {
+  set macro_master [get_property $macro_inst ref_name]
+  if {$macro_master ni $typical_only_macros} {
+    error "[get_full_name $macro_inst]: macro $macro_master has no SRAM derate in this constraint set"
+  }
+}
 
 # Mode select
 # The layout flow sets SDC_FREE_SCAN_EN and leaves scan_en free, so that the

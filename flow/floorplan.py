@@ -211,6 +211,8 @@ def solve_die(lane_area, peak_area, top, sizes, lane_macro_height):
 
 def lane_plan(outline, sizes, contents):
     macro = next(iter(contents["macros"]))
+    if contents["macros"][macro] == 2:
+        return lane_plan_wide(outline, sizes, contents)
     macro_width, macro_height = sizes[macro]
     width, height = outline["lane"]
     core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
@@ -233,6 +235,33 @@ def lane_plan(outline, sizes, contents):
         "macro": macro,
         "macros": [{"x": x, "y": y, "orient": o} for x, o in columns],
         "logic_region_width": region,
+        "north_strip": core[3] - y - macro_height,
+        "south_strip": y - core[1],
+    }
+
+
+def lane_plan_wide(outline, sizes, contents):
+    """Derivative M256: one 256x256 macro a record bank. The two banks stand
+    at the core's west and east ends, pins facing each other across one
+    logic region that holds the write data, the read select, the record
+    register and the sums behind it."""
+    macro = next(iter(contents["macros"]))
+    macro_width, macro_height = sizes[macro]
+    width, height = outline["lane"]
+    core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
+            width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
+    core_height = core[3] - core[1]
+    south = (core_height - macro_height) * (1 - LANE_NORTH_SHARE)
+    y = snap_down(core[1] + south, TRACK)
+    west = core[0]
+    east = snap_down(core[2] - macro_width, SITE_WIDTH)
+    return {
+        "die": [0, 0, width, height],
+        "core": list(core),
+        "macro": macro,
+        "macros": [{"x": west, "y": y, "orient": "MY"},
+                   {"x": east, "y": y, "orient": "R0"}],
+        "logic_region_width": east - (west + macro_width),
         "north_strip": core[3] - y - macro_height,
         "south_strip": y - core[1],
     }
@@ -374,6 +403,28 @@ foreach inst $ordered column {{{columns}}} {{
     )
 
 
+def lane_tcl_wide(plan):
+    places = " ".join(f"{{{um(m['x'])} {m['orient']}}}" for m in plan["macros"])
+    return (
+        "# Written by flow/floorplan.py\n\n"
+        + TCL_FIND
+        + f"""
+set rams [find_masters {plan['macro']}]
+if {{[llength $rams] != 2}} {{
+  error "lane floorplan: [llength $rams] {plan['macro']}, 2 expected"
+}}
+
+# Bank 0 west and bank 1 east, in name order, pins facing the logic between
+set y {um(plan['macros'][0]['y'])}
+foreach inst $rams column {{{places}}} {{
+  lassign $column x orient
+  place_at $inst $x $y $orient
+  puts "lane floorplan: [$inst getName] at $x $y $orient"
+}}
+"""
+    )
+
+
 def peak_tcl(plan):
     places = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["macros"])
     return (
@@ -443,17 +494,27 @@ def main():
     parser.add_argument("--out", default="build/flow")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--reuse-peak", metavar="FLOORPLAN_JSON",
+                        help="a hardened peak reused as it is: its outline and contents "
+                             "come from this build's floorplan, and the lane keeps the "
+                             "height that the peak was sized against")
     args = parser.parse_args()
 
     lef_dir = os.path.join(args.platform, "lef")
     lefs = [os.path.join(lef_dir, f) for f in (
         "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef",
-        "fakeram_256x64.lef", "fakeram7_256x32.lef")]
+        "fakeram_256x64.lef", "fakeram7_256x32.lef", "fakeram7_256x256.lef")]
     sizes = read_lef_sizes(lefs)
 
-    contents = {level: level_contents(level, args.synth, sizes)
-                for level in ("dwe_lane", "dwe_peak", "dwe_top")}
+    reused = None
+    if args.reuse_peak:
+        with open(args.reuse_peak) as plan_file:
+            reused = json.load(plan_file)["levels"]
+    levels = ("dwe_lane", "dwe_top") if reused else ("dwe_lane", "dwe_peak", "dwe_top")
+    contents = {level: level_contents(level, args.synth, sizes) for level in levels}
+    if reused:
+        contents["dwe_peak"] = reused["dwe_peak"]["contents"]
     lane = contents["dwe_lane"]
     peak = contents["dwe_peak"]
     top = contents["dwe_top"]
@@ -461,10 +522,17 @@ def main():
     peak_area = (peak["area"] + peak["macro_area"]) / UTILIZATION
     lane_macro_height = max(sizes[m][1] for m in lane["macros"])
 
-    outline = solve_die(lane_area, peak_area, top, sizes, lane_macro_height)
+    if reused:
+        # The peak's outline is fixed, and with it the lane's height
+        outline = top_outline(reused["dwe_lane"]["die"][3], lane_area, peak_area, top, sizes)
+        if [round(v, 6) for v in outline["peak"]] != [round(v, 6) for v in reused["dwe_peak"]["die"][2:]]:
+            sys.exit(f"floorplan: peak outline {outline['peak']} differs from the reused "
+                     f"peak's {reused['dwe_peak']['die'][2:]}")
+    else:
+        outline = solve_die(lane_area, peak_area, top, sizes, lane_macro_height)
     plans = {
         "dwe_lane": lane_plan(outline, sizes, lane),
-        "dwe_peak": peak_plan(outline, sizes, peak),
+        "dwe_peak": reused["dwe_peak"] if reused else peak_plan(outline, sizes, peak),
         "dwe_top": top_plan(outline, sizes, top),
     }
     for level, plan in plans.items():
@@ -480,8 +548,11 @@ def main():
             plan["utilization"] = (top["area"] + top["macro_area"]) / (core_area - blocks)
         plan["macro_halo"] = [MACRO_HALO_X, MACRO_HALO_Y]
 
-    writers = {"dwe_lane": lane_tcl, "dwe_peak": peak_tcl, "dwe_top": top_tcl}
+    writers = {"dwe_lane": lane_tcl_wide if len(plans["dwe_lane"]["macros"]) == 2 else lane_tcl,
+               "dwe_peak": peak_tcl, "dwe_top": top_tcl}
     for level, plan in plans.items():
+        if reused and level == "dwe_peak":
+            continue
         folder = os.path.join(args.out, level)
         write_if_changed(os.path.join(folder, "floorplan.mk"), floorplan_mk(plan))
         write_if_changed(os.path.join(folder, "macros.tcl"), writers[level](plan))

@@ -6,6 +6,11 @@ FLOW_BUILD := $(CURDIR)/$(BUILD)/flow
 FLOW_PYTHON ?= python3
 FLOW_SYNTH ?= $(CURDIR)/$(BUILD)/synth
 FLOW_ABSTRACT = $(FLOW_BUILD)/abstract
+# The derivative M256 builds no peak: it reuses release 1.3's, from release
+# 1.3's build folder (flow/grade_m256.mk)
+REUSED_PEAK = $(filter m256,$(GRADE))
+PEAK_FLOW_BUILD = $(if $(REUSED_PEAK),$(CURDIR)/build/flow,$(FLOW_BUILD))
+FLOW_PARTITIONS = dwe_lane $(if $(REUSED_PEAK),,dwe_peak)
 
 -include $(CURDIR)/tools/pnr.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
@@ -35,7 +40,8 @@ flow_report = $(call flow_orfs,$(1)) run CORNERS=slow \
 # Sizes and macro places of every level
 .PHONY: flow-floorplan
 flow-floorplan:
-	$(FLOW_PYTHON) flow/floorplan.py --synth $(FLOW_SYNTH) --out $(FLOW_BUILD)
+	$(FLOW_PYTHON) flow/floorplan.py --synth $(FLOW_SYNTH) --out $(FLOW_BUILD) \
+		$(if $(REUSED_PEAK),--reuse-peak $(PEAK_FLOW_BUILD)/floorplan.json)
 
 # Per level: netlist and constraints in, stages out of date by script, place
 define flow_level
@@ -87,7 +93,8 @@ check-$(1):
 		--def $(call flow_results,$(1))/3_place.def \
 		--floorplan $(FLOW_BUILD)/floorplan.json \
 		--config flow/$(1)/config.mk flow/common.mk \
-		$(if $(filter dwe_top,$(1)),--lef $(FLOW_ABSTRACT)/dwe_lane.lef $(FLOW_ABSTRACT)/dwe_peak.lef)
+		$(if $(filter dwe_top,$(1)),--lef $(FLOW_ABSTRACT)/dwe_lane.lef \
+			$(if $(REUSED_PEAK),$(PEAK_FLOW_BUILD)/views,$(FLOW_ABSTRACT))/dwe_peak.lef)
 
 image-$(1):
 	QT_QPA_PLATFORM=offscreen $$(call flow_orfs,$(1)) run \

@@ -2,8 +2,13 @@
 
 LEVELS = dwe_lane dwe_peak dwe_top
 
-# The speed grade synthesizes revision B's sources, as make eco-src writes them
-RTL_ROOT = $(if $(GRADE),build/eco/revb/src/)
+# The speed grade synthesizes revision B's sources, as make eco-src writes
+# them, and the derivative M256 its own, as make m256-src writes them
+RTL_ROOT = $(if $(GRADE),build/eco/$(if $(filter m256,$(GRADE)),m256,revb)/src/)
+
+# Macros that synthesis reads: the derivative's lane has the 256x256 record
+# macro in place of the 256x128
+SYNTH_MACROS = $(if $(filter m256,$(GRADE)),fakeram7_256x256,fakeram_256x128) fakeram_256x64 fakeram7_256x32
 
 COMMON_RTL = $(wildcard $(RTL_ROOT)rtl/common/*.sv)
 

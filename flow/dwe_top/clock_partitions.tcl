@@ -8,8 +8,13 @@ set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # Latency at the partitions' clk pins at the slow corner (ps), as in
-# doc/budgets.rst; the peak's pin lies 40 ps behind the lanes'
+# doc/budgets.rst; the peak's pin lies 40 ps behind the lanes'. The
+# derivative M256's lane, whose own tree is shorter, takes clk 15 ps ahead
+# of the reused peak's pin (constraints/dwe_lane.sdc).
 set pin_latency [dict create dwe_lane 185.0 dwe_peak 225.0]
+if {[info exists ::env(DWE_GRADE)] && $::env(DWE_GRADE) eq "m256"} {
+  dict set pin_latency dwe_lane 240.0
+}
 set tolerance 6.0
 set step_cell BUFx4_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L

@@ -119,11 +119,22 @@ proc register_chain {root partition_heads} {
   return $chain
 }
 
-# Assumed latency at a partition's clock pin, from its own constraints
+# Assumed latency at a partition's clock pin, from its own constraints: a
+# table by grade (DWE_GRADE) where they keep one, else a plain number
 proc assumed_latency {file} {
   set channel [open $file]
   set text [read $channel]
   close $channel
+  if {[regexp {set pin_latency \[dict get \{([^\}]*)\} \$grade\]} $text -> table]} {
+    set grade 1000
+    if {[info exists ::env(DWE_GRADE)]} {
+      set grade $::env(DWE_GRADE)
+    }
+    if {![dict exists $table $grade]} {
+      error "latency eco: no source latency for grade $grade in $file"
+    }
+    return [dict get $table $grade]
+  }
   if {![regexp {set_clock_latency\s+-source\s+([0-9.]+)} $text -> latency]} {
     error "latency eco: no source latency in $file"
   }

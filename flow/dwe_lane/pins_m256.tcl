@@ -1,0 +1,23 @@
+# Lane pins of the derivative M256, all on the north edge that faces the bus
+# spine, over the one logic region between the two record macros: cells in
+# over its west third, clock, reset and scan over the middle, results out
+# over its east third, in the same west-to-east order as release 1.3's lane
+source [file join [file dirname [info script]] .. pin_helpers.tcl]
+
+lassign [outlines fakeram7_256x256] ram0 ram1
+set region_west [lindex $ram0 2]
+set region_east [lindex $ram1 0]
+set third [expr {($region_east - $region_west) / 3.0}]
+set west [list $region_west [expr {$region_west + $third}]]
+set middle [list [expr {$region_west + $third}] [expr {$region_east - $third}]]
+set east [list [expr {$region_east - $third}] $region_east]
+
+set inputs [bus cell_valid cell_first cell_final cell_close cell_known cell_bit \
+  cell_beat cell_i cell_q]
+set_io_pin_constraint -pin_names $inputs -region top:[join $west -] -group -order
+
+set outputs [bus res_valid res_close res_beat res_state res_metric res_i res_q]
+set_io_pin_constraint -pin_names $outputs -region top:[join $east -] -group -order
+
+set control [bus clk rst_n scan_en scan_in scan_out]
+set_io_pin_constraint -pin_names $control -region top:[join $middle -] -group -order
