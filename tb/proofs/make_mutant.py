@@ -133,6 +133,19 @@ MUTANTS = {
              "  // access control\n"),
         ]),
     ],
+    # The same mutant in revision B's register bank (make eco-src)
+    "top6_revb": [
+        ("build/eco/revb/src/rtl/top/dwe_regfile.sv", "dwe_regfile_mutant", [
+            ("      access_addr <= hold_addr;\n", ""),
+            ("  // access control\n",
+             "  always_ff @(posedge clk) begin\n"
+             "    if (request_synced) begin\n"
+             "      access_addr <= hold_addr;\n"
+             "    end\n"
+             "  end\n\n"
+             "  // access control\n"),
+        ]),
+    ],
     # pair_valid stuck at 1, whose one reader is beat_valid
     "peak29": [
         ("rtl/peak/dwe_peak_noise.sv", "dwe_peak_noise_mutant", [

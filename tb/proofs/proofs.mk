@@ -2,16 +2,17 @@
 # differential run against a sign-off mutant build
 
 PROOF_BUILD ?= build/proofs
-PROOF_MUTANTS := top3 top6 peak29
+PROOF_MUTANTS := top3 top6 top6_revb peak29
 # Mutated lane from the lane's sign-off mutant run (CI's function step)
 LANE_MUTANTS ?= build/ci/function_dwe_lane/mutants
 LANE_DIFF_BUILD ?= $(PROOF_BUILD)/lane_diff
 LANE_DIFF_MUTANTS ?= 0 14 26 93 96 106 13 29
 LANE_DIFF_SEEDS ?= 1 2 3
 
-.PHONY: proofs proof-sources lane-diff
+.PHONY: proofs proof-sources lane-diff lane-diff-m256
 
-proof-sources:
+# Revision B's copy of top 6 is made from its patched sources
+proof-sources: eco-src
 	for mutant in $(PROOF_MUTANTS); do \
 	  python3 tb/proofs/make_mutant.py $$mutant --out $(PROOF_BUILD)/src/$$mutant || exit 1; \
 	done
@@ -21,6 +22,7 @@ proof-sources:
 proofs: proof-sources
 	@failed=0; \
 	for job in frontend:top3 frontend:top3_free_host frontend:top3_cover regport:top6 regport:top6_fast_clk_reg \
+	    regport:top6_revb regport:top6_revb_fast_clk_reg \
 	    peak:peak29_inputs peak:peak29_cover peak:peak29_early_stream noise:peak29_noise noise:peak29_noise_free; do \
 	  file=$${job%%:*}; task=$${job##*:}; \
 	  start=$$(date +%s); \
@@ -61,3 +63,12 @@ lane-diff: $(LANE_DIFF_BUILD)/obj/Vlane_diff_tb
 	  done; \
 	done; \
 	exit $$failed
+
+# The same run on the derivative M256's lane and its own mutant run
+M256_LANE_MUTANTS ?= build/ci/function_dwe_lane_m256/mutants
+M256_LANE_RTL_FILES = $(filter-out %_256x32.sv %_256x64.sv,$(sort $(wildcard $(M256_SRC)/rtl/common/*.sv))) \
+	$(sort $(wildcard $(M256_SRC)/rtl/lane/*.sv))
+
+lane-diff-m256: m256-src
+	$(MAKE) --no-print-directory lane-diff LANE_MUTANTS=$(M256_LANE_MUTANTS) \
+	  LANE_DIFF_BUILD=$(PROOF_BUILD)/lane_diff_m256 'LANE_TB_RTL_FILES=$(M256_LANE_RTL_FILES)'
