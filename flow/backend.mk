@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 flow_top = $(call flow_orfs,dwe_top) FLOW_ABSTRACT=$(FLOW_VIEWS)
 flow_stage = $(if $(filter dwe_top,$(1)),$(flow_top),$(call flow_orfs,$(1)))
 
-top_views = $(foreach level,dwe_lane dwe_peak,$(FLOW_VIEWS)/$(level).lef)
+top_views = $(FLOW_VIEWS)/dwe_lane.lef $(PEAK_FLOW_BUILD)/views/dwe_peak.lef
 
 # The top's partition clock pins and register tree are set on extracted
 # wires once it is routed, in a session of the slow corner alone, then hold
@@ -47,6 +47,7 @@ $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/3_place.odb \
 
 $(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/5_route.odb
 	$$(call flow_stage,$(1)) finish
+	$(FLOW_PYTHON) $(CURDIR)/flow/gds_normalize.py $$@
 
 .PHONY: route-$(1) gds-$(1)
 route-$(1): $(call flow_results,$(1))/5_route.odb
@@ -69,7 +70,7 @@ $(call flow_results,dwe_top)/3_place.odb: $(top_views)
 	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
 
 $(call flow_results,dwe_top)/6_final.gds: $(call flow_results,dwe_lane)/6_final.gds \
-	$(call flow_results,dwe_peak)/6_final.gds
+	$(PEAK_FLOW_BUILD)/dwe_peak/results/asap7/dwe_peak/base/6_final.gds
 
 # Partition views of the routed layout: LEF, and Liberty for each corner in a
 # session of its own, from constraints without a driving cell on the clock
@@ -94,10 +95,10 @@ $(foreach level,dwe_lane dwe_peak,$(eval $(call backend_views,$(level))))
 # their views, then the top
 .PHONY: build-levels
 build-levels:
-	$(MAKE) $(addprefix synth-,$(FLOW_LEVELS))
-	$(MAKE) place-dwe_lane place-dwe_peak
+	$(MAKE) $(addprefix synth-,$(FLOW_PARTITIONS) dwe_top)
+	$(MAKE) $(addprefix place-,$(FLOW_PARTITIONS))
 	$(MAKE) gds-dwe_lane views-dwe_lane
-	$(MAKE) gds-dwe_peak views-dwe_peak
+	$(if $(REUSED_PEAK),,$(MAKE) gds-dwe_peak views-dwe_peak)
 	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
 	$(MAKE) gds-dwe_top
 
@@ -111,7 +112,8 @@ $(addprefix build-grade-,$(GRADES)): build-grade-%: eco-src
 # Release 1.3's revisions A and B: every level, the metal-only change, the
 # sign-off of each configuration one run at a time, the project's checks on
 # both tops and the long revision B run
-RELEASE_CONFIGS = $(FLOW_LEVELS) dwe_top_revb
+# The peak goes first: the derivative M256's top reads its run.
+RELEASE_CONFIGS = dwe_peak dwe_lane dwe_top dwe_top_revb
 
 .PHONY: signoff-release
 signoff-release:
@@ -140,23 +142,41 @@ $(addprefix signoff-grade-,$(GRADES)): signoff-grade-%:
 	$(MAKE) -k checks GRADE=$* || status=1; \
 	exit $$status
 
-# Everything from a clean checkout. Release 1.3 and the grades build in
-# folders of their own, so they run side by side, each grade's log in its
-# build folder. Revision B's sources are written once, before either starts.
+# The derivative M256: its lane and top around release 1.3's peak, whose
+# layout, views and sign-off run must exist (make signoff-release)
+.PHONY: signoff-derivative-m256
+signoff-derivative-m256:
+	$(MAKE) m256-src
+	$(MAKE) GRADE=m256 build-levels
+	status=0; \
+	signoff run signoff/dwe_lane_m256.toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	test -s build/signoff/dwe_peak/report.json || { echo "release 1.3's peak has no sign-off run"; exit 1; }; \
+	signoff run signoff/dwe_top_m256.toml -j $(GRADE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k checks GRADE=m256 || status=1; \
+	exit $$status
+
+# Everything from a clean checkout. Release 1.3, the grades and the
+# derivative build in folders of their own. Release 1.3 runs beside one
+# background job that takes the grades and then the derivative, whose top
+# reads release 1.3's peak and its sign-off run, the first that release 1.3
+# makes. Each background part logs to its build folder. Revision B's and the
+# derivative's sources are written once, before either job starts.
 .PHONY: signoff
 signoff:
 	$(MAKE) eco-src
-	status=0; jobs=; \
-	for grade in $(GRADES); do \
-		mkdir -p build/g$$grade; \
-		$(MAKE) signoff-grade-$$grade > build/g$$grade/signoff.log 2>&1 & jobs="$$jobs $$!"; \
-	done; \
+	$(MAKE) m256-src
+	status=0; \
+	mkdir -p $(addprefix build/g,$(GRADES)) build/gm256; \
+	{ for grade in $(GRADES); do \
+		$(MAKE) signoff-grade-$$grade > build/g$$grade/signoff.log 2>&1 || echo FAILED >> build/g$$grade/signoff.log; \
+	  done; \
+	  $(MAKE) signoff-derivative-m256 > build/gm256/signoff.log 2>&1 || echo FAILED >> build/gm256/signoff.log; \
+	} & job=$$!; \
 	$(MAKE) signoff-release || status=1; \
-	for job in $$jobs; do \
-		wait $$job || status=1; \
-	done; \
-	for grade in $(GRADES); do \
-		grep "^SIGNOFF\|^make.*Error" build/g$$grade/signoff.log; \
+	wait $$job; \
+	for folder in $(addprefix build/g,$(GRADES)) build/gm256; do \
+		grep "^SIGNOFF\|^make.*Error\|^FAILED" $$folder/signoff.log; \
+		! grep -q "^FAILED" $$folder/signoff.log || status=1; \
 	done; \
 	exit $$status
 
@@ -207,6 +227,17 @@ $(addprefix hold-rerepair-,$(FLOW_LEVELS)): hold-rerepair-%:
 
 # Threshold of the lane's adder cone at each saved stage (flow/cone_vt.tcl)
 CONE_STAGES = 3_place 4_1_cts 5_1_grt 6_final
+# The lane's record paths on the routed layout, one session a corner
+# (flow/record_paths.tcl), for comparing the record macros of a build
+.PHONY: record-paths
+record-paths:
+	for corner in slow fast; do \
+		$(call flow_orfs,dwe_lane) run RUN_SCRIPT=$(CURDIR)/flow/record_paths.tcl CORNERS=$$corner \
+			RUN_LOG_NAME_STEM=6_record_paths_$$corner > $(FLOW_BUILD)/record_paths.log 2>&1 \
+			|| { tail -5 $(FLOW_BUILD)/record_paths.log; exit 1; }; \
+		grep "^record paths:" $(FLOW_BUILD)/record_paths.log || exit 1; \
+	done
+
 .PHONY: cone-vt
 cone-vt:
 	for stage in $(CONE_STAGES); do \

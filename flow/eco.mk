@@ -11,22 +11,59 @@ ECO_RESULTS = $(FLOW_BUILD)/dwe_top/results/asap7/dwe_top/revb
 ECO_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_*_TT_*))
 flow_revb = $(flow_top) FLOW_VARIANT=revb
 
+# Scratch copies carry the make's process id, so that two makes writing the
+# same sources at once don't share one
+SCRATCH_ID := $(shell echo $$PPID)
+
 # Patched sources, with the bench's cases made again from the patched model.
 # Files whose content is unchanged keep their dates, so that the synthesis
 # below runs again only when a patch changes the RTL.
 .PHONY: eco-src
 eco-src:
-	rm -rf $(ECO_BUILD)/src.new
-	mkdir -p $(ECO_BUILD)/src.new
-	cp -r rtl tb model tests $(ECO_BUILD)/src.new/
+	rm -rf $(ECO_BUILD)/src.new.$(SCRATCH_ID)
+	mkdir -p $(ECO_BUILD)/src.new.$(SCRATCH_ID)
+	cp -r rtl tb model tests $(ECO_BUILD)/src.new.$(SCRATCH_ID)/
 	for patch in $(ECO_PATCHES); do \
-		patch -s -d $(ECO_BUILD)/src.new -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+		patch -s -d $(ECO_BUILD)/src.new.$(SCRATCH_ID) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	cd $(ECO_BUILD)/src.new && python3 model/gen_cases.py --out tests/cases > $(ECO_BUILD)/gen_cases.log 2>&1 \
+	cd $(ECO_BUILD)/src.new.$(SCRATCH_ID) && python3 model/gen_cases.py --out tests/cases > $(ECO_BUILD)/gen_cases.log 2>&1 \
 		|| { tail -5 $(ECO_BUILD)/gen_cases.log; exit 1; }
 	mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_BUILD)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_BUILD)/src.new
+	rsync -rc --delete $(ECO_BUILD)/src.new.$(SCRATCH_ID)/ $(ECO_SRC)/
+	rm -rf $(ECO_BUILD)/src.new.$(SCRATCH_ID)
+
+# Derivative M256: revision B's sources with the patches of eco/m256 applied
+# (the lane's record banks on one 256x256 macro each), in a copy under
+# build/eco/m256/src. The model and the bench's cases are revision B's.
+M256_BUILD = $(CURDIR)/build/eco/m256
+M256_SRC = $(M256_BUILD)/src
+M256_PATCHES = $(sort $(wildcard eco/m256/*.patch))
+
+.PHONY: m256-src
+m256-src: eco-src
+	rm -rf $(M256_BUILD)/src.new.$(SCRATCH_ID)
+	mkdir -p $(M256_BUILD)/src.new.$(SCRATCH_ID)
+	cp -r $(ECO_SRC)/. $(M256_BUILD)/src.new.$(SCRATCH_ID)/
+	for patch in $(M256_PATCHES); do \
+		patch -s -d $(M256_BUILD)/src.new.$(SCRATCH_ID) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	mkdir -p $(M256_SRC)
+	rsync -rc --delete $(M256_BUILD)/src.new.$(SCRATCH_ID)/ $(M256_SRC)/
+	rm -rf $(M256_BUILD)/src.new.$(SCRATCH_ID)
+
+# The derivative's record banks hold a whole record only at 8 states: its
+# lane must elaborate at 8 and stop at 4
+M256_LANE_LINT = verilator --lint-only -Wno-lint -Wno-style --top-module dwe_lane \
+	$(sort $(wildcard $(M256_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(M256_SRC)/rtl/lane/*.sv)) \
+	$(sort $(wildcard tb/models/*.sv))
+
+.PHONY: m256-states
+m256-states: m256-src
+	$(M256_LANE_LINT) -GSTATES=8
+	if $(M256_LANE_LINT) -GSTATES=4 > $(M256_BUILD)/states4.log 2>&1; then \
+		echo "m256-states: the derivative's lane elaborated at STATES = 4"; exit 1; \
+	fi
+	grep "record banks need STATES" $(M256_BUILD)/states4.log
 
 # Synthesis of the patched top, for sign-off's equivalence check
 ECO_RTL_dwe_top = $(addprefix $(ECO_SRC)/,$(RTL_dwe_top))
@@ -52,6 +89,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(call flow_results,dwe_top)/6_final.gds flow/dwe_t
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/eco_diff.py
 	rm -f $(@D)/6_final.*
 	$(flow_revb) do-6_report do-gds
+	python3 flow/gds_normalize.py $@
 	cp $(@D)/6_1_fill.sdc $(@D)/6_final.sdc
 	python3 flow/eco_diff.py --start $(call flow_results,dwe_top)/6_final.def --final $(@D)/6_final.def \
 		--frozen M8 V8 M9 > $(@D)/eco_diff.txt || { tail -5 $(@D)/eco_diff.txt; rm -f $@; exit 1; }
