@@ -36,6 +36,34 @@ session's clock period is checked against its grade (909 ps, or 1,000 ps for
 the release, and 10 ns in ``shift``): constraints read at the wrong grade
 stop the check.
 
+``make checks GRADE=m256`` runs them on the derivative M256. Its top holds
+the derivative's own lane and release 1.3's peak, reused as it was signed
+off, so the checks take each level from where it was built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout and views
+     - Sign-off run
+   * - ``dwe_lane``
+     - ``build/gm256/flow``
+     - ``build/signoff/dwe_lane_m256``
+   * - ``dwe_peak``
+     - ``build/flow`` (release 1.3)
+     - ``build/signoff/dwe_peak``
+   * - ``dwe_top``
+     - ``build/gm256/flow``
+     - ``build/signoff/dwe_top_m256``
+
+Results go under ``build/gm256/checks``, and the IR check reads the peak's
+power and own drop from release 1.3's run. Every session reads the
+constraints with ``DWE_GRADE=m256`` and must find the release's 1,000 ps,
+except the peak's own clock session, which reads ``constraints/dwe_peak.sdc``
+without ``DWE_GRADE``, as the peak's sign-off run did. A variant that
+reuses a partition names it in ``CHECK_REUSED`` (``flow/checks.mk``), and
+``REUSED_PEAK`` of the flow sets it for the derivative.
+
 The clock and flat sessions run in OpenSTA, which times as sign-off does.
 The layout tool's own timer is about six times faster (40 s for the whole
 set against 8 minutes) and serves for a first look
@@ -81,6 +109,10 @@ set against 8 minutes) and serves for a first look
        layout tool
      - every hold buffer has a class (the path it repairs); not part of
        checks
+   * - ``check-sram-derate``
+     - the derivative's synthesized lane and ``constraints/dwe_lane.sdc``
+     - the file reads cleanly, and a copy without ``fakeram7_256x256`` in
+       its list stops the read; not part of checks
 
 The partitions' start utilization (52%) is held by ``make check-LEVEL``
 (``flow/check_floorplan.py``) on the placed DEF, and sign-off's routing check
@@ -90,6 +122,16 @@ stand in for tests of three mutant survivors (``make proofs``) and the
 lane's differential run against a sign-off mutant build (``make
 lane-diff``) belong to the testbench and are described in
 ``tb/README.rst``.
+
+On the derivative's first routed build, with the sign-off runs in
+``build/signoff/dwe_lane_m256`` and ``dwe_top_m256`` (not yet recorded in
+``runs/runs.csv``) and release 1.3's peak run, every check passed with
+``GRADE=m256``. In one ``make -k checks GRADE=m256`` of 10.4 minutes all
+but ``check-partition-ir`` passed, and that one stopped because the peak's
+sign-off run was being repeated and had no report. Run again on the
+repeated run, it passed too. The outline is 355.536 x 236.592 um (1.503 to
+1), the chip 8.8% SLVT, and all 25 of the top's chains and the four of each
+partition shifted.
 
 On the release 1.1 layouts (``signoff-39`` to ``signoff-41``, commit
 ``9427057``) every check passed (``make -k checks``). On the release 1.0
@@ -151,6 +193,9 @@ height. Within each column of partitions the free stretches in y are found
 the same way. A stretch that holds one of the top's own macros is the top's
 logic strip (the west strip with the aiding table) and is only reported.
 Every other stretch is a plain channel and must be 12 um wide or less.
+The die area is not compared here, since sign-off holds it to the
+configuration's ``die_area_um2`` goal (at most 85,000 um2 for release 1.3,
+the grade and the derivative alike).
 
 Threshold mix
 -------------
@@ -171,7 +216,10 @@ pin and the spread of the SRAMs, and fails a flop that lies more than 50 ps
 (5% of the period) from the mean. The top is timed with the partitions'
 Liberty views, and there the arrival at each partition's ``clk`` pin must lie
 within 30 ps, the allowance of ``doc/budgets.rst``, of the latency that the
-partition's constraints assume (185 ps for each lane, 225 ps for the peak).
+partition's constraints assume. That latency is taken from the partition's
+own session, as the arrival at its ``clk`` port: 185 ps for each lane of
+release 1.3 and the grade, 240 ps for the derivative's lane, whose tree is
+shorter, and 225 ps for the peak.
 Flat, the same rules hold for each instance, and the pin latency is taken as
 the assumed one plus the shift of the instance's mean arrival from that of
 the partition's own run. The timer gives no arrival at a hierarchical pin,
@@ -220,6 +268,53 @@ analysis in both modes and times nothing). The table goes to
    * - ``setup_tns_ps``, ``hold_tns_ps``
      - total negative slack of the whole design
 
+Each session also times every port of each lane instance, a bus's bits
+together and ``clk`` and ``scan_en`` left out, and writes the worst setup
+and hold slack to ``build/checks/flat/flat_lane_ports.csv`` (columns
+``mode``, ``corner``, ``instance``, ``port``, ``bits``, ``setup_ps`` and
+``hold_ps``). The log prints each port in ``func`` mode at both corners,
+worst over the four lanes, with the lane that sets the setup figure. A new
+lane's budgets are split from these figures (``doc/budgets.rst``). A
+negative slack at a port fails, while a port with no timed path, such as
+``res_beat`` of ``u_lane1`` to ``u_lane3``, which the top leaves unread, is
+only reported.
+
+On the derivative's first build the whole design had +45.0 ps of setup at
+SS and +4.1 ps of hold at FF in ``func``. Worst lane port slack in
+``func``, over the four lanes (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``cell_*`` (worst of the nine)
+     - 655.1 (``cell_i``)
+     - 74.6 (``cell_bit``)
+     - 821.1 (``cell_i``)
+     - 18.8 (``cell_bit``)
+   * - ``res_*`` (worst of the seven)
+     - 357.1 (``res_valid``)
+     - 38.3 (``res_metric``)
+     - 622.0 (``res_valid``)
+     - 24.6 (``res_metric``)
+   * - ``rst_n``
+     - 542.6
+     - 105.5
+     - 763.4
+     - 31.8
+   * - ``scan_in``, ``scan_out``
+     - 173.1
+     - 117.3
+     - 356.7
+     - 61.0
+
+The full table, a row a port and instance, is in
+``build/gm256/checks/flat/flat_lane_ports.csv``.
+
 Any negative slack fails, and so does a group with no timed path in ``func``
 mode. In ``shift`` mode ``scan_en`` is held at 1, so a group may have no path
 there. On the release 1.0 layouts every port group passed, and the whole
@@ -267,7 +362,13 @@ added to the top's spread drop at that partition, and the sum must stay at
 or under the 3% rail budget. On the release layouts the worst spread drop
 was 1.22% on ``VDD`` and 1.53% on ``VSS`` (the whole die), and the worst
 sum 1.55% (``VSS`` at ``u_peak``, 1.18% plus 0.37%). The one-row solve gave
-4.81% and 6.86%, sign-off's 4.82% and 6.87%.
+4.81% and 6.86%, sign-off's 4.82% and 6.87%. On the derivative's first top,
+with the lane's own run and release 1.3's peak run, the worst spread drop
+was 1.10% on ``VDD`` and 1.51% on ``VSS``, the worst sum 1.46% (``VSS`` at
+``u_peak``), and the one-row solve gave 4.77% and 6.76%. The top's sign-off
+run read 2.54% (``VDD``, at ``u_lane1``) and 2.46% (``VSS``, at
+``u_lane3``), so there the one-row solve does not repeat sign-off's figure.
+The cause was not traced.
 
 Cell breakdown
 --------------
@@ -280,3 +381,35 @@ decap and macros are counted apart, and the chip total counts each partition
 once per instance. A cell whose name and family match no rule fails the
 count, and so does a missing file. It is not part of ``make checks``. The
 release figures are in ``doc/floorplan.rst``.
+
+SRAM derate
+-----------
+
+The kit gives its SRAMs a typical view only, so each level's constraints
+derate the macros of their own list by 0.90 early and 1.10 late, and stop
+the read on any ``fakeram*`` instance whose master the list lacks. The
+lane's list holds ``fakeram_256x128`` for release 1.3 and
+``fakeram7_256x256`` for the derivative. ``make check-sram-derate`` holds
+the lane's file to this on the derivative's synthesized lane
+(``build/gm256/synth/dwe_lane/synth.v``), in two OpenSTA sessions
+(``flow/checks/sram_derate.tcl``) with the slow cell libraries and
+``fakeram7_256x256.lib``, both at ``DWE_GRADE=m256``. The first reads
+``constraints/dwe_lane.sdc`` and must read it to the end. The second reads a
+copy with ``fakeram7_256x256`` taken off the list and must stop with the
+file's own error for that master. Either session ending otherwise fails the
+check, and so does a netlist with no macro in it or a list that has no
+``fakeram7_256x256`` to take off. The logs are in
+``build/gm256/checks/sram_derate``.
+
+On the derivative's first synthesized lane the check passed:
+
+.. code-block:: text
+
+   sram derate: 2 instances of fakeram7_256x256
+   sram derate: constraints/dwe_lane.sdc read cleanly at grade m256
+   sram derate: read stopped: Error: dwe_lane.unlisted.sdc, 64 u_records.g_bank[0].g_macro[0].u_sram.u_macro: macro fakeram7_256x256 has no SRAM derate in this constraint set
+   sram derate: pass
+
+Given release 1.3's synthesized lane (four ``fakeram_256x128``, which both
+files list) in place of the derivative's, the copy read to its end and the
+check failed, as it must.

@@ -30,9 +30,11 @@ match the same way). In the release clone it ran for about 5 minutes on 8
 threads and stopped at the comparison below.
 
 Revision B's top is collected in the same way, as a fourth level named
-``dwe_top_revb`` (see "Revision B" below), and the 1.1 GHz grade's three
+``dwe_top_revb`` (see "Revision B" below), the 1.1 GHz grade's three
 levels as ``dwe_lane_1100``, ``dwe_peak_1100`` and ``dwe_top_1100`` (see
-"1.1 GHz grade"). ``HANDOFF_GRADES=`` leaves the grade out.
+"1.1 GHz grade") and the derivative's two as ``dwe_lane_m256`` and
+``dwe_top_m256`` (see "Derivative M256"). ``HANDOFF_GRADES=`` leaves both
+out, and ``HANDOFF_GRADES=1100`` the derivative.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +321,120 @@ allowed). The grade's top reads 3,243 endpoints in ``func`` at SS with a
 worst setup of 73.468 ps, as its sign-off does. The grade's committed views
 (``handoff/dwe_lane_1100*``, ``handoff/dwe_peak_1100*``) passed sign-off's
 ``rebuilt`` check in the grade's runs (10 of 10 items each).
+
+Derivative M256
+---------------
+
+The derivative M256 has revision B's function at 1.0 GHz, with each lane's
+record banks on one 256x256 macro (``fakeram7_256x256``) each, built in
+``build/gm256`` (``make GRADE=m256``) from the sources that ``make
+m256-src`` writes. It has a lane and a top of its own and no peak: its top
+holds release 1.3's routed peak as it is. ``make handoff`` collects the two
+new levels beside the others, and collects release 1.3's and the grade's
+levels as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Level
+   * - ``build/handoff/dwe_lane_m256/`` and the views committed as
+       ``handoff/dwe_lane_m256*``
+     - the derivative's lane
+   * - ``build/handoff/dwe_top_m256/``
+     - the derivative's top, with its lane and release 1.3's peak in its
+       GDS
+   * - ``build/handoff/dwe_peak/`` and ``handoff/dwe_peak*``
+     - release 1.3's peak, for both
+
+The lane's folder holds the 18 files of a lane and the top's the 14 of a
+top, as for the 1.1 GHz grade, so the hand-off grows by 32 files. The
+layouts come from ``build/gm256/flow`` and the parasitics from the sign-off
+runs ``build/signoff/dwe_lane_m256`` and ``dwe_top_m256``. The lane's LEF
+and Liberty are those of the flow's views step of the derivative (``make
+GRADE=m256 views-dwe_lane``), which writes each corner in a session of its
+own with ``DWE_GRADE=m256``. The same step copies them to
+``build/gm256/handoff/views`` as ``dwe_lane_m256.lef`` and
+``dwe_lane_m256_slow.lib``, ``_typical.lib`` and ``_fast.lib`` and writes the
+lane's constraints there, where the ``[[rebuilt]]`` entries of
+``signoff/dwe_lane_m256.toml`` find them. The top's written constraints are
+resolved in ``make handoff`` with the derivative's lane views and release
+1.3's peak views from ``build/flow/views``. Every timer session of the two
+levels loads the LEF and Liberty of ``fakeram7_256x256`` besides the
+release's macros, and reads the constraints with ``DWE_GRADE=m256``, which
+gives the 1,000 ps period and the derivative's lane budgets. The comparison
+with the source form allows 3 ps, as for every level.
+
+The manifest names the derivative's runs as it names the grade's, from the
+rows of ``runs/runs.csv`` whose level is ``dwe_lane_m256`` or
+``dwe_top_m256``. A derivative built at another commit than the release is
+named with ``HANDOFF_COMMIT_m256=COMMIT``, for ``make handoff-record-runs``
+and ``make handoff`` alike. The flow now sets every date in the GDS headers
+of a stream that it writes to zero (``flow/gds_normalize.py``), so a stream
+written again is the same bytes and the manifest says ``yes`` for it. Its
+checksum without dates is still given, and equals that of the same layout
+streamed with dates, as the earlier manifests list it. A stream written
+before the change keeps its dates and its ``no`` until it is streamed
+again.
+
+Integration sees these differences from revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+     - Derivative M256
+   * - ``clk`` in ``func``
+     - 1,000 ps
+     - 1,000 ps
+   * - Lane record macros
+     - four ``fakeram_256x128``
+     - two ``fakeram7_256x256``
+   * - Peak
+     - release 1.3's
+     - the same layout and views, and release 1.3's sign-off run of it
+   * - Register map and ``ID``
+     - revision B's
+     - the same, from the same RTL
+
+The kit draws no layout for ``fakeram7_256x256`` either, so the receiving
+team streams its own memory in under that cell name, as for the other
+SRAMs.
+
+On the derivative's first routed build, the lane's LEF and Liberty came
+from the flow's views step, ``make GRADE=m256
+handoff-views-dwe_lane_m256`` copied them and wrote the lane's constraints,
+and ``make handoff-views-dwe_top_m256`` wrote the top's. Before the
+hand-off loaded the 256x256 macro's LEF, the views step had stopped at the
+lane's extraction, which could not place the macro. Timed against the
+source form on the parasitics of the sign-off runs in
+``build/signoff/dwe_lane_m256`` and ``dwe_top_m256``, every written form of
+both levels agreed to 0.000 ps in both modes at SS, TT and FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints
+     - Worst setup, ``func`` SS (ps)
+     - Worst hold, ``func`` FF (ps)
+   * - ``dwe_lane_m256``
+     - 5,600
+     - 45.018
+     - 7.109
+   * - ``dwe_top_m256``
+     - 3,243
+     - 64.638
+     - 4.131
+
+The lane's figures are those of its sign-off run. A written lane form with
+the ``cell_*`` budget at 540 ps in place of 530 failed at 10.000 ps. A
+source whose macro list lacks ``fakeram7_256x256`` stops the written form
+with the file's own error, as it stops every other session. The whole
+``make handoff`` was not run: the derivative's runs are not yet recorded in
+``runs/runs.csv``, so the manifest would stop, and revision B's top had no
+sign-off report in ``build/signoff`` at the time.
 
 Lane
 ----

@@ -14,17 +14,23 @@ HANDOFF_TOPS := dwe_top dwe_top_revb
 HANDOFF_PYTHON ?= python3
 HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 
-# Speed grades that the hand-off collects beside release 1.3 (HANDOFF_GRADES=
-# for the release alone). A grade's levels go by their sign-off
-# configurations, LEVEL_GRADE (dwe_lane_1100), in file names too, and come
-# from the grade's build folder (build/gGRADE, make GRADE=GRADE) and its
-# sign-off runs (build/signoff/LEVEL_GRADE). Its views are written in its own
-# hand-off folder, build/gGRADE/handoff/views, by the flow's views step of the
-# grade and again here, and its constraints are the release's files read
-# with DWE_GRADE=GRADE, which every session of a grade's level is given.
-HANDOFF_GRADES ?= 1100
+# Speed grades and derivatives that the hand-off collects beside release 1.3
+# (HANDOFF_GRADES= for the release alone). A grade's levels go by their
+# sign-off configurations, LEVEL_GRADE (dwe_lane_1100), in file names too,
+# and come from the grade's build folder (build/gGRADE, make GRADE=GRADE) and
+# its sign-off runs (build/signoff/LEVEL_GRADE). Its views are written in its
+# own hand-off folder, build/gGRADE/handoff/views, by the flow's views step
+# of the grade and again here, and its constraints are the release's files
+# read with DWE_GRADE=GRADE, which every session of a grade's level is given.
+HANDOFF_GRADES ?= 1100 m256
 handoff_grades = $(sort $(HANDOFF_GRADES) $(GRADE))
-HANDOFF_GRADE_PARTITIONS = $(foreach grade,$(HANDOFF_GRADES),$(addsuffix _$(grade),$(HANDOFF_PARTITIONS)))
+
+# The derivative M256 has no peak of its own: its top takes release 1.3's
+# peak views, and its lane needs the 256x256 record macro
+HANDOFF_REUSED_m256 = dwe_peak
+HANDOFF_GRADE_MACROS_m256 = fakeram7_256x256
+handoff_grade_partitions = $(filter-out $(HANDOFF_REUSED_$(1)),$(HANDOFF_PARTITIONS))
+HANDOFF_GRADE_PARTITIONS = $(foreach grade,$(HANDOFF_GRADES),$(addsuffix _$(grade),$(call handoff_grade_partitions,$(grade))))
 HANDOFF_GRADE_TOPS = $(foreach grade,$(HANDOFF_GRADES),dwe_top_$(grade))
 HANDOFF_GRADE_LEVELS = $(HANDOFF_GRADE_PARTITIONS) $(HANDOFF_GRADE_TOPS)
 # The grade of a hand-off level, none for the release's
@@ -39,6 +45,9 @@ handoff_grade_dir = $(if $(filter $(1),$(GRADE)),$(HANDOFF_DIR),build/g$(1)/hand
 # and revision B's top goes by its sign-off configuration, dwe_top_revb
 HANDOFF_RUNS ?=
 HANDOFF_COMMIT ?=
+# A grade built at another commit than the release names it here
+# (HANDOFF_COMMIT_m256=COMMIT)
+handoff_grade_commits = $(foreach grade,$(HANDOFF_GRADES),$(if $(HANDOFF_COMMIT_$(grade)),--grade-commit $(grade)=$(HANDOFF_COMMIT_$(grade))))
 HANDOFF_TABLE ?= runs/runs.csv
 HANDOFF_MANIFEST ?= handoff/manifest.txt
 
@@ -70,12 +79,18 @@ handoff_work_dir = $(if $(call handoff_grade,$(1)),$(call handoff_grade_dir,$(ca
 # A grade's constraints are read at the grade
 handoff_grade_env = $(if $(call handoff_grade,$(1)),DWE_GRADE=$(call handoff_grade,$(1)) )
 
-# The top takes the partitions by the layout flow's views of them
-handoff_partition_views = $(if $(filter $(HANDOFF_TOPS),$(call handoff_design,$(1))),$(foreach level,$(HANDOFF_PARTITIONS),$(call handoff_flow_views,$(1))/$(level)$(2)))
-handoff_timer_env = $(call handoff_grade_env,$(1))HANDOFF_LEFS='$(HANDOFF_LEFS) $(call handoff_partition_views,$(1),.lef)' \
-	HANDOFF_LIBS_SS='$(HANDOFF_LIBS_SS) $(call handoff_partition_views,$(1),_slow.lib)' \
-	HANDOFF_LIBS_TT='$(HANDOFF_LIBS_TT) $(call handoff_partition_views,$(1),_typical.lib)' \
-	HANDOFF_LIBS_FF='$(HANDOFF_LIBS_FF) $(call handoff_partition_views,$(1),_fast.lib)'
+# The top takes the partitions by the layout flow's views of them, a
+# reused partition by release 1.3's
+HANDOFF_RELEASE_VIEWS = $(CURDIR)/build/flow/views
+handoff_view_dir = $(if $(filter $(2),$(HANDOFF_REUSED_$(call handoff_grade,$(1)))),$(HANDOFF_RELEASE_VIEWS),$(call handoff_flow_views,$(1)))
+handoff_partition_views = $(if $(filter $(HANDOFF_TOPS),$(call handoff_design,$(1))),$(foreach level,$(HANDOFF_PARTITIONS),$(call handoff_view_dir,$(1),$(level))/$(level)$(2)))
+# A grade's own macros, where the build's list lacks them
+handoff_grade_macros = $(filter-out $(MACRO_LIBS),$(foreach macro,$(HANDOFF_GRADE_MACROS_$(call handoff_grade,$(1))),$(LIB_DIR)/$(macro).lib))
+handoff_grade_lefs = $(foreach macro,$(HANDOFF_GRADE_MACROS_$(call handoff_grade,$(1))),$(PLATFORM_DIR)/lef/$(macro).lef)
+handoff_timer_env = $(call handoff_grade_env,$(1))HANDOFF_LEFS='$(HANDOFF_LEFS) $(call handoff_grade_lefs,$(1)) $(call handoff_partition_views,$(1),.lef)' \
+	HANDOFF_LIBS_SS='$(HANDOFF_LIBS_SS) $(call handoff_grade_macros,$(1)) $(call handoff_partition_views,$(1),_slow.lib)' \
+	HANDOFF_LIBS_TT='$(HANDOFF_LIBS_TT) $(call handoff_grade_macros,$(1)) $(call handoff_partition_views,$(1),_typical.lib)' \
+	HANDOFF_LIBS_FF='$(HANDOFF_LIBS_FF) $(call handoff_grade_macros,$(1)) $(call handoff_partition_views,$(1),_fast.lib)'
 
 # Written form of a level's constraints for each mode and corner, resolved
 # on the routed layout with the kit's extraction rules and via resistances,
@@ -137,8 +152,8 @@ ifeq ($(GRADE),)
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_views,$(level))))
 $(foreach level,$(HANDOFF_GRADE_PARTITIONS),$(eval $(call handoff_grade_views,$(level))))
 else
-$(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_grade_views,$(level)_$(GRADE))))
-$(foreach level,$(HANDOFF_PARTITIONS),$(eval views-$(level): handoff-views-$(level)_$(GRADE)))
+$(foreach level,$(call handoff_grade_partitions,$(GRADE)),$(eval $(call handoff_grade_views,$(level)_$(GRADE))))
+$(foreach level,$(call handoff_grade_partitions,$(GRADE)),$(eval views-$(level): handoff-views-$(level)_$(GRADE)))
 endif
 
 # The tops' written constraints go out with the hand-off alone, since the
@@ -214,7 +229,7 @@ handoff-manifest:
 	$(handoff_release_make)
 	$(HANDOFF_PYTHON) flow/handoff/manifest.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) \
 		--runs $(HANDOFF_TABLE) $(addprefix --run ,$(HANDOFF_RUNS)) $(addprefix --commit ,$(HANDOFF_COMMIT)) \
-		--out $(HANDOFF_MANIFEST)$(if $(HANDOFF_GRADES), $(addprefix --grade ,$(HANDOFF_GRADES)), --release-only)
+		--out $(HANDOFF_MANIFEST)$(if $(HANDOFF_GRADES), $(addprefix --grade ,$(HANDOFF_GRADES)) $(handoff_grade_commits), --release-only)
 
 # The build's sign-off runs into the run table, named on from the last: the
 # grades' too, or with HANDOFF_GRADES= those of the release alone
@@ -222,7 +237,7 @@ handoff-manifest:
 handoff-record-runs:
 	$(handoff_release_make)
 	$(HANDOFF_PYTHON) flow/handoff/record_runs.py --signoff $(HANDOFF_SIGNOFF) --runs $(HANDOFF_TABLE) \
-		$(addprefix --commit ,$(HANDOFF_COMMIT))$(if $(HANDOFF_GRADES), $(addprefix --grade ,$(HANDOFF_GRADES)), --release-only)
+		$(addprefix --commit ,$(HANDOFF_COMMIT))$(if $(HANDOFF_GRADES), $(addprefix --grade ,$(HANDOFF_GRADES)) $(handoff_grade_commits), --release-only)
 
 # The committed views, renewed from the last hand-off; a grade's from its
 # own hand-off folder, under the level's name (handoff/dwe_lane_1100.lef)

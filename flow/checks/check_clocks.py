@@ -10,7 +10,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import sessions  # noqa: E402
 
 SPREAD_MAX_PS = 50
-PIN_LATENCY_PS = {"dwe_lane": 185, "dwe_peak": 225}
 PIN_TOLERANCE_PS = 30
 PIN_CORNER = "SS"
 INSTANCES = {"u_lane0": "dwe_lane", "u_lane1": "dwe_lane", "u_lane2": "dwe_lane",
@@ -50,12 +49,17 @@ def spread(report, scope, corner, clock, arrivals, port=None):
     return mean
 
 
+# Clock latency that each partition's constraints assume at its pin, as its
+# own session reads them (the arrival at its clk port): it differs by grade
+PIN_LATENCY_PS = {}
+
+
 def pin_latency(report, scope, corner, pin, level, time):
     target = PIN_LATENCY_PS[level]
     judged = corner == PIN_CORNER
     ok = abs(time - target) <= PIN_TOLERANCE_PS if judged else None
     report.line(ok, scope, corner, f"{pin} latency",
-                f"{time:.1f} ps, assumed {target} ps"
+                f"{time:.1f} ps, assumed {target:g} ps"
                 + (f" (within {PIN_TOLERANCE_PS})" if judged else ", judged at SS"))
 
 
@@ -72,6 +76,8 @@ def main():
     parser.add_argument("--signoff", help="sign-off's run folders; default BUILD/signoff")
     parser.add_argument("--grade", help="speed grade that the sessions time (DWE_GRADE); default the release")
     parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
+    parser.add_argument("--reuse", nargs="+", default=[], metavar="LEVEL=BUILD",
+                        help="a partition taken as it stands from another build folder")
     parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
     parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
     parser.add_argument("--constraints", default="constraints")
@@ -89,9 +95,13 @@ def main():
         print(f"FAIL  {error}")
         return 1
     try:
+        reused = sessions.reused_levels(args.reuse)
         sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
-                                          args.work, libs, args.signoff)
+                                          args.work, libs, args.signoff, reused)
                    for level in ("dwe_lane", "dwe_peak", "dwe_top")}
+    except ValueError as error:
+        print(f"FAIL  {error}")
+        return 1
     except sessions.Missing as missing:
         print(f"FAIL  input missing: {missing}")
         return 1
@@ -101,16 +111,23 @@ def main():
     report = Report()
     level_means = {}
     periods = []
+    release_periods = []
     try:
-        # Each partition alone, from its own clock pin
+        # Each partition alone, from its own clock pin. A reused partition
+        # reads its constraints at the release, as its own sign-off run did.
         for level in sessions.PARTITIONS:
             source = sources[level]
             sdc = os.path.join(args.constraints, f"{level}.sdc")
+            own_grade = sessions.RELEASE_GRADE if source.reused else grade
             for corner in sessions.CORNERS:
                 result = sessions.session(args.timer, args.work, f"{level}_{corner}", level, libs[corner],
                                           [source.netlist], [("-", source.spef(corner))], sdc,
-                                          "func", corner)
-                periods.append(sessions.expect_period(result, grade, "func", f"{level}_{corner}"))
+                                          "func", corner, release=source.reused)
+                period = sessions.expect_period(result, own_grade, "func", f"{level}_{corner}")
+                (release_periods if source.reused else periods).append(period)
+                if "clk" not in result["ports"]:
+                    raise RuntimeError(f"{level}_{corner}: no arrival at the clk port")
+                PIN_LATENCY_PS.setdefault(level, result["ports"]["clk"])
                 for clock, arrivals in by_clock(result["registers"]).items():
                     mean = spread(report, level, corner, clock, arrivals, result["ports"].get(clock))
                     level_means[level, corner, clock] = mean
@@ -157,7 +174,9 @@ def main():
         return 1
 
     print(f"grade {grade}: clk period {', '.join(sorted({f'{p:g}' for p in periods}))} ps in all {len(periods)} "
-          f"sessions (DWE_GRADE={os.environ.get('DWE_GRADE', '(unset)')})")
+          f"sessions (DWE_GRADE={os.environ.get('DWE_GRADE', '(unset)')})"
+          + (f", and {', '.join(sorted({f'{p:g}' for p in release_periods}))} ps in the "
+             f"{len(release_periods)} release sessions of the reused partition" if release_periods else ""))
     print(f"clocks: {report.failed} of the checks failed" if report.failed else "clocks: every check passed")
     return 1 if report.failed else 0
 

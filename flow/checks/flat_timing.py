@@ -18,6 +18,33 @@ GROUPS = [(lane, pattern) for lane in LANES for pattern in ("cell_*", "res_*")] 
 MODES = ("func", "shift")
 FIELDS = ["mode", "corner", "instance", "ports", "pins", "setup_wns_ps", "setup_tns_ps",
           "hold_wns_ps", "hold_tns_ps"]
+PORT_FIELDS = ["mode", "corner", "instance", "port", "bits", "setup_ps", "hold_ps"]
+
+
+def worst(values):
+    timed = [v for v in values if v != "none"]
+    return min(timed) if timed else "none"
+
+
+def print_ports(port_rows):
+    """Each lane port in func mode, worst over the instances at each corner."""
+    corners = list(sessions.CORNERS)
+    ports = sorted({row["port"] for row in port_rows if row["mode"] == "func"})
+    header = "".join(f"{side + ' ' + corner:>12}" for corner in corners for side in ("setup", "hold"))
+    print(f"{'lane port':<14}{'bits':>5}{header}   worst setup at")
+    for port in ports:
+        cells = ""
+        setups = []
+        bits = ""
+        for corner in corners:
+            found = [r for r in port_rows if r["mode"] == "func" and r["corner"] == corner and r["port"] == port]
+            bits = found[0]["bits"] if found else bits
+            for side in ("setup_ps", "hold_ps"):
+                value = worst(r[side] for r in found)
+                cells += f"{value:>12.1f}" if value != "none" else f"{'none':>12}"
+            setups += [(r["setup_ps"], r["instance"], corner) for r in found if r["setup_ps"] != "none"]
+        at = min(setups)[1:] if setups else ("-", "")
+        print(f"{port:<14}{bits:>5}{cells}   {' '.join(at)}")
 
 
 def main():
@@ -26,6 +53,8 @@ def main():
     parser.add_argument("--signoff", help="sign-off's run folders; default BUILD/signoff")
     parser.add_argument("--grade", help="speed grade that the sessions time (DWE_GRADE); default the release")
     parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
+    parser.add_argument("--reuse", nargs="+", default=[], metavar="LEVEL=BUILD",
+                        help="a partition taken as it stands from another build folder")
     parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
     parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
     parser.add_argument("--sdc", default="constraints/dwe_top.sdc")
@@ -33,6 +62,7 @@ def main():
     parser.add_argument("--estimator", help="command that estimates a placed level's parasitics")
     parser.add_argument("--work", required=True)
     parser.add_argument("--table", required=True, help="CSV written here")
+    parser.add_argument("--port-table", help="CSV of every lane port of each instance, written here")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
@@ -44,9 +74,13 @@ def main():
         print(f"FAIL  {error}")
         return 1
     try:
+        reused = sessions.reused_levels(args.reuse)
         sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
-                                          args.work, libs, args.signoff)
+                                          args.work, libs, args.signoff, reused)
                    for level in ("dwe_top",) + sessions.PARTITIONS}
+    except ValueError as error:
+        print(f"FAIL  {error}")
+        return 1
     except sessions.Missing as missing:
         print(f"FAIL  input missing: {missing}")
         return 1
@@ -57,6 +91,7 @@ def main():
     netlists = [source.netlist for source in sources.values()]
 
     rows = []
+    port_rows = []
     failures = []
     periods = []
     try:
@@ -65,7 +100,8 @@ def main():
                 spefs = [("-", sources["dwe_top"].spef(corner))] + \
                     [(i, sources[level].spef(corner)) for i, level in instances.items()]
                 result = sessions.session(args.timer, args.work, f"flat_{mode}_{corner}", "dwe_top",
-                                          libs[corner], netlists, spefs, args.sdc, mode, corner, GROUPS)
+                                          libs[corner], netlists, spefs, args.sdc, mode, corner, GROUPS,
+                                          ports=LANES if args.port_table else ())
                 periods.append((mode, sessions.expect_period(result, grade, mode, f"flat_{mode}_{corner}")))
                 summary = result["summary"]
                 rows.append({"mode": mode, "corner": corner, "instance": "dwe_top", "ports": "all",
@@ -79,6 +115,11 @@ def main():
                                  "setup_wns_ps": "none" if group["setup"] is None else group["setup"],
                                  "setup_tns_ps": "", "hold_wns_ps": "none" if group["hold"] is None else group["hold"],
                                  "hold_tns_ps": ""})
+                for port in result["instance_ports"]:
+                    port_rows.append({"mode": mode, "corner": corner, "instance": port["instance"],
+                                      "port": port["port"], "bits": port["bits"],
+                                      "setup_ps": "none" if port["setup"] is None else port["setup"],
+                                      "hold_ps": "none" if port["hold"] is None else port["hold"]})
     except (RuntimeError, sessions.Missing) as error:
         print(f"FAIL  {error}")
         return 1
@@ -94,10 +135,25 @@ def main():
             elif value < 0:
                 failures.append(f"{where}: {side.split('_')[0]} {value:.1f} ps")
 
+    # Single lane ports: scan ports and a reset may time no path in a mode,
+    # which the groups above answer for, so only a negative slack counts
+    for row in port_rows:
+        for side in ("setup_ps", "hold_ps"):
+            if row[side] != "none" and row[side] < 0:
+                failures.append(f"{row['mode']} {row['corner']} {row['instance']}/{row['port']}: "
+                                f"{side.split('_')[0]} {row[side]:.1f} ps")
+    if args.port_table and not port_rows:
+        failures.append("no lane port was timed")
+
     with open(args.table, "w", newline="") as table:
         writer = csv.DictWriter(table, fieldnames=FIELDS)
         writer.writeheader()
         writer.writerows(rows)
+    if args.port_table:
+        with open(args.port_table, "w", newline="") as table:
+            writer = csv.DictWriter(table, fieldnames=PORT_FIELDS)
+            writer.writeheader()
+            writer.writerows(port_rows)
 
     print(f"{'mode':<6}{'corner':<7}{'instance':<9}{'ports':<8}{'pins':>5}{'setup':>10}{'TNS':>11}"
           f"{'hold':>10}{'TNS':>11}")
@@ -108,6 +164,9 @@ def main():
         print(f"{row['mode']:<6}{row['corner']:<7}{row['instance']:<9}{row['ports']:<8}{row['pins']:>5}"
               + "".join(cells))
     print(f"table: {args.table} (ps)")
+    if port_rows:
+        print_ports(port_rows)
+        print(f"lane ports: {args.port_table} (ps, every instance)")
     print(f"grade {grade}: clk period " + ", ".join(f"{p:g} ps in {m}" for m, p in dict(periods).items())
           + f" (DWE_GRADE={os.environ.get('DWE_GRADE', '(unset)')})")
     for failure in failures:

@@ -178,6 +178,10 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    absent = [path for path in args.netlist + args.cells if not os.path.isfile(path)]
+    if absent:
+        print(f"FAIL  input missing: {' '.join(absent)}")
+        return 1
     modules = netlist.read_modules(args.netlist)
     design = netlist.Design(modules, args.top)
     outputs = netlist.cell_outputs(args.cells)

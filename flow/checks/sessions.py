@@ -10,11 +10,12 @@ PARTITIONS = ("dwe_lane", "dwe_peak")
 
 
 # Period of the core clock clk in func mode at each speed grade (ps): the
-# release's 1,000 ps and the 1.1 GHz grade's 909 ps. The constraints take the
-# grade from DWE_GRADE (constraints/*.sdc), and so do the timer sessions,
-# which inherit it; the scan shift clock is 10 ns at every grade.
+# release's 1,000 ps, the 1.1 GHz grade's 909 ps and the derivative M256's
+# 1,000 ps. The constraints take the grade from DWE_GRADE (constraints/*.sdc),
+# and so do the timer sessions, which inherit it; the scan shift clock is
+# 10 ns at every grade.
 RELEASE_GRADE = "1000"
-GRADE_PERIOD_PS = {"1000": 1000.0, "1100": 909.0}
+GRADE_PERIOD_PS = {"1000": 1000.0, "1100": 909.0, "m256": 1000.0}
 SHIFT_PERIOD_PS = 10000.0
 PERIOD_TOLERANCE_PS = 0.01
 
@@ -62,10 +63,27 @@ def need(path):
     return path
 
 
-class Sources:
-    """Where a level's netlist, parasitics and views come from at one stage."""
+def reused_levels(items):
+    """LEVEL=BUILD pairs of --reuse: levels that a variant takes as they stand
+    from another build folder (the derivative's peak from release 1.3's)."""
+    reused = {}
+    for item in items or ():
+        level, _, build = item.partition("=")
+        if level not in PARTITIONS or not build:
+            raise ValueError(f"--reuse {item}: not LEVEL=BUILD for one of {', '.join(PARTITIONS)}")
+        reused[level] = build
+    return reused
 
-    def __init__(self, build, level, stage, estimator, work, libs, signoff=None):
+
+class Sources:
+    """Where a level's netlist, parasitics and views come from at one stage.
+    A reused partition's layout and views are those of its own build folder,
+    and its views are the routed ones at every stage of the top."""
+
+    def __init__(self, build, level, stage, estimator, work, libs, signoff=None, reused=None):
+        reused = reused or {}
+        self.reused = level in reused
+        build = reused.get(level, build)
         self.build = build
         self.level = level
         self.stage = stage
@@ -91,10 +109,11 @@ class Sources:
         else:
             raise ValueError(f"unknown stage {stage}")
         views = "abstract" if stage == "placed" else "views"
-        self.views = os.path.join(build, "flow", views)
+        self.partition_views = {p: os.path.join(reused[p], "flow", "views") if p in reused
+                                else os.path.join(build, "flow", views) for p in PARTITIONS}
 
     def view_libs(self, corner):
-        return [need(os.path.join(self.views, f"{p}_{CORNERS[corner]}.lib")) for p in PARTITIONS]
+        return [need(os.path.join(self.partition_views[p], f"{p}_{CORNERS[corner]}.lib")) for p in PARTITIONS]
 
     def spef(self, corner):
         if self.spefs is None:
@@ -114,20 +133,25 @@ class Sources:
         return self.spefs[corner]
 
     def show(self, path):
-        """A path inside the build folder from there, any other as given."""
+        """A path inside the build folder from there, any other, or any of a
+        reused level, as given."""
         inside = os.path.relpath(path, self.build)
-        return path if inside.startswith(os.pardir + os.sep) else inside
+        return path if self.reused or inside.startswith(os.pardir + os.sep) else inside
 
     def describe(self):
         parasitics = "placement estimate" if self.stage == "placed" else \
             ", ".join(sorted({self.show(s) for s in self.spefs.values()}))
-        return f"{self.level}: {self.stage}, {self.show(self.netlist)}, {parasitics}"
+        reused = f" (reused from {self.build})" if self.reused else ""
+        return f"{self.level}{reused}: {self.stage}, {self.show(self.netlist)}, {parasitics}"
 
 
-def run_tool(timer, script, environment, log):
+def run_tool(timer, script, environment, log, release=False):
+    """Runs one timer script. A release session (a reused partition's own
+    constraints) reads them without DWE_GRADE, as its sign-off run did."""
     command = shlex.split(timer) + [script]
     # The layout flow's switch would leave scan_en free in both modes
-    inherited = {k: v for k, v in os.environ.items() if k not in ("SDC_FREE_SCAN_EN", "SDC_INPUT_HOLD_MARGIN", "SDC_MODE")}
+    dropped = ("SDC_FREE_SCAN_EN", "SDC_INPUT_HOLD_MARGIN", "SDC_MODE") + (("DWE_GRADE",) if release else ())
+    inherited = {k: v for k, v in os.environ.items() if k not in dropped}
     with open(log, "w") as text:
         run = subprocess.run(command, env={**inherited, **environment}, stdout=text,
                              stderr=subprocess.STDOUT)
@@ -135,7 +159,8 @@ def run_tool(timer, script, environment, log):
         raise RuntimeError(f"timer exit {run.returncode}, see {log}")
 
 
-def session(timer, work, name, top, libs, netlists, spefs, sdc, mode, corner, groups=(), pins=()):
+def session(timer, work, name, top, libs, netlists, spefs, sdc, mode, corner, groups=(), pins=(),
+            release=False, ports=()):
     """Run the timer once and read back its summary, port groups and clock arrivals."""
     out = os.path.join(work, name)
     environment = {
@@ -149,10 +174,12 @@ def session(timer, work, name, top, libs, netlists, spefs, sdc, mode, corner, gr
         "CHECK_OUT": out,
         "CHECK_GROUPS": " ".join(f"{instance} {pattern}" for instance, pattern in groups),
         "CHECK_CLOCK_PINS": " ".join(pins),
+        "CHECK_PORT_INSTANCES": " ".join(ports),
     }
-    run_tool(timer, os.path.join(HERE, "timing.tcl"), environment, out + ".log")
+    run_tool(timer, os.path.join(HERE, "timing.tcl"), environment, out + ".log", release)
 
-    result = {"summary": {}, "groups": [], "registers": [], "pins": {}, "ports": {}, "periods": {}}
+    result = {"summary": {}, "groups": [], "registers": [], "pins": {}, "ports": {}, "periods": {},
+              "instance_ports": []}
     with open(out + ".periods") as text:
         for line in text:
             clock, period = line.split()
@@ -169,6 +196,15 @@ def session(timer, work, name, top, libs, netlists, spefs, sdc, mode, corner, gr
                 "setup": None if setup == "none" else float(setup),
                 "hold": None if hold == "none" else float(hold),
             })
+    if ports:
+        with open(out + ".ports") as text:
+            for line in text:
+                instance, port, bits, setup, hold = line.split()
+                result["instance_ports"].append({
+                    "instance": instance, "port": port, "bits": int(bits),
+                    "setup": None if setup == "none" else float(setup),
+                    "hold": None if hold == "none" else float(hold),
+                })
     with open(out + ".clocks") as text:
         for line in text:
             kind, clock, pin, cell, early, late = line.split()

@@ -86,6 +86,28 @@ if {[info exists ::env(CHECK_GROUPS)]} {
 }
 close $groups
 
+# Worst slack through each port of the named instances, a bus's bits
+# together, the clock and scan_en left out
+set ports [open $out.ports w]
+if {[info exists ::env(CHECK_PORT_INSTANCES)]} {
+  foreach instance $::env(CHECK_PORT_INSTANCES) {
+    set by_port [dict create]
+    foreach pin [get_pins $instance/*] {
+      set port [regsub {\[[0-9]+\]$} [string range [get_full_name $pin] [string length $instance/] end] ""]
+      if {$port ni {clk scan_en}} {
+        dict lappend by_port $port $pin
+      }
+    }
+    foreach port [lsort [dict keys $by_port]] {
+      set pins [dict get $by_port $port]
+      set setup [group_slack $pins max]
+      set hold [group_slack $pins min]
+      puts $ports "$instance $port [llength $pins] [expr {$setup eq "" ? "none" : $setup}] [expr {$hold eq "" ? "none" : $hold}]"
+    }
+  }
+}
+close $ports
+
 # Clock arrivals, early and late, at every register of each clock and at
 # the named pins
 set clocks [open $out.clocks w]

@@ -4,6 +4,7 @@ the speed grades' levels into one folder."""
 import argparse
 import hashlib
 import json
+import re
 import shutil
 import sys
 from pathlib import Path
@@ -13,23 +14,26 @@ PARTITIONS = ("dwe_lane", "dwe_peak")
 CORNERS = ("SS", "TT", "FF")
 VIEW_CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
-SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
+SRAMS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32", "fakeram7_256x256")
 
 # Hand-off name of each top, with the flow variant that routed it
 TOPS = {"dwe_top": "base", "dwe_top_revb": "revb"}
 
-# Speed grades collected by default (--grade, or --release-only for none).
-# A grade's levels go by their sign-off configurations, LEVEL_GRADE, and come
-# from the grade's build folder, build/gGRADE by default: the flow's results
-# and partition views under flow/, the written views under handoff/views.
-GRADES = ("1100",)
+# Speed grades and derivatives collected by default (--grade, or
+# --release-only for none). A grade's levels go by their sign-off
+# configurations, LEVEL_GRADE, and come from the grade's build folder,
+# build/gGRADE by default: the flow's results and partition views under
+# flow/, the written views under handoff/views. The derivative M256 builds
+# no peak: its top holds release 1.3's, which the release's entries carry.
+GRADES = ("1100", "m256")
 GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+REUSED = {"m256": ("dwe_peak",)}
 
 
 class Grade:
     def __init__(self, text):
         self.name, _, build = text.partition("=")
-        if not self.name.isdigit():
+        if not re.fullmatch(r"[a-z]?\d+", self.name):
             raise argparse.ArgumentTypeError(f"--grade {text}: not GRADE or GRADE=BUILD")
         self.build = Path(build or f"build/g{self.name}")
         self.flow = self.build / "flow"
@@ -37,7 +41,8 @@ class Grade:
         self.written = self.build / "handoff" / "views"
         # The flow folder as sign-off's configurations and reports name it
         self.named = Path("build") / f"g{self.name}" / "flow"
-        self.levels = [f"{level}_{self.name}" for level in GRADE_LEVELS]
+        self.levels = [f"{level}_{self.name}" for level in GRADE_LEVELS
+                       if level not in REUSED.get(self.name, ())]
 
 
 GRADE_OF = {}

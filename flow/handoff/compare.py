@@ -7,15 +7,16 @@ import sys
 from pathlib import Path
 
 # Period of clk in func mode at each speed grade (ps), by the level's name:
-# dwe_lane for the release, dwe_lane_1100 for the 1.1 GHz grade. Shift is
-# 10 ns at every grade. A form read at another grade (DWE_GRADE) stops the
-# comparison, since both forms would agree on the wrong constraints.
-GRADE_PERIOD_PS = {"": 1000.0, "1100": 909.0}
+# dwe_lane for the release, dwe_lane_1100 for the 1.1 GHz grade and
+# dwe_lane_m256 for the derivative M256. Shift is 10 ns at every grade. A
+# form read at another grade (DWE_GRADE) stops the comparison, since both
+# forms would agree on the wrong constraints.
+GRADE_PERIOD_PS = {"": 1000.0, "1100": 909.0, "m256": 1000.0}
 SHIFT_PERIOD_PS = 10000.0
 
 
 def grade_of(level):
-    found = re.search(r"_(\d+)$", level)
+    found = re.search(r"_(\d+|m\d+)$", level)
     return found[1] if found else ""
 
 
@@ -64,7 +65,7 @@ def main():
         print(f"compare: no sessions in {args.work}", file=sys.stderr)
         return 1
 
-    lines = [f"{'level':<12} {'mode':<6} {'corner':<6} {'endpoints':>9} {'setup ps':>9} {'hold ps':>9}  worst setup, hold (source)"]
+    lines = [f"{'level':<14} {'mode':<6} {'corner':<6} {'endpoints':>9} {'setup ps':>9} {'hold ps':>9}  worst setup, hold (source)"]
     failed = []
     largest = 0.0
     clock_periods = {}
@@ -97,7 +98,7 @@ def main():
         finite = [source[n] for n in names if abs(source[n][0]) < 1e29]
         worst_setup = min((s for s, _ in finite), default=math.inf)
         worst_hold = min((h for _, h in finite if abs(h) < 1e29), default=math.inf)
-        lines.append(f"{level:<12} {mode:<6} {corner:<6} {len(names):>9} {setup:>9.3f} {hold:>9.3f}  "
+        lines.append(f"{level:<14} {mode:<6} {corner:<6} {len(names):>9} {setup:>9.3f} {hold:>9.3f}  "
                      f"{worst_setup:.3f}, {worst_hold:.3f}")
         largest = max(largest, setup, hold)
         if max(setup, hold) > args.tolerance:

@@ -13,13 +13,20 @@ from pathlib import Path
 # Revision B's top is named after its sign-off configuration
 LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
 # and so are the speed grades' levels, LEVEL_GRADE (signoff/dwe_lane_1100.toml),
-# collected by default (--grade, or --release-only for none)
-GRADES = ("1100",)
+# collected by default (--grade, or --release-only for none). The derivative
+# M256 has no peak of its own.
+GRADES = ("1100", "m256")
 GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
+REUSED = {"m256": ("dwe_peak",)}
 
 
 def levels_of(grades):
-    return list(LEVELS) + [f"{level}_{grade}" for grade in grades for level in GRADE_LEVELS]
+    return list(LEVELS) + [f"{level}_{grade}" for grade in grades for level in GRADE_LEVELS
+                           if level not in REUSED.get(grade, ())]
+
+
+def grade_of(level, grades):
+    return next((grade for grade in grades if level.endswith(f"_{grade}")), None)
 
 # GDS records whose twelve 2-byte words are the creation and access dates
 GDS_DATED = {0x01, 0x05}
@@ -43,25 +50,37 @@ def spef_without_date(data):
 
 
 # Which files rebuild byte for byte, and what to leave out of the second
-# checksum of those that don't
+# checksum of those that don't. A stream whose dates are all zero
+# (flow/gds_normalize.py) rebuilds byte for byte, and keeps the second
+# checksum, which equals the first, so that it compares with a dated stream.
 REBUILD = {
     ".gds": ("no: dates in the library and structure headers", gds_without_dates),
     ".spef": ("no: the *DATE line", spef_without_date),
 }
 
 
+def rebuild_of(path, data):
+    rebuild, stable = REBUILD.get(path.suffix, ("yes", None))
+    if path.suffix == ".gds" and stable(data) == data:
+        return "yes", stable
+    return rebuild, stable
+
+
 def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
-def runs_of(table, chosen, signoff, commit, levels=LEVELS):
+def runs_of(table, chosen, signoff, commit, levels=LEVELS, commits=None):
     """Run name, commit and verdict of each level's sign-off in this build.
 
     A level's run is the first signoff row of the table recorded at the
-    build's commit whose setup and hold equal those of the build's report,
-    or the row named with --run, which must match the same way. A build
-    whose runs are not recorded stops the manifest.
+    build's commit (that of the level's grade in commits, if it has one)
+    whose setup and hold equal those of the build's report, or the row
+    named with --run, which must match the same way. A build whose runs
+    are not recorded stops the manifest.
     """
+    commits = commits or {}
+    build_commit = commit
     with open(table) as handle:
         rows = [row for row in csv.DictReader(handle) if row["stage"] == "signoff"]
     found = {}
@@ -70,6 +89,7 @@ def runs_of(table, chosen, signoff, commit, levels=LEVELS):
         figures = report["figures"]
         measured = (round(figures["setup_slack_ns"] * 1000, 1), round(figures["hold_slack_ns"] * 1000, 1))
         candidates = [row for row in rows if row["level"] == level]
+        commit = commits.get(grade_of(level, commits), build_commit)
         if level in chosen:
             candidates = [row for row in candidates if row["run"] == chosen[level]]
             if not candidates:
@@ -97,18 +117,25 @@ def main():
     parser.add_argument("--commit", help="commit that built the layouts, the checkout's by default")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--grade", action="append", help=f"a speed grade in the hand-off; default {', '.join(GRADES)}")
+    parser.add_argument("--grade-commit", action="append", default=[], metavar="GRADE=COMMIT",
+                        help="commit that built a grade's layouts, where it is not the release's")
     parser.add_argument("--release-only", action="store_true", help="release 1.3 alone, no grade")
     args = parser.parse_args()
     if args.release_only and args.grade:
         parser.error("--release-only and --grade exclude each other")
-    levels = levels_of([] if args.release_only else args.grade or GRADES)
+    grades = [] if args.release_only else args.grade or GRADES
+    levels = levels_of(grades)
+    grade_commits = dict(item.split("=", 1) for item in args.grade_commit)
+    unknown = sorted(set(grade_commits) - set(grades))
+    if unknown:
+        parser.error(f"--grade-commit names {', '.join(unknown)}, which the hand-off does not hold")
 
     chosen = dict(item.split("=", 1) for item in args.run)
     unknown = sorted(set(chosen) - set(levels))
     if unknown:
         parser.error(f"--run names {', '.join(unknown)}, which the hand-off does not hold")
     build_commit = args.commit or git("rev-parse", "HEAD")
-    runs = runs_of(args.runs, chosen, args.signoff, build_commit, levels)
+    runs = runs_of(args.runs, chosen, args.signoff, build_commit, levels, grade_commits)
     head = git("rev-parse", "--short", "HEAD")
     # Run records and this manifest change with every build and bear on no
     # constraint
@@ -124,7 +151,7 @@ def main():
         run, run_commit, _ = runs[level]
         for path in files:
             data = path.read_bytes()
-            rebuild, stable = REBUILD.get(path.suffix, ("yes", None))
+            rebuild, stable = rebuild_of(path, data)
             # The written constraints and the source copies are made from
             # the checkout, everything else from the layout that was signed off
             commit = head if path.suffix == ".sdc" else run_commit

@@ -12,11 +12,22 @@ from pathlib import Path
 # Sign-off configurations whose runs a build records: release 1.3's three
 # levels and revision B's top, then each speed grade's levels
 # (signoff/dwe_lane_1100.toml). Revision B's top and the grades' levels are
-# named after their configurations.
+# named after their configurations. The derivative M256 has no peak of its
+# own.
 RELEASE = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
-GRADES = ("1100",)
+GRADES = ("1100", "m256")
 GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
-LEVELS = RELEASE + tuple(f"{level}_{grade}" for grade in GRADES for level in GRADE_LEVELS)
+REUSED = {"m256": ("dwe_peak",)}
+
+
+def grade_levels(grades):
+    return tuple(f"{level}_{grade}" for grade in grades for level in GRADE_LEVELS
+                 if level not in REUSED.get(grade, ()))
+
+
+def short(commit):
+    return subprocess.run(["git", "rev-parse", "--short", commit], check=True,
+                          capture_output=True, text=True).stdout.strip()
 
 
 def main():
@@ -27,16 +38,23 @@ def main():
     parser.add_argument("--commit", help="commit that built the layouts, the checkout's by default")
     parser.add_argument("--grade", action="append",
                         help=f"record this speed grade's runs (default every grade: {', '.join(GRADES)})")
+    parser.add_argument("--grade-commit", action="append", default=[], metavar="GRADE=COMMIT",
+                        help="commit that built a grade's layouts, where it is not the release's")
     parser.add_argument("--release-only", action="store_true",
                         help="record release 1.3's runs alone, for a build that has no grade runs")
     args = parser.parse_args()
     if args.release_only and args.grade:
         parser.error("--release-only and --grade exclude each other")
     grades = [] if args.release_only else args.grade or GRADES
-    levels = RELEASE + tuple(f"{level}_{grade}" for grade in grades for level in GRADE_LEVELS)
+    levels = RELEASE + grade_levels(grades)
 
-    commit = subprocess.run(["git", "rev-parse", "--short", args.commit or "HEAD"], check=True,
-                            capture_output=True, text=True).stdout.strip()
+    commit = short(args.commit or "HEAD")
+    grade_commits = {}
+    for item in args.grade_commit:
+        grade, _, named = item.partition("=")
+        if grade not in grades or not named:
+            parser.error(f"--grade-commit {item}: not GRADE=COMMIT for a grade that is recorded")
+        grade_commits.update({level: short(named) for level in grade_levels([grade])})
     with open(args.runs) as handle:
         reader = csv.DictReader(handle)
         fields = reader.fieldnames
@@ -56,7 +74,8 @@ def main():
         figures = report["figures"]
         number += 1
         new.append({
-            "run": f"{args.prefix}-{number:02d}", "commit": commit, "level": level, "stage": "signoff",
+            "run": f"{args.prefix}-{number:02d}", "commit": grade_commits.get(level, commit), "level": level,
+            "stage": "signoff",
             "wns_ps": f"{figures['setup_slack_ns'] * 1000:.1f}", "tns_ps": "0.0" if figures["setup_slack_ns"] >= 0 else "",
             "hold_ps": f"{figures['hold_slack_ns'] * 1000:.1f}", "overflow": "",
             "drc": str(figures.get("drc_violations", "")),
@@ -66,7 +85,7 @@ def main():
         writer = csv.DictWriter(handle, fieldnames=fields, lineterminator="\n")
         writer.writerows(new)
     for row in new:
-        print(f"runs: {row['run']} {row['level']} at {commit}, setup {row['wns_ps']} ps, hold {row['hold_ps']} ps")
+        print(f"runs: {row['run']} {row['level']} at {row['commit']}, setup {row['wns_ps']} ps, hold {row['hold_ps']} ps")
     return 0
 
 

@@ -13,6 +13,30 @@ set target $::env(HANDOFF_OUT)
 # return their own text and every other unknown command is an SDC command
 # to be written out as it was called.
 set expander [interp create]
+
+# Design objects that the expander holds by handle
+set design_objects {}
+proc design_query {name args} {
+  lmap object [$name {*}$args] {
+    lappend ::design_objects $object
+    string cat @object: [expr {[llength $::design_objects] - 1}] @
+  }
+}
+proc design_object {handle} {
+  if {![regexp {^@object:([0-9]+)@$} $handle -> index]} {
+    error "'$handle' is no object of the design"
+  }
+  lindex $::design_objects $index
+}
+proc design_property {handle property} {
+  get_property [design_object $handle] $property
+}
+proc design_name {handle} {
+  get_full_name [design_object $handle]
+}
+foreach name {design_query design_property design_name} {
+  interp alias $expander $name {} $name
+}
 $expander eval [list set ::SIGNOFF_MODE $mode]
 $expander eval {
   set ::written {}
@@ -38,10 +62,26 @@ $expander eval {
   proc query {name args} {
     return "\[[join [concat $name [lmap arg $args { word $arg }]]]\]"
   }
-  foreach name {get_ports get_pins get_clocks get_cells get_nets get_lib_cells
+  foreach name {get_ports get_pins get_clocks get_nets
                 all_inputs all_outputs all_clocks all_registers} {
     interp alias {} $name {} query $name
   }
+
+  # A query with -quiet is the source's own test of the design, so it is
+  # answered from the loaded layout: a library cell query goes out without
+  # -quiet if it finds any, and a cell query gives handles that only
+  # get_property and get_full_name take
+  proc get_lib_cells {args} {
+    if {"-quiet" ni $args} { return [query get_lib_cells {*}$args] }
+    set found [llength [design_query get_lib_cells {*}$args]]
+    return [expr {$found ? [query get_lib_cells {*}[lsearch -all -inline -exact -not $args -quiet]] : ""}]
+  }
+  proc get_cells {args} {
+    if {"-quiet" ni $args} { return [query get_cells {*}$args] }
+    return [design_query get_cells {*}$args]
+  }
+  interp alias {} get_property {} design_property
+  interp alias {} get_full_name {} design_name
 
   proc at_mean_arrival {clock} {
     lappend ::written "set_propagated_clock \[get_clocks $clock\]"
@@ -133,6 +173,9 @@ dict for {clock name} $pins {
 }
 if {[regexp {@pin:[^@]+@} $text unresolved]} {
   error "no reference pin for $unresolved"
+}
+if {[regexp {@object:[0-9]+@} $text handle]} {
+  error "$source_sdc passes a cell query's result ($handle) to a command that would be written out"
 }
 
 # Header
