@@ -42,10 +42,12 @@ set_clock_latency -source $pin_latency [get_clocks clk]
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# Macros with only a typical view get the SRAM derate: each of the record macros, release 1.3's
-# and the derivative M256's,
-# that a session loads, and no other. A macro instance of any other
-# master stops the read, so that none is timed without it.
+
+# SRAM derate
+# Macros with only a typical view get the derate: the record macros of
+# release 1.3 and of the derivative M256, whichever a session loads. A macro
+# instance of any other master stops the read, so that none is timed without
+# it.
 set typical_only_macros {fakeram_256x128 fakeram7_256x256}
 foreach macro $typical_only_macros {
   set macro_cells [get_lib_cells -quiet */$macro]

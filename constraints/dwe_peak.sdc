@@ -36,9 +36,11 @@ set_clock_latency -source 225 [get_clocks clk]
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# Macros with only a typical view get the SRAM derate: each of the map macros
-# that a session loads, and no other. A macro instance of any other
-# master stops the read, so that none is timed without it.
+
+# SRAM derate
+# Macros with only a typical view get the derate: the map macros, when a
+# session loads them. A macro instance of any other master stops the read, so
+# that none is timed without it.
 set typical_only_macros {fakeram7_256x32}
 foreach macro $typical_only_macros {
   set macro_cells [get_lib_cells -quiet */$macro]

@@ -53,10 +53,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]
 # Variation
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
-# Macros with only a typical view get the SRAM derate: each of the aiding table's
-# and, when the chip is timed flat, the partitions' macros
-# that a session loads, and no other. A macro instance of any other
-# master stops the read, so that none is timed without it.
+
+# SRAM derate
+# Macros with only a typical view get the derate: the aiding table's and,
+# when the chip is timed flat, the partitions' macros, whichever a session
+# loads. A macro instance of any other master stops the read, so that none is
+# timed without it.
 set typical_only_macros {fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_256x256}
 foreach macro $typical_only_macros {
   set macro_cells [get_lib_cells -quiet */$macro]

@@ -443,3 +443,121 @@ Rows G1 to G5 keep them.
      - ``doc/budgets.rst`` has a section for the grade with its sets and
        the flat figures.
      - Read again.
+
+Derivative M256
+^^^^^^^^^^^^^^^
+
+The derivative's section of the plan ("Derivative M256") was reviewed
+against the requirements and the derivative's limits by working bank select,
+scan shift, the macro model, pin access, the record path at both corners and
+IR drop through the plan and the patched sources. The review also timed the
+derivative's first routed lane and release 1.3's lane at SS and FF on the
+flow's extraction, read the derivative lane's first sign-off (not yet
+recorded), ran the four-state and scan shift simulations on the derivative's
+sources and netlist (both clean), and stopped at five faults, kept as rows M1
+to M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The patch sets ``MACROS`` to ``STATES / 8``. At ``STATES`` = 4,
+       which the plan ("Sizing") and the requirements ("Function") allow,
+       no macro is built and ``bank_rdata`` is left undriven, so the record
+       register loads nothing that was written. The only sign is a lint
+       warning (UNDRIVEN), which the builds do not stop on. Revision B's
+       ``STATES / 4`` gave one 256x128 a bank at 4 states.
+     - low
+     - The derivative's ``dwe_lane_records`` stops elaboration unless
+       ``WIDTH`` equals ``256 * MACROS``, and the plan says that the
+       derivative is built at 8 states only, since a 4-state lane would
+       leave half of each 256x256 unused.
+     - An elaboration of the derivative's lane at ``STATES`` = 4, which
+       must stop, and the lane bench on the derivative's RTL.
+   * - M2
+     - The plan keeps release 1.3's partition clock latencies (185 ps at
+       the lanes), but the derivative's lane tree is shorter. Its port
+       registers sit at a mean of 357.5 ps at SS and 287.8 ps at FF (first
+       sign-off, ``clocks``), against 413.3 and 320.0 ps in release 1.3's
+       lane and 417.8 and 337.3 ps in the reused peak. Lanes and peak were
+       4.5 ps apart at SS and are now 60.3 ps apart. With the top's
+       register tree at the mean over the five partitions, the peak's
+       registers fall about 48 ps behind the top's, beyond the 30 ps that
+       ``doc/budgets.rst`` allows its stations, and the groups that cross
+       between lane, top and peak (``eg_*`` among them, whose split counts
+       this offset) move by up to that much in flat timing.
+     - medium
+     - The derivative's lane constraints carry their own assumed pin
+       latency, about 240 ps at SS (185 ps plus the 55.8 ps that the lane's
+       tree lost), so that the top's tree hook and latency stage pad each
+       lane branch and the lane registers meet the peak's again.
+       ``check-clocks`` reads the same figure, and the plan's Top floorplan
+       and Lane budgets sections derive it.
+     - ``make check-clocks GRADE=m256``, and the derivative's first flat
+       run at every port group of every instance at SS and FF.
+   * - M3
+     - The plan counts a lane's record macros at 10 mW "as in release
+       1.3". Sign-off adds each macro's Liberty power to the estimate, and
+       the 256x256's Liberty carries the 256x128's clock energy (1.345 pJ
+       an edge) and leakage (128.9 uW). The derivative's lane therefore
+       counts 15.87 mW of macro power against 21.39 mW, and 24.72 mW in all
+       against 31.14 mW (first sign-off, against release 1.3's). The top's
+       IR-drop run loads each lane with that figure, so the derivative's
+       top would be loaded about 25.7 mW lighter than release 1.3's, and
+       the 150.28 mW comparison would pass for the same reason. The strap
+       sentence is wrong too: seven and six M5 VDD straps cross the two
+       macros, with 763 and 654 cuts to their M4 pins.
+     - medium
+     - The plan states the power as sign-off counts it and compares like
+       for like. ``make check-partition-ir`` loads each derivative lane
+       with its sign-off power plus the Liberty share that release 1.3's
+       second macro of each bank carried (2 x 2.82 mW), or with release
+       1.3's 31.14 mW as a bound. The chip-power comparison is made on the
+       same footing or dropped, and the strap sentence is corrected.
+     - ``make check-partition-ir GRADE=m256`` with the lanes so loaded,
+       and the derivative lane's power figures in its run record.
+   * - M4
+     - The plan follows the read side alone, names the record register
+       into the sums as the binding path and gives no hold figure at the
+       macro inputs, which need 50 ps at every corner. On the derivative's
+       lane the adder cone binds (+85.5 ps at SS, ``u_sums.cand`` to
+       ``u_magnitude.metric``, first sign-off) and the record register into
+       the sums has +138.5 ps. The write side is what moved. Each
+       write-data net now spans both macros (70.2 um median against
+       42.0 um), and the SRAM clock leads the write-data registers by
+       9.2 ps at FF instead of 19.9 ps, since both macros hang on one net
+       near the tree's root. The worst ``wd_in`` hold at FF is +9.1 ps
+       against +18.1 ps, 68 of the 512 pins keep under 15 ps (none in
+       release 1.3), and flat timing reads partition hold 4 to 6 ps worse.
+     - low
+     - The plan's record-path section is written from the derivative's
+       layout: the adder cone as the binding path, the write-data span, and
+       the FF hold at the macro inputs with its margin in the lane and
+       flat. If flat hold at ``wd_in`` falls under the 8 ps repair margin,
+       hold repair pads those pins in the lane with hold cells.
+     - The derivative's lane sign-off (``slack``, hold at FF) and its first
+       flat run, hold at the record macros' ``wd_in`` pins at FF.
+   * - M5
+     - The Lane floorplan section does not reproduce the layout. It quotes
+       11,551 cells and 7,162 um2, which at 52% give a lane 130.464 um
+       wide. The floorplan run that made the 135.216 um lane read 11,549
+       cells and 7,425.6 um2 (1,839.6 um2 of cells, 5,586.0 um2 of macros).
+       The 256x256 is 33.25 um wide, not two 256x128 (33.44 um). Release
+       1.3's regions each lay between the two banks' copies of one half,
+       paired by their write data, so its read nets were 17.0 um long at
+       the median (half-perimeter), and the derivative's are twice that
+       (33.2 um median, 50.7 um longest), not "at most 33 um, about the
+       distance that release 1.3's read bits travelled".
+     - low
+     - The section takes its figures from the floorplan run of the
+       derivative's synthesis, describes release 1.3's regions as they
+       were, and gives the measured read wires (up to about 51 um, with
+       over 600 ps of slack left on the read).
+     - The floorplan check on the derivative's placed lane (start
+       utilization, macro placement), and the section read again.

@@ -620,7 +620,9 @@ record register at edge 5 as before.
 
 The RTL change is confined to ``dwe_lane_records``: ``MACROS`` becomes
 ``STATES / 8`` and the macro wrapper ``dwe_sram_256x256`` takes the place of
-``dwe_sram_256x128``. The tags, the bank select, the assertions, the record
+``dwe_sram_256x128``. The derivative is built at 8 states only, since a
+4-state lane would leave half of each 256x256 unused, and elaboration stops
+unless a bank's macros hold the whole record (review row M1). The tags, the bank select, the assertions, the record
 register and every other module are revision B's. The derivative's sources
 are revision B's with the patches of ``eco/m256`` applied, as
 ``make m256-src`` writes them to ``build/eco/m256/src``, so the frozen RTL
@@ -631,8 +633,8 @@ LEF like the other models: a write replaces the word, and a read returns the
 word in the next cycle and holds it until the next enabled cycle.
 
 The 256x256 has the 256x128's Liberty arcs: 218 ps access, 50 ps setup and
-hold, a typical view alone. It is 33.25 x 84 um, one 256x128 doubled in
-width, and every pin is on its west edge on M4 (in R0). From the bottom up,
+hold, a typical view alone. It is 33.25 x 84 um, a little narrower than two 256x128
+side by side (33.44 um), and every pin is on its west edge on M4 (in R0). From the bottom up,
 ``rd_out`` runs over 0.05 to 36.8 um and ``wd_in`` over 39.7 to 76.5 um, each
 bit 0.144 um from the next, and ``addr_in``, ``we_in``, ``ce_in`` and ``clk``
 sit above 79 um. A bank's 512 data pins thus leave one 77 um stretch of one
@@ -651,10 +653,12 @@ sums and the magnitude, whose result leaves at the north edge for the peak.
 Both banks' pins therefore face one logic region between them: bank 0 stands
 at the core's west end mirrored (``MY``, pins east) and bank 1 at its east
 end (``R0``, pins west), at the same height, as release 1.3's pairs did.
-Release 1.3 had two regions of 32.8 um, each between the two halves of a
-record. The derivative has one region of 66.1 um between the banks, so a
-read bit travels at most half of it to a select cell near the region's
-middle, about the distance that release 1.3's read bits travelled.
+Release 1.3 had two regions of 32.8 um, each between the two banks' copies
+of one half of the record, paired by their write data, so a read bit's two
+wires met over 17 um at the median (half-perimeter). The derivative has one
+region of 66.1 um between the banks, so a read net is about twice as long,
+33 um at the median and 51 um at most on the first routed lane. The read
+still reaches the record register with over 600 ps to spare.
 
 The logic region's lower 37 um holds the read side: the select and the
 record register stand between the two ``rd_out`` columns, and the sums and
@@ -669,9 +673,10 @@ south core edge, which leaves 14.4 um north of them for the port logic and
 The lane's outline comes from the same rule as release 1.3's (52% of the
 core at the first synthesis), with the height fixed by the reused peak: the
 peak's outline is 2 x lane height + spine, so the lane keeps release 1.3's
-110.16 um, and its width follows from its area. At the first synthesis
-(11,551 cells, 7,162 um2 of cells and macros with the scan swap) the lane is
-135.216 x 110.16 um against release 1.3's 135.648 x 110.16 um. The lane's
+110.16 um, and its width follows from its area. The floorplan run read
+11,549 cells and 7,425.6 um2 (1,839.6 um2 of cells after the scan swap and
+5,586.0 um2 of macros), which makes the lane 135.216 x 110.16 um against
+release 1.3's 135.648 x 110.16 um. The lane's
 pins stay on the north edge over the logic region, cells over its west
 third, clock, reset and scan over the middle, results over its east third,
 in release 1.3's west-to-east order.
@@ -685,8 +690,14 @@ east edge, the aiding table and the top's logic in the west strip, the same
 4.32 um channels and 11.952 um spine. The die is 355.536 x 236.592 um
 (84,117 um2, 1.50 : 1) against release 1.3's 356.4 x 236.592 um (84,321 um2),
 under the ceiling of 85,000 um2. The top's RTL is revision B's, so its own
-logic, pins, grid, clock tree and partition clock latencies (185 ps at the
-lanes, 225 ps at the peak) are release 1.3's plan.
+logic, pins, grid and clock plan are release 1.3's, with one change. The
+derivative's lane tree is about 55 ps shorter than release 1.3's: on the
+first routed lane its port registers sat at a mean of 357.5 ps at SS with
+185 ps at the pin, against 413.3 ps in release 1.3's lane and 417.8 ps in
+the peak (review row M2). The lane's constraints therefore assume 240 ps at
+its pins, and the top's tree pads each lane branch to it, so that the lane
+registers sit within a few picoseconds of the peak's again, as in release
+1.3. The peak keeps its 225 ps.
 
 Lane budgets
 ~~~~~~~~~~~~
@@ -699,25 +710,36 @@ the derivative's first flat run with extracted parasitics across both
 levels, and ``doc/budgets.rst`` keeps both sets and the flat slack at every
 lane port of every instance at SS and FF.
 
-The record read path is the one that moves. Release 1.3's lane timed the read
-into the record register at 606.1 ps slack directly and 406.4 ps through the
-bank select (``fetch_read``), and the record register into the sums at
-97.4 ps. With the wider region the read wire can be up to 33 um, about 15 ps
-at SS on M4, so the read keeps hundreds of picoseconds and the register into
-the sums stays the lane's binding path. It is compared with release 1.3's
-lane in the derivative's run record.
+Release 1.3's lane timed the read into the record register at 606.1 ps
+slack directly and 406.4 ps through the bank select (``fetch_read``), and
+the record register into the sums at 97.4 ps. The longer read wires cost a
+few tens of picoseconds out of that margin. The lane's binding path stays
+the adder cone (``u_sums.cand`` to ``u_magnitude.metric``), as in release
+1.3. What moves is the write side (review row M4): each write-data bit now
+runs to both macros, 70 um at the median against 42 um, and both macro
+clocks hang on one net, so hold at the macros' ``wd_in`` pins at FF is
+thinner than in release 1.3 (+9.1 ps at worst on the first routed lane,
+against +18.1 ps). Hold repair keeps its 8 ps margin there, and flat timing
+reads those pins at FF. The derivative's run record compares the read and
+write paths with release 1.3's lane.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Each 256x256 counts 5.0 mW, the two 256x128 macros that it replaces, as the
-specification estimates. A lane's macros thus take 10 mW, as in release 1.3,
-and the chip's 8 record macros 40 mW. The release's chip power was
-150.28 mW, and the derivative must come no higher at TT with the workload's
-activity. Each macro's current now enters at one strap column instead of
-two, so the lane's own drop (1%) near the macros is checked at the lane's
-sign-off, and the top's drop stays open on its ``tool:`` rows as in release
-1.3, with ``make check-partition-ir`` on the derivative's layout standing in.
+specification estimates. Sign-off adds each macro's Liberty power to that
+estimate, and the 256x256's Liberty carries the 256x128's clock energy and
+leakage, about 2.8 mW a macro in the workload (review row M3). As sign-off
+counts it, a lane's macros thus take about 15.9 mW against release 1.3's
+21.4 mW, and the derivative's chip power reads about 25 mW lower than
+release 1.3's 150.28 mW for that reason alone. The comparison is made both
+ways: as sign-off reads it, and with the 2.8 mW of Liberty power that each
+replaced 256x128 carried added back, which must also come no higher than
+150.28 mW. The lane's grid crosses each macro with six or seven M5 VDD
+straps, joined to its M4 pins by over 600 cuts, and the lane's own drop (1%)
+is checked at its sign-off. The top's drop stays open on its ``tool:`` rows
+as in release 1.3, with ``make check-partition-ir`` on the derivative's
+layout standing in.
 
 Flow variant
 ~~~~~~~~~~~~
