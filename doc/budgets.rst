@@ -1122,3 +1122,606 @@ partitions' own sides in their sign-off runs are +225.2 ps at the lanes'
 ``cell_*`` and +149.1 ps at their ``res_*``, and the peak's +220.7
 (``res_*``), +120.9 (``ctl_*``), +89.1 (``sts_*``), +42.1 (``eg_ready``) and
 +76.1 ps (``eg_*`` out).
+
+Derivative M256
+---------------
+
+The derivative's lane has its own constraint set, read with ``DWE_GRADE``
+= m256, one for all four instances. Its first set is release 1.3's lane set,
+since the ports see the same logic (``doc/plan.rst``, "Derivative M256"). It
+differs from release 1.3's only in the clock latency assumed at the lane
+pins, 240 ps against 185 ps, which moves no budget because every budget
+counts from the mean clock arrival at the lane registers. The peak is
+release 1.3's, with release 1.3's set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.3 (ps)
+     - Derivative, first set (ps)
+     - Derivative, signed off (ps)
+   * - lane ``cell_*``, ``rst_n`` in
+     - 530
+     - 530
+     - 530
+   * - lane ``res_*`` out
+     - 600
+     - 600
+     - 600
+   * - lane ``scan_*``
+     - 50% of the period
+     - 50% of the period
+     - 50% of the period
+
+The derivative's first flat run with extracted parasitics across both
+levels (``make checks GRADE=m256``, on the sign-off runs of the rebuilt lane
+and its top, ``runs/m256_closure.rst``) passed every port of every lane
+instance at both corners in both modes, so the set was not rebudgeted. The
+whole design had +45.0 ps of setup at SS and +4.1 ps of hold at FF in
+``func``, and +282.8 ps and +4.1 ps in ``shift``. Worst slack per lane port
+group and instance in ``func`` mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 706.3
+     - 86.5
+     - 844.6
+     - 24.5
+   * - ``u_lane0``
+     - ``res_*``
+     - 357.1
+     - 38.3
+     - 622.0
+     - 24.6
+   * - ``u_lane1``
+     - ``cell_*``
+     - 655.1
+     - 89.8
+     - 821.1
+     - 24.0
+   * - ``u_lane1``
+     - ``res_*``
+     - 506.4
+     - 39.8
+     - 707.0
+     - 25.2
+   * - ``u_lane2``
+     - ``cell_*``
+     - 698.7
+     - 74.6
+     - 840.5
+     - 18.8
+   * - ``u_lane2``
+     - ``res_*``
+     - 366.9
+     - 41.3
+     - 629.8
+     - 26.4
+   * - ``u_lane3``
+     - ``cell_*``
+     - 666.2
+     - 79.0
+     - 824.4
+     - 20.5
+   * - ``u_lane3``
+     - ``res_*``
+     - 498.9
+     - 41.3
+     - 703.7
+     - 25.1
+
+Worst slack at each lane port in ``func`` mode over the four instances, in
+ps, with the instance that sets it in parentheses. ``res_beat`` has no timed
+path at lanes 1 to 3, whose beat output the top leaves unread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``cell_beat``
+     - 8
+     - 703.0 (1)
+     - 84.3 (2)
+     - 844.6 (0)
+     - 22.8 (2)
+   * - ``cell_bit``
+     - 1
+     - 737.6 (1)
+     - 74.6 (2)
+     - 862.2 (0)
+     - 18.8 (2)
+   * - ``cell_close``
+     - 1
+     - 716.7 (1)
+     - 100.9 (2)
+     - 852.0 (3)
+     - 31.2 (2)
+   * - ``cell_final``
+     - 1
+     - 714.2 (1)
+     - 95.5 (2)
+     - 852.1 (1)
+     - 28.2 (2)
+   * - ``cell_first``
+     - 1
+     - 729.4 (0)
+     - 91.3 (2)
+     - 856.2 (0)
+     - 25.2 (2)
+   * - ``cell_i``
+     - 8
+     - 655.1 (1)
+     - 101.8 (2)
+     - 821.1 (1)
+     - 31.2 (3)
+   * - ``cell_known``
+     - 1
+     - 718.1 (1)
+     - 86.8 (2)
+     - 854.2 (1)
+     - 25.1 (2)
+   * - ``cell_q``
+     - 8
+     - 666.2 (3)
+     - 79.6 (2)
+     - 824.4 (3)
+     - 21.6 (2)
+   * - ``cell_valid``
+     - 1
+     - 732.4 (3)
+     - 89.5 (0)
+     - 857.1 (2)
+     - 24.6 (0)
+   * - ``res_beat``
+     - 8
+     - 655.3 (0)
+     - 41.5 (0)
+     - 791.4 (0)
+     - 26.6 (0)
+   * - ``res_close``
+     - 1
+     - 710.1 (1)
+     - 89.0 (0)
+     - 823.1 (1)
+     - 54.5 (0)
+   * - ``res_i``
+     - 16
+     - 644.4 (0)
+     - 41.3 (3)
+     - 788.1 (0)
+     - 25.1 (3)
+   * - ``res_metric``
+     - 16
+     - 681.4 (1)
+     - 38.3 (0)
+     - 806.0 (0)
+     - 24.6 (0)
+   * - ``res_q``
+     - 16
+     - 636.1 (2)
+     - 46.2 (2)
+     - 786.2 (2)
+     - 29.2 (2)
+   * - ``res_state``
+     - 3
+     - 722.9 (1)
+     - 42.7 (0)
+     - 832.1 (1)
+     - 27.5 (0)
+   * - ``res_valid``
+     - 1
+     - 357.1 (0)
+     - 102.1 (3)
+     - 622.0 (0)
+     - 59.2 (3)
+   * - ``rst_n``
+     - 1
+     - 542.6 (1)
+     - 105.5 (2)
+     - 763.4 (1)
+     - 31.8 (2)
+   * - ``scan_in``
+     - 4
+     - 173.1 (3)
+     - 117.3 (2)
+     - 356.7 (3)
+     - 61.0 (2)
+   * - ``scan_out``
+     - 4
+     - 216.8 (1)
+     - 233.8 (0)
+     - 371.4 (1)
+     - 133.1 (3)
+
+The tightest lane port is ``res_valid`` at 357.1 ps of setup at SS, and the
+thinnest hold at a lane port is ``cell_bit`` at 18.8 ps at FF, both far from
+needing a new split.
+
+Every lane port of every instance in ``func`` mode at SS, setup and hold
+slack in ps (lane 0 to lane 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup 0
+     - Hold 0
+     - Setup 1
+     - Hold 1
+     - Setup 2
+     - Hold 2
+     - Setup 3
+     - Hold 3
+   * - ``cell_beat``
+     - 706.9
+     - 94.0
+     - 703.0
+     - 101.2
+     - 721.4
+     - 84.3
+     - 710.7
+     - 94.4
+   * - ``cell_bit``
+     - 739.4
+     - 86.6
+     - 737.6
+     - 89.8
+     - 751.9
+     - 74.6
+     - 748.4
+     - 79.0
+   * - ``cell_close``
+     - 721.5
+     - 102.9
+     - 716.7
+     - 110.5
+     - 723.5
+     - 100.9
+     - 716.8
+     - 109.7
+   * - ``cell_final``
+     - 725.2
+     - 98.1
+     - 714.2
+     - 111.7
+     - 728.3
+     - 95.5
+     - 717.6
+     - 108.1
+   * - ``cell_first``
+     - 729.4
+     - 101.0
+     - 736.0
+     - 96.2
+     - 737.8
+     - 91.3
+     - 736.0
+     - 95.4
+   * - ``cell_i``
+     - 706.3
+     - 101.8
+     - 655.1
+     - 107.5
+     - 699.4
+     - 101.8
+     - 700.1
+     - 102.0
+   * - ``cell_known``
+     - 725.3
+     - 99.0
+     - 718.1
+     - 107.0
+     - 736.4
+     - 86.8
+     - 733.4
+     - 92.3
+   * - ``cell_q``
+     - 711.4
+     - 86.5
+     - 679.4
+     - 120.0
+     - 698.7
+     - 79.6
+     - 666.2
+     - 102.0
+   * - ``cell_valid``
+     - 738.9
+     - 89.5
+     - 732.9
+     - 98.5
+     - 732.5
+     - 97.8
+     - 732.4
+     - 98.4
+   * - ``res_beat``
+     - 655.3
+     - 41.5
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``res_close``
+     - 739.2
+     - 89.0
+     - 710.1
+     - 108.7
+     - 736.5
+     - 91.4
+     - 725.3
+     - 91.8
+   * - ``res_i``
+     - 644.4
+     - 53.0
+     - 716.4
+     - 46.7
+     - 759.5
+     - 41.3
+     - 708.5
+     - 41.3
+   * - ``res_metric``
+     - 685.0
+     - 38.3
+     - 681.4
+     - 39.8
+     - 684.2
+     - 46.9
+     - 691.0
+     - 45.1
+   * - ``res_q``
+     - 734.6
+     - 47.0
+     - 702.0
+     - 47.1
+     - 636.1
+     - 46.2
+     - 725.0
+     - 52.8
+   * - ``res_state``
+     - 782.3
+     - 42.7
+     - 722.9
+     - 51.3
+     - 769.7
+     - 52.0
+     - 740.7
+     - 57.6
+   * - ``res_valid``
+     - 357.1
+     - 281.0
+     - 506.4
+     - 148.0
+     - 366.9
+     - 272.1
+     - 498.9
+     - 102.1
+   * - ``rst_n``
+     - 707.5
+     - 112.0
+     - 542.6
+     - 258.6
+     - 715.9
+     - 105.5
+     - 612.8
+     - 197.3
+   * - ``scan_in``
+     - 189.1
+     - 136.5
+     - 216.4
+     - 128.7
+     - 195.3
+     - 117.3
+     - 173.1
+     - 142.4
+   * - ``scan_out``
+     - 225.2
+     - 233.8
+     - 216.8
+     - 255.7
+     - 246.9
+     - 245.6
+     - 245.5
+     - 238.2
+
+Every lane port of every instance in ``func`` mode at FF, setup and hold
+slack in ps (lane 0 to lane 3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Setup 0
+     - Hold 0
+     - Setup 1
+     - Hold 1
+     - Setup 2
+     - Hold 2
+     - Setup 3
+     - Hold 3
+   * - ``cell_beat``
+     - 844.6
+     - 28.6
+     - 845.5
+     - 28.9
+     - 850.9
+     - 22.8
+     - 849.2
+     - 26.5
+   * - ``cell_bit``
+     - 862.2
+     - 24.5
+     - 863.8
+     - 24.0
+     - 868.0
+     - 18.8
+     - 867.6
+     - 20.5
+   * - ``cell_close``
+     - 855.0
+     - 31.7
+     - 853.1
+     - 35.3
+     - 855.7
+     - 31.2
+     - 852.0
+     - 36.2
+   * - ``cell_final``
+     - 857.0
+     - 29.2
+     - 852.1
+     - 35.2
+     - 858.4
+     - 28.2
+     - 852.7
+     - 34.8
+   * - ``cell_first``
+     - 856.2
+     - 31.9
+     - 862.3
+     - 27.4
+     - 862.8
+     - 25.2
+     - 861.1
+     - 28.3
+   * - ``cell_i``
+     - 845.1
+     - 32.4
+     - 821.1
+     - 32.3
+     - 840.5
+     - 31.9
+     - 842.9
+     - 31.2
+   * - ``cell_known``
+     - 855.0
+     - 30.7
+     - 854.2
+     - 32.4
+     - 860.2
+     - 25.1
+     - 860.3
+     - 27.0
+   * - ``cell_q``
+     - 847.5
+     - 25.1
+     - 834.5
+     - 38.7
+     - 840.7
+     - 21.6
+     - 824.4
+     - 30.9
+   * - ``cell_valid``
+     - 862.8
+     - 24.6
+     - 860.5
+     - 28.6
+     - 857.1
+     - 30.8
+     - 859.2
+     - 29.7
+   * - ``res_beat``
+     - 791.4
+     - 26.6
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - ``res_close``
+     - 833.7
+     - 54.5
+     - 823.1
+     - 62.9
+     - 832.6
+     - 55.8
+     - 831.5
+     - 55.0
+   * - ``res_i``
+     - 788.1
+     - 33.4
+     - 829.2
+     - 31.1
+     - 849.1
+     - 26.4
+     - 825.5
+     - 25.1
+   * - ``res_metric``
+     - 806.0
+     - 24.6
+     - 814.7
+     - 25.2
+     - 807.0
+     - 29.4
+     - 818.2
+     - 27.1
+   * - ``res_q``
+     - 833.5
+     - 31.1
+     - 820.5
+     - 31.1
+     - 786.2
+     - 29.2
+     - 833.6
+     - 32.4
+   * - ``res_state``
+     - 857.7
+     - 27.5
+     - 832.1
+     - 33.6
+     - 853.7
+     - 32.7
+     - 841.0
+     - 35.9
+   * - ``res_valid``
+     - 622.0
+     - 159.0
+     - 707.0
+     - 83.3
+     - 629.8
+     - 152.1
+     - 703.7
+     - 59.2
+   * - ``rst_n``
+     - 850.4
+     - 34.7
+     - 763.4
+     - 113.0
+     - 853.8
+     - 31.8
+     - 792.6
+     - 85.9
+   * - ``scan_in``
+     - 372.9
+     - 72.1
+     - 382.3
+     - 72.5
+     - 374.0
+     - 61.0
+     - 356.7
+     - 74.2
+   * - ``scan_out``
+     - 375.1
+     - 134.3
+     - 371.4
+     - 145.7
+     - 386.4
+     - 138.7
+     - 387.2
+     - 133.1

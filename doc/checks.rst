@@ -118,10 +118,10 @@ The partitions' start utilization (52%) is held by ``make check-LEVEL``
 (``flow/check_floorplan.py``) on the placed DEF, and sign-off's routing check
 holds signal and supply wires to each level's top layer (M5 in the
 partitions, M7 and M9 at the top). Neither is repeated here. The proofs that
-stand in for tests of three mutant survivors (``make proofs``) and the
-lane's differential run against a sign-off mutant build (``make
-lane-diff``) belong to the testbench and are described in
-``tb/README.rst``.
+stand in for tests of mutant survivors (``make proofs``, four mutants, one
+of them on revision B's register file) and the lane's differential run
+against a sign-off mutant build (``make lane-diff``) belong to the
+testbench and are described in ``tb/README.rst``.
 
 On the derivative's first routed build, with the sign-off runs in
 ``build/signoff/dwe_lane_m256`` and ``dwe_top_m256`` (not yet recorded in

@@ -206,8 +206,11 @@ branches.
 
 These are revision A's own three survivors, with the same numbers, and
 ``tb/README.rst`` ("Mutant survivors") gives their arguments and the proofs
-that stand in for 3 and 6. Those proofs were not run again on revision B,
-whose register file now holds the ``wrapped`` logic. No mutant of the draw
+that stand in for 3 and 6. For release 1.5, mutant 6 was proved again on
+revision B's register bank (``regport:top6_revb``, with its twin
+``top6_revb_fast_clk_reg`` failing as it must, ``make proofs``), since the
+derivative M256 ships that register file. Mutant 3 lies in the register
+front end, which revision B does not change. No mutant of the draw
 falls in the new logic (``wrapped``, the count wrap, ``ID`` or the
 ``ERRORS`` read), so the draw alone says nothing about it.
 
@@ -259,6 +262,8 @@ The long run was not simulated on a netlist. At 52.5 million cycles it is
 far longer than the other runs together, and sign-off's netlist check runs
 each of its runs eight times. The short ``revb`` runs in that check on the
 synthesized and the final netlist like every other run of sign-off's bench.
-The proofs in ``tb/proofs`` were not run on revision B. Since the wrap can't
-be reached in a short run, a mutant of the new logic drawn by sign-off
-would survive its bench; the hand-made mutants above stand in.
+Of the proofs in ``tb/proofs`` only mutant 6's was run on revision B (see
+above). Since the wrap can't be reached in a short run, a mutant of the new
+logic drawn by sign-off would survive its bench; the hand-made mutants
+above stand in. In the three draws run for the derivative (``tb/README.rst``,
+"Derivative M256"), the one mutant that landed in the wrap logic was caught.
