@@ -369,7 +369,10 @@ Revisions
 
 Revision A is release 1.2. Revision B differs from it only in ``ID`` and in
 ``ERRORS.wrapped``, and is built as a metal-only change of the same layout.
-A host tells them apart by ``ID``.
+A host tells them apart by ``ID``. The 1.1 GHz grade and the derivative M256
+(record banks on one 256x256 macro each) carry revision B's function and
+read revision B's ``ID``, since nothing at the ports or in the registers
+differs, so ``ID`` does not tell them from revision B.
 
 ``ERRORS.wrapped`` is set at the rising edge of ``clk`` where a summary is
 counted into a ``COUNT`` field that holds 0xFFFF, so that the field wraps to
