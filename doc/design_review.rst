@@ -474,12 +474,14 @@ to M5.
        warning (UNDRIVEN), which the builds do not stop on. Revision B's
        ``STATES / 4`` gave one 256x128 a bank at 4 states.
      - low
-     - The derivative's ``dwe_lane_records`` stops elaboration unless
-       ``WIDTH`` equals ``256 * MACROS``, and the plan says that the
-       derivative is built at 8 states only, since a 4-state lane would
-       leave half of each 256x256 unused.
-     - An elaboration of the derivative's lane at ``STATES`` = 4, which
-       must stop, and the lane bench on the derivative's RTL.
+     - The derivative's ``dwe_lane_records`` stops elaboration unless a
+       bank's macros hold the whole record (``eco/m256/rtl.patch``), and
+       the plan says that the derivative is built at 8 states only, since
+       a 4-state lane would leave half of each 256x256 unused.
+     - ``make m256-states`` (a CI step): the derivative's lane elaborates
+       at 8 states and stops at 4, and the check fails when the guard is
+       taken out. The lane bench, coverage and mutants pass on the guarded
+       RTL (CI's ``function-dwe_lane_m256``).
    * - M2
      - The plan keeps release 1.3's partition clock latencies (185 ps at
        the lanes), but the derivative's lane tree is shorter. Its port
@@ -493,14 +495,15 @@ to M5.
        between lane, top and peak (``eg_*`` among them, whose split counts
        this offset) move by up to that much in flat timing.
      - medium
-     - The derivative's lane constraints carry their own assumed pin
-       latency, about 240 ps at SS (185 ps plus the 55.8 ps that the lane's
-       tree lost), so that the top's tree hook and latency stage pad each
-       lane branch and the lane registers meet the peak's again.
-       ``check-clocks`` reads the same figure, and the plan's Top floorplan
-       and Lane budgets sections derive it.
-     - ``make check-clocks GRADE=m256``, and the derivative's first flat
-       run at every port group of every instance at SS and FF.
+     - The derivative's lane constraints assume 240 ps at the lane pins
+       (185 ps plus the 55.8 ps that the lane's tree lost). The top's tree
+       hook and latency stage read the same figure and pad each lane
+       branch, and ``check-clocks`` takes it from the lane's own session.
+       The rebuilt lane's port registers sit at a mean of 413.7 ps at SS,
+       4 ps ahead of the peak's (``runs/m256_closure.rst``).
+     - ``make checks GRADE=m256`` on the release build: ``check-clocks``
+       and flat timing at every lane port of every instance at SS and FF
+       (``runs/release_1.5.rst``).
    * - M3
      - The plan counts a lane's record macros at 10 mW "as in release
        1.3". Sign-off adds each macro's Liberty power to the estimate, and
@@ -514,14 +517,17 @@ to M5.
        sentence is wrong too: seven and six M5 VDD straps cross the two
        macros, with 763 and 654 cuts to their M4 pins.
      - medium
-     - The plan states the power as sign-off counts it and compares like
-       for like. ``make check-partition-ir`` loads each derivative lane
-       with its sign-off power plus the Liberty share that release 1.3's
-       second macro of each bank carried (2 x 2.82 mW), or with release
-       1.3's 31.14 mW as a bound. The chip-power comparison is made on the
-       same footing or dropped, and the strap sentence is corrected.
-     - ``make check-partition-ir GRADE=m256`` with the lanes so loaded,
-       and the derivative lane's power figures in its run record.
+     - The plan states the power as sign-off counts it, and the chip's
+       power is compared with release 1.3's both as sign-off reads it and
+       with the replaced macros' Liberty share (2 x 2.82 mW a lane) added
+       back. ``make check-partition-ir`` loads each lane with its sign-off
+       power. It was not run with the share added, but a lane so loaded
+       (about 30.4 mW) stays below release 1.3's lane (31.14 mW) on the same
+       top grid, where that check read 1.64% at worst. The strap sentence
+       is corrected.
+     - The chip power of the derivative's top sign-off at TT, both ways
+       (``runs/release_1.5.rst``), and ``make check-partition-ir
+       GRADE=m256`` on the release build.
    * - M4
      - The plan follows the read side alone, names the record register
        into the sums as the binding path and gives no hold figure at the
@@ -538,11 +544,12 @@ to M5.
      - low
      - The plan's record-path section is written from the derivative's
        layout: the adder cone as the binding path, the write-data span, and
-       the FF hold at the macro inputs with its margin in the lane and
-       flat. If flat hold at ``wd_in`` falls under the 8 ps repair margin,
-       hold repair pads those pins in the lane with hold cells.
-     - The derivative's lane sign-off (``slack``, hold at FF) and its first
-       flat run, hold at the record macros' ``wd_in`` pins at FF.
+       the FF hold at the macro inputs. ``make record-paths`` times the
+       read, the record register, the cone and the write data at both
+       corners on a routed lane. On the rebuilt lane the write data keeps
+       +23.2 ps of hold at FF, as release 1.3's lane (+22.7 ps).
+     - ``make record-paths GRADE=m256`` on the release build, and the
+       derivative lane's sign-off (``slack``, hold at FF).
    * - M5
      - The Lane floorplan section does not reproduce the layout. It quotes
        11,551 cells and 7,162 um2, which at 52% give a lane 130.464 um
@@ -559,5 +566,6 @@ to M5.
        derivative's synthesis, describes release 1.3's regions as they
        were, and gives the measured read wires (up to about 51 um, with
        over 600 ps of slack left on the read).
-     - The floorplan check on the derivative's placed lane (start
-       utilization, macro placement), and the section read again.
+     - The section read again against the floorplan run
+       (``build/gm256/flow/floorplan.json``) and the derivative lane's
+       sign-off (``utilisation_pct``, 52.7% of the core).
