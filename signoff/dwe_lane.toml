@@ -69,8 +69,8 @@ committed = "handoff/dwe_lane.lef"
 built = "build/handoff/views/dwe_lane.lef"
 
 [[rebuilt]]
-committed = "handoff/dwe_lane_[a-z]*.lib"
-built = "build/handoff/views/dwe_lane_[a-z]*.lib"
+committed = "handoff/dwe_lane_[fst][aly]*.lib"
+built = "build/handoff/views/dwe_lane_[fst][aly]*.lib"
 
 [[rebuilt]]
 committed = "handoff/dwe_lane.*.sdc"
