@@ -238,6 +238,25 @@ record-paths:
 		grep "^record paths:" $(FLOW_BUILD)/record_paths.log || exit 1; \
 	done
 
+# Flow settings of a variant (GRADE) against release 1.3's, level by level,
+# from the flow's own variable dumps with the build folders taken out
+SETTINGS_LEVELS = dwe_lane dwe_top
+settings_vars = $(1)/flow/$(2)/objects/asap7/$(2)/base/vars.sh
+
+.PHONY: settings-diff
+settings-diff:
+	test -n "$(GRADE)" || { echo "settings-diff: name the variant with GRADE"; exit 1; }
+	for level in $(SETTINGS_LEVELS); do \
+		env -u DWE_GRADE DWE_BUILD=$(CURDIR)/build $(MAKE) -s -f $(FLOW_HOME)/Makefile \
+			DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk WORK_HOME=$(CURDIR)/build/flow/$$level vars > /dev/null || exit 1; \
+		$(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$$level/config.mk \
+			WORK_HOME=$(FLOW_BUILD)/$$level vars > /dev/null || exit 1; \
+		echo "$$level:"; \
+		$(FLOW_PYTHON) flow/settings_diff.py --release $(call settings_vars,$(CURDIR)/build,$$level) \
+			--variant $(call settings_vars,$(CURDIR)/$(BUILD),$$level) --build $(CURDIR)/$(BUILD) --build $(CURDIR)/build \
+			--ignore DWE_GRADE --ignore DWE_BUILD | sed 's#$(PLATFORM_DIR)/##g; s#$${FLOW_HOME}/platforms/asap7/##g; s#$(CURDIR)/##g' || exit 1; \
+	done
+
 .PHONY: cone-vt
 cone-vt:
 	for stage in $(CONE_STAGES); do \

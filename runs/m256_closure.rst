@@ -5,7 +5,13 @@ The derivative was built in the working tree with ``make GRADE=m256`` on the
 plan's constraints and flow (``doc/plan.rst``, "Derivative M256"), every
 layout step on 8 threads. Release 1.3's levels were rebuilt first in the
 same tree, since the derivative's top reads release 1.3's peak. The runs are
-``m256-01`` to ``m256-09`` in ``runs/runs.csv``. The release build of the
+``m256-01`` to ``m256-11`` in ``runs/runs.csv``. The first lane build
+(``m256-01`` to ``-04``) ran on the working tree at ``3d7fdae`` with the
+variant's files not yet committed, before the two changes below; the
+rebuilt lane and the top (``m256-05`` to ``-10``) ran on ``1ef39c0``, and
+the first flat run (``m256-11``) with the checks of ``997b686``. Global
+routes ran on 8 threads (``m256-02``, ``-06``) and on 4 (``m256-03``,
+``-07``). The release build of the
 derivative is recorded in ``runs/release_1.5.rst``.
 
 Synthesis and first placement
@@ -147,3 +153,65 @@ target and the peak pin to 224.1 ps against 225 ps, with the top's
 registers 7.3 ps later than the mean over the partitions' registers. The
 flow's final report read +77.5 ps at SS, and detailed routing left no
 violation.
+
+Sign-off and flat timing in the working build
+---------------------------------------------
+
+The top's sign-off in the working build (``m256-10``) passed 27 checks,
+among them ``slack`` (+64.6 ps at SS), hold (+4.1 ps at FF), ``clocks``,
+``drc`` and ``lvs``. It failed ``ir``, ``levels`` and ``record``. ``levels``
+and ``record`` failed because the lane's run had no committed hand-off views
+and no recorded row yet, and because release 1.3's peak had been streamed
+again (with the dates now zeroed) after its last sign-off run. That also
+left the peak without power in the top's power and IR runs, so the IR
+figures of this run (2.54% and 2.46%, at ``u_lane1`` and ``u_lane3``) are
+not the derivative's. The release build (``runs/release_1.5.rst``) signs off
+every level in order and has the figures.
+
+The first flat run (``m256-11``, ``make checks GRADE=m256`` on those runs)
+passed in both modes at SS and FF, so the lane's first budget set stands
+(``doc/budgets.rst``, "Derivative M256"). Every other project check passed
+on the same layouts: ``check-scan`` (25 top chains, 4 in each partition),
+``check-outline``, ``check-vt`` (8.8% SLVT over the chip), ``check-clocks``,
+``check-layers`` and ``check-partition-ir`` (1.10% and 1.51%).
+
+Settings against release 1.3
+----------------------------
+
+``make GRADE=m256 settings-diff`` compares the flow's own variable dump of
+each level with release 1.3's, build folders taken out:
+
+.. code-block:: text
+
+   dwe_lane:
+   ADDITIONAL_LEFS: lef/fakeram_256x128.lef -> lef/fakeram7_256x256.lef
+   ADDITIONAL_LIBS: lib/NLDM/fakeram_256x128.lib -> lib/NLDM/fakeram7_256x256.lib
+   CORE_AREA: 134.352 -> 133.92
+   DIE_AREA: 135.648 -> 135.216
+   FAST_LIB_FILES: lib/NLDM/fakeram_256x128.lib -> lib/NLDM/fakeram7_256x256.lib
+   LIB_FILES: lib/NLDM/fakeram_256x128.lib -> lib/NLDM/fakeram7_256x256.lib
+   M256_RELEASE_FLOW: only in the variant: BUILD/flow
+   PRE_IO_PLACEMENT_TCL: flow/dwe_lane/pins.tcl -> flow/dwe_lane/pins_m256.tcl
+   SLOW_LIB_FILES: lib/NLDM/fakeram_256x128.lib -> lib/NLDM/fakeram7_256x256.lib
+   TYPICAL_LIB_FILES: lib/NLDM/fakeram_256x128.lib -> lib/NLDM/fakeram7_256x256.lib
+   YOSYS_DEPENDENCIES: lib/NLDM/fakeram_256x128.lib -> lib/NLDM/fakeram7_256x256.lib
+   dwe_top:
+   ADDITIONAL_LEFS: BUILD/flow/abstract/dwe_peak.lef -> BUILD/flow/views/dwe_peak.lef
+   CORE_AREA: 354.24 -> 353.376
+   DIE_AREA: 356.4 -> 355.536
+   FAST_LIB_FILES: BUILD/flow/abstract/dwe_peak_fast.lib -> BUILD/flow/views/dwe_peak_fast.lib
+   M256_PEAK_VIEWS: only in the variant: BUILD/flow/views
+   M256_RELEASE_FLOW: only in the variant: BUILD/flow
+   SLOW_LIB_FILES: BUILD/flow/abstract/dwe_peak_slow.lib -> BUILD/flow/views/dwe_peak_slow.lib
+
+The top's peak entries differ only in where they point: the top reads
+release 1.3's routed peak views at every stage, where release 1.3's top read
+the peak's placed abstract until the peak was routed. Hold margins (8 ps in
+the partitions, 5 ps at the top, 30 ps on the top's inputs), the tree's
+25 ps skew bound, placement density and every repair setting are the same.
+In the constraints, the derivative's entries give the lane release 1.3's
+budgets and period and the top release 1.3's period, with the same
+uncertainty (30 ps setup, 8 ps hold), OCV (0.95 and 1.05) and SRAM derate
+(0.90 and 1.10). The one constraint that differs is the lane's assumed pin
+latency, 240 ps against 185 ps (above), which the top's tree hook and
+latency stage read too.

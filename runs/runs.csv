@@ -130,3 +130,14 @@ release-17,27ec716,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
 release-18,27ec716,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
 release-19,27ec716,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
 release-20,27ec716,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+m256-01,3d7fdae,dwe_lane,3_place,45.7,0.0,3.7,,,1895.1,
+m256-02,3d7fdae,dwe_lane,5_1_grt,,,,0,,,
+m256-03,3d7fdae,dwe_lane,5_1_grt,,,,0,,,
+m256-04,3d7fdae,dwe_lane,signoff,85.5,0.0,8.3,,0,1930.2,52.7
+m256-05,1ef39c0,dwe_lane,3_place,35.9,0.0,4.0,,,1893.0,
+m256-06,1ef39c0,dwe_lane,5_1_grt,,,,0,,,
+m256-07,1ef39c0,dwe_lane,5_1_grt,,,,0,,,
+m256-08,1ef39c0,dwe_lane,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+m256-09,1ef39c0,dwe_top,3_place,126.1,0.0,-16.2,,,,
+m256-10,1ef39c0,dwe_top,signoff,64.6,0.0,4.1,,0,1024.1,
+m256-11,997b686,dwe_top,flat,45.0,0.0,4.1,,,,
