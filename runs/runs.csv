@@ -141,3 +141,21 @@ m256-08,1ef39c0,dwe_lane,signoff,45.0,0.0,7.1,,0,1929.0,52.7
 m256-09,1ef39c0,dwe_top,3_place,126.1,0.0,-16.2,,,,
 m256-10,1ef39c0,dwe_top,signoff,64.6,0.0,4.1,,0,1024.1,
 m256-11,997b686,dwe_top,flat,45.0,0.0,4.1,,,,
+signoff-56,711b65e,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-57,711b65e,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-58,711b65e,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-59,711b65e,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+signoff-60,711b65e,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+signoff-61,711b65e,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+signoff-62,711b65e,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+signoff-63,711b65e,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+signoff-64,711b65e,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
+release-21,711b65e,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-22,711b65e,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-23,711b65e,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-24,711b65e,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+release-25,711b65e,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+release-26,711b65e,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+release-27,711b65e,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+release-28,711b65e,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+release-29,711b65e,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9

@@ -25,6 +25,19 @@ dwe_lane_1100,setup_slack_ns,0.068215
 dwe_lane_1100,synth_cells,11677
 dwe_lane_1100,timed_endpoints,11240
 dwe_lane_1100,wire_length_um,115352
+dwe_lane_m256,bench_cycles,8192
+dwe_lane_m256,cell_area_um2,1928.99
+dwe_lane_m256,core_area_um2,14323.4
+dwe_lane_m256,die_area_um2,14895.4
+dwe_lane_m256,excepted_endpoints,0
+dwe_lane_m256,exceptions,1
+dwe_lane_m256,hold_slack_ns,0.007109
+dwe_lane_m256,period_ns,1
+dwe_lane_m256,power_mw,24.7315
+dwe_lane_m256,setup_slack_ns,0.045018
+dwe_lane_m256,synth_cells,11524
+dwe_lane_m256,timed_endpoints,11200
+dwe_lane_m256,wire_length_um,98160.5
 dwe_peak,bench_latency_cycles,15
 dwe_peak,bench_tail_cycles,11
 dwe_peak,bench_update_rate,4
@@ -87,6 +100,22 @@ dwe_top_1100,setup_slack_ns,0.073468
 dwe_top_1100,synth_cells,4239
 dwe_top_1100,timed_endpoints,6438
 dwe_top_1100,wire_length_um,103766
+dwe_top_m256,bench_latency_cycles,15
+dwe_top_m256,bench_tail_cycles,11
+dwe_top_m256,bench_update_rate,4
+dwe_top_m256,cell_area_um2,1024.06
+dwe_top_m256,core_area_um2,81552.4
+dwe_top_m256,die_area_um2,84117
+dwe_top_m256,excepted_endpoints,308
+dwe_top_m256,exceptions,9
+dwe_top_m256,hold_slack_ns,0.004131
+dwe_top_m256,max_delays_ns,1
+dwe_top_m256,period_ns,1
+dwe_top_m256,power_mw,124.814
+dwe_top_m256,setup_slack_ns,0.064638
+dwe_top_m256,synth_cells,4220
+dwe_top_m256,timed_endpoints,6438
+dwe_top_m256,wire_length_um,108831
 dwe_top_revb,bench_latency_cycles,15
 dwe_top_revb,bench_tail_cycles,11
 dwe_top_revb,bench_update_rate,4
