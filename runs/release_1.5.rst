@@ -194,7 +194,14 @@ those of the working build in ``runs/m256_closure.rst``.
 Hand-off
 --------
 
-HANDOFF_RESULT
+``make handoff`` (22:00 to 22:16) collected 146 files, the derivative's
+lane and top (32 files) beside release 1.3's, revision B's and the grade's,
+and wrote ``handoff/manifest.txt``. Every level's written constraints time
+as their source form to 0.000 ps (3 ps allowed) in both modes at SS, TT and
+FF, with the period of each configuration checked in every session (909 ps
+for the grade, 1,000 ps for release 1.3 and the derivative, 10 ns in
+``shift``). The GDS of every level now streams with zeroed dates, so the
+manifest marks each as rebuilding to the same bytes.
 
 Not run or not checked
 ----------------------

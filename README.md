@@ -59,7 +59,8 @@ built and signed off with `make signoff SIGNOFF_FLAGS=--record` as runs
 GRADE=m256`; `runs/release_1.5.rst`, excerpts in `runs/excerpts`).
 Revisions A and B and the grade are release 1.4's layouts byte for byte, and
 sign off with release 1.4's figures. Later commits add run records,
-documents and the hand-off manifest, which `make signoff` does not read.
+documents, the hand-off manifest and one report target (`make
+settings-diff`), none of which `make signoff` reads or runs.
 Timing through the SRAMs rests on their typical-only views, derated by 10%,
 so every slack is an estimate.
 
@@ -87,7 +88,7 @@ so every slack is an estimate.
 | Scan | full scan, 4 chains per partition, 25 at the top | every chain shifts (`make check-scan`) | every chain shifts; chain 21 has 288 flops with the new one (`make checks-revb`) | every chain shifts (`make checks GRADE=1100`) | every chain shifts (`make checks GRADE=m256`) | met |
 | Flat timing across the hierarchy | pass at every lane instance with one constraint set, rebudgeted at most once | passes in both modes at SS and FF: lane groups at least +352.5 ps setup and +18.3 ps hold, peak groups +52.8 and +13.0 ps, whole design +52.8 and +5.2 ps (`doc/budgets.rst`) | passes in both modes at SS and FF: lane groups at least +352.5 ps setup and +18.3 ps hold, peak groups +55.1 and +13.0 ps, whole design +52.8 and +5.4 ps (`make checks-revb`) | passes in both modes at SS and FF with the grade's first sets, not rebudgeted: lane groups at least +259.6 ps setup and +18.9 ps hold, peak groups +68.5 and +19.2 ps, whole design +43.9 and +6.0 ps | passes in both modes at SS and FF with release 1.3's lane set, not rebudgeted: lane ports at least +357.1 ps setup and +18.8 ps hold, whole design +45.0 and +4.1 ps | met |
 | Partition clock pins | the assumed 185 ps (lanes) and 225 ps (peak) within 30 ps | SS: lanes 186.5 to 195.4 ps, peak 235.6 ps; FF: 105.7 to 111.9 ps and 139.3 ps (`make check-clocks`) | the same | SS: lanes 179.6 to 189.3 ps, peak 229.5 ps; FF: 101.6 to 109.9 ps and 134.7 ps | lanes assume 240 ps for their shorter tree; SS: lanes 239.8 to 244.6 ps, peak 226.9 ps; FF: 136.6 to 141.2 ps and 131.9 ps | met at SS, open at FF |
-| Hand-off constraints | written form times as the source form | equal to 0.000 ps (3 ps allowed) at every level, mode and corner (`make handoff`) | the same, with its own written files | equal to 0.000 ps at every level, mode and corner; 114 files in the manifest with release 1.3's | the derivative's lane and top added, written form equal to the source form | met |
+| Hand-off constraints | written form times as the source form | equal to 0.000 ps (3 ps allowed) at every level, mode and corner (`make handoff`) | the same, with its own written files | equal to 0.000 ps at every level, mode and corner; 114 files in the manifest with release 1.3's | the derivative's lane and top added (32 files, 146 in the manifest), written form equal to the source form to 0.000 ps at every level, mode and corner | met |
 | Spare cells | about 1% of each level | lane 147, peak 161, top 98 cells | top: 15 used, 69 left unused (`runs/spares.rst`) | lane 147, peak 161, top 98 cells, the top's in groups for a later metal change | lane 147, top 98 cells (the peak as release 1.3) | met |
 | Size | about 116,000 placed cells, 21 SRAMs | 76,031 placed cells (4 x 13,232 + 15,457 + 7,646), 847 of them spares, 21 SRAMs | unchanged | 75,431 placed cells (4 x 13,159 + 15,221 + 7,574), 21 SRAMs | 72,084 placed cells (4 x 12,244 + 15,457 + 7,651), 13 SRAMs | estimate not reached |
 
