@@ -8,6 +8,8 @@ LEVELS := dwe_lane dwe_peak dwe_top
 # settings. GRADE=m256 builds the derivative M256 likewise under build/gm256,
 # from its own sources (make m256-src: revision B's with the lane's record
 # banks on one 256x256 macro each), and reuses release 1.3's hardened peak.
+# GRADE=wide builds the wide derivative (a 2:1 outline, every level hardened
+# again) from revision B's sources under build/gwide.
 GRADE ?=
 GRADE_SUFFIX = $(if $(GRADE),_$(GRADE))
 ifneq ($(GRADE),)
@@ -28,6 +30,7 @@ include flow/backend.mk
 include flow/eco.mk
 include flow/checks.mk
 include flow/handoff.mk
+include flow/bumps.mk
 include tb/tb.mk
 
 .DEFAULT_GOAL := help

@@ -23,6 +23,7 @@ set budget [dict get {
   1000 {period 1000 cell 530 res 600}
   1100 {period 909 cell 480 res 540}
   m256 {period 1000 cell 530 res 600}
+  wide {period 1000 cell 530 res 600}
 } $grade]
 
 # clk
@@ -36,7 +37,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # The derivative M256's lane has a tree about 55 ps shorter than release
 # 1.3's, so its pins take clk that much later, which keeps its registers at
 # release 1.3's arrival beside the reused peak.
-set pin_latency [dict get {1000 185 1100 185 m256 240} $grade]
+set pin_latency [dict get {1000 185 1100 185 m256 240 wide 185} $grade]
 set_clock_latency -source $pin_latency [get_clocks clk]
 
 # Variation

@@ -21,6 +21,7 @@ if {[info exists ::DWE_GRADE]} {
 set budget [dict get {
   1000 {period 1000 res 570 ctl 600 sts 580 eg_in 570 eg_out 570}
   1100 {period 909 res 490 ctl 580 sts 590 eg_in 600 eg_out 600}
+  wide {period 1000 res 570 ctl 600 sts 580 eg_in 570 eg_out 570}
 } $grade]
 
 # clk

@@ -24,6 +24,7 @@ set budget [dict get {
   1000 {period 1000}
   1100 {period 909}
   m256 {period 1000}
+  wide {period 1000}
 } $grade]
 
 # clk

@@ -32,6 +32,9 @@ ROUTING = {
     "dwe_top": {"MAX_ROUTING_LAYER": "M7", "pins": {"M4", "M5", "M6", "M7"},
                 "supply": {"M1", "M2", "M5", "M8", "M9"}},
 }
+# With the lanes in one row (the wide derivative), the top's scan ports stand
+# on the north edge over the bus strip
+ROW_PIN_SIDES = {"dwe_top": [(r"scan_.*", "north")]}
 CHAINS = {"dwe_lane": 4, "dwe_peak": 4, "dwe_top": 5}
 ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 SRAM_ORIENTS = {"N", "FN"}
@@ -276,9 +279,12 @@ def check_keepouts(report, design, plan, sizes):
                  f"no cell within {halo_x} um (x) and {halo_y} um (y) of a macro")
 
 
-def check_pins(report, level, design, settings):
+def check_pins(report, level, design, settings, plan):
     die = design["die"]
-    sides = [(re.compile(p), s) for p, s in PIN_SIDES[level]]
+    rules = PIN_SIDES[level]
+    if plan.get("arrangement") == "row":
+        rules = ROW_PIN_SIDES.get(level, []) + rules
+    sides = [(re.compile(p), s) for p, s in rules]
     wrong = []
     unplaced = []
     layers = set()
@@ -449,7 +455,7 @@ def main():
     check_utilization(report, args.level, design, plan, sizes)
     check_macros(report, args.level, design, plan, sizes)
     check_keepouts(report, design, plan, sizes)
-    check_pins(report, args.level, design, settings)
+    check_pins(report, args.level, design, settings, plan)
     check_layers(report, args.level, design, settings)
     check_scan(report, args.level, design)
     print(f"{args.level}: {report.failed} of the checks failed" if report.failed

@@ -26,13 +26,22 @@ MACRO_HALO_Y = 1.08
 # obstructions and the wires to their end pins broke M4 spacing
 MACRO_GAP = 0.48
 
-# Top outline
+# Lane height: at least one 8-row step of rows north and one south of the
+# macros, beyond their halos and the partition margin
+LANE_STRIP_STEPS = 2
+
+# Top outline: width over height, release 1.3's unless the variant gives
+# its own (--aspect)
 ASPECT_RATIO = 1.5
 TOP_MARGIN = 2.16
 SPINE = 11.952
 CHANNEL = 4.32
 EAST_STRIP = 4.32
 WEST_LOGIC_MIN = 8.64
+# One row of lanes (--arrangement row): the bus runs in a strip along the
+# lanes' north edges, and each lane holds its two record halves one above
+# the other
+BUS_STRIP = 8.1
 
 # First estimates of scan cell area (um2), used until a level has a netlist
 ESTIMATED_CELL_AREA = {"dwe_lane": 2750.0, "dwe_peak": 3100.0, "dwe_top": 1400.0}
@@ -192,17 +201,38 @@ def top_outline(lane_height, lane_area, peak_area, top, sizes):
     }
 
 
-def solve_die(lane_area, peak_area, top, sizes, lane_macro_height):
+def top_outline_row(lane_height, lane_area, peak_area, top, sizes):
+    core_height = lane_height + BUS_STRIP
+    peak_die_height = snap_down(core_height - 2 * PARTITION_MARGIN_Y, ROW_HEIGHT) \
+        + 2 * PARTITION_MARGIN_Y
+    lane_width = partition_width(lane_area, lane_height)
+    peak_width = partition_width(peak_area, peak_die_height)
+    west = west_strip_width(top, sizes, core_height)
+    core_width = (west + CHANNEL + 4 * lane_width + 3 * CHANNEL + CHANNEL + peak_width
+                  + EAST_STRIP)
+    return {
+        "die": (core_width + 2 * TOP_MARGIN, core_height + 2 * TOP_MARGIN),
+        "lane": (lane_width, lane_height),
+        "peak": (peak_width, peak_die_height),
+        "west_strip": west,
+        "arrangement": "row",
+    }
+
+
+def solve_die(lane_area, peak_area, top, sizes, lane_macro_height, aspect, arrangement):
     """Lane height (a whole number of 8-row steps) that brings the die
     nearest the aspect ratio."""
     step = 8 * ROW_HEIGHT
-    lowest = lane_macro_height + 2 * (MACRO_HALO_Y + PARTITION_MARGIN_Y) + 4 * step
+    stacked = 2 if arrangement == "row" else 1
+    lowest = (stacked * lane_macro_height + (stacked - 1) * MACRO_GAP
+              + 2 * (MACRO_HALO_Y + PARTITION_MARGIN_Y) + LANE_STRIP_STEPS * step)
+    outline_of = top_outline_row if arrangement == "row" else top_outline
     best = None
     height = snap_up(lowest, step)
     while height < 4 * lowest:
-        outline = top_outline(height, lane_area, peak_area, top, sizes)
+        outline = outline_of(height, lane_area, peak_area, top, sizes)
         width, die_height = outline["die"]
-        error = abs(width / die_height - ASPECT_RATIO)
+        error = abs(width / die_height - aspect)
         if best is None or error < best[0]:
             best = (error, outline)
         height += step
@@ -213,6 +243,8 @@ def lane_plan(outline, sizes, contents):
     macro = next(iter(contents["macros"]))
     if contents["macros"][macro] == 2:
         return lane_plan_wide(outline, sizes, contents)
+    if outline.get("arrangement") == "row":
+        return lane_plan_stacked(outline, sizes, contents)
     macro_width, macro_height = sizes[macro]
     width, height = outline["lane"]
     core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
@@ -264,6 +296,36 @@ def lane_plan_wide(outline, sizes, contents):
         "logic_region_width": east - (west + macro_width),
         "north_strip": core[3] - y - macro_height,
         "south_strip": y - core[1],
+    }
+
+
+def lane_plan_stacked(outline, sizes, contents):
+    """Lane of the one-row arrangement: record half 0 in the south row and
+    half 1 in the north row, each half's two banks facing each other across
+    one logic region that runs the lane's full height."""
+    macro = next(iter(contents["macros"]))
+    macro_width, macro_height = sizes[macro]
+    width, height = outline["lane"]
+    core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
+            width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
+    core_height = core[3] - core[1]
+    pitch = snap_up(macro_height + MACRO_GAP, TRACK)
+    free = core_height - pitch - macro_height
+    south = snap_down(core[1] + free * (1 - LANE_NORTH_SHARE), TRACK)
+    north = south + pitch
+    west = core[0]
+    east = snap_down(core[2] - macro_width, SITE_WIDTH)
+    return {
+        "die": [0, 0, width, height],
+        "core": list(core),
+        "macro": macro,
+        "macros": [{"x": west, "y": south, "orient": "MY"},
+                   {"x": east, "y": south, "orient": "R0"},
+                   {"x": west, "y": north, "orient": "MY"},
+                   {"x": east, "y": north, "orient": "R0"}],
+        "logic_region_width": east - (west + macro_width),
+        "north_strip": core[3] - north - macro_height,
+        "south_strip": south - core[1],
     }
 
 
@@ -323,6 +385,39 @@ def top_plan(outline, sizes, contents):
     }
 
 
+def top_plan_row(outline, sizes, contents):
+    width, height = outline["die"]
+    lane_width, lane_height = outline["lane"]
+    peak_width, peak_die_height = outline["peak"]
+    west = outline["west_strip"]
+    core = (TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, height - TOP_MARGIN)
+    first = core[0] + west + CHANNEL
+    lanes = [{"x": first + index * (lane_width + CHANNEL), "y": core[1], "orient": "R0"}
+             for index in range(4)]
+    peak_x = lanes[3]["x"] + lane_width + CHANNEL
+    aid = next(iter(contents["macros"]))
+    aid_width, aid_height = sizes[aid]
+    aid_x = snap_down(core[0] + west - aid_width, SITE_WIDTH)
+    aid_y = snap_down(core[3] - aid_height, TRACK)
+    spine = [core[1] + lane_height, core[3]]
+    return {
+        "die": [0, 0, width, height],
+        "core": list(core),
+        "arrangement": "row",
+        "lane": [lane_width, lane_height],
+        "lanes": lanes,
+        "peak": {"x": peak_x, "y": core[1], "orient": "R0",
+                 "size": [peak_width, peak_die_height]},
+        "macro": aid,
+        "macros": [{"x": aid_x, "y": aid_y, "orient": "R0"}],
+        "west_strip": [core[0], core[0] + west],
+        "spine": spine,
+        "clock_root": [width / 2, (spine[0] + spine[1]) / 2],
+        "channels": {"west": CHANNEL, "between_lanes": CHANNEL, "east": CHANNEL,
+                     "east_strip": EAST_STRIP, "bus_strip": BUS_STRIP},
+    }
+
+
 def floorplan_mk(plan):
     die = " ".join(um(v) for v in plan["die"])
     core = " ".join(um(v) for v in plan["core"])
@@ -332,6 +427,8 @@ def floorplan_mk(plan):
         f"export CORE_AREA = {core}\n"
         f"export MACRO_ROWS_HALO_X = {um(MACRO_HALO_X)}\n"
         f"export MACRO_ROWS_HALO_Y = {um(MACRO_HALO_Y)}\n"
+        + (f"export CLOCK_ROOT = {um(plan['clock_root'][0])} {um(plan['clock_root'][1])}\n"
+           if "clock_root" in plan else "")
     )
 
 
@@ -403,6 +500,44 @@ foreach inst $ordered column {{{columns}}} {{
     )
 
 
+def lane_tcl_stacked(plan):
+    places = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["macros"])
+    return (
+        "# Written by flow/floorplan.py\n\n"
+        + TCL_FIND
+        + f"""
+set rams [find_masters {plan['macro']}]
+if {{[llength $rams] != 4}} {{
+  error "lane floorplan: [llength $rams] {plan['macro']}, 4 expected"
+}}
+
+# Record halves, paired by their shared write data
+set halves [dict create]
+foreach inst $rams {{
+  set net [[$inst findITerm "wd_in\\[0\\]"] getNet]
+  if {{$net eq "NULL"}} {{
+    error "lane floorplan: [$inst getName] has no write data"
+  }}
+  dict lappend halves [$net getName] $inst
+}}
+if {{[dict size $halves] != 2}} {{
+  error "lane floorplan: write data not shared in pairs"
+}}
+set pairs [lsort -command {{apply {{{{a b}} {{
+  compare_inst_names [lindex $a 0] [lindex $b 0]
+}}}}}} [dict values $halves]]
+set ordered [concat {{*}}$pairs]
+
+# Half 0 in the south row, half 1 in the north row, pins facing the region
+foreach inst $ordered place {{{places}}} {{
+  lassign $place x y orient
+  place_at $inst $x $y $orient
+  puts "lane floorplan: [$inst getName] at $x $y $orient"
+}}
+"""
+    )
+
+
 def lane_tcl_wide(plan):
     places = " ".join(f"{{{um(m['x'])} {m['orient']}}}" for m in plan["macros"])
     return (
@@ -450,6 +585,9 @@ def top_tcl(plan):
     lanes = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["lanes"])
     peak = plan["peak"]
     aid = plan["macros"][0]
+    lane_comment = ("# Lanes in one row, pins north to the bus strip"
+                    if plan.get("arrangement") == "row"
+                    else "# Lanes in two rows facing the spine, lanes 2 and 3 mirrored")
     return (
         "# Written by flow/floorplan.py\n\n"
         + TCL_FIND
@@ -461,7 +599,7 @@ if {{[llength $lanes] != 4 || [llength $peaks] != 1 || [llength $tables] != 1}} 
   error "top floorplan: 4 lanes, 1 peak and 1 aiding table expected"
 }}
 
-# Lanes in two rows facing the spine, lanes 2 and 3 mirrored
+{lane_comment}
 foreach inst $lanes place {{{lanes}}} {{
   lassign $place x y orient
   place_at $inst $x $y $orient
@@ -498,6 +636,11 @@ def main():
                         help="a hardened peak reused as it is: its outline and contents "
                              "come from this build's floorplan, and the lane keeps the "
                              "height that the peak was sized against")
+    parser.add_argument("--aspect", type=float, default=ASPECT_RATIO,
+                        help="die width over height that the lane height is solved for")
+    parser.add_argument("--arrangement", choices=("rows", "row"), default="rows",
+                        help="lanes in two rows of two on a spine (release 1.3), or in one "
+                             "row under a bus strip")
     args = parser.parse_args()
 
     lef_dir = os.path.join(args.platform, "lef")
@@ -529,11 +672,13 @@ def main():
             sys.exit(f"floorplan: peak outline {outline['peak']} differs from the reused "
                      f"peak's {reused['dwe_peak']['die'][2:]}")
     else:
-        outline = solve_die(lane_area, peak_area, top, sizes, lane_macro_height)
+        outline = solve_die(lane_area, peak_area, top, sizes, lane_macro_height, args.aspect,
+                            args.arrangement)
     plans = {
         "dwe_lane": lane_plan(outline, sizes, lane),
         "dwe_peak": reused["dwe_peak"] if reused else peak_plan(outline, sizes, peak),
-        "dwe_top": top_plan(outline, sizes, top),
+        "dwe_top": (top_plan_row if outline.get("arrangement") == "row" else top_plan)(
+            outline, sizes, top),
     }
     for level, plan in plans.items():
         core = plan["core"]
@@ -548,7 +693,12 @@ def main():
             plan["utilization"] = (top["area"] + top["macro_area"]) / (core_area - blocks)
         plan["macro_halo"] = [MACRO_HALO_X, MACRO_HALO_Y]
 
-    writers = {"dwe_lane": lane_tcl_wide if len(plans["dwe_lane"]["macros"]) == 2 else lane_tcl,
+    lane_writer = lane_tcl
+    if len(plans["dwe_lane"]["macros"]) == 2:
+        lane_writer = lane_tcl_wide
+    elif outline.get("arrangement") == "row":
+        lane_writer = lane_tcl_stacked
+    writers = {"dwe_lane": lane_writer,
                "dwe_peak": peak_tcl, "dwe_top": top_tcl}
     for level, plan in plans.items():
         if reused and level == "dwe_peak":

@@ -11,6 +11,10 @@ FLOW_ABSTRACT = $(FLOW_BUILD)/abstract
 REUSED_PEAK = $(filter m256,$(GRADE))
 PEAK_FLOW_BUILD = $(if $(REUSED_PEAK),$(CURDIR)/build/flow,$(FLOW_BUILD))
 FLOW_PARTITIONS = dwe_lane $(if $(REUSED_PEAK),,dwe_peak)
+# The wide derivative's die is solved for 2:1 with its lanes in one row, the
+# others' for release 1.3's 1.5:1 with two rows (flow/floorplan.py)
+FLOORPLAN_ASPECT = $(if $(filter wide,$(GRADE)),2.0)
+FLOORPLAN_ARRANGEMENT = $(if $(filter wide,$(GRADE)),row)
 
 -include $(CURDIR)/tools/pnr.mk
 OPENROAD_EXE ?= $(shell command -v openroad)
@@ -41,7 +45,9 @@ flow_report = $(call flow_orfs,$(1)) run CORNERS=slow \
 .PHONY: flow-floorplan
 flow-floorplan:
 	$(FLOW_PYTHON) flow/floorplan.py --synth $(FLOW_SYNTH) --out $(FLOW_BUILD) \
-		$(if $(REUSED_PEAK),--reuse-peak $(PEAK_FLOW_BUILD)/floorplan.json)
+		$(if $(REUSED_PEAK),--reuse-peak $(PEAK_FLOW_BUILD)/floorplan.json) \
+		$(if $(FLOORPLAN_ASPECT),--aspect $(FLOORPLAN_ASPECT)) \
+		$(if $(FLOORPLAN_ARRANGEMENT),--arrangement $(FLOORPLAN_ARRANGEMENT))
 
 # Per level: netlist and constraints in, stages out of date by script, place
 define flow_level
@@ -68,7 +74,8 @@ $(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl $(wildc
 $(call flow_results,$(1))/3_3_place_gp.odb: flow/spares.tcl $(wildcard flow/$(1)/after_global_place.tcl)
 	rm -f $$@
 
-$(call flow_results,$(1))/3_2_place_iop.odb: flow/$(1)/pins.tcl flow/pin_helpers.tcl
+$(call flow_results,$(1))/3_2_place_iop.odb: flow/$(1)/pins.tcl flow/pin_helpers.tcl \
+		$(if $(GRADE),$(wildcard flow/$(1)/pins_$(GRADE).tcl))
 	rm -f $$@
 
 $(call flow_results,$(1))/4_1_cts.odb: flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl \

@@ -10,6 +10,11 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # lane columns has no rows near it, so its wire runs down to this buffer.
 set die [$block getDieArea]
 set centre [list [expr {[$die xCenter] / double($dbu)}] [expr {[$die yCenter] / double($dbu)}]]
+# With the lanes in one row the die centre lies inside a lane: the
+# floorplan puts the root in the bus strip above them instead
+if {[info exists ::env(CLOCK_ROOT)]} {
+  set centre $::env(CLOCK_ROOT)
+}
 set root [insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L -location $centre \
   -buffer_name clk_centre -net_name clk_centre]
 set_dont_touch $root
