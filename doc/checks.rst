@@ -16,6 +16,7 @@ Running them
    make -k checks                     # all of them
    make check-scan-dwe_top            # or any one target below
    make flat-timing CHECK_STAGE=routed CHECK_STAGE_dwe_top=placed
+   make check-partition-ir GRADE=m256 PARTITION_IR_EXTRA=dwe_lane=5.696
    make cell-breakdown                # not part of checks
 
 By default every check reads the layouts that sign-off wrote
@@ -64,6 +65,15 @@ without ``DWE_GRADE``, as the peak's sign-off run did. A variant that
 reuses a partition names it in ``CHECK_REUSED`` (``flow/checks.mk``), and
 ``REUSED_PEAK`` of the flow sets it for the derivative.
 
+``make checks GRADE=wide`` runs them on the wide derivative in the same way
+as on the grade, since it builds every level again and reuses nothing. The
+checks read its sign-off runs (``build/signoff/LEVEL_wide``) or its flow
+results in ``build/gwide/flow``, write under ``build/gwide/checks``, and
+give the top's IR check the derivative's partition runs and the bumps of
+``signoff/dwe_top_wide.toml``. Every session reads the constraints with
+``DWE_GRADE=wide`` and must find 1,000 ps. The outline check holds its die
+to the 2:1 that its floorplan is solved for.
+
 The clock and flat sessions run in OpenSTA, which times as sign-off does.
 The layout tool's own timer is about six times faster (40 s for the whole
 set against 8 minutes) and serves for a first look
@@ -82,7 +92,8 @@ set against 8 minutes) and serves for a first look
        count, on one clock
    * - ``check-outline``
      - the top's DEF and the partitions' LEF views
-     - die 1.45 to 1.55 times as wide as tall, plain channels at most 12 um
+     - die aspect within 0.05 of the floorplan's (1.45 to 1.55, the wide
+       derivative 1.95 to 2.05), plain channels at most 12 um
    * - ``check-vt``
      - every level's DEF
      - SLVT at most 28% of the logic cells, per level and over the chip
@@ -187,7 +198,10 @@ Outline and channels
 --------------------
 
 ``check-outline`` takes the die from the top's DEF and the core from the
-bounding box of its rows. The partitions are projected onto the x axis, and
+bounding box of its rows. The die's width over its height must lie within
+0.05 of the aspect that the floorplan is solved for: 1.5 for release 1.3,
+the grade and the derivative M256, and 2.0 for the wide derivative, which
+make passes on from the flow's setting (``--aspect``). The partitions are projected onto the x axis, and
 each free stretch of the core between them is a strip that runs the full
 height. Within each column of partitions the free stretches in y are found
 the same way. A stretch that holds one of the top's own macros is the top's
@@ -369,6 +383,84 @@ was 1.10% on ``VDD`` and 1.51% on ``VSS``, the worst sum 1.46% (``VSS`` at
 run read 2.54% (``VDD``, at ``u_lane1``) and 2.46% (``VSS``, at
 ``u_lane3``), so there the one-row solve does not repeat sign-off's figure.
 The cause was not traced.
+
+Power that a partition's run leaves out can be added with
+``PARTITION_IR_EXTRA``, in mW for each instance of the partition
+(``dwe_lane=5.696``, or ``'dwe_lane=5.696 dwe_peak=1.0'`` for both). The
+partition's current then grows by the ratio of the new power to its run's,
+and its own drop is scaled by the same ratio, because a static drop is
+linear in the current. That assumes the added power to be spread like the
+rest. With an extra power the one-row solve no longer repeats sign-off's
+figure. A negative or unreadable power, a partition named twice or a name
+other than ``dwe_lane`` and ``dwe_peak`` stops the check before it reads
+anything.
+
+The derivative M256 needs it. Sign-off counts each ``fakeram7_256x256``
+with the Liberty power of one ``fakeram_256x128``, so a lane's run leaves
+out the Liberty power of two of the 256x128 macros that it replaces, 2 x
+2.848 mW, and its 24.73 mW becomes 30.43 mW. The net share, which takes
+off the 256x256's slightly higher Liberty power, is 5.53 mW a lane
+(22.1 mW over the chip), and the run below takes the larger figure. On the
+derivative's working build, with the lane's own run and release 1.3's peak
+run, ``make check-partition-ir GRADE=m256
+PARTITION_IR_EXTRA=dwe_lane=5.696`` passed in 2 minutes on 4 threads. The run without it, on the same build, repeats the
+figures above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Figure
+     - Limit
+     - Lane as signed off
+     - Lane with 5.696 mW added
+   * - ``VDD``
+     - top spread, worst lane
+     - 2%
+     - 0.95% (``u_lane1``)
+     - 1.07% (``u_lane1``)
+   * - ``VDD``
+     - top spread, whole die
+     - 2%
+     - 1.10%
+     - 1.18%
+   * - ``VDD``
+     - sum, worst lane
+     - 3%
+     - 1.22% (``u_lane1``)
+     - 1.41% (``u_lane1``)
+   * - ``VDD``
+     - sum, ``u_peak``
+     - 3%
+     - 1.41%
+     - 1.49%
+   * - ``VSS``
+     - top spread, worst lane
+     - 2%
+     - 0.98% (``u_lane2``)
+     - 1.12% (``u_lane2``)
+   * - ``VSS``
+     - top spread, whole die
+     - 2%
+     - 1.51%
+     - 1.61%
+   * - ``VSS``
+     - sum, worst lane
+     - 3%
+     - 1.25% (``u_lane2``)
+     - 1.45% (``u_lane2``)
+   * - ``VSS``
+     - sum, ``u_peak``
+     - 3%
+     - 1.46%
+     - 1.52%
+
+The lane's own drop went from 0.28% to 0.34% (``VDD``) and from 0.27% to
+0.33% (``VSS``) by the scaling. The peak's drop rises too, though its power
+is unchanged, since the lanes' current crosses the same grid. The one-row
+solve read 4.79% and 6.80%. The 256x256's Liberty power is drawn at its own
+pins, not over the lane, so the lane's scaled drop is an estimate and was
+not checked by a lane run.
 
 Cell breakdown
 --------------

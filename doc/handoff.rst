@@ -32,9 +32,11 @@ threads and stopped at the comparison below.
 Revision B's top is collected in the same way, as a fourth level named
 ``dwe_top_revb`` (see "Revision B" below), the 1.1 GHz grade's three
 levels as ``dwe_lane_1100``, ``dwe_peak_1100`` and ``dwe_top_1100`` (see
-"1.1 GHz grade") and the derivative's two as ``dwe_lane_m256`` and
-``dwe_top_m256`` (see "Derivative M256"). ``HANDOFF_GRADES=`` leaves both
-out, and ``HANDOFF_GRADES=1100`` the derivative.
+"1.1 GHz grade"), the derivative M256's two as ``dwe_lane_m256`` and
+``dwe_top_m256`` (see "Derivative M256") and the wide derivative's three as
+``dwe_lane_wide``, ``dwe_peak_wide`` and ``dwe_top_wide`` (see "Wide
+derivative"). ``HANDOFF_GRADES=`` leaves all of them out, and
+``HANDOFF_GRADES='1100 m256'`` the wide derivative.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +437,71 @@ with the file's own error, as it stops every other session. The whole
 ``make handoff`` was not run: the derivative's runs are not yet recorded in
 ``runs/runs.csv``, so the manifest would stop, and revision B's top had no
 sign-off report in ``build/signoff`` at the time.
+
+Wide derivative
+---------------
+
+The wide derivative has revision B's function at 1.0 GHz with release 1.3's
+21 macros, on a die solved for 2:1. Like the 1.1 GHz grade it hardens every
+level again from revision B's sources, in ``build/gwide`` (``make
+GRADE=wide``), and reuses nothing of release 1.3. ``make handoff`` collects
+its three levels beside the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Level
+   * - ``build/handoff/dwe_lane_wide/`` and the views committed as
+       ``handoff/dwe_lane_wide*``
+     - the wide derivative's lane
+   * - ``build/handoff/dwe_peak_wide/`` and ``handoff/dwe_peak_wide*``
+     - the wide derivative's peak
+   * - ``build/handoff/dwe_top_wide/``
+     - the wide derivative's top, with its own lane and peak in its GDS
+
+The two partition folders hold 18 files each and the top's 14, so the
+hand-off grows by 50 files to 196. The layouts come from
+``build/gwide/flow``, the parasitics from the sign-off runs
+``build/signoff/dwe_lane_wide``, ``dwe_peak_wide`` and ``dwe_top_wide``.
+The flow's views step of the derivative (``make GRADE=wide views-dwe_lane
+views-dwe_peak``) writes the partitions' LEF and Liberty and copies them,
+with the written constraints, to ``build/gwide/handoff/views`` under the
+level's name, where the ``[[rebuilt]]`` entries of the derivative's
+sign-off configurations find them. The top's written constraints are
+resolved in ``make handoff`` on the derivative's own partition views. Every
+timer session loads the release's macro LEF and Liberty, with no macro of
+its own, and reads the constraints with ``DWE_GRADE=wide``, which gives
+1,000 ps and release 1.3's partition budgets. The comparison with the
+source form allows 3 ps, and each session's clock must be 1,000 ps in
+``func`` and 10 ns in ``shift``.
+
+The manifest names the derivative's runs from the rows of ``runs/runs.csv``
+whose level is ``dwe_lane_wide``, ``dwe_peak_wide`` or ``dwe_top_wide``,
+after those of the derivative M256, and ``HANDOFF_COMMIT_wide=COMMIT`` names
+another build commit. The entries of the other nine configurations are
+written as before.
+
+Integration sees these differences from revision B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision B
+     - Wide derivative
+   * - ``clk`` in ``func``
+     - 1,000 ps
+     - 1,000 ps
+   * - Die
+     - 356.4 x 236.6 um, 1.51 : 1
+     - solved for 2 : 1
+   * - Lane and peak
+     - release 1.3's
+     - hardened again, with the same ports, macros and budgets
+   * - Register map and ``ID``
+     - revision B's
+     - the same, from the same RTL
 
 Lane
 ----

@@ -102,8 +102,10 @@ build-levels:
 	$(MAKE) place-dwe_top FLOW_ABSTRACT=$(FLOW_VIEWS)
 	$(MAKE) gds-dwe_top
 
-# The speed grades, each in its own build folder from revision B's sources
-GRADES = 1100
+# Full-mask variants of every level from revision B's sources, each in its
+# own build folder: the 1.1 GHz grade and the wide derivative (a 2:1 die at
+# 1.0 GHz with release 1.3's macros)
+GRADES = 1100 wide
 
 .PHONY: $(addprefix build-grade-,$(GRADES))
 $(addprefix build-grade-,$(GRADES)): build-grade-%: eco-src
@@ -128,8 +130,8 @@ signoff-release:
 	$(MAKE) eco-wrap-test || status=1; \
 	exit $$status
 
-# A speed grade: every level, the sign-off of its partitions and then its
-# top, which reads theirs, and the project's checks
+# A grade: every level, the sign-off of its partitions and then its top,
+# which reads theirs, and the project's checks
 GRADE_SIGNOFF_JOBS ?= 6
 
 .PHONY: $(addprefix signoff-grade-,$(GRADES))
@@ -156,25 +158,34 @@ signoff-derivative-m256:
 	exit $$status
 
 # Everything from a clean checkout. Release 1.3, the grades and the
-# derivative build in folders of their own. Release 1.3 runs beside one
-# background job that takes the grades and then the derivative, whose top
-# reads release 1.3's peak and its sign-off run, the first that release 1.3
-# makes. Each background part logs to its build folder. Revision B's and the
-# derivative's sources are written once, before either job starts.
+# derivatives build in folders of their own. Release 1.3 runs beside two
+# background jobs. The first takes the 1.1 GHz grade and then the derivative
+# M256, whose top reads release 1.3's peak and its sign-off run, the first
+# that release 1.3 makes. The wide derivative reads nothing of the others and
+# runs in the second, so at most three top sign-offs (about 12 GB each) run
+# at once. Each background part logs to its build folder. Revision B's and
+# the derivative M256's sources are written once, before any job starts.
+SIGNOFF_FIRST_JOB = 1100
+SIGNOFF_OWN_JOBS = $(filter-out $(SIGNOFF_FIRST_JOB),$(GRADES))
+
 .PHONY: signoff
 signoff:
 	$(MAKE) eco-src
 	$(MAKE) m256-src
 	status=0; \
 	mkdir -p $(addprefix build/g,$(GRADES)) build/gm256; \
-	{ for grade in $(GRADES); do \
+	{ for grade in $(SIGNOFF_FIRST_JOB); do \
 		$(MAKE) signoff-grade-$$grade > build/g$$grade/signoff.log 2>&1 || echo FAILED >> build/g$$grade/signoff.log; \
 	  done; \
 	  $(MAKE) signoff-derivative-m256 > build/gm256/signoff.log 2>&1 || echo FAILED >> build/gm256/signoff.log; \
-	} & job=$$!; \
+	} & jobs=$$!; \
+	for grade in $(SIGNOFF_OWN_JOBS); do \
+		{ $(MAKE) signoff-grade-$$grade > build/g$$grade/signoff.log 2>&1 || echo FAILED >> build/g$$grade/signoff.log; } & \
+		jobs="$$jobs $$!"; \
+	done; \
 	$(MAKE) signoff-release || status=1; \
-	wait $$job; \
-	for folder in $(addprefix build/g,$(GRADES)) build/gm256; do \
+	wait $$jobs; \
+	for folder in $(addprefix build/g,$(SIGNOFF_FIRST_JOB)) build/gm256 $(addprefix build/g,$(SIGNOFF_OWN_JOBS)); do \
 		grep "^SIGNOFF\|^make.*Error\|^FAILED" $$folder/signoff.log; \
 		! grep -q "^FAILED" $$folder/signoff.log || status=1; \
 	done; \

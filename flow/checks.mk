@@ -78,9 +78,13 @@ $(addprefix check-scan-,$(CHECK_LEVELS)): check-scan-%: $(CHECK_CELLS)
 	$(CHECK_PYTHON) flow/checks/scan_shift.py --top $* --netlist $(call check_scan_netlists,$*) \
 		--cells $(CHECK_MODELS) --sim '$(SIM_GATES)' --work $(CHECK_DIR)/scan/$*
 
+# The die's aspect is the floorplan's: release 1.3's 1.5 unless the variant
+# solves for its own (the wide derivative's 2.0)
+check_aspect = $(if $(FLOORPLAN_ASPECT), --aspect $(FLOORPLAN_ASPECT))
+
 check-outline:
 	$(CHECK_PYTHON) flow/checks/check_outline.py --def $(call check_def,dwe_top) \
-		--lef $(call check_view,dwe_lane) $(call check_view,dwe_peak) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+		--lef $(call check_view,dwe_lane) $(call check_view,dwe_peak) $(PLATFORM_DIR)/lef/fakeram_256x64.lef$(check_aspect)
 
 check-vt:
 	$(CHECK_PYTHON) flow/checks/check_vt.py \
@@ -104,10 +108,14 @@ flat-timing:
 
 # Top IR drop with each partition's current spread over its M5 pins. The
 # solver's own thread pool is held to THREADS.
+# PARTITION_IR_EXTRA='dwe_lane=5.696' adds that many mW to each instance
+# of a partition, for power that its sign-off run leaves out.
+PARTITION_IR_EXTRA ?=
+
 check-partition-ir:
 	OMP_NUM_THREADS=$(THREADS) OPENBLAS_NUM_THREADS=$(THREADS) $(CHECK_PYTHON) flow/checks/check_partition_ir.py \
 		--signoff $(CHECK_SIGNOFF) --top $(call check_signoff,dwe_top) --config signoff/$(CHECK_TOP).toml \
-		$(if $(GRADE),--partition-runs $(foreach level,dwe_lane dwe_peak,$(level)=$(call check_run,$(level))) )--work $(CHECK_DIR)/partition_ir
+		$(if $(GRADE),--partition-runs $(foreach level,dwe_lane dwe_peak,$(level)=$(call check_run,$(level))) )$(if $(strip $(PARTITION_IR_EXTRA)),--extra-power $(strip $(PARTITION_IR_EXTRA)) )--work $(CHECK_DIR)/partition_ir
 
 # Placed cells of each level by origin, spares apart, the top's last
 CELL_LEVELS ?= $(CHECK_LEVELS)

@@ -22,11 +22,13 @@ HANDOFF_TIMER ?= openroad -no_init -no_splash -threads 1 -exit
 # own hand-off folder, build/gGRADE/handoff/views, by the flow's views step
 # of the grade and again here, and its constraints are the release's files
 # read with DWE_GRADE=GRADE, which every session of a grade's level is given.
-HANDOFF_GRADES ?= 1100 m256
+HANDOFF_GRADES ?= 1100 m256 wide
 handoff_grades = $(sort $(HANDOFF_GRADES) $(GRADE))
 
 # The derivative M256 has no peak of its own: its top takes release 1.3's
-# peak views, and its lane needs the 256x256 record macro
+# peak views, and its lane needs the 256x256 record macro. The wide
+# derivative builds both partitions with release 1.3's macros, as the grade
+# does.
 HANDOFF_REUSED_m256 = dwe_peak
 HANDOFF_GRADE_MACROS_m256 = fakeram7_256x256
 handoff_grade_partitions = $(filter-out $(HANDOFF_REUSED_$(1)),$(HANDOFF_PARTITIONS))

@@ -9,7 +9,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 from check_floorplan import box, read_def, read_lef_sizes  # noqa: E402
 
-ASPECT = (1.45, 1.55)
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.05
 CHANNEL_MAX_UM = 12.0
 PARTITIONS = ("dwe_lane", "dwe_peak")
 
@@ -60,7 +61,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="partition views and macro LEFs")
+    parser.add_argument("--aspect", type=float, default=ASPECT,
+                        help=f"die width over height that the floorplan aims at, within {ASPECT_TOLERANCE}")
     args = parser.parse_args()
+    if not args.aspect > 0:
+        print(f"FAIL  --aspect {args.aspect} is no die aspect")
+        return 1
+    low, high = round(args.aspect - ASPECT_TOLERANCE, 3), round(args.aspect + ASPECT_TOLERANCE, 3)
 
     for path in [args.def_file] + args.lef:
         if not os.path.exists(path):
@@ -79,8 +86,8 @@ def main():
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = width / height
-    report(ASPECT[0] <= aspect <= ASPECT[1], "outline",
-           f"{width:.3f} x {height:.3f} um, {aspect:.3f} to 1 (target {ASPECT[0]} to {ASPECT[1]})")
+    report(low <= aspect <= high, "outline",
+           f"{width:.3f} x {height:.3f} um, {aspect:.3f} to 1 (target {low:g} to {high:g})")
     report(None, "core", f"{core[0]:.3f} {core[1]:.3f} to {core[2]:.3f} {core[3]:.3f} um")
 
     blocks = {name: (c["master"], box(c, sizes)) for name, c in design["components"].items()

@@ -5,6 +5,7 @@ the spread drop plus each partition's own drop against the rail's budget."""
 
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
@@ -169,6 +170,8 @@ def main():
     parser.add_argument("--partition-runs", nargs="+", default=[], metavar="LEVEL=RUN",
                         help="the partition's own sign-off run under --signoff (a speed grade's, "
                              "dwe_lane=dwe_lane_1100); default the run named after the level")
+    parser.add_argument("--extra-power", nargs="+", default=[], metavar="LEVEL=MW",
+                        help="power in mW added to every instance of the partition, beside its run's")
     args = parser.parse_args()
     runs = {level: level for level in ("dwe_lane", "dwe_peak")}
     for item in args.partition_runs:
@@ -176,6 +179,20 @@ def main():
         if level not in runs or not run:
             sys.exit(f"FAIL  --partition-runs {item}: not LEVEL=RUN for dwe_lane or dwe_peak")
         runs[level] = run
+    extra = {}
+    for item in args.extra_power:
+        level, _, text = item.partition("=")
+        try:
+            milliwatts = float(text)
+        except ValueError:
+            milliwatts = math.nan
+        if level not in runs:
+            sys.exit(f"FAIL  --extra-power {item}: {level} is not dwe_lane or dwe_peak")
+        if level in extra:
+            sys.exit(f"FAIL  --extra-power {item}: {level} is named twice")
+        if not 0 <= milliwatts < math.inf:
+            sys.exit(f"FAIL  --extra-power {item}: not a power of 0 mW or more")
+        extra[level] = milliwatts
 
     os.makedirs(args.work, exist_ok=True)
     config = tomllib.load(open(args.config, "rb"))
@@ -205,9 +222,22 @@ def main():
         lines = open(os.path.join(top, "power", "instances.tsv")).read().splitlines()[1:]
     except (OSError, KeyError, ValueError) as error:
         sys.exit(f"FAIL  no power figures under {args.signoff}: {error}")
+    # Extra power raises the partition's current by its ratio, and its own
+    # drop with it, since a static drop is linear in the current
+    scale = {}
+    for level, milliwatts in extra.items():
+        if own[level] <= 0:
+            sys.exit(f"FAIL  {level} has no power of its own to add {milliwatts} mW to")
+        scale[level] = (own[level] + milliwatts / 1000) / own[level]
+        print(f"extra power: {level} {1000 * own[level]:.2f} mW + {milliwatts:g} mW = "
+              f"{1000 * own[level] + milliwatts:.2f} mW an instance (current x {scale[level]:.3f})")
+        own[level] += milliwatts / 1000
     for line in lines:
         fields = line.split("\t")
         power[fields[0]] = own.get(fields[1], float(fields[-1]))
+    for level in extra:
+        if level not in {line.split("\t")[1] for line in lines}:
+            sys.exit(f"FAIL  --extra-power names {level}, which has no instance in {top}")
     with open(os.path.join(args.work, "power.tsv"), "w") as out:
         for name, watts in power.items():
             if watts > 0:
@@ -228,6 +258,11 @@ def main():
         partitions[name] = tuple(int(v) for v in box)
     masters = {fields.split("\t")[0]: fields.split("\t")[1] for fields in lines}
     own_drop = {level: own_drops(args.signoff, level, runs[level]) for level in ("dwe_lane", "dwe_peak")}
+    for level in extra:
+        scaled = {net: drop * scale[level] for net, drop in own_drop[level].items()}
+        print(f"extra power: {level}'s own drop " + ", ".join(
+            f"{net} {own_drop[level][net]:.2f}% to {scaled[net]:.2f}%" for net in sorted(scaled)))
+        own_drop[level] = scaled
     totals = []
 
     failed = False

@@ -10,12 +10,12 @@ PARTITIONS = ("dwe_lane", "dwe_peak")
 
 
 # Period of the core clock clk in func mode at each speed grade (ps): the
-# release's 1,000 ps, the 1.1 GHz grade's 909 ps and the derivative M256's
-# 1,000 ps. The constraints take the grade from DWE_GRADE (constraints/*.sdc),
-# and so do the timer sessions, which inherit it; the scan shift clock is
-# 10 ns at every grade.
+# release's 1,000 ps, the 1.1 GHz grade's 909 ps and the derivatives' (M256
+# and wide) 1,000 ps. The constraints take the grade from DWE_GRADE
+# (constraints/*.sdc), and so do the timer sessions, which inherit it; the
+# scan shift clock is 10 ns at every grade.
 RELEASE_GRADE = "1000"
-GRADE_PERIOD_PS = {"1000": 1000.0, "1100": 909.0, "m256": 1000.0}
+GRADE_PERIOD_PS = {"1000": 1000.0, "1100": 909.0, "m256": 1000.0, "wide": 1000.0}
 SHIFT_PERIOD_PS = 10000.0
 PERIOD_TOLERANCE_PS = 0.01
 

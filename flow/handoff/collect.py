@@ -25,7 +25,8 @@ TOPS = {"dwe_top": "base", "dwe_top_revb": "revb"}
 # build/gGRADE by default: the flow's results and partition views under
 # flow/, the written views under handoff/views. The derivative M256 builds
 # no peak: its top holds release 1.3's, which the release's entries carry.
-GRADES = ("1100", "m256")
+# The wide derivative builds all three levels, as the grade does.
+GRADES = ("1100", "m256", "wide")
 GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
 REUSED = {"m256": ("dwe_peak",)}
 
@@ -33,7 +34,7 @@ REUSED = {"m256": ("dwe_peak",)}
 class Grade:
     def __init__(self, text):
         self.name, _, build = text.partition("=")
-        if not re.fullmatch(r"[a-z]?\d+", self.name):
+        if not re.fullmatch(r"[a-z]?\d+|wide", self.name):
             raise argparse.ArgumentTypeError(f"--grade {text}: not GRADE or GRADE=BUILD")
         self.build = Path(build or f"build/g{self.name}")
         self.flow = self.build / "flow"

@@ -7,16 +7,16 @@ import sys
 from pathlib import Path
 
 # Period of clk in func mode at each speed grade (ps), by the level's name:
-# dwe_lane for the release, dwe_lane_1100 for the 1.1 GHz grade and
-# dwe_lane_m256 for the derivative M256. Shift is 10 ns at every grade. A
-# form read at another grade (DWE_GRADE) stops the comparison, since both
-# forms would agree on the wrong constraints.
-GRADE_PERIOD_PS = {"": 1000.0, "1100": 909.0, "m256": 1000.0}
+# dwe_lane for the release, dwe_lane_1100 for the 1.1 GHz grade,
+# dwe_lane_m256 and dwe_lane_wide for the derivatives. Shift is 10 ns at
+# every grade. A form read at another grade (DWE_GRADE) stops the
+# comparison, since both forms would agree on the wrong constraints.
+GRADE_PERIOD_PS = {"": 1000.0, "1100": 909.0, "m256": 1000.0, "wide": 1000.0}
 SHIFT_PERIOD_PS = 10000.0
 
 
 def grade_of(level):
-    found = re.search(r"_(\d+|m\d+)$", level)
+    found = re.search(r"_(\d+|m\d+|wide)$", level)
     return found[1] if found else ""
 
 

@@ -14,8 +14,8 @@ from pathlib import Path
 LEVELS = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
 # and so are the speed grades' levels, LEVEL_GRADE (signoff/dwe_lane_1100.toml),
 # collected by default (--grade, or --release-only for none). The derivative
-# M256 has no peak of its own.
-GRADES = ("1100", "m256")
+# M256 has no peak of its own, and the wide derivative has all three levels.
+GRADES = ("1100", "m256", "wide")
 GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
 REUSED = {"m256": ("dwe_peak",)}
 

@@ -13,9 +13,9 @@ from pathlib import Path
 # levels and revision B's top, then each speed grade's levels
 # (signoff/dwe_lane_1100.toml). Revision B's top and the grades' levels are
 # named after their configurations. The derivative M256 has no peak of its
-# own.
+# own, and the wide derivative has all three levels.
 RELEASE = ("dwe_lane", "dwe_peak", "dwe_top", "dwe_top_revb")
-GRADES = ("1100", "m256")
+GRADES = ("1100", "m256", "wide")
 GRADE_LEVELS = ("dwe_lane", "dwe_peak", "dwe_top")
 REUSED = {"m256": ("dwe_peak",)}
 
