@@ -81,8 +81,8 @@ committed = "handoff/dwe_peak.lef"
 built = "build/handoff/views/dwe_peak.lef"
 
 [[rebuilt]]
-committed = "handoff/dwe_peak_[a-z]*.lib"
-built = "build/handoff/views/dwe_peak_[a-z]*.lib"
+committed = "handoff/dwe_peak_[fst][aly]*.lib"
+built = "build/handoff/views/dwe_peak_[fst][aly]*.lib"
 
 [[rebuilt]]
 committed = "handoff/dwe_peak.*.sdc"
