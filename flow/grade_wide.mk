@@ -16,4 +16,11 @@ endif
 ifeq ($(DESIGN_NAME),dwe_top)
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/dwe_top/pins_wide.tcl
 export SCAN_PORT_EDGE = north
+# Clock branches longer than this get repeaters on the bus strip
+# (flow/dwe_top/clock_partitions.tcl)
+export CLOCK_BRANCH_STEP = 60
+# The routed top's registers aimed at the partitions' latest clock tree
+# path, which the lane's early record macro clocks leave near its registers'
+# mean (flow/dwe_top/latency_eco.tcl)
+export LATENCY_VIEW_INSERTION = latest
 endif

@@ -18,6 +18,7 @@ if {[info exists ::env(DWE_GRADE)] && $::env(DWE_GRADE) eq "m256"} {
 set tolerance 6.0
 set step_cell BUFx4_ASAP7_75t_L
 set branch_cell BUFx12f_ASAP7_75t_L
+set ::branch_cell $branch_cell
 
 proc arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
@@ -50,6 +51,31 @@ proc update_timing {} {
   estimate_parasitics -placement
 }
 
+# Repeaters along a long branch (CLOCK_BRANCH_STEP um apart, the wide
+# derivative's one row): an unbuffered wire keeps its delay at FF while the
+# cells' delay shrinks, so the peak's 220 um branch reached its pin about
+# 20 ps late at FF against the lanes, and every top input into the peak took
+# that much more hold padding. They stand on the branch's horizontal leg,
+# along the root's row in the bus strip.
+proc repeat_branch {name root} {
+  if {![info exists ::env(CLOCK_BRANCH_STEP)]} {
+    return
+  }
+  set step $::env(CLOCK_BRANCH_STEP)
+  lassign [location $root] x0 y0
+  set box [[[ord::get_db_block] findInst $name] findITerm clk]
+  set pin [$box getBBox]
+  set x1 [expr {[$pin xCenter] / double($::dbu)}]
+  set run [expr {abs($x1 - $x0)}]
+  set direction [expr {$x1 > $x0 ? 1 : -1}]
+  for {set along $step} {$along < $run - $step / 2.0} {set along [expr {$along + $step}]} {
+    set repeater [insert_buffer -buffer_cell $::branch_cell -load_pins [list $name/clk] \
+      -location [list [expr {$x0 + $direction * $along}] $y0] \
+      -buffer_name clkbuf_repeat -net_name clknet_repeat]
+    set_dont_touch $repeater
+  }
+}
+
 # Branch drivers beside the root, one a partition, on the root's net
 set root [$block findInst $::clock_root]
 set root_net [[$root findITerm Y] getNet]
@@ -71,6 +97,7 @@ dict for {name net} $::sram_clock_nets {
   set driver [insert_buffer -buffer_cell $branch_cell -load_pins [list $name/clk] \
     -location [location $root] -buffer_name clkbuf_branch -net_name clknet_branch]
   set_dont_touch $driver
+  repeat_branch $name $root
   lappend partitions [list $name $master]
 }
 set_propagated_clock [all_clocks]

@@ -142,7 +142,15 @@ proc assumed_latency {file} {
 }
 
 # Mean insertion of a partition's own tree at the slow corner: the middle of
-# its view's earliest and latest clock tree paths at the pin's slew
+# its view's earliest and latest clock tree paths at the pin's slew.
+# LATENCY_VIEW_INSERTION=latest takes the latest alone, as the tree's first
+# build does (clock_partitions.tcl): the wide derivative's lane clocks its
+# record macros 102 to 128 ps ahead of its registers, which pulls its
+# earliest path to 74.8 ps, and the middle then fell 68 ps under the
+# registers' mean insertion of 211 ps (their latest is 216 ps). The top's
+# registers aimed there sat about 50 ps ahead of every partition's, which
+# cost the top's inputs into the peak 144 ps of hold buffers and flat setup
+# on eg_ready 37 ps.
 proc view_insertion {master slew} {
   foreach lib $::env(SLOW_LIB_FILES) {
     if {[file tail $lib] ne "${master}_slow.lib"} {
@@ -153,7 +161,11 @@ proc view_insertion {master slew} {
     close $channel
     set start [string first {pin("clk")} $text]
     set total 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
+    set types {min_clock_tree_path max_clock_tree_path}
+    if {[info exists ::env(LATENCY_VIEW_INSERTION)] && $::env(LATENCY_VIEW_INSERTION) eq "latest"} {
+      set types {max_clock_tree_path max_clock_tree_path}
+    }
+    foreach type $types {
       set at [string first $type $text $start]
       regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values
       set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
