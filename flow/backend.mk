@@ -251,7 +251,7 @@ record-paths:
 
 # Flow settings of a variant (GRADE) against release 1.3's, level by level,
 # from the flow's own variable dumps with the build folders taken out
-SETTINGS_LEVELS = dwe_lane dwe_top
+SETTINGS_LEVELS = $(FLOW_PARTITIONS) dwe_top
 settings_vars = $(1)/flow/$(2)/objects/asap7/$(2)/base/vars.sh
 
 .PHONY: settings-diff
