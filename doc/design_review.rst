@@ -569,3 +569,101 @@ to M5.
      - The section read again against the floorplan run
        (``build/gm256/flow/floorplan.json``) and the derivative lane's
        sign-off (``utilisation_pct``, 52.7% of the core).
+
+Wide derivative
+^^^^^^^^^^^^^^^
+
+The plan's section "Wide derivative" was reviewed against the requirements,
+the derivative's limits and its issue by working six cases through it on the
+working build: the lane's macros, halos, rows and pin edges, the bus strip's
+track capacity, the bus hops and their stations, the latency, the clock tree
+and IR drop at the new bumps. The lane, peak and top layouts were measured
+from their DEF files and views, the chip was timed flat in OpenSTA on the
+sign-off layouts of all three levels at SS and FF with the constraints read
+at ``DWE_GRADE=wide``, the lane was timed alone at its macro pins, and
+``check-partition-ir`` was run on the top's first sign-off. The review
+stopped at five faults, kept as rows W1 to W5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Flat timing failed at SS: ``eg_ready`` into the peak's egress
+       registers read -36.9 ps (release 1.3: +52.8 ps), while the peak alone
+       had +43.0 ps. After the latency stage the top's routed hold repair
+       found -53.5 ps at ``u_peak/eg_ready`` and put three hold buffers
+       (143.7 ps at SS) on a net that had none in release 1.3. The stage aims
+       the top's registers at the middle of each view's earliest and latest
+       clock tree paths, and the tall lane's record macros, clocked 102 to
+       128 ps ahead of its registers, pull the lane view's earliest path to
+       74.8 ps (151.1 ps in release 1.3). The top's registers came to
+       343.2 ps against 391.5 to 400.1 ps at the partitions' registers, 48 to
+       57 ps apart where "Partition budgets" allows 30. The section "Clock
+       tree" named no register target, and its branch lengths were off.
+     - high
+     - The routed top's registers are aimed at the views' latest clock tree
+       path, which the first build of the tree already uses
+       (``LATENCY_VIEW_INSERTION=latest`` for the wide derivative alone), and
+       long branches get a repeater every 60 um on the bus strip, since the
+       peak's unbuffered 220 um branch kept its wire delay at FF
+       (``CLOCK_BRANCH_STEP``). The top's registers now sit at 410.0 ps, the
+       routed hold repair starts at +2.0 ps, and flat ``eg_*`` reads +45.0 ps.
+       "Clock tree" gives the target and the measured branches.
+     - ``make checks GRADE=wide``: ``flat-timing`` on ``eg_*`` at SS and on
+       every group's hold at FF, and ``check-clocks``. The top's sign-off
+       (``slack``).
+   * - W2
+     - Sign-off's top IR drop reads 5.59% (VDD) and 6.39% (VSS) at
+       ``u_peak`` against 2%, and ``signoff/pending`` had no rows for the
+       wide top, so it would read FAIL, not OPEN. VDD reads higher than on
+       release 1.3 (4.80%) because the peak's centre row (y = 102.33 um),
+       where sign-off loads the partition, lies midway between two bump rows,
+       where release 1.3's lay under a VDD bump. A tall lane has 14 M5
+       straps a rail against 25, so each carries 3.09 mA against 1.78 mA.
+     - medium
+     - Rows ``dwe_top_wide:ir:drop/VDD`` and ``/VSS`` in
+       ``signoff/pending`` with a ``tool:`` reason and these figures, and the
+       reading and its cause in the plan. Spread over the pins,
+       ``check-partition-ir`` reads 1.61% and 1.46%.
+     - The top's sign-off, OPEN on these two rows alone, and ``make
+       check-partition-ir GRADE=wide``.
+   * - W3
+     - "Lane floorplan" said that the two halves' read data meet in the
+       middle of the region. With ``MY`` and ``R0`` every macro keeps its read
+       data at the bottom of its pin edge, so half 0's ``rd_out`` lies at
+       y = 9.8 to 46.3 um and half 1's at 94.2 to 130.8 um, 48 um apart. The
+       read nets are 21 to 22 um at the median and 35.2 um at most (release
+       1.3: 17.0 um), and each bank's address spans both halves (101 um).
+       The read still has +716 ps into the record register at SS.
+     - low
+     - The section gives the pin positions and the measured read and
+       address wires. The orientations stay ``MY`` and ``R0``, since the
+       read has over 700 ps to spare.
+     - The section read again against the lane's layout and sign-off.
+   * - W4
+     - The issue asks for the bus stations to be counted again from placed
+       wire lengths, and "Buses and latency" gave estimates at 0.8 ps/um,
+       cited a run record that did not exist, put every copy of the west
+       station in the west strip (the placer put the copies for lanes 1 to
+       3 in the bus strip beside their lanes) and left out ``ctl_*``,
+       ``sts_*`` and the egress.
+     - medium
+     - A table of every hop with its routed length and flat slack, and the
+       run record ``runs/wide_closure.rst``. No station is needed.
+     - ``make checks GRADE=wide`` (``flat-timing``) and the run record.
+   * - W5
+     - The section stated none of the issue's targets for hold buffers (at
+       most 9,000), power at TT (at most 154.8 mW) and SLVT (at most 28%),
+       and did not say how the macro inputs meet hold. Release 1.3's note
+       of about five buffers a macro input would come to 11,040 on the
+       lanes' 16 record macros.
+     - low
+     - The section gives the three targets with the layout's figures, and
+       the SRAM clock lead that holds the macro inputs with no buffer.
+     - ``check-vt``, ``hold-classes`` and the top's sign-off power at TT.
