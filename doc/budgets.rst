@@ -1725,3 +1725,229 @@ slack in ps (lane 0 to lane 3):
      - 138.7
      - 387.2
      - 133.1
+
+Wide derivative
+---------------
+
+The wide derivative hardens every level again, and each partition has its
+own constraint set read with ``DWE_GRADE`` = wide: one lane set for all four
+instances and one peak set. Both first sets are release 1.3's, since the
+ports see the same logic at the same period, and the clock latencies assumed
+at the pins stay 185 ps (lanes) and 225 ps (peak). The one-row floorplan
+changes the distances on the top's side (``doc/plan.rst``, "Wide
+derivative", "Buses and latency"), which the first flat run measures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release 1.3 (ps)
+     - Wide, first set (ps)
+     - Wide, signed off (ps)
+   * - lane ``cell_*``, ``rst_n`` in
+     - 530
+     - 530
+     - 530
+   * - lane ``res_*`` out
+     - 600
+     - 600
+     - 600
+   * - lane ``scan_*``
+     - 50% of the period
+     - 50% of the period
+     - 50% of the period
+   * - peak ``res_*`` in
+     - 570
+     - 570
+     - 570
+   * - peak ``ctl_*``, ``rst_n`` in
+     - 600
+     - 600
+     - 600
+   * - peak ``sts_*`` out
+     - 580
+     - 580
+     - 580
+   * - peak ``eg_*``, both ways
+     - 570
+     - 570
+     - 570
+
+The first flat run with extracted parasitics across both levels, on the
+first routed top, failed on one group: ``eg_ready`` into the peak read
+-36.9 ps at SS. The cause lay in the top's clock, not in a budget. The
+routed top's registers had been aimed 50 ps ahead of the partitions'
+registers, and the hold buffers that this put on ``eg_ready`` took its setup
+(``runs/wide_closure.rst``, review row W1). With the top's clock mended and
+no budget changed, the flat run on the signed-off layouts (``make checks
+GRADE=wide``) passed every port of every lane instance and every peak group
+at both corners in both modes, so neither set was rebudgeted. The whole
+design had +27.9 ps of setup at SS and +4.3 ps of hold at FF in ``func``,
+and +393.9 ps and +6.1 ps in ``shift``. Worst slack per port group in
+``func`` mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 632.5
+     - 85.1
+     - 807.4
+     - 30.7
+   * - ``u_lane0``
+     - ``res_*``
+     - 309.4
+     - 119.8
+     - 588.6
+     - 72.1
+   * - ``u_lane1``
+     - ``cell_*``
+     - 654.0
+     - 97.1
+     - 813.9
+     - 41.5
+   * - ``u_lane1``
+     - ``res_*``
+     - 408.0
+     - 114.5
+     - 647.0
+     - 70.4
+   * - ``u_lane2``
+     - ``cell_*``
+     - 560.0
+     - 98.9
+     - 771.1
+     - 37.0
+   * - ``u_lane2``
+     - ``res_*``
+     - 511.8
+     - 33.6
+     - 704.6
+     - 23.5
+   * - ``u_lane3``
+     - ``cell_*``
+     - 458.0
+     - 97.7
+     - 712.2
+     - 30.7
+   * - ``u_lane3``
+     - ``res_*``
+     - 585.4
+     - 11.8
+     - 749.3
+     - 9.3
+   * - ``u_peak``
+     - ``res_*``
+     - 426.1
+     - 139.5
+     - 691.5
+     - 52.2
+   * - ``u_peak``
+     - ``ctl_*``
+     - 216.3
+     - 367.4
+     - 581.3
+     - 190.4
+   * - ``u_peak``
+     - ``sts_*``
+     - 298.8
+     - 376.0
+     - 585.3
+     - 226.9
+   * - ``u_peak``
+     - ``eg_*``
+     - 45.6
+     - 63.0
+     - 235.4
+     - 18.0
+
+Every lane port of every instance in ``func`` mode, in ps, as the run wrote
+them (``build/gwide/checks/flat/flat_lane_ports.csv``). ``res_beat`` has no
+timed path at lanes 1 to 3, whose beat output the top leaves unread.
+
+.. csv-table::
+   :header: Instance, Port, Bits, Setup SS, Hold SS, Setup FF, Hold FF
+
+   ``u_lane0``, ``cell_beat``, 8, 652.3, 110.1, 811.6, 40.4
+   ``u_lane0``, ``cell_bit``, 1, 695.6, 96.9, 837.7, 36.7
+   ``u_lane0``, ``cell_close``, 1, 710.7, 85.1, 843.5, 32.0
+   ``u_lane0``, ``cell_final``, 1, 697.5, 92.9, 837.4, 36.8
+   ``u_lane0``, ``cell_first``, 1, 706.9, 87.5, 841.3, 33.6
+   ``u_lane0``, ``cell_i``, 8, 644.5, 117.0, 814.8, 47.1
+   ``u_lane0``, ``cell_known``, 1, 703.3, 90.8, 840.6, 34.2
+   ``u_lane0``, ``cell_q``, 8, 632.5, 106.2, 807.4, 40.8
+   ``u_lane0``, ``cell_valid``, 1, 723.6, 85.4, 845.7, 30.7
+   ``u_lane0``, ``res_beat``, 8, 493.2, 237.7, 705.9, 145.6
+   ``u_lane0``, ``res_close``, 1, 492.3, 273.6, 702.0, 164.3
+   ``u_lane0``, ``res_i``, 16, 470.2, 185.2, 702.4, 109.5
+   ``u_lane0``, ``res_metric``, 16, 501.9, 171.0, 709.3, 105.8
+   ``u_lane0``, ``res_q``, 16, 466.7, 119.8, 685.3, 72.1
+   ``u_lane0``, ``res_state``, 3, 473.6, 237.9, 693.6, 142.7
+   ``u_lane0``, ``res_valid``, 1, 309.4, 278.6, 588.6, 166.9
+   ``u_lane0``, ``rst_n``, 1, 667.4, 136.3, 817.5, 49.6
+   ``u_lane0``, ``scan_in``, 4, 271.8, 70.7, 410.2, 32.8
+   ``u_lane0``, ``scan_out``, 4, 382.6, 125.6, 461.2, 62.6
+   ``u_lane1``, ``cell_beat``, 8, 686.9, 121.1, 823.3, 50.2
+   ``u_lane1``, ``cell_bit``, 1, 689.1, 103.5, 830.1, 44.8
+   ``u_lane1``, ``cell_close``, 1, 699.8, 97.9, 835.2, 42.1
+   ``u_lane1``, ``cell_final``, 1, 683.9, 108.5, 827.8, 48.1
+   ``u_lane1``, ``cell_first``, 1, 694.5, 101.9, 832.4, 44.2
+   ``u_lane1``, ``cell_i``, 8, 654.0, 109.1, 813.9, 48.0
+   ``u_lane1``, ``cell_known``, 1, 698.0, 97.1, 834.1, 41.5
+   ``u_lane1``, ``cell_q``, 8, 664.0, 104.8, 818.1, 44.9
+   ``u_lane1``, ``cell_valid``, 1, 710.0, 100.7, 836.1, 41.8
+   ``u_lane1``, ``res_beat``, 8, none, none, none, none
+   ``u_lane1``, ``res_close``, 1, 639.1, 146.0, 786.5, 89.1
+   ``u_lane1``, ``res_i``, 16, 526.9, 142.9, 734.7, 86.8
+   ``u_lane1``, ``res_metric``, 16, 579.4, 114.5, 751.6, 70.4
+   ``u_lane1``, ``res_q``, 16, 569.0, 115.8, 745.5, 74.2
+   ``u_lane1``, ``res_state``, 3, 603.5, 126.3, 767.6, 78.3
+   ``u_lane1``, ``res_valid``, 1, 408.0, 194.4, 647.0, 118.7
+   ``u_lane1``, ``rst_n``, 1, 631.5, 168.9, 801.2, 69.8
+   ``u_lane1``, ``scan_in``, 4, 285.5, 78.4, 414.8, 40.5
+   ``u_lane1``, ``scan_out``, 4, 390.8, 118.6, 470.2, 56.1
+   ``u_lane2``, ``cell_beat``, 8, 689.7, 120.0, 828.0, 47.7
+   ``u_lane2``, ``cell_bit``, 1, 693.4, 101.3, 835.4, 40.9
+   ``u_lane2``, ``cell_close``, 1, 693.5, 104.4, 840.0, 38.7
+   ``u_lane2``, ``cell_final``, 1, 680.5, 112.3, 834.3, 43.4
+   ``u_lane2``, ``cell_first``, 1, 680.2, 118.8, 833.3, 45.1
+   ``u_lane2``, ``cell_i``, 8, 560.0, 100.0, 771.1, 40.4
+   ``u_lane2``, ``cell_known``, 1, 697.4, 98.9, 836.7, 39.9
+   ``u_lane2``, ``cell_q``, 8, 565.9, 113.6, 771.1, 46.7
+   ``u_lane2``, ``cell_valid``, 1, 708.3, 104.5, 843.4, 37.0
+   ``u_lane2``, ``res_beat``, 8, none, none, none, none
+   ``u_lane2``, ``res_close``, 1, 692.9, 100.3, 805.2, 71.6
+   ``u_lane2``, ``res_i``, 16, 644.1, 39.4, 794.7, 27.9
+   ``u_lane2``, ``res_metric``, 16, 684.2, 33.6, 815.7, 23.5
+   ``u_lane2``, ``res_q``, 16, 638.0, 47.4, 790.9, 30.9
+   ``u_lane2``, ``res_state``, 3, 701.3, 68.0, 822.5, 40.6
+   ``u_lane2``, ``res_valid``, 1, 511.8, 102.9, 704.6, 66.6
+   ``u_lane2``, ``rst_n``, 1, 629.9, 173.6, 805.6, 67.3
+   ``u_lane2``, ``scan_in``, 4, 284.7, 77.8, 414.6, 40.1
+   ``u_lane2``, ``scan_out``, 4, 391.0, 119.6, 469.8, 56.6
+   ``u_lane3``, ``cell_beat``, 8, 597.6, 155.1, 781.6, 67.5
+   ``u_lane3``, ``cell_bit``, 1, 643.6, 141.6, 808.7, 65.2
+   ``u_lane3``, ``cell_close``, 1, 700.7, 97.7, 846.0, 32.4
+   ``u_lane3``, ``cell_final``, 1, 690.7, 103.2, 841.8, 36.0
+   ``u_lane3``, ``cell_first``, 1, 690.0, 105.9, 841.6, 36.3
+   ``u_lane3``, ``cell_i``, 8, 458.0, 129.3, 712.2, 56.8
+   ``u_lane3``, ``cell_known``, 1, 642.7, 142.9, 809.8, 63.5
+   ``u_lane3``, ``cell_q``, 8, 470.7, 125.4, 714.2, 55.6
+   ``u_lane3``, ``cell_valid``, 1, 714.5, 97.7, 849.0, 30.7
+   ``u_lane3``, ``res_beat``, 8, none, none, none, none
+   ``u_lane3``, ``res_close``, 1, 747.8, 55.9, 831.7, 45.2
+   ``u_lane3``, ``res_i``, 16, 649.3, 24.8, 785.9, 16.9
+   ``u_lane3``, ``res_metric``, 16, 668.1, 19.2, 802.1, 13.8
+   ``u_lane3``, ``res_q``, 16, 713.9, 11.8, 825.5, 9.3
+   ``u_lane3``, ``res_state``, 3, 752.0, 19.3, 843.0, 14.8
+   ``u_lane3``, ``res_valid``, 1, 585.4, 25.2, 749.3, 22.2
+   ``u_lane3``, ``rst_n``, 1, 707.6, 102.6, 847.0, 27.3
+   ``u_lane3``, ``scan_in``, 4, 275.1, 75.3, 413.2, 34.2
+   ``u_lane3``, ``scan_out``, 4, 386.1, 122.8, 465.5, 60.2

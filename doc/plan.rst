@@ -762,3 +762,328 @@ the lane's, and the top's when the chip is timed flat. Each set lists the
 typical-only macros that it derates, and a session stops on a macro instance
 of any master outside its list, so a new macro can't be timed without the
 derate.
+
+Wide derivative
+---------------
+
+The wide derivative is a full-mask build of revision B's function at
+1.0 GHz with release 1.3's 21 macros, for a chip slot 1.9 to 2.1 times as
+wide as tall and at most 85,000 um2. The edges keep their neighbours:
+correlogram ingress on the west, egress on the east, the register port on
+the north. Ports, registers, ``ID``, the benches, the clocks and every other
+target stay as in release 1.3. Every level is hardened again, and the
+configurations are ``dwe_lane_wide``, ``dwe_peak_wide`` and
+``dwe_top_wide``.
+
+Arrangement
+~~~~~~~~~~~
+
+Data crosses the die once, west to east. The ingress and the sequencer sit
+in the west strip, every cell beat is broadcast to all four lanes, each lane
+sends its results to the peak, and the peak's egress leaves on the east
+edge. So the order west to east is always strip, lanes, peak, and what we
+can choose is how the lanes stand.
+
+The first floorplan kept release 1.3's order, two rows of two lanes on a
+horizontal spine with the peak as a column on the east. Solved for 2 : 1 by
+the floorplan script, it gave lanes of 157.248 x 95.04 um and a peak of
+38.448 x 201.96 um on a die of 404.352 x 206.352 um (83,440 um2, 1.96 : 1).
+Its lanes failed at placement. A lane's four 84 um macros stand in one row,
+and the middle two stand back to back, so every wire between the two record
+halves (the trellis shuffle, the record register into the sums) has to pass
+north or south of that 34 um wall on M2 or M4. Release 1.3's lane leaves
+26 um of height for those wires (14.4 um north of the macros and 9.6 um
+south, beyond their edges), the 95 um lane only 11 um. Placement read 3,399
+tracks of global-route overflow, all over the wall, against release 1.3's
+4. With cells kept out of the strips over the wall, the same lane read 4,206
+tracks, so the crossing wires alone exceed the strips. A taller lane brings
+the die under 1.9 : 1 (97.2 um gives 1.89 : 1).
+
+We therefore compared a second arrangement at placement: the four lanes in
+one row, each about twice as tall, with a bus strip along their north edges
+and the peak as a column on the east. In a tall lane the two record halves
+stand one above the other, each half's two macros facing one logic region
+that runs the lane's full height, so no macro separates the halves. The
+floorplan script sizes this arrangement from the same netlists with
+``--aspect 2.0 --arrangement row``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Two rows (first floorplan)
+     - One row (chosen)
+   * - Die (um)
+     - 356.4 x 236.592
+     - 404.352 x 206.352
+     - 411.696 x 204.66
+   * - Area (um2), aspect
+     - 84,321, 1.51
+     - 83,440, 1.96
+     - 84,258, 2.01
+   * - Lane (um)
+     - 135.648 x 110.16
+     - 157.248 x 95.04
+     - 78.192 x 192.24
+   * - Peak (um)
+     - 33.696 x 232.2
+     - 38.448 x 201.96
+     - 38.88 x 200.34
+   * - Lane placed setup at SS (ps)
+     - +21.7
+     - +44.6
+     - +70.7
+   * - Lane placed overflow (tracks)
+     - 4
+     - 3,399
+     - 6
+   * - Peak placed setup at SS (ps)
+     - +51.5
+     - +28.3
+     - +69.7
+   * - Peak placed overflow (tracks)
+     - 7
+     - 7
+     - 2
+
+The one-row die needs a narrower strip than the spine: with a spine of
+11.952 um the one-row die came to about 85,500 um2. The bus strip is 8.1 um
+(5.94 um of rows between the cuts along the lanes), which puts the die at
+84,258 um2.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane is 78.192 x 192.24 um. Each record half keeps release 1.3's pair:
+bank 0 at the core's west edge mirrored (``MY``, pins east) and bank 1 at
+its east edge (``R0``, pins west), facing a logic region of 42.14 um between
+them (32.8 um in release 1.3). Half 0 stands in the south row at
+y = 9.696 um and half 1 in the north row at y = 94.176 um, 0.48 um above it.
+That leaves 8.6 um of core south of the macros and 13.0 um north of them,
+the larger share on the pin side, where the input register, the bank tags
+and the output register go. The macro halos (2.16 um in x, 1.08 um in y) are
+release 1.3's.
+
+Every macro keeps its read data at the bottom of its pin edge and its
+address and control pins at the top, so half 0's ``rd_out`` pins lie at
+y = 9.8 to 46.3 um and half 1's at 94.2 to 130.8 um, 48 um apart, with half
+0's write data and address between them (review row W3). The placer spreads
+the record register and the sums over the middle of the region, between the
+two read columns. A read net is 21 to 22 um at the median and 35.2 um at
+most, against 17.0 um in release 1.3, and each bank's address, which drives
+both halves, runs about 101 um. The read keeps +716 ps into the record
+register at SS and the address +154 ps at the macros, so the orientations
+stay ``MY`` and ``R0``.
+
+The macro inputs meet hold without buffers. As in release 1.3, each record
+macro's clock is taken three levels above its leaf (``SRAM_CLOCK_LEAD``), so
+the macros are clocked 102 to 128 ps ahead of the lane's registers at SS and
+their inputs keep +45.8 ps of hold at FF.
+
+All pins stay on the north edge, which faces the bus strip: the cell inputs
+over the west third of the region, clock, reset and scan over the middle
+third and the results over the east third (``flow/dwe_lane/pins_wide.tcl``).
+The floorplan read 11,564 cells and 7,460 um2 (1,842 um2 of cells after the
+scan swap and 5,618 um2 of macros) and sized the core at 51.9%.
+
+Peak floorplan
+~~~~~~~~~~~~~~
+
+The peak keeps release 1.3's plan at the new height: its four map macros
+in two columns at the south end, pins facing each other across the pocket,
+the result pins at the middle of the west edge, the control pins above them
+and the egress pins on the east edge across from them. It is 38.88 x
+200.34 um at 51.4%, against release 1.3's 33.696 x 232.2 um.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance or region
+     - x (um)
+     - y (um)
+     - Size (um)
+   * - west strip
+     - 2.16
+     - 2.16
+     - 29.808 wide
+   * - ``u_lane0`` to ``u_lane3`` (``R0``)
+     - 36.288, 118.8, 201.312, 283.824
+     - 2.16
+     - 78.192 x 192.24
+   * - bus strip
+     - 36.288
+     - 194.4
+     - 8.1 high
+   * - ``u_peak`` (``R0``)
+     - 366.336
+     - 2.16
+     - 38.88 x 200.34
+   * - aiding table
+     - 15.228
+     - 160.464
+     - 16.72 x 42
+
+The channels west of lane 0, between the lanes and west of the peak are
+4.32 um, and the east strip is 4.32 um, so the widest plain channel is the
+8.1 um bus strip. The top's own rows lie in the west strip and the bus
+strip.
+
+The register port stays above the west strip, and the clocks and resets
+come in above the channel between lanes 1 and 2. The scan ports move from
+the south edge to the north edge, over the lanes and the peak. The south
+edge has no top rows east of the west strip, and on the first top placement
+a chain from the peak's pins to a south port had to run up to the bus strip,
+along it and down the west strip: the peak's chains missed their 400 ps
+output budget by up to 294 ps. On the north edge every chain's port lies
+next to its partition's pins (placed top at +177.4 ps worst).
+
+Buses and latency
+~~~~~~~~~~~~~~~~~
+
+Both buses run in the bus strip and above the lanes on M6, where the lanes
+have no shapes, and the results come down to the peak's west edge on M7
+over lane 3. The strip has 168 M4 and 126 M6 tracks, and each lane has
+about 3,000 M6 tracks over it, against 29 ingress bits a lane, 220 result
+bits into the east station and as many on to the peak, and 43 control and
+status bits. The top's global route had no overflow, and its tightest gcell
+(88% of what detailed routing can fill) lies in the strip at the east end,
+where the results turn down to the peak.
+
+The placer put the west station's copy for lane 0 in the west strip and
+the copies for lanes 1 to 3 in the bus strip beside their lanes. Every hop
+still fits one cycle with the stations where they are, so no station is
+added and the latency stays at 15 cycles. Routed lengths are half-perimeter
+figures of the nets on the layout, and the slacks come from flat timing at
+SS (``runs/wide_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hop
+     - Length (um)
+     - Flat setup at SS (ps)
+     - Release 1.3 (ps)
+   * - ingress port register to the west station's copy for lane 3
+     - 265
+     - +531.9 (first routed top)
+     -
+   * - west station copy into lane 3's ``cell_*``
+     - 191
+     - +458.0
+     - +556.1 (``u_lane3``)
+   * - lane 0's ``res_*`` to the east station
+     - 246 (302 to its clock gate enable)
+     - +309.4
+     - +352.5 (``u_lane0``)
+   * - east station into the peak's ``res_*``
+     - 342
+     - +426.1
+     - +452.1
+   * - sequencer into the peak's ``ctl_*``
+     - 497
+     - +216.3
+     - +303.5
+   * - peak's ``sts_*`` to the sequencer
+     - 606
+     - +298.8
+     - +345.0
+   * - ``eg_ready`` into the peak, ``eg_*`` out
+     - 10
+     - +45.6
+     - +52.8
+
+Clock tree
+~~~~~~~~~~
+
+With one row the die centre lies inside lane 2, so the clock root moves to
+the middle of the bus strip, at (205.848, 198.45) um, 17 um east of the
+``clk`` port, which stands over lane 1 beside the channel between lanes 1
+and 2. Each partition's branch runs from there to its pin (Manhattan
+distance): 35 um to lane 2, 55 um to lane 1, 118 um to lane 3, 138 um to
+lane 0 and 233 um to the peak's pin on its west edge, 161 um of it along
+the strip. Every branch is
+shorter than the latency that the partitions assume, 185 ps at the lanes and
+225 ps at the peak at SS, so the tree pads each branch to it as in release
+1.3, and the latency stage sets the pads again on the routed top. Branches
+get a repeater every 60 um on the strip (``CLOCK_BRANCH_STEP``): a single
+233 um wire keeps its delay at FF while every cell's shrinks, and the first
+routed top had the peak's pin 20 ps later at FF, against the lanes, than
+release 1.3 (review row W1).
+
+The top's registers are delayed to the partitions' registers. The latency
+stage aims them at each partition's pin latency plus its view's latest clock
+tree path, as the tree's first build does (``LATENCY_VIEW_INSERTION``). The
+tall lane clocks its record macros 102 to 128 ps ahead of its registers, so
+the middle of its view's earliest and latest paths, which release 1.3 uses,
+lies 68 ps under the registers' mean insertion of 211 ps, and on the first
+routed top it put the top's registers about 50 ps ahead of every
+partition's. With the latest path the top's registers sit at 410.0 ps
+against a target of 406.2 ps. On the signed-off top (``make check-clocks
+GRADE=wide``) the lane pins read 186.2 to 193.1 ps and the peak's 229.7 ps
+at SS, and 109.2 to 116.3 ps and 142.3 ps at FF (release 1.3: 105.7 to
+111.9 ps and 139.3 ps).
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grids are release 1.3's at every level: rails on M1 and M2 and straps
+on M5 in the partitions, the M8 and M9 mesh over the top. The bumps keep
+release 1.3's pattern, a 50 um checkerboard of 16 um pads centred on the
+die, with each bump feeding the M9 straps of its rail under its pad at three
+points. ``flow/bumps.py`` writes each top's list from its floorplan, and
+``make bumps-check`` holds every top's configuration to it. On the wide die
+that gives 32 bumps, 16 a rail, and 66 source points for each rail. The IR
+budget is release 1.3's: 1% inside each partition and 2% in the top.
+
+A tall lane has 14 M5 straps a rail against release 1.3's 25, so each strap
+carries 3.09 mA against 1.78 mA, and the lane's own drop is 0.32% at worst
+(release 1.3: 0.38%). Sign-off's top drop reads 5.59% (VDD) and 6.39% (VSS)
+at ``u_peak`` (review row W2). It loads each partition's whole current at
+the centre row of its M5 pins, as on every top so far, and on the wide die
+the peak's centre row (y = 102.33 um) lies midway between two bump rows,
+where release 1.3's lay under a VDD bump (4.80%). The two rows stay open in
+``signoff/pending`` with a ``tool:`` reason, and ``make check-partition-ir``
+stands in. With each partition's current spread over its pins the top's
+drop is at most 1.61% (VDD) and 1.46% (VSS), and 1.61% and 1.77% with a
+partition's own drop added, against 3%.
+
+Other targets
+~~~~~~~~~~~~~
+
+The issue's cell and power targets hold on the layout with release 1.3's
+settings: SLVT at most 28% of the cells at every level and over the chip,
+hold buffers at most 9,000 over the chip, and power at TT with the
+workload's activity at most 154.8 mW, 3% above release 1.3's 150.28 mW. The
+first routed layout read 7.6% SLVT over the chip, 1,419 hold buffers and
+147.08 mW. The figures of the release build are in ``runs/release_1.6.rst``.
+
+Budgets
+~~~~~~~
+
+The first lane and peak sets are release 1.3's (``doc/budgets.rst``). They
+are rebudgeted at most once, after the first flat run with extracted
+parasitics across both levels, and ``doc/budgets.rst`` keeps both sets with
+the flat slack at every lane port of every instance at SS and FF.
+
+Flow variant
+~~~~~~~~~~~~
+
+``make GRADE=wide`` builds the derivative in ``build/gwide`` from revision
+B's sources (``make eco-src``) with ``DWE_GRADE`` set to ``wide``, which
+each constraint set reads for its own budgets and latency. The variant
+changes the die solve (``--aspect 2.0 --arrangement row``), the lane's
+macro plan, the lane's and the top's pin scripts, the clock root's place,
+which the floorplan script writes for the top (``CLOCK_ROOT``), the
+repeaters on long clock branches (``CLOCK_BRANCH_STEP``), the latency
+stage's aim at the views' latest clock tree path
+(``LATENCY_VIEW_INSERTION``) and the bump list. Everything else is release
+1.3's: the RTL, the uncertainty,
+derates, hold margins, the input hold margin, the tree's skew bound, the
+SRAM clock attach, the grids, the spare cells and the repair settings.
+``make GRADE=wide settings-diff`` lists the flow's settings against release
+1.3's. Revisions A and B, the grade and derivative M256 build exactly as in
+release 1.5, since none of their settings or floorplans change.
