@@ -159,3 +159,24 @@ release-26,711b65e,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
 release-27,711b65e,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
 release-28,711b65e,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
 release-29,711b65e,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
+wide-01,f2c3f77,dwe_lane,3_place,44.6,0.0,11.5,3399,,1928.1,
+wide-02,f2c3f77,dwe_peak,3_place,28.3,0.0,10.6,7,,2435.6,
+wide-03,f2c3f77,dwe_peak,5_1_grt,37.1,,,0,,,
+wide-04,f2c3f77,dwe_lane,3_place,41.0,0.0,11.6,4206,,1932.4,
+wide-05,f2c3f77,dwe_lane,3_place,70.7,0.0,11.3,6,,1926.4,
+wide-06,f2c3f77,dwe_peak,3_place,69.7,0.0,10.9,2,,2432.4,
+wide-07,f2c3f77,dwe_lane,5_1_grt,14.4,,,0,,,
+wide-08,f2c3f77,dwe_peak,5_1_grt,41.3,,,0,,,
+wide-09,f2c3f77,dwe_lane,5_1_grt,14.4,,,0,,,
+wide-10,f2c3f77,dwe_peak,5_1_grt,41.3,,,0,,,
+wide-11,f2c3f77,dwe_top,3_place,-294.1,-2745.7,-15.8,1,,908.7,
+wide-12,f2c3f77,dwe_top,3_place,177.4,0.0,-6.0,1,,901.1,
+wide-13,27ddfc7,dwe_lane,signoff,27.9,0.0,7.1,,0,1949.7,
+wide-14,27ddfc7,dwe_peak,signoff,43.0,0.0,5.6,,0,2507.6,
+wide-15,27ddfc7,dwe_top,signoff,14.7,0.0,3.4,,0,1000.2,
+wide-16,27ddfc7,dwe_top,flat,-36.9,-393.0,4.0,,,,
+wide-17,9265d19,dwe_top,flat,27.9,0.0,6.2,,,,
+wide-18,1269904,dwe_lane,signoff,27.9,0.0,7.1,,0,1949.7,
+wide-19,1269904,dwe_peak,signoff,43.0,0.0,5.6,,0,2507.6,
+wide-20,1269904,dwe_top,signoff,20.0,0.0,4.3,,0,1000.9,
+wide-21,1269904,dwe_top,flat,27.9,0.0,4.3,,,,

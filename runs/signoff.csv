@@ -38,6 +38,19 @@ dwe_lane_m256,setup_slack_ns,0.045018
 dwe_lane_m256,synth_cells,11524
 dwe_lane_m256,timed_endpoints,11200
 dwe_lane_m256,wire_length_um,98160.5
+dwe_lane_wide,bench_cycles,8192
+dwe_lane_wide,cell_area_um2,1949.68
+dwe_lane_wide,core_area_um2,14370
+dwe_lane_wide,die_area_um2,15031.6
+dwe_lane_wide,excepted_endpoints,0
+dwe_lane_wide,exceptions,1
+dwe_lane_wide,hold_slack_ns,0.007099
+dwe_lane_wide,period_ns,1
+dwe_lane_wide,power_mw,30.2831
+dwe_lane_wide,setup_slack_ns,0.027919
+dwe_lane_wide,synth_cells,11564
+dwe_lane_wide,timed_endpoints,11240
+dwe_lane_wide,wire_length_um,101747
 dwe_peak,bench_latency_cycles,15
 dwe_peak,bench_tail_cycles,11
 dwe_peak,bench_update_rate,4
@@ -68,6 +81,21 @@ dwe_peak_1100,setup_slack_ns,0.042064
 dwe_peak_1100,synth_cells,13215
 dwe_peak_1100,timed_endpoints,12768
 dwe_peak_1100,wire_length_um,150073
+dwe_peak_wide,bench_latency_cycles,15
+dwe_peak_wide,bench_tail_cycles,11
+dwe_peak_wide,bench_update_rate,4
+dwe_peak_wide,cell_area_um2,2507.64
+dwe_peak_wide,core_area_um2,7191.56
+dwe_peak_wide,die_area_um2,7789.22
+dwe_peak_wide,excepted_endpoints,0
+dwe_peak_wide,exceptions,1
+dwe_peak_wide,hold_slack_ns,0.005587
+dwe_peak_wide,period_ns,1
+dwe_peak_wide,power_mw,18.7384
+dwe_peak_wide,setup_slack_ns,0.043035
+dwe_peak_wide,synth_cells,13191
+dwe_peak_wide,timed_endpoints,12768
+dwe_peak_wide,wire_length_um,150481
 dwe_top,bench_latency_cycles,15
 dwe_top,bench_tail_cycles,11
 dwe_top,bench_update_rate,4
@@ -132,3 +160,19 @@ dwe_top_revb,setup_slack_ns,0.072238
 dwe_top_revb,synth_cells,4220
 dwe_top_revb,timed_endpoints,6438
 dwe_top_revb,wire_length_um,101178
+dwe_top_wide,bench_latency_cycles,15
+dwe_top_wide,bench_tail_cycles,11
+dwe_top_wide,bench_update_rate,4
+dwe_top_wide,cell_area_um2,1000.87
+dwe_top_wide,core_area_um2,81613.7
+dwe_top_wide,die_area_um2,84257.7
+dwe_top_wide,excepted_endpoints,308
+dwe_top_wide,exceptions,9
+dwe_top_wide,hold_slack_ns,0.004294
+dwe_top_wide,max_delays_ns,1
+dwe_top_wide,period_ns,1
+dwe_top_wide,power_mw,147.114
+dwe_top_wide,setup_slack_ns,0.019989
+dwe_top_wide,synth_cells,4220
+dwe_top_wide,timed_endpoints,6438
+dwe_top_wide,wire_length_um,147872

@@ -3,12 +3,14 @@ Wide derivative: first build and closure
 
 The wide derivative was built in the working tree with ``make GRADE=wide``
 from revision B's sources, every layout step on 8 threads, and the runs are
-``wide-01`` to ``wide-16`` in ``runs/runs.csv``. Runs ``wide-01`` to
-``wide-10`` ran on ``f2c3f77`` with the variant's files not yet committed;
+``wide-01`` to ``wide-21`` in ``runs/runs.csv``. Runs ``wide-01`` to
+``wide-12`` ran on ``f2c3f77`` with the variant's files not yet committed;
 their final form is in ``452dd33`` (floorplan script, pins, clock root) and
-``860437a`` (configurations and bumps). The top's two clock fixes below are
-``9265d19``, and the sign-off runs with ``--record`` (``wide-14`` to
-``wide-16``) ran on ``1269904``, the commit that release 1.6 is built from
+``860437a`` (configurations and bumps). The first sign-offs (``wide-13`` to
+``wide-15``) and flat run (``wide-16``) ran on ``27ddfc7``, the top's two
+clock fixes below are ``9265d19`` (``wide-17``), and the sign-off runs with
+``--record`` (``wide-18`` to ``wide-20``) and their flat run (``wide-21``)
+ran on ``1269904``, the commit that release 1.6 is built from
 (``runs/release_1.6.rst``).
 
 Synthesis
@@ -77,10 +79,11 @@ above the other, on a die of 411.696 x 204.66 um (84,258 um2, 2.01 : 1).
      - +69.7, 2
 
 The lane's and the peak's global routes then had no overflow at 8 threads
-(``wide-06``). The lane's tightest gcells filled 87% of what detailed
+(``wide-07``, ``wide-08``). The lane's tightest gcells filled 87% of what detailed
 routing can, at (47.9, 96.9) um between the two halves, and the peak's 108%
 at (20.5, 130.0) um, 0.7% of its area over 100% (release 1.3's peak: 110%,
-3.1%). From copies of the same placements on 4 threads (``wide-07``) both
+3.1%). From copies of the same placements on 4 threads (``wide-09``,
+``wide-10``) both
 routed databases came out with the same SHA-256. Detailed routing left no
 violation on either level, and the flow read +16.9 ps (lane) and +34.0 ps
 (peak) on the routed layouts.
@@ -137,9 +140,9 @@ than in release 1.3.
    :header-rows: 1
 
    * - Routed top
-     - First (``wide-11``)
-     - Repeaters (``wide-12``)
-     - Repeaters and latest path (``wide-13``)
+     - First (``wide-15``)
+     - Repeaters alone (a trial, not kept)
+     - Repeaters and latest path (``wide-17``)
    * - Top registers after the latency stage (ps)
      - 341.8
      - 341.8
@@ -161,7 +164,7 @@ than in release 1.3.
      -
      - +45.0
 
-Flat timing on ``wide-13`` (the top's routed layout, the partitions'
+Flat timing on ``wide-17`` (the top's routed layout, the partitions'
 sign-off runs) passed in both modes at SS and FF: the whole design at
 +27.9 ps setup and +6.2 ps hold, the lane ports at least +299.5 ps setup and
 +11.2 ps hold (``doc/budgets.rst``, "Wide derivative"). The lane and peak
@@ -170,7 +173,7 @@ budget sets therefore stand without a rebudget.
 Sign-off in the working build
 -----------------------------
 
-The first sign-offs (``wide-11``) passed every check but ``rebuilt`` and
+The first sign-offs (``wide-13`` to ``wide-15``) passed every check but ``rebuilt`` and
 ``record`` at the partitions (the hand-off views and rows were not yet
 committed) and ``ir``, ``levels`` and ``record`` at the top. They read:
 lane +27.9 ps setup at SS, +7.1 ps hold at FF, 30.28 mW; peak +43.0 ps,
@@ -204,3 +207,15 @@ scripts have the same names and new content.
 
 The uncertainty, derates, hold margins, the input hold margin, the tree's
 skew bound and the repair settings are release 1.3's at every level.
+
+The sign-offs with ``--record`` on ``1269904`` (``wide-18`` to ``wide-20``)
+ended SIGNOFF PASS for the lane and the peak, and SIGNOFF OPEN for the top on
+its two ``tool:`` IR rows alone (``levels``, ``drc`` and ``lvs`` passed). The
+top read +20.0 ps of setup at SS, +4.3 ps of hold at FF and 147.11 mW at
+TT. Their flat run (``wide-21``, ``make checks GRADE=wide``) passed in both
+modes at SS and FF (+27.9 ps and +4.3 ps over the whole design in ``func``),
+and every other project check passed: every scan chain shifts (25 at the
+top, 14,263 flops), the outline is 2.012 : 1 with the widest plain channel
+the 8.1 um bus strip, 7.6% of the chip's cells are SLVT, the partition clock
+pins meet their latencies at SS, and ``check-partition-ir`` reads at most
+1.61% and 1.77%.
