@@ -956,9 +956,10 @@ where the results turn down to the peak.
 The placer put the west station's copy for lane 0 in the west strip and
 the copies for lanes 1 to 3 in the bus strip beside their lanes. Every hop
 still fits one cycle with the stations where they are, so no station is
-added and the latency stays at 15 cycles. Routed lengths are half-perimeter
-figures of the nets on the layout, and the slacks come from flat timing at
-SS (``runs/wide_closure.rst``).
+added and the latency stays at 15 cycles. The lengths are measured between
+each hop's ends on the first routed top, and the slacks come from flat timing at
+SS on the signed-off layouts, beside release 1.3's in the release 1.6 build
+(``runs/wide_closure.rst``, ``runs/release_1.6.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -986,11 +987,11 @@ SS (``runs/wide_closure.rst``).
    * - sequencer into the peak's ``ctl_*``
      - 497
      - +216.3
-     - +303.5
+     - +303.8
    * - peak's ``sts_*`` to the sequencer
      - 606
      - +298.8
-     - +345.0
+     - +344.9
    * - ``eg_ready`` into the peak, ``eg_*`` out
      - 10
      - +45.6

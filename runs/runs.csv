@@ -180,3 +180,27 @@ wide-18,1269904,dwe_lane,signoff,27.9,0.0,7.1,,0,1949.7,
 wide-19,1269904,dwe_peak,signoff,43.0,0.0,5.6,,0,2507.6,
 wide-20,1269904,dwe_top,signoff,20.0,0.0,4.3,,0,1000.9,
 wide-21,1269904,dwe_top,flat,27.9,0.0,4.3,,,,
+signoff-65,1269904,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-66,1269904,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-67,1269904,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-68,1269904,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+signoff-69,1269904,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+signoff-70,1269904,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+signoff-71,1269904,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+signoff-72,1269904,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+signoff-73,1269904,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
+signoff-74,1269904,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+signoff-75,1269904,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+signoff-76,1269904,dwe_top_wide,signoff,20.0,0.0,4.3,,0,1000.9,85.4
+release-30,1269904,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-31,1269904,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-32,1269904,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-33,1269904,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+release-34,1269904,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+release-35,1269904,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+release-36,1269904,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+release-37,1269904,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+release-38,1269904,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
+release-39,1269904,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+release-40,1269904,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+release-41,1269904,dwe_top_wide,signoff,20.0,0.0,4.3,,0,1000.9,85.4
