@@ -9,6 +9,8 @@ import re
 import sys
 from collections import defaultdict
 
+from floorplan import read_lef_sizes
+
 UTILIZATION_START = (0.51, 0.53)
 UTILIZATION_PLACED_MAX = 0.65
 PIN_EDGE_TOLERANCE = 0.5
@@ -49,20 +51,6 @@ def read_config(paths):
                 if match and match.group(1) not in settings:
                     settings[match.group(1)] = match.group(2)
     return settings
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        name = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    name = words[1]
-                elif name and len(words) >= 4 and words[0] == "SIZE":
-                    sizes[name] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def def_statements(path, section):

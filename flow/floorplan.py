@@ -239,6 +239,24 @@ def solve_die(lane_area, peak_area, top, sizes, lane_macro_height, aspect, arran
     return best[1]
 
 
+def lane_core(outline):
+    width, height = outline["lane"]
+    return width, height, (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
+                           width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
+
+
+def lane_result(width, height, core, macro, macros, region, top_row, bottom_row, macro_height):
+    return {
+        "die": [0, 0, width, height],
+        "core": list(core),
+        "macro": macro,
+        "macros": macros,
+        "logic_region_width": region,
+        "north_strip": core[3] - top_row - macro_height,
+        "south_strip": bottom_row - core[1],
+    }
+
+
 def lane_plan(outline, sizes, contents):
     macro = next(iter(contents["macros"]))
     if contents["macros"][macro] == 2:
@@ -246,9 +264,7 @@ def lane_plan(outline, sizes, contents):
     if outline.get("arrangement") == "row":
         return lane_plan_stacked(outline, sizes, contents)
     macro_width, macro_height = sizes[macro]
-    width, height = outline["lane"]
-    core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
-            width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
+    width, height, core = lane_core(outline)
     core_width = core[2] - core[0]
     core_height = core[3] - core[1]
     region = snap_down((core_width - 4 * macro_width - MACRO_GAP) / 2, SITE_WIDTH)
@@ -261,15 +277,8 @@ def lane_plan(outline, sizes, contents):
         (snap_up(column_1 + macro_width + MACRO_GAP, SITE_WIDTH), "MY"),
         (snap_down(core[2] - macro_width, SITE_WIDTH), "R0"),
     ]
-    return {
-        "die": [0, 0, width, height],
-        "core": list(core),
-        "macro": macro,
-        "macros": [{"x": x, "y": y, "orient": o} for x, o in columns],
-        "logic_region_width": region,
-        "north_strip": core[3] - y - macro_height,
-        "south_strip": y - core[1],
-    }
+    macros = [{"x": x, "y": y, "orient": o} for x, o in columns]
+    return lane_result(width, height, core, macro, macros, region, y, y, macro_height)
 
 
 def lane_plan_wide(outline, sizes, contents):
@@ -279,24 +288,16 @@ def lane_plan_wide(outline, sizes, contents):
     register and the sums behind it."""
     macro = next(iter(contents["macros"]))
     macro_width, macro_height = sizes[macro]
-    width, height = outline["lane"]
-    core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
-            width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
+    width, height, core = lane_core(outline)
     core_height = core[3] - core[1]
     south = (core_height - macro_height) * (1 - LANE_NORTH_SHARE)
     y = snap_down(core[1] + south, TRACK)
     west = core[0]
     east = snap_down(core[2] - macro_width, SITE_WIDTH)
-    return {
-        "die": [0, 0, width, height],
-        "core": list(core),
-        "macro": macro,
-        "macros": [{"x": west, "y": y, "orient": "MY"},
-                   {"x": east, "y": y, "orient": "R0"}],
-        "logic_region_width": east - (west + macro_width),
-        "north_strip": core[3] - y - macro_height,
-        "south_strip": y - core[1],
-    }
+    macros = [{"x": west, "y": y, "orient": "MY"},
+              {"x": east, "y": y, "orient": "R0"}]
+    return lane_result(width, height, core, macro, macros, east - (west + macro_width),
+                       y, y, macro_height)
 
 
 def lane_plan_stacked(outline, sizes, contents):
@@ -305,9 +306,7 @@ def lane_plan_stacked(outline, sizes, contents):
     one logic region that runs the lane's full height."""
     macro = next(iter(contents["macros"]))
     macro_width, macro_height = sizes[macro]
-    width, height = outline["lane"]
-    core = (PARTITION_MARGIN_X, PARTITION_MARGIN_Y,
-            width - PARTITION_MARGIN_X, height - PARTITION_MARGIN_Y)
+    width, height, core = lane_core(outline)
     core_height = core[3] - core[1]
     pitch = snap_up(macro_height + MACRO_GAP, TRACK)
     free = core_height - pitch - macro_height
@@ -315,18 +314,12 @@ def lane_plan_stacked(outline, sizes, contents):
     north = south + pitch
     west = core[0]
     east = snap_down(core[2] - macro_width, SITE_WIDTH)
-    return {
-        "die": [0, 0, width, height],
-        "core": list(core),
-        "macro": macro,
-        "macros": [{"x": west, "y": south, "orient": "MY"},
-                   {"x": east, "y": south, "orient": "R0"},
-                   {"x": west, "y": north, "orient": "MY"},
-                   {"x": east, "y": north, "orient": "R0"}],
-        "logic_region_width": east - (west + macro_width),
-        "north_strip": core[3] - north - macro_height,
-        "south_strip": south - core[1],
-    }
+    macros = [{"x": west, "y": south, "orient": "MY"},
+              {"x": east, "y": south, "orient": "R0"},
+              {"x": west, "y": north, "orient": "MY"},
+              {"x": east, "y": north, "orient": "R0"}]
+    return lane_result(width, height, core, macro, macros, east - (west + macro_width),
+                       north, south, macro_height)
 
 
 def peak_plan(outline, sizes, contents):
@@ -349,10 +342,35 @@ def peak_plan(outline, sizes, contents):
     }
 
 
+def aiding_table(sizes, contents, core, west):
+    """The aiding table in the west strip's north corner"""
+    aid = next(iter(contents["macros"]))
+    aid_width, aid_height = sizes[aid]
+    return aid, {"x": snap_down(core[0] + west - aid_width, SITE_WIDTH),
+                 "y": snap_down(core[3] - aid_height, TRACK), "orient": "R0"}
+
+
+def top_result(outline, core, lanes, peak_x, aid, aid_place, arrangement=None):
+    width, height = outline["die"]
+    peak_width, peak_die_height = outline["peak"]
+    plan = {"die": [0, 0, width, height], "core": list(core)}
+    if arrangement:
+        plan["arrangement"] = arrangement
+    plan.update({
+        "lane": list(outline["lane"]),
+        "lanes": lanes,
+        "peak": {"x": peak_x, "y": core[1], "orient": "R0",
+                 "size": [peak_width, peak_die_height]},
+        "macro": aid,
+        "macros": [aid_place],
+        "west_strip": [core[0], core[0] + outline["west_strip"]],
+    })
+    return plan
+
+
 def top_plan(outline, sizes, contents):
     width, height = outline["die"]
     lane_width, lane_height = outline["lane"]
-    peak_width, peak_die_height = outline["peak"]
     west = outline["west_strip"]
     core = (TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, height - TOP_MARGIN)
     lane_x = [core[0] + west + CHANNEL,
@@ -365,57 +383,31 @@ def top_plan(outline, sizes, contents):
         {"x": lane_x[1], "y": lane_y[1], "orient": "MX"},
     ]
     peak_x = lane_x[1] + lane_width + CHANNEL
-    aid = next(iter(contents["macros"]))
-    aid_width, aid_height = sizes[aid]
-    aid_x = snap_down(core[0] + west - aid_width, SITE_WIDTH)
-    aid_y = snap_down(core[3] - aid_height, TRACK)
-    return {
-        "die": [0, 0, width, height],
-        "core": list(core),
-        "lane": [lane_width, lane_height],
-        "lanes": lanes,
-        "peak": {"x": peak_x, "y": core[1], "orient": "R0",
-                 "size": [peak_width, peak_die_height]},
-        "macro": aid,
-        "macros": [{"x": aid_x, "y": aid_y, "orient": "R0"}],
-        "west_strip": [core[0], core[0] + west],
-        "spine": [lane_y[0] + lane_height, lane_y[1]],
-        "channels": {"west": CHANNEL, "middle": CHANNEL, "east": CHANNEL,
-                     "east_strip": EAST_STRIP, "spine": SPINE},
-    }
+    aid, aid_place = aiding_table(sizes, contents, core, west)
+    plan = top_result(outline, core, lanes, peak_x, aid, aid_place)
+    plan["spine"] = [lane_y[0] + lane_height, lane_y[1]]
+    plan["channels"] = {"west": CHANNEL, "middle": CHANNEL, "east": CHANNEL,
+                        "east_strip": EAST_STRIP, "spine": SPINE}
+    return plan
 
 
 def top_plan_row(outline, sizes, contents):
     width, height = outline["die"]
     lane_width, lane_height = outline["lane"]
-    peak_width, peak_die_height = outline["peak"]
     west = outline["west_strip"]
     core = (TOP_MARGIN, TOP_MARGIN, width - TOP_MARGIN, height - TOP_MARGIN)
     first = core[0] + west + CHANNEL
     lanes = [{"x": first + index * (lane_width + CHANNEL), "y": core[1], "orient": "R0"}
              for index in range(4)]
     peak_x = lanes[3]["x"] + lane_width + CHANNEL
-    aid = next(iter(contents["macros"]))
-    aid_width, aid_height = sizes[aid]
-    aid_x = snap_down(core[0] + west - aid_width, SITE_WIDTH)
-    aid_y = snap_down(core[3] - aid_height, TRACK)
+    aid, aid_place = aiding_table(sizes, contents, core, west)
     spine = [core[1] + lane_height, core[3]]
-    return {
-        "die": [0, 0, width, height],
-        "core": list(core),
-        "arrangement": "row",
-        "lane": [lane_width, lane_height],
-        "lanes": lanes,
-        "peak": {"x": peak_x, "y": core[1], "orient": "R0",
-                 "size": [peak_width, peak_die_height]},
-        "macro": aid,
-        "macros": [{"x": aid_x, "y": aid_y, "orient": "R0"}],
-        "west_strip": [core[0], core[0] + west],
-        "spine": spine,
-        "clock_root": [width / 2, (spine[0] + spine[1]) / 2],
-        "channels": {"west": CHANNEL, "between_lanes": CHANNEL, "east": CHANNEL,
-                     "east_strip": EAST_STRIP, "bus_strip": BUS_STRIP},
-    }
+    plan = top_result(outline, core, lanes, peak_x, aid, aid_place, arrangement="row")
+    plan["spine"] = spine
+    plan["clock_root"] = [width / 2, (spine[0] + spine[1]) / 2]
+    plan["channels"] = {"west": CHANNEL, "between_lanes": CHANNEL, "east": CHANNEL,
+                        "east_strip": EAST_STRIP, "bus_strip": BUS_STRIP}
+    return plan
 
 
 def floorplan_mk(plan):
@@ -456,133 +448,107 @@ proc place_at {inst x y orient} {
 """
 
 
-def lane_tcl(plan):
-    columns = " ".join(f"{{{um(m['x'])} {m['orient']}}}" for m in plan["macros"])
+def macro_script(level, name, master, count, body):
     return (
         "# Written by flow/floorplan.py\n\n"
         + TCL_FIND
         + f"""
-set rams [find_masters {plan['macro']}]
-if {{[llength $rams] != 4}} {{
-  error "lane floorplan: [llength $rams] {plan['macro']}, 4 expected"
-}}
-
-# Record halves, paired by their shared write data
-set halves [dict create]
-foreach inst $rams {{
-  set net [[$inst findITerm "wd_in\\[0\\]"] getNet]
-  set key [expr {{$net eq "NULL" ? [$inst getName] : [$net getName]}}]
-  dict lappend halves $key $inst
-}}
-set ordered {{}}
-if {{[dict size $halves] == 2}} {{
-  foreach key [dict keys $halves] {{
-    lappend pairs [dict get $halves $key]
-  }}
-  foreach pair [lsort -command {{apply {{{{a b}} {{
-    compare_inst_names [lindex $a 0] [lindex $b 0]
-  }}}}}} $pairs] {{
-    lappend ordered {{*}}$pair
-  }}
-}} else {{
-  puts "lane floorplan: write data not shared in pairs, macros taken in name order"
-  set ordered $rams
-}}
-
-# One row, pins of each pair facing the logic between them
-set y {um(plan['macros'][0]['y'])}
-foreach inst $ordered column {{{columns}}} {{
-  lassign $column x orient
-  place_at $inst $x $y $orient
-  puts "lane floorplan: [$inst getName] at $x $y $orient"
+set {name} [find_masters {master}]
+if {{[llength ${name}] != {count}}} {{
+  error "{level} floorplan: [llength ${name}] {master}, {count} expected"
 }}
 """
+        + body
     )
+
+
+def place_loop(level, name, comment, macros, row_y=None):
+    # Macros of one row share y, the others carry their own
+    if row_y is None:
+        places = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in macros)
+        head, item, fields = "", "place", "x y orient"
+    else:
+        places = " ".join(f"{{{um(m['x'])} {m['orient']}}}" for m in macros)
+        head, item, fields = f"set y {um(row_y)}\n", "column", "x orient"
+    return f"""
+{comment}
+{head}foreach inst ${name} {item} {{{places}}} {{
+  lassign ${item} {fields}
+  place_at $inst $x $y $orient
+  puts "{level} floorplan: [$inst getName] at $x $y $orient"
+}}
+"""
+
+
+def lane_tcl(plan):
+    pairing = """
+# Record halves, paired by their shared write data
+set halves [dict create]
+foreach inst $rams {
+  set net [[$inst findITerm "wd_in\\[0\\]"] getNet]
+  set key [expr {$net eq "NULL" ? [$inst getName] : [$net getName]}]
+  dict lappend halves $key $inst
+}
+set ordered {}
+if {[dict size $halves] == 2} {
+  foreach key [dict keys $halves] {
+    lappend pairs [dict get $halves $key]
+  }
+  foreach pair [lsort -command {apply {{a b} {
+    compare_inst_names [lindex $a 0] [lindex $b 0]
+  }}} $pairs] {
+    lappend ordered {*}$pair
+  }
+} else {
+  puts "lane floorplan: write data not shared in pairs, macros taken in name order"
+  set ordered $rams
+}
+"""
+    return macro_script("lane", "rams", plan["macro"], 4, pairing + place_loop(
+        "lane", "ordered", "# One row, pins of each pair facing the logic between them",
+        plan["macros"], row_y=plan["macros"][0]["y"]))
 
 
 def lane_tcl_stacked(plan):
-    places = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["macros"])
-    return (
-        "# Written by flow/floorplan.py\n\n"
-        + TCL_FIND
-        + f"""
-set rams [find_masters {plan['macro']}]
-if {{[llength $rams] != 4}} {{
-  error "lane floorplan: [llength $rams] {plan['macro']}, 4 expected"
-}}
-
+    pairing = """
 # Record halves, paired by their shared write data
 set halves [dict create]
-foreach inst $rams {{
+foreach inst $rams {
   set net [[$inst findITerm "wd_in\\[0\\]"] getNet]
-  if {{$net eq "NULL"}} {{
+  if {$net eq "NULL"} {
     error "lane floorplan: [$inst getName] has no write data"
-  }}
+  }
   dict lappend halves [$net getName] $inst
-}}
-if {{[dict size $halves] != 2}} {{
+}
+if {[dict size $halves] != 2} {
   error "lane floorplan: write data not shared in pairs"
-}}
-set pairs [lsort -command {{apply {{{{a b}} {{
+}
+set pairs [lsort -command {apply {{a b} {
   compare_inst_names [lindex $a 0] [lindex $b 0]
-}}}}}} [dict values $halves]]
-set ordered [concat {{*}}$pairs]
-
-# Half 0 in the south row, half 1 in the north row, pins facing the region
-foreach inst $ordered place {{{places}}} {{
-  lassign $place x y orient
-  place_at $inst $x $y $orient
-  puts "lane floorplan: [$inst getName] at $x $y $orient"
-}}
+}}} [dict values $halves]]
+set ordered [concat {*}$pairs]
 """
-    )
+    return macro_script("lane", "rams", plan["macro"], 4, pairing + place_loop(
+        "lane", "ordered",
+        "# Half 0 in the south row, half 1 in the north row, pins facing the region",
+        plan["macros"]))
 
 
 def lane_tcl_wide(plan):
-    places = " ".join(f"{{{um(m['x'])} {m['orient']}}}" for m in plan["macros"])
-    return (
-        "# Written by flow/floorplan.py\n\n"
-        + TCL_FIND
-        + f"""
-set rams [find_masters {plan['macro']}]
-if {{[llength $rams] != 2}} {{
-  error "lane floorplan: [llength $rams] {plan['macro']}, 2 expected"
-}}
-
-# Bank 0 west and bank 1 east, in name order, pins facing the logic between
-set y {um(plan['macros'][0]['y'])}
-foreach inst $rams column {{{places}}} {{
-  lassign $column x orient
-  place_at $inst $x $y $orient
-  puts "lane floorplan: [$inst getName] at $x $y $orient"
-}}
-"""
-    )
+    return macro_script("lane", "rams", plan["macro"], 2, place_loop(
+        "lane", "rams",
+        "# Bank 0 west and bank 1 east, in name order, pins facing the logic between",
+        plan["macros"], row_y=plan["macros"][0]["y"]))
 
 
 def peak_tcl(plan):
-    places = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["macros"])
-    return (
-        "# Written by flow/floorplan.py\n\n"
-        + TCL_FIND
-        + f"""
-set maps [find_masters {plan['macro']}]
-if {{[llength $maps] != 4}} {{
-  error "peak floorplan: [llength $maps] {plan['macro']}, 4 expected"
-}}
-
-# Two columns at the south end, pins facing each other across a pocket
-foreach inst $maps place {{{places}}} {{
-  lassign $place x y orient
-  place_at $inst $x $y $orient
-  puts "peak floorplan: [$inst getName] at $x $y $orient"
-}}
-"""
-    )
+    return macro_script("peak", "maps", plan["macro"], 4, place_loop(
+        "peak", "maps",
+        "# Two columns at the south end, pins facing each other across a pocket",
+        plan["macros"]))
 
 
 def top_tcl(plan):
-    lanes = " ".join(f"{{{um(m['x'])} {um(m['y'])} {m['orient']}}}" for m in plan["lanes"])
     peak = plan["peak"]
     aid = plan["macros"][0]
     lane_comment = ("# Lanes in one row, pins north to the bus strip"
@@ -598,14 +564,9 @@ set tables [find_masters {plan['macro']}]
 if {{[llength $lanes] != 4 || [llength $peaks] != 1 || [llength $tables] != 1}} {{
   error "top floorplan: 4 lanes, 1 peak and 1 aiding table expected"
 }}
-
-{lane_comment}
-foreach inst $lanes place {{{lanes}}} {{
-  lassign $place x y orient
-  place_at $inst $x $y $orient
-  puts "top floorplan: [$inst getName] at $x $y $orient"
-}}
-
+"""
+        + place_loop("top", "lanes", lane_comment, plan["lanes"])
+        + f"""
 # Peak in the east strip
 place_at [lindex $peaks 0] {um(peak['x'])} {um(peak['y'])} {peak['orient']}
 

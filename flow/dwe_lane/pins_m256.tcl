@@ -11,13 +11,4 @@ set third [expr {($region_east - $region_west) / 3.0}]
 set west [list $region_west [expr {$region_west + $third}]]
 set middle [list [expr {$region_west + $third}] [expr {$region_east - $third}]]
 set east [list [expr {$region_east - $third}] $region_east]
-
-set inputs [bus cell_valid cell_first cell_final cell_close cell_known cell_bit \
-  cell_beat cell_i cell_q]
-set_io_pin_constraint -pin_names $inputs -region top:[join $west -] -group -order
-
-set outputs [bus res_valid res_close res_beat res_state res_metric res_i res_q]
-set_io_pin_constraint -pin_names $outputs -region top:[join $east -] -group -order
-
-set control [bus clk rst_n scan_en scan_in scan_out]
-set_io_pin_constraint -pin_names $control -region top:[join $middle -] -group -order
+lane_pins $west $middle $east
