@@ -233,6 +233,17 @@ handoff-manifest:
 		--runs $(HANDOFF_TABLE) $(addprefix --run ,$(HANDOFF_RUNS)) $(addprefix --commit ,$(HANDOFF_COMMIT)) \
 		--out $(HANDOFF_MANIFEST)$(if $(HANDOFF_GRADES), $(addprefix --grade ,$(HANDOFF_GRADES)) $(handoff_grade_commits), --release-only)
 
+# SHA-256 of every configuration's floorplan, pin, DEF and GDS files, and
+# the difference from an earlier list (LAYOUT_HASHES_BEFORE) where given
+LAYOUT_HASHES = build/handoff/layout_hashes.tsv
+
+.PHONY: layout-hashes
+layout-hashes:
+	$(handoff_release_make)
+	mkdir -p $(dir $(LAYOUT_HASHES))
+	$(HANDOFF_PYTHON) flow/handoff/layout_hashes.py --build build --out $(LAYOUT_HASHES)
+	$(if $(LAYOUT_HASHES_BEFORE),$(HANDOFF_PYTHON) flow/handoff/layout_hashes.py --compare $(LAYOUT_HASHES_BEFORE) $(LAYOUT_HASHES))
+
 # The build's sign-off runs into the run table, named on from the last: the
 # grades' too, or with HANDOFF_GRADES= those of the release alone
 .PHONY: handoff-record-runs
