@@ -41,7 +41,7 @@ $(call flow_results,$(1))/5_2_route.odb: $(call flow_results,$(1))/5_1_grt.odb t
 $(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/3_place.odb \
 		$(call flow_results,$(1))/4_1_cts.odb $(call flow_results,$(1))/5_1_grt.odb \
 		$(call flow_results,$(1))/5_2_route.odb \
-		$(if $(filter dwe_top,$(1)),flow/dwe_top/latency_eco.tcl flow/dwe_top/routed_hold.tcl tools/routed_timing.tcl)
+		$(if $(filter dwe_top,$(1)),flow/dwe_top/latency_eco.tcl flow/eco_route.tcl flow/dwe_top/routed_hold.tcl tools/routed_timing.tcl)
 	$$(call flow_stage,$(1)) route
 	$(if $(filter dwe_top,$(1)),$$(top_clock_eco))
 

@@ -73,7 +73,7 @@ eco-synth: eco-src
 	$(MAKE) --no-print-directory synth-dwe_top SYNTH_DIR=$(ECO_BUILD)/synth 'RTL_dwe_top=$(ECO_RTL_dwe_top)'
 
 # The change on the routed revision A top, then its final report and GDS
-$(ECO_RESULTS)/6_1_fill.odb: $(call flow_results,dwe_top)/6_final.gds flow/dwe_top/eco_revb.tcl \
+$(ECO_RESULTS)/6_1_fill.odb: $(call flow_results,dwe_top)/6_final.gds flow/dwe_top/eco_revb.tcl flow/eco_route.tcl \
 		flow/eco_nets.py eco/revb/taps.py
 	mkdir -p $(@D)
 	cp $(call flow_results,dwe_top)/6_final.odb $(@D)/6_0_start.odb

@@ -65,10 +65,10 @@ $(call flow_results,$(1))/1_2_yosys.sdc: $$(FLOW_SDC_$(1))
 
 $(call flow_results,$(1))/2_1_floorplan.odb: flow/$(1)/config.mk flow/common.mk $(wildcard flow/grade_$(GRADE).mk) \
 		flow/scan_swap.tcl $(wildcard $(FLOW_BUILD)/$(1)/floorplan.mk) \
-		$(if $(filter dwe_top,$(1)),flow/dwe_top/pdn.tcl,flow/pdn_partition.tcl)
+		$(if $(filter dwe_top,$(1)),flow/dwe_top/pdn.tcl,flow/pdn_partition.tcl) flow/pdn_rails.tcl
 	rm -f $$@
 
-$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl $(wildcard flow/$(1)/place_guides.tcl)
+$(call flow_results,$(1))/3_1_place_gp_skip_io.odb: flow/scan_stitch.tcl flow/scan_helpers.tcl $(wildcard flow/$(1)/place_guides.tcl)
 	rm -f $$@
 
 $(call flow_results,$(1))/3_3_place_gp.odb: flow/spares.tcl $(wildcard flow/$(1)/after_global_place.tcl)
@@ -79,7 +79,7 @@ $(call flow_results,$(1))/3_2_place_iop.odb: flow/$(1)/pins.tcl flow/pin_helpers
 	rm -f $$@
 
 $(call flow_results,$(1))/4_1_cts.odb: flow/sram_clock_detach.tcl flow/sram_clock_attach.tcl \
-		flow/hold_repair.tcl $(if $(filter dwe_top,$(1)),,flow/clock_scan.tcl flow/scan_restitch.tcl)
+		flow/hold_repair.tcl $(if $(filter dwe_top,$(1)),,flow/clock_scan.tcl flow/scan_restitch.tcl flow/scan_helpers.tcl)
 	rm -f $$@
 
 .PHONY: place-$(1) report-$(1) check-$(1) image-$(1)

@@ -1,17 +1,9 @@
 # Scan chains stitched again along the clock tree's leaves, before timing repair
 
+source [file join [file dirname [info script]] scan_helpers.tcl]
+
 set block [ord::get_db_block]
 set ::dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-
-proc port_bits {block name} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^${name}\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} {
-      lappend bits [list $index $bterm]
-    }
-  }
-  return [lsort -integer -index 0 $bits]
-}
 
 # Spare flops stand on no chain and keep their tied inputs
 proc is_scan_flop {inst} {
@@ -161,22 +153,6 @@ foreach entry [lsort -real -index 0 $keyed] {
     lappend order $flop
     set last [location $flop]
   }
-}
-
-# A chain must not end on a synchronizer's first stage
-proc keep_sync_off_end {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k > 0} {incr k -1} {
-    if {![string match *stage1* [[lindex $order $k] getName]]} {
-      break
-    }
-  }
-  if {$k != $last} {
-    set tail [lindex $order $k]
-    set order [lreplace $order $k $k]
-    lappend order $tail
-  }
-  return $order
 }
 
 # Old links off

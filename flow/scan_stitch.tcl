@@ -1,5 +1,7 @@
 # Scan chains stitched by location, run after the first global placement
 
+source [file join [file dirname [info script]] scan_helpers.tcl]
+
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -34,16 +36,6 @@ proc clock_root {net} {
     set net $next
   }
   return ""
-}
-
-proc port_bits {block name} {
-  set bits {}
-  foreach bterm [$block getBTerms] {
-    if {[regexp "^${name}\\\[(\\d+)\\\]\$" [$bterm getName] -> index]} {
-      lappend bits [list $index $bterm]
-    }
-  }
-  return [lsort -integer -index 0 $bits]
 }
 
 # Stripes parallel to the port edge, snaking along it, outward or back
@@ -147,23 +139,6 @@ foreach clock [lsort -unique $chain_clocks] {
     set last [expr {($k + 1) * $count / $chain_count - 1}]
     lappend chains [list [lindex $bits $k] [band_order [lrange $members $first $last]]]
   }
-}
-
-# A chain must not end on a synchronizer's first stage (stage1 in the
-# synchronizer wrappers), so such a flop moves one place up
-proc keep_sync_off_end {order} {
-  set last [expr {[llength $order] - 1}]
-  for {set k $last} {$k > 0} {incr k -1} {
-    if {![string match *stage1* [[lindex $order $k] getName]]} {
-      break
-    }
-  }
-  if {$k != $last} {
-    set tail [lindex $order $k]
-    set order [lreplace $order $k $k]
-    lappend order $tail
-  }
-  return $order
 }
 
 proc drop_unused_tie {inst} {

@@ -7,6 +7,7 @@
 # their function (flow/eco_nets.py); eco/revb/plan.rst gives the logic.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. eco_route.tcl]
 load_design 6_0_start.odb 6_0_start.sdc
 source $::env(ECO_TAPS)
 
@@ -253,21 +254,7 @@ foreach group [list $near $second $third $fourth] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set ::touched [lsort -unique $::touched]
-foreach net $::touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 puts "eco: [llength $::touched] nets routed again: [join [lmap net $::touched {$net getName}] { }]"
-global_route -end_incremental
-set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend arguments -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$arguments
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
+route_touched_nets $::touched $::env(REPORTS_DIR)/6_0_eco_drc.rpt eco
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -2,6 +2,7 @@
 # after detailed routing. Runs at the slow corner alone.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. eco_route.tcl]
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
@@ -394,25 +395,12 @@ proc route_changes {} {
   }
   check_placement
 
-  foreach net [lsort -unique $::touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-
-  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_latency_eco_drc.rpt -verbose 1]
+  set end_iteration ""
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
   }
-  if {[info exists ::env(OR_SEED)]} {
-    lappend arguments -or_seed $::env(OR_SEED)
-  }
-  detailed_route {*}$arguments
-  if {![design_is_routed]} {
-    error "latency eco: nets left unrouted"
-  }
+  route_touched_nets [lsort -unique $::touched] \
+    $::env(REPORTS_DIR)/5_4_latency_eco_drc.rpt "latency eco" $end_iteration
 }
 
 proc report_branches {partitions targets label} {

@@ -1,17 +1,10 @@
 # Top grid: rails and M5 straps in the top's own rows, mesh on M8 and M9
 # over everything, partitions met at their M5 pins
 
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-global_connect
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file join [file dirname [info script]] .. pdn_rails.tcl]
 
 # Standard cell rows and the mesh
-define_pdn_grid -name core -voltage_domains CORE -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+core_rails M9
 # M8 at half the M9 pitch, with its pairs placed so that the peak's centre
 # row lies between a VSS and a VDD strap: sign-off draws each partition's
 # current from that row of its M5 pins, so every um of 0.12 um M5 between
