@@ -49,43 +49,16 @@ def print_ports(port_rows):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--signoff", help="sign-off's run folders; default BUILD/signoff")
-    parser.add_argument("--grade", help="speed grade that the sessions time (DWE_GRADE); default the release")
-    parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
-    parser.add_argument("--reuse", nargs="+", default=[], metavar="LEVEL=BUILD",
-                        help="a partition taken as it stands from another build folder")
-    parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
-    parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
+    sessions.add_arguments(parser)
     parser.add_argument("--sdc", default="constraints/dwe_top.sdc")
-    parser.add_argument("--timer", required=True, help="command that runs a timer Tcl script")
-    parser.add_argument("--estimator", help="command that estimates a placed level's parasitics")
-    parser.add_argument("--work", required=True)
     parser.add_argument("--table", required=True, help="CSV written here")
     parser.add_argument("--port-table", help="CSV of every lane port of each instance, written here")
     args = parser.parse_args()
 
-    os.makedirs(args.work, exist_ok=True)
-    libs = {"SS": args.libs_SS, "FF": args.libs_FF}
-    stages = dict(s.split("=") for s in args.stages)
-    try:
-        grade = sessions.grade_of(args.grade)
-    except sessions.WrongGrade as error:
-        print(f"FAIL  {error}")
+    opened = sessions.open_levels(args, ("dwe_top",) + sessions.PARTITIONS)
+    if opened is None:
         return 1
-    try:
-        reused = sessions.reused_levels(args.reuse)
-        sources = {level: sessions.Sources(args.build, level, stages[level], args.estimator or args.timer,
-                                          args.work, libs, args.signoff, reused)
-                   for level in ("dwe_top",) + sessions.PARTITIONS}
-    except ValueError as error:
-        print(f"FAIL  {error}")
-        return 1
-    except sessions.Missing as missing:
-        print(f"FAIL  input missing: {missing}")
-        return 1
-    for source in sources.values():
-        print(f"from {source.describe()}")
+    grade, libs, sources = opened
     instances = {lane: "dwe_lane" for lane in LANES}
     instances["u_peak"] = "dwe_peak"
     netlists = [source.netlist for source in sources.values()]

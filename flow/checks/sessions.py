@@ -75,6 +75,48 @@ def reused_levels(items):
     return reused
 
 
+def add_arguments(parser):
+    """Arguments of every check that times the levels in sessions"""
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--signoff", help="sign-off's run folders; default BUILD/signoff")
+    parser.add_argument("--grade", help="speed grade that the sessions time (DWE_GRADE); default the release")
+    parser.add_argument("--stages", nargs="+", required=True, help="LEVEL=signoff|routed|placed")
+    parser.add_argument("--reuse", nargs="+", default=[], metavar="LEVEL=BUILD",
+                        help="a partition taken as it stands from another build folder")
+    parser.add_argument("--libs-SS", dest="libs_SS", nargs="+", required=True)
+    parser.add_argument("--libs-FF", dest="libs_FF", nargs="+", required=True)
+    parser.add_argument("--timer", required=True, help="command that runs a timer Tcl script")
+    parser.add_argument("--estimator", help="command that estimates a placed level's parasitics")
+    parser.add_argument("--work", required=True)
+
+
+def open_levels(args, levels):
+    """Grade, Liberty by corner and the sources of each level, or None after
+    a FAIL line"""
+    os.makedirs(args.work, exist_ok=True)
+    libs = {"SS": args.libs_SS, "FF": args.libs_FF}
+    stages = dict(s.split("=") for s in args.stages)
+    try:
+        grade = grade_of(args.grade)
+    except WrongGrade as error:
+        print(f"FAIL  {error}")
+        return None
+    try:
+        reused = reused_levels(args.reuse)
+        sources = {level: Sources(args.build, level, stages[level], args.estimator or args.timer,
+                                  args.work, libs, args.signoff, reused)
+                   for level in levels}
+    except ValueError as error:
+        print(f"FAIL  {error}")
+        return None
+    except Missing as missing:
+        print(f"FAIL  input missing: {missing}")
+        return None
+    for source in sources.values():
+        print(f"from {source.describe()}")
+    return grade, libs, sources
+
+
 class Sources:
     """Where a level's netlist, parasitics and views come from at one stage.
     A reused partition's layout and views are those of its own build folder,

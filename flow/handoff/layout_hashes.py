@@ -3,9 +3,10 @@
 build, or the difference between two such lists."""
 
 import argparse
-import hashlib
 import sys
 from pathlib import Path
+
+from collect import sha256
 
 # Build folder of each variant, and the levels it hardens
 VARIANTS = [
@@ -28,14 +29,6 @@ REVB_FILES = [
     "dwe_top/results/asap7/dwe_top/revb/6_final.def",
     "dwe_top/results/asap7/dwe_top/revb/6_final.gds",
 ]
-
-
-def sha256(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def listed_files(build):
