@@ -17,19 +17,47 @@ proof-sources: eco-src
 	  python3 tb/proofs/make_mutant.py $$mutant --out $(PROOF_BUILD)/src/$$mutant || exit 1; \
 	done
 
-# The tasks that bend an interface rule expect to fail, and sby then exits 0.
-# A cover task must reach every cover point.
+# Every task as sby file and task name. The tasks that bend an interface
+# rule expect to fail, and sby then exits 0. A cover task must reach every
+# cover point.
+PROOF_JOBS := frontend:top3 frontend:top3_free_host frontend:top3_cover regport:top6 regport:top6_fast_clk_reg \
+	regport:top6_revb regport:top6_revb_fast_clk_reg \
+	peak:peak29_inputs peak:peak29_cover peak:peak29_early_stream noise:peak29_noise noise:peak29_noise_free
+PROOF_TASKS := $(foreach job,$(PROOF_JOBS),$(lastword $(subst :, ,$(job))))
+proof_file = $(firstword $(subst :, ,$(filter %:$(1),$(PROOF_JOBS))))
+
+# Each task is one solver process in its own folder, so they run side by
+# side. The two register port proofs take minutes each and start first.
+PROOF_CORES ?= 3
+PROOF_FIRST := top6 top6_revb
+PROOF_ORDER := $(PROOF_FIRST) $(filter-out $(PROOF_FIRST),$(PROOF_TASKS))
+
+.PHONY: $(addprefix proof-,$(PROOF_TASKS))
+
+# One task: its line of the summary and its exit status, read by proofs below
+$(addprefix proof-,$(PROOF_TASKS)): proof-%:
+	@mkdir -p $(PROOF_BUILD)
+	@rm -f $(PROOF_BUILD)/$*.result $(PROOF_BUILD)/$*.status
+	@start=$$(date +%s); \
+	sby -f -d $(PROOF_BUILD)/$* tb/proofs/$(call proof_file,$*).sby $* > $(PROOF_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	printf '%-22s %-28s %5d s\n' $* "$$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(PROOF_BUILD)/$*.log | tail -n 1)" \
+	  $$(( $$(date +%s) - start )) > $(PROOF_BUILD)/$*.result; \
+	echo $$status > $(PROOF_BUILD)/$*.status
+
+# Results in the order of PROOF_JOBS. A task that left no status failed.
 proofs: proof-sources
+	@rm -f $(foreach task,$(PROOF_TASKS),$(PROOF_BUILD)/$(task).result $(PROOF_BUILD)/$(task).status)
+	-@$(MAKE) --no-print-directory -k -j $(PROOF_CORES) $(addprefix proof-,$(PROOF_ORDER))
 	@failed=0; \
-	for job in frontend:top3 frontend:top3_free_host frontend:top3_cover regport:top6 regport:top6_fast_clk_reg \
-	    regport:top6_revb regport:top6_revb_fast_clk_reg \
-	    peak:peak29_inputs peak:peak29_cover peak:peak29_early_stream noise:peak29_noise noise:peak29_noise_free; do \
-	  file=$${job%%:*}; task=$${job##*:}; \
-	  start=$$(date +%s); \
-	  sby -f -d $(PROOF_BUILD)/$$task tb/proofs/$$file.sby $$task > $(PROOF_BUILD)/$$task.log 2>&1; \
-	  status=$$?; \
-	  printf '%-22s %-28s %5d s\n' $$task "$$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' $(PROOF_BUILD)/$$task.log | tail -n 1)" $$(( $$(date +%s) - start )); \
-	  [ $$status -eq 0 ] || failed=1; \
+	for task in $(PROOF_TASKS); do \
+	  if [ -f $(PROOF_BUILD)/$$task.status ]; then \
+	    cat $(PROOF_BUILD)/$$task.result; \
+	    [ "$$(cat $(PROOF_BUILD)/$$task.status)" = 0 ] || failed=1; \
+	  else \
+	    printf '%-22s no result\n' $$task; \
+	    failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 
