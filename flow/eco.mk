@@ -118,3 +118,79 @@ eco-wrap-test: eco-src
 		TB_RTL_DIRS='$(addprefix $(ECO_SRC)/rtl/,common lane peak top)' \
 		TB_FILES='$(addprefix $(ECO_SRC)/tb/,dwe_tb_common_pkg.sv dwe_tb_pkg.sv dwe_tb.sv)' \
 		TB_MODEL_FILES='$(sort $(wildcard tb/models/*.sv))'
+
+# The long run on revision B's routed netlists: the top with its four lanes
+# and peak, cell models without delays and the SRAM models. The netlists are
+# copied into the run's folder first, so that a layout rebuilt during an
+# hour's run can't change its inputs, and a missing one stops the run. A copy
+# is made again whenever its content differs, also from an older file.
+ECO_NETLIST_DIR ?= $(ECO_BUILD)/netlist
+ECO_NETLIST_TOP ?= $(ECO_RESULTS)/6_final.v
+ECO_NETLIST_LANE ?= $(call flow_results,dwe_lane)/6_final.v
+ECO_NETLIST_PEAK ?= $(call flow_results,dwe_peak)/6_final.v
+ECO_NETLIST_RUNS ?= revb revbwrap
+ECO_NETLIST_SIM ?= verilator
+ECO_NETLIST_SEED ?= 1
+ECO_NETLIST_TIMEOUT ?= 14400
+ECO_NETLIST_CELLS = $(ECO_NETLIST_DIR)/cells/asap7_cells.v
+ECO_NETLIST_COPIES = $(addprefix $(ECO_NETLIST_DIR)/netlists/,dwe_lane.v dwe_peak.v dwe_top.v)
+ECO_NETLIST_FILES = $(abspath $(sort $(wildcard tb/models/*.sv))) $(ECO_NETLIST_CELLS) $(ECO_NETLIST_COPIES) \
+	$(addprefix $(ECO_SRC)/tb/,dwe_tb_common_pkg.sv dwe_tb_pkg.sv dwe_tb.sv)
+
+$(ECO_NETLIST_DIR)/netlists/dwe_top.v: $(ECO_NETLIST_TOP) eco-netlist-sources
+$(ECO_NETLIST_DIR)/netlists/dwe_lane.v: $(ECO_NETLIST_LANE) eco-netlist-sources
+$(ECO_NETLIST_DIR)/netlists/dwe_peak.v: $(ECO_NETLIST_PEAK) eco-netlist-sources
+$(ECO_NETLIST_COPIES):
+	test -s $<
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+.PHONY: eco-netlist-sources
+eco-netlist-sources:
+
+$(ECO_NETLIST_CELLS): $(SLOW_CELL_LIBS)
+	mkdir -p $(@D)
+	$(SYNTH_MODELS) $@ > $(@D)/models.log 2>&1 || { cat $(@D)/models.log; exit 1; }
+
+$(ECO_NETLIST_DIR)/files.f: $(ECO_NETLIST_FILES)
+	printf '%s\n' $(ECO_NETLIST_FILES) > $@
+
+# Flops start at random values in Verilator (the seed is ECO_NETLIST_SEED),
+# and from X in the four-state simulator
+$(ECO_NETLIST_DIR)/verilator/Vdwe_tb: $(ECO_NETLIST_DIR)/files.f
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+		--top-module dwe_tb -Mdir $(@D) -f $< > $(ECO_NETLIST_DIR)/verilator.log 2>&1 \
+		|| { tail -20 $(ECO_NETLIST_DIR)/verilator.log; exit 1; }
+
+eco_netlist_bench.verilator = $(ECO_NETLIST_DIR)/verilator/Vdwe_tb +verilator+rand+reset+2 +verilator+seed+$(ECO_NETLIST_SEED)
+eco_netlist_bench.fourstate = $(SIM_NETLIST_BENCH)
+eco_netlist_needs.verilator = $(ECO_NETLIST_DIR)/verilator/Vdwe_tb
+eco_netlist_needs.fourstate = $(ECO_NETLIST_DIR)/files.f
+
+# Every run must end on BENCH PASS within ECO_NETLIST_TIMEOUT seconds. The
+# log is line-buffered, since Verilator otherwise holds an hour's progress
+# lines until the end.
+.PHONY: eco-wrap-netlist eco-netlist-runs
+eco-wrap-netlist: eco-src
+	$(MAKE) --no-print-directory eco-netlist-runs
+
+eco-netlist-runs: $(eco_netlist_needs.$(ECO_NETLIST_SIM))
+	@test -n "$(eco_netlist_needs.$(ECO_NETLIST_SIM))" || { echo "ECO_NETLIST_SIM is verilator or fourstate"; exit 1; }
+	@mkdir -p $(ECO_NETLIST_DIR)/logs
+	@failed=0; \
+	for run in $(ECO_NETLIST_RUNS); do \
+	  log=$(ECO_NETLIST_DIR)/logs/$$run.$(ECO_NETLIST_SIM).log; \
+	  start=$$(date +%s.%N); \
+	  timeout $(ECO_NETLIST_TIMEOUT) stdbuf -oL $(eco_netlist_bench.$(ECO_NETLIST_SIM)) +test=$$run +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -v "^- " $$log | tail -n 1); \
+	  seconds=$$(awk "BEGIN { print $$end - $$start }"); \
+	  cycles=$$(sed -n 's/.* \([0-9]*\) cycles, stalled .*/\1/p' $$log); \
+	  rate=$$(awk "BEGIN { if (\"$$cycles\" != \"\") printf \"%.0f\", \"$$cycles\" / $$seconds; else print \"-\" }"); \
+	  printf '%-9s %-10s %-12s exit %-3d %8.1f s %9s cycles %6s cycles/s\n' $$run $(ECO_NETLIST_SIM) "$$result" $$status \
+	    $$seconds "$${cycles:--}" "$$rate"; \
+	  grep -m 1 "^ERROR" $$log || true; \
+	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
+	done; \
+	exit $$failed

@@ -255,15 +255,83 @@ In a first version of the run the failed field passed 0xFFFE while
 run now takes the field to 0xFFFF with the bit clear and reads ``ERRORS``
 there.
 
+Runs on the netlists
+--------------------
+
+Both runs were also simulated on revision B's routed netlists, with the
+bench as it is. ``make eco-wrap-netlist`` builds the bench on the top's
+netlist with those of its four lanes and its peak (about 76,000 cells), the
+cell models that synthesis writes without delays, and the clock gate and
+SRAM models of ``tb/models``. It runs ``revb`` first, then ``revbwrap``, and
+fails unless each run ends with ``BENCH PASS`` within four hours. The
+netlists are copied into the run's folder (``ECO_NETLIST_DIR``,
+``build/eco/revb/netlist`` unless set) before the build, and a missing one
+stops the target there. It takes about three quarters of an hour, so CI
+does not run it.
+
+Verilator starts every flop at a random value (seed ``ECO_NETLIST_SEED``, 1
+unless set). ``ECO_NETLIST_SIM=fourstate`` runs the same bench in the
+four-state simulator instead, where flops start at X. Verilator is the
+default because it was the faster of the two on ``revb``: 6.1 to 7.0 s
+(25,000 to 29,000 cycles/s) after a build of 97 s, against 20 s (about
+8,900 cycles/s) after 2.4 s of start-up. The four-state simulator was no
+faster on two or four threads than on one.
+
+The netlists were those of the working build of release 1.6's layouts
+(commit ``c3035bb``), whose DEFs have release 1.6's SHA-256
+(``621e9ae01226...`` revision B's top, ``cc8c96f061bf...`` lane,
+``a2752859483c...`` peak). The runs are recorded in "Revision B's long run
+on the netlists".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulator
+     - Cycles
+     - Time
+     - Result
+   * - ``revb``
+     - Verilator
+     - 175,290
+     - 7.0 s
+     - pass
+   * - ``revb``
+     - four-state
+     - 175,290
+     - 22.6 s with the build
+     - pass
+   * - ``revbwrap``
+     - Verilator
+     - 52,524,220
+     - 2,515 s
+     - pass
+   * - ``revbwrap``
+     - four-state
+     - 52,524,220 expected
+     - about 110 minutes expected
+     - both wraps passed, end not yet seen
+
+Each checkpoint of the long run came at the cycle of the RTL run (both
+fields near the top at 21,059,284, the core resets at 31,550,560,
+42,037,000 and 52,523,610), and the same-cycle offset was 25 again. Its
+closing line, with the counts of beats and stalls, equals the RTL run's.
+
+To see the target fail, the D input of the flop of ``completed_count[15]``
+was tied to 0 in a scratch copy of the top's netlist. ``revb`` still passed,
+since it never takes the field past 0x7FFF, and ``revbwrap`` failed at the
+first read near the top::
+
+   ERROR revbwrap phase 0, 21059400.4 ns, cycle 21059400: COUNT at 0xFFFF: register 04 read fffd7fff, expected fffdffff
+
 Not run
 -------
 
-The long run was not simulated on a netlist. At 52.5 million cycles it is
-far longer than the other runs together, and sign-off's netlist check runs
-each of its runs eight times. The short ``revb`` runs in that check on the
-synthesized and the final netlist like every other run of sign-off's bench.
-Of the proofs in ``tb/proofs`` only mutant 6's was run on revision B (see
-above). Since the wrap can't be reached in a short run, a mutant of the new
+Sign-off's netlist check runs ``revb`` only, on the synthesized and the
+final netlist like every other run of its bench. The long run is far longer
+than the other runs together, and that check runs each of its runs eight
+times. Of the proofs in ``tb/proofs`` only mutant 6's was run on revision B
+(see above). Since the wrap can't be reached in a short run, a mutant of the new
 logic drawn by sign-off would survive its bench; the hand-made mutants
 above stand in. In the three draws run for the derivative (``tb/README.rst``,
 "Derivative M256"), the one mutant that landed in the wrap logic was caught.
