@@ -132,7 +132,10 @@ partitions, M7 and M9 at the top). Neither is repeated here. The proofs that
 stand in for tests of mutant survivors (``make proofs``, four mutants, one
 of them on revision B's register file) and the lane's differential run
 against a sign-off mutant build (``make lane-diff``) belong to the
-testbench and are described in ``tb/README.rst``.
+testbench and are described in ``tb/README.rst``, as are the top-level
+bench in two simulators (``make sim-verilator``, ``make sim-fourstate``),
+the reference model's unit tests (``make model-test``) and the long
+revision B run (``make eco-wrap-test``).
 
 On the derivative's first routed build, with the sign-off runs in
 ``build/signoff/dwe_lane_m256`` and ``dwe_top_m256`` (not yet recorded in

@@ -485,8 +485,13 @@ The records in ``runs/`` give the details.
 Running it
 ----------
 
+The floorplan reads the synthesized netlists. ``make synth-LEVEL`` writes
+a level's netlist into ``build/synth``, and ``make equiv-LEVEL`` checks it
+against the RTL with the equivalence checker.
+
 .. code-block:: sh
 
+   make synth-dwe_lane equiv-dwe_lane         # likewise for dwe_peak, dwe_top
    make -f flow/flow.mk place-dwe_lane        # also report-, check-, image-
    make -f flow/flow.mk place-dwe_peak
    make -f flow/flow.mk abstract-dwe_lane abstract-dwe_peak

@@ -436,6 +436,12 @@ tree's skew bound and the spare cells. Its sign-off
 configurations are ``dwe_lane_1100``, ``dwe_peak_1100`` and
 ``dwe_top_1100``.
 
+.. image:: images/dwe_top_1100_route.png
+   :width: 600
+
+The picture shows the grade's routed top. Its routed DEF is the same in
+every release build since release 1.4 (``signoff-71`` in release 1.6).
+
 Budgets at 909 ps
 ~~~~~~~~~~~~~~~~~
 
@@ -622,7 +628,9 @@ The RTL change is confined to ``dwe_lane_records``: ``MACROS`` becomes
 ``STATES / 8`` and the macro wrapper ``dwe_sram_256x256`` takes the place of
 ``dwe_sram_256x128``. The derivative is built at 8 states only, since a
 4-state lane would leave half of each 256x256 unused, and elaboration stops
-unless a bank's macros hold the whole record (review row M1). The tags, the bank select, the assertions, the record
+unless a bank's macros hold the whole record (review row M1). ``make
+m256-states`` checks that the lane elaborates at 8 states and stops at 4.
+The tags, the bank select, the assertions, the record
 register and every other module are revision B's. The derivative's sources
 are revision B's with the patches of ``eco/m256`` applied, as
 ``make m256-src`` writes them to ``build/eco/m256/src``, so the frozen RTL
@@ -699,6 +707,13 @@ its pins, and the top's tree pads each lane branch to it, so that the lane
 registers sit within a few picoseconds of the peak's again, as in release
 1.3. The peak keeps its 225 ps.
 
+.. image:: images/dwe_top_m256_route.png
+   :width: 600
+
+The picture is the derivative's routed top around release 1.3's peak, from
+its working build, whose routed DEF the release builds repeat byte for byte
+(``signoff-73`` in release 1.6).
+
 Lane budgets
 ~~~~~~~~~~~~
 
@@ -721,7 +736,8 @@ clocks hang on one net, so hold at the macros' ``wd_in`` pins at FF is
 thinner than in release 1.3 (+9.1 ps at worst on the first routed lane,
 against +18.1 ps). Hold repair keeps its 8 ps margin there, and flat timing
 reads those pins at FF. The derivative's run record compares the read and
-write paths with release 1.3's lane.
+write paths with release 1.3's lane, as ``make record-paths`` times them at
+SS and FF.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -755,7 +771,8 @@ sizes the lane and top from their netlists and takes the peak's outline and
 contents from release 1.3's floorplan (``--reuse-peak``). Everything else is
 release 1.3's: the uncertainty, derates, hold margins, the input hold margin,
 the tree's skew bound, the SRAM clock attach, the grid, the spare cells and
-the repair settings.
+the repair settings. ``make GRADE=m256 settings-diff`` lists the flow's
+settings against release 1.3's.
 
 The SRAM derate covers the new macro in every constraint set that times it:
 the lane's, and the top's when the chip is timed flat. Each set lists the
@@ -940,6 +957,12 @@ a chain from the peak's pins to a south port had to run up to the bus strip,
 along it and down the west strip: the peak's chains missed their 400 ps
 output budget by up to 294 ps. On the north edge every chain's port lies
 next to its partition's pins (placed top at +177.4 ps worst).
+
+.. image:: images/dwe_top_wide_route.png
+   :width: 600
+
+The picture is the derivative's routed top from its working build, whose
+routed DEF the release 1.6 build repeated byte for byte (``signoff-76``).
 
 Buses and latency
 ~~~~~~~~~~~~~~~~~

@@ -22,7 +22,8 @@ it was, and a derivative for a die twice as wide as tall.
   ``dwe_top_wide`` (``doc/plan.rst``, "Wide derivative").
 
 The release was built in a fresh clone with ``make signoff
-SIGNOFF_FLAGS=--record``. That built revision A from synthesis to GDS, made
+SIGNOFF_FLAGS=--record``, which also writes each run's figures to
+``runs/signoff.csv``. That built revision A from synthesis to GDS, made
 revision B from it and signed off release 1.3's four configurations as
 ``signoff-65`` to ``signoff-68``, with the project's checks on both tops and
 the long revision B run. Beside it, in build folders of their own, one job
@@ -34,6 +35,9 @@ derivative's with those of the working build. ``signoff run
 signoff/NAME.toml --release`` then ran for each configuration as
 ``release-30`` to ``release-41``, and ``make handoff`` collected all of them.
 Figures and excerpts are in ``runs/release_1.6.rst`` and ``runs/excerpts``.
+
+The figures of every configuration against its targets are in "Revisions
+and variants". The run of each configuration is in the table below.
 
 Verdicts
 --------
@@ -173,3 +177,137 @@ a netlist, since it takes 52 million cycles; the short one is, in sign-off's
 netlist check, in every configuration. The SRAMs are timed by typical-only
 views derated by 10%, so every slack through them is an estimate. Release
 1.5's record is ``runs/release_1.5.rst``.
+
+A ``tool:`` row stays open in ``signoff/pending`` until sign-off itself
+passes it. The project's own IR check only stands in for it.
+
+Known weaknesses
+----------------
+
+Each weakness that a release from 1.3 on has listed stays here until a
+build removes it. The run is the one that showed it in that release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Releases
+     - Runs
+     - State
+   * - Top IR drop as sign-off reads it, revisions A and B
+     - 1.3 to 1.6
+     - ``signoff-47``, ``-48`` (1.3), ``signoff-67``, ``-68`` (1.6)
+     - open, ``tool:`` rows
+   * - Top IR drop as sign-off reads it, 1.1 GHz grade
+     - 1.4 to 1.6
+     - ``signoff-55`` (1.4), ``signoff-71`` (1.6)
+     - open, ``tool:`` rows
+   * - Top IR drop as sign-off reads it, derivative M256
+     - 1.5, 1.6
+     - ``signoff-64`` (1.5), ``signoff-73`` (1.6)
+     - open, ``tool:`` rows
+   * - Top IR drop as sign-off reads it, wide derivative
+     - 1.6
+     - ``signoff-76``
+     - open, ``tool:`` rows
+   * - Partition clock pins at FF (``check-clocks:FF``)
+     - 1.3 to 1.6
+     - ``make checks`` on ``signoff-47`` (1.3) to ``signoff-76`` (1.6)
+     - open
+   * - Chip below the plan's estimate of about 116,000 placed cells
+     - 1.3 to 1.6
+     - ``make cell-breakdown`` in each release build
+     - estimate not reached
+   * - Long revision B run not simulated on a netlist
+     - 1.3 to 1.6
+     - short run in ``gatesim``, ``signoff-48`` (1.3) to ``signoff-76`` (1.6)
+     - not run
+   * - Long revision B run not run on the derivatives' RTL
+     - 1.5, 1.6
+     - ``signoff-63``, ``-64`` (1.5), ``signoff-74`` to ``-76`` (1.6)
+     - not run
+   * - Mutant survivors listed with their arguments, not killed
+     - 1.3 to 1.6
+     - ``mutants`` of every sign-off run
+     - listed in "Testbenches"
+   * - Proofs behind revision A's survivors not run again on revision B's
+       register file
+     - 1.3, 1.4
+     - ``signoff-48`` (1.3), ``signoff-52`` (1.4)
+     - not listed again from 1.5
+   * - Layout tool's timing session can't run at FF alone
+     - 1.3
+     - ``signoff-45`` to ``-48``
+     - hold figures are sign-off's
+   * - Release 1.3's lane lost the SLVT cells of its adder cone
+     - 1.3 to 1.6
+     - ``signoff-42`` against ``signoff-39``
+     - fix waits for a full-mask release
+   * - SRAMs timed by typical-only views, derated by 10%
+     - 1.3 to 1.6
+     - every sign-off run
+     - slacks through them are estimates
+   * - ``lock`` not applicable in a release clone
+     - 1.3 to 1.6
+     - ``signoff-45`` to ``-48`` (1.3), ``signoff-65`` to ``-76`` (1.6)
+     - CI runs ``signoff lock``
+   * - Cause of the derivative M256 lane's fewer hold buffers not traced
+     - 1.5
+     - ``signoff-63``
+     - not traced
+   * - Partition IR check with the M256 lanes' replaced macro share
+     - 1.5, 1.6
+     - working build, whose layouts are the release's (1.6)
+     - ran in 1.6, on the working build only
+   * - Scan budget of the 1.1 GHz grade's partitions is 909/2 in integer
+       arithmetic, 454 ps against sign-off's 454.5 ps
+     - 1.4 to 1.6
+     - ``signoff-53``, ``-54`` (1.4), ``signoff-69``, ``-70`` (1.6)
+     - open, sign-off's ``sdc`` check passes it
+   * - The GDS merge wrote a date into its header, so a partition streamed
+       again no longer matched its sign-off run
+     - 1.4
+     - working build of 1.4
+     - fixed in 1.5, every GDS streams with zeroed dates
+   * - Sign-off counts the M256 lane's 256x256 macros with a 256x128's
+       Liberty energy, so the derivative's power reads low
+     - 1.5, 1.6
+     - ``signoff-63``, ``-64`` (1.5), ``signoff-72``, ``-73`` (1.6)
+     - reported both ways
+   * - Synthesis builds the M256 lane's adder cone differently with the
+       240 ps pin latency, 40 ps of setup lost (+45.0 ps left)
+     - 1.5, 1.6
+     - ``signoff-63`` (1.5), ``signoff-72`` (1.6)
+     - open
+   * - The wide lane's setup is +27.9 ps against release 1.3's +52.8 ps, on
+       the same adder cone, with read nets 48 um apart (review row W3)
+     - 1.6
+     - ``signoff-74``
+     - open
+   * - The checks hold the wide derivative's outline to 1.95 to 2.05 : 1,
+       tighter than its 1.9 to 2.1
+     - 1.6
+     - ``make checks GRADE=wide`` on ``signoff-76``
+     - open, tighter than asked
+   * - Flow scripts that repeat each other (the stacked lane's macro pairing,
+       the wide top's pin script)
+     - 1.6
+     - ``duplicates`` on ``c3035bb``
+     - folded in 1.7, see "Release 1.7"
+
+The tops' IR rows fail at one place of each partition's pins, where
+sign-off draws the partition's whole current. The partition clock pins
+meet their one assumed latency at SS only, since every buffer's delay
+scales with the corner. The lane at ``STATES`` = 8, the largest legal
+value, synthesizes to about half of the plan's 21,000 cells. The long
+revision B run takes 52 million cycles, so only the short one runs on a
+netlist. In release 1.3 sign-off drew no mutant in revision B's new logic,
+and seven hand-made ones were all caught by the long run. The lane's
+adder cone lost its SLVT cells in the repair after the clock tree
+("Lane setup between releases 1.1 and 1.2"), and putting them back would
+change base layers. The grade's lane keeps them, since its repair there may
+only size cells up ("1.1 GHz grade: first build and closure"). In release
+1.5 the derivative's lane fell from 525 to 63 hold buffers, nearly all
+between registers, with its registers within 11 ps of each other at SS.
+The build records of releases 1.3 to 1.6 ("Release 1.3 build" to "Release
+1.6 build") give the run of every item.

@@ -1,0 +1,631 @@
+Revisions and variants
+======================
+
+Namangan-DWE is built as five chips from one RTL. Revision A is the release
+1.2 layout. Revision B is a metal-only change of revision A's routed top,
+made with the top's spare cells: ``ID`` reads 0x44574532, and ``ERRORS``
+bit 2 (``wrapped``) is set when either ``COUNT`` field wraps ("Namangan-DWE
+interface", section "Revisions"). Together they are release 1.3. The other
+three chips are full-mask builds of revision B's function, each a flow
+variant with a build folder of its own (``make GRADE=NAME TARGET``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Configurations
+     - Clock
+     - What is new
+     - Build folder
+   * - revision A
+     - ``dwe_lane``, ``dwe_peak``, ``dwe_top``
+     - 1.0 GHz
+     - release 1.2's layout, rebuilt byte for byte
+     - ``build``
+   * - revision B
+     - ``dwe_top_revb``, with revision A's partitions
+     - 1.0 GHz
+     - metal-only change of the top
+     - ``build``
+   * - 1.1 GHz grade
+     - ``dwe_lane_1100``, ``dwe_peak_1100``, ``dwe_top_1100``
+     - 1.1 GHz (909 ps)
+     - every level hardened again
+     - ``build/g1100``
+   * - derivative M256
+     - ``dwe_lane_m256``, ``dwe_top_m256``, with release 1.3's peak
+     - 1.0 GHz
+     - each record bank on one ``fakeram7_256x256``, 13 macros
+     - ``build/gm256``
+   * - wide derivative
+     - ``dwe_lane_wide``, ``dwe_peak_wide``, ``dwe_top_wide``
+     - 1.0 GHz
+     - a die about twice as wide as tall, every level hardened again
+     - ``build/gwide``
+
+The RTL was frozen at commit ``d030192`` and changed twice since, at
+``61e5b98`` and ``d626507`` ("Namangan-DWE plan", section "RTL freeze").
+Revision A's RTL and testbench are the frozen ones with those two changes. Revision B's are those
+with the patches of ``eco/revb`` applied, and the grade and the wide
+derivative take revision B's sources as they are. The derivative M256 adds
+the patch of ``eco/m256`` to the lane's record banks. Each variant's plan is
+in its own section of the plan, and its hand-off in the hand-off notes.
+
+Where the figures come from
+---------------------------
+
+Every figure below comes from the release 1.6 build, a fresh clone of
+commit ``1269904`` built and signed off with ``make signoff
+SIGNOFF_FLAGS=--record``, unless a row names another run. The sign-off runs
+are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Sign-off
+     - ``--release``
+   * - revision A
+     - ``signoff-65`` to ``-67``
+     - ``release-30`` to ``-32``
+   * - revision B
+     - ``signoff-68``
+     - ``release-33``
+   * - 1.1 GHz grade
+     - ``signoff-69`` to ``-71``
+     - ``release-34`` to ``-36``
+   * - derivative M256
+     - ``signoff-72``, ``-73``
+     - ``release-37``, ``-38``
+   * - wide derivative
+     - ``signoff-74`` to ``-76``
+     - ``release-39`` to ``-41``
+
+The project's checks ran in the same build on the same layouts (``make
+checks``, ``make checks-revb`` and ``make checks GRADE=1100``, ``m256`` and
+``wide``), and so did ``make hold-classes``, ``make cell-breakdown`` and
+``make handoff`` ("Release 1.6 build"). Revisions A and B, the grade and the
+derivative M256 are release 1.5's layouts byte for byte, and sign off with
+release 1.5's figures. The wide derivative's layouts are those of its
+working build ("Wide derivative: first build and closure"), byte for byte.
+Later commits add run records, documents and the hand-off manifest, none of
+which ``make signoff`` reads or runs.
+
+Timing through the SRAMs rests on their typical-only views, derated by 10%,
+so every slack is an estimate.
+
+Sign-off and timing
+-------------------
+
+Every configuration is timed at SS in ``func`` with 30 ps of setup
+uncertainty and 5% OCV, at 1.0 GHz or, for the grade, 1.1 GHz. Hold is
+timed at FF with 8 ps of uncertainty. Revision B's top must keep at least
++30 ps of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - 1.1 GHz grade
+     - Derivative M256
+     - Wide derivative
+   * - Lane sign-off
+     - PASS
+     - revision A's lane
+     - PASS
+     - PASS
+     - PASS
+   * - Peak sign-off
+     - PASS
+     - revision A's peak
+     - PASS
+     - release 1.3's peak, as signed off
+     - PASS
+   * - Top sign-off
+     - OPEN on ``ir`` alone
+     - OPEN on ``ir`` alone
+     - OPEN on ``ir`` alone
+     - OPEN on ``ir`` alone
+     - OPEN on ``ir`` alone
+   * - Lane setup at SS
+     - +52.8 ps
+     - revision A's lane
+     - +68.2 ps at 909 ps
+     - +45.0 ps
+     - +27.9 ps
+   * - Peak setup at SS
+     - +77.6 ps
+     - revision A's peak
+     - +42.1 ps at 909 ps
+     - release 1.3's peak
+     - +43.0 ps
+   * - Top setup at SS
+     - +72.3 ps
+     - +72.2 ps
+     - +73.5 ps at 909 ps
+     - +64.6 ps
+     - +20.0 ps
+   * - Lane hold at FF
+     - +6.3 ps
+     - revision A's lane
+     - +6.0 ps
+     - +7.1 ps
+     - +7.1 ps
+   * - Peak hold at FF
+     - +6.0 ps
+     - revision A's peak
+     - +4.5 ps
+     - release 1.3's peak
+     - +5.6 ps
+   * - Top hold at FF
+     - +5.2 ps
+     - +5.4 ps
+     - +6.0 ps
+     - +4.1 ps
+     - +4.3 ps
+   * - Register clock and scan shift at 100 MHz, worst setup
+     - +287 ps
+     - as revision A
+     - +282 ps
+     - +294.8 ps
+     - +378.2 ps
+
+Every top's ``levels`` check passes on its partitions' runs. The
+``--release`` runs give the same verdicts, except that each top's OPEN
+becomes FAIL, since a release allows no open item.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole chip flat across both levels, in both
+modes at SS and FF. It must pass at every lane instance with one constraint
+set a level, rebudgeted at most once. It passes in every build. The table
+gives the worst setup at SS and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - 1.1 GHz grade
+     - Derivative M256
+     - Wide derivative
+   * - Constraint sets
+     - release 1.3's, rebudgeted once
+     - revision A's
+     - the grade's first sets
+     - release 1.3's lane set
+     - release 1.3's lane and peak sets
+   * - Whole design
+     - +52.8 ps, +5.2 ps
+     - +52.8 ps, +5.4 ps
+     - +43.9 ps, +6.0 ps
+     - +45.0 ps, +4.1 ps
+     - +27.9 ps, +4.3 ps
+   * - Lane ports, worst group
+     - +352.5 ps, +18.3 ps
+     - +352.5 ps, +18.3 ps
+     - +259.6 ps, +18.9 ps
+     - +357.1 ps, +18.8 ps
+     - +309.4 ps, +9.3 ps
+   * - Peak ports, worst group
+     - +52.8 ps, +13.0 ps
+     - +55.1 ps, +13.0 ps
+     - +68.5 ps, +19.2 ps
+     - release 1.3's peak
+     - +45.6 ps, +18.0 ps
+
+None of the variants was rebudgeted.
+Revision A's rebudget and every port group of every instance are in
+"Partition budgets". Revision B's figures come from ``make checks-revb``.
+
+Partition clock pins
+--------------------
+
+The partition constraints assume one clock latency at their pin: 185 ps at
+a lane (240 ps in the derivative M256, whose lane tree is shorter) and
+225 ps at the peak. ``make check-clocks`` holds the top's tree within 30 ps
+of it. The tree meets it at SS and is 75 to 90 ps faster at FF, which one
+latency figure can't follow, so the FF row stays open as
+``check-clocks:FF`` in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Revisions A and B
+     - 1.1 GHz grade
+     - Derivative M256
+     - Wide derivative
+   * - Lanes at SS
+     - 186.5 to 195.4 ps
+     - 179.6 to 189.3 ps
+     - 239.8 to 244.6 ps
+     - 186.2 to 193.1 ps
+   * - Peak at SS
+     - 235.6 ps
+     - 229.5 ps
+     - 226.9 ps
+     - 229.7 ps
+   * - Lanes at FF
+     - 105.7 to 111.9 ps
+     - 101.6 to 109.9 ps
+     - 136.6 to 141.2 ps
+     - 109.2 to 116.3 ps
+   * - Peak at FF
+     - 139.3 ps
+     - 134.7 ps
+     - 131.9 ps
+     - 142.3 ps
+
+Power and IR drop
+-----------------
+
+Power is read at TT with the workload's activity. The static IR limit is 3%
+a rail, 1% inside each partition and 2% in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+     - 1.1 GHz grade
+     - Derivative M256
+     - Wide derivative
+   * - Chip power at TT
+     - 150.28 mW
+     - 150.28 mW
+     - 161.0 mW
+     - 124.81 mW as sign-off counts it
+     - 147.11 mW
+   * - Lane power
+     - 31.14 mW
+     - revision A's lane
+     - 33.37 mW
+     - 24.73 mW
+     - 30.28 mW
+   * - Peak power
+     - 18.81 mW
+     - revision A's peak
+     - 20.05 mW
+     - release 1.3's peak
+     - 18.74 mW
+   * - Lane's own IR drop, worst rail
+     - 0.38%
+     - revision A's lane
+     - 0.40% (``signoff-53``)
+     - 0.28%
+     - 0.32%
+   * - Peak's own IR drop, worst rail
+     - 0.37%
+     - revision A's peak
+     - 0.41% (``signoff-54``)
+     - release 1.3's peak
+     - 0.31%
+   * - Top drop as sign-off reads it, VDD
+     - 4.80%
+     - 4.80%
+     - 5.12%
+     - 4.78%
+     - 5.59%
+   * - Top drop as sign-off reads it, VSS
+     - 6.84%
+     - 6.84%
+     - 7.24%
+     - 6.76%
+     - 6.39%
+   * - Top drop spread over the pins, worst rail
+     - 1.64%
+     - 1.64%
+     - 1.64%
+     - 1.51%
+     - 1.61%
+   * - The same with a partition's own drop
+     - 1.54%
+     - 1.54%
+     - 1.63%
+     - 1.46%
+     - 1.77%
+
+Each build has its own power target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Required
+     - Measured
+   * - revisions A and B
+     - below release 1.1's 156.51 mW
+     - 150.28 mW
+   * - 1.1 GHz grade
+     - energy a cycle at most 5% above release 1.3's 150.28 pJ
+     - 146.4 pJ, 2.6% below
+   * - derivative M256
+     - at most release 1.3's 150.28 mW, read both ways
+     - 124.81 mW, and 146.9 mW with the replaced macros' share
+   * - wide derivative
+     - at most 154.8 mW, 3% above release 1.3
+     - 147.11 mW, 2.1% below release 1.3
+
+Sign-off reads the top's drop at ``u_peak`` (sign-off 1.6d on revisions A
+and B) and stays OPEN on it, because it draws each partition's whole current at one place of
+the partition's M5 pins. ``make check-partition-ir`` spreads the same
+current over all of the pins. It stands in for sign-off but does not sign
+off, so the two rows of each top stay open in ``signoff/pending`` with a
+``tool:`` reason.
+
+Outline, cells and layers
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Revision A
+     - Revision B
+     - 1.1 GHz grade
+     - Derivative M256
+     - Wide derivative
+   * - Die
+     - at most 85,000 um2
+     - 356.4 x 236.6 um
+     - unchanged
+     - 357.3 x 236.6 um
+     - 355.5 x 236.6 um
+     - 411.7 x 204.7 um
+   * - Die area
+     - at most 85,000 um2
+     - 84,321 um2
+     - 84,321 um2
+     - 84,526 um2
+     - 84,117 um2
+     - 84,258 um2
+   * - Aspect
+     - about 1.5 : 1 (wide derivative 1.9 to 2.1 : 1)
+     - 1.51 : 1
+     - unchanged
+     - 1.51 : 1
+     - 1.50 : 1
+     - 2.01 : 1
+   * - Partition start utilization
+     - 52%
+     - lane 51.9%, peak 51.7%
+     - unchanged
+     - lane 51.9%, peak 51.8%
+     - lane 51.8%
+     - lane 51.9%, peak 51.4%
+   * - Widest plain top channel
+     - at most 12 um
+     - 11.95 um (spine)
+     - unchanged
+     - 11.95 um (spine)
+     - 11.95 um (spine)
+     - 8.1 um (bus strip)
+   * - SLVT over the chip
+     - at most 28% of cells
+     - 7.4%
+     - unchanged
+     - 8.4%
+     - 8.8%
+     - 7.6%
+   * - SLVT in lane, peak, top
+     - at most 28% each
+     - 10.3%, 0.3%, 2.1%
+     - unchanged
+     - 10.1%, 4.9%, 3.5%
+     - 12.4%, 0.3%, 3.4%
+     - 10.5%, 0.2%, 2.3%
+   * - Hold buffers over the chip
+     - at most 9,000
+     - 3,351
+     - none added
+     - 2,789
+     - 1,217
+     - 1,338
+   * - Hold buffers in lane, peak, top
+     -
+     - 525, 332, 919
+     - none added
+     - 464, 275, 658
+     - 63, 332, 633
+     - 77, 301, 729
+   * - Placed cells over the chip
+     - about 116,000
+     - 76,031
+     - unchanged
+     - 75,431
+     - 72,084
+     - 73,009
+   * - Placed cells in lane, peak, top
+     -
+     - 13,232, 15,457, 7,646
+     - unchanged
+     - 13,159, 15,221, 7,574
+     - 12,244, 15,457, 7,651
+     - 12,701, 15,122, 7,083
+   * - SRAMs
+     - 21
+     - 21
+     - 21
+     - 21
+     - 13
+     - 21
+   * - Spare cells in lane, peak, top
+     - about 1% of each level
+     - 147, 161, 98
+     - top: 15 used, 69 left
+     - 147, 161, 98
+     - 147, release 1.3's, 98
+     - 147, 161, 98
+   * - Routing layers
+     - partitions M1 to M5, top M1 to M7, power M8 and M9
+     - as required
+     - as required
+     - as required
+     - as required
+     - as required
+   * - Peak global route
+     - no overflow at 8 threads and one other count
+     - none at 8 and 4
+     - revision A's partitions
+     - none at 8 and 4
+     - lane: none at 8 and 4
+     - lane and peak: none at 8 and 4
+
+The chip counts the lane four times and the top once. Revision A's 76,031
+cells hold 847 spares. Every level of every build routes with no router
+violation and is DRC and LVS clean, and the derivative M256's lane has no
+router violation at any macro edge. Revision A's routing margin was shown in
+the release 1.2 build ("Release 1.2 build"). The grade's other count ran on
+its working build, which has the same DEF, and the derivatives' on their
+working builds, whose routed databases are the same ("Derivative M256:
+first build and closure", "Wide derivative: first build and closure").
+Hold buffers come from ``make hold-classes`` (``GRADE=1100``, ``GRADE=wide``
+for the variants), the cells from ``make cell-breakdown``.
+
+The lane is built with ``STATES`` = 8, the largest legal value, and still
+synthesizes to 11,568 cells (11,681 at 909 ps, 11,524 in the derivative
+M256) against a planned 21,000. The chip is therefore smaller than the
+plan's estimate ("Namangan-DWE plan", section "Sizing"). The release 1.2
+build record splits every level's cells by origin. The design is neither
+padded nor cut to reach a size.
+
+Function, scan and hand-off
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Required
+     - Revision A
+     - Revision B
+     - 1.1 GHz grade
+     - Derivative M256
+     - Wide derivative
+   * - Throughput
+     - 4 updates a cycle
+     - 4.000
+     - 4.000
+     - 4.000
+     - 4.000
+     - 4.000
+   * - Latency, west port to east port
+     - at most 17 cycles
+     - 15
+     - 15
+     - 15
+     - 15
+     - 15
+   * - Equivalence and function
+     - ``equiv``, ``rtl`` and the bench pass
+     - pass
+     - pass
+     - pass at every level
+     - pass at every level
+     - pass at every level
+   * - Scan
+     - 4 chains a partition, 25 at the top
+     - every chain shifts
+     - every chain shifts
+     - every chain shifts
+     - every chain shifts
+     - every chain shifts
+   * - Written constraints against the source form
+     - within 3 ps
+     - 0.000 ps
+     - 0.000 ps
+     - 0.000 ps
+     - 0.000 ps
+     - 0.000 ps
+   * - Files in the hand-off manifest
+     -
+     -
+     -
+     - 114, with release 1.3's
+     - 146 (32 added)
+     - 196 (50 added)
+
+Throughput and latency are sign-off's bench figures (``update_rate`` and
+``latency_cycles``) on the workload. The written constraints are compared
+at every level, mode and corner by ``make handoff``, and revision B has
+written files of its own. Scan is checked by ``make check-scan`` in each
+build's checks. Revision B's chain 21 has 288 flops with the new one
+(``make checks-revb``), and the wide derivative's top has its scan ports on
+the north edge.
+
+For revision B, ``equiv`` and ``rtl`` pass against its own RTL, sign-off's
+bench passes with the short ``revb`` run, and ``make eco-wrap-test`` counts
+both ``COUNT`` fields through their wrap ("Revision B testbench"). The grade
+and the wide derivative take revision B's RTL and benches, with no unit
+changed, and ``equiv``, ``rtl``, the bench, coverage and mutants pass at
+every level. The derivative M256 takes revision B's RTL with the
+record-bank patch, and ``equiv``, ``rtl``, both benches, coverage and
+mutants pass. Its lane elaborates only at 8 states (``make m256-states``).
+
+Revision B
+----------
+
+Revision B's ``frozen`` check passes all 11 items: no cell is added,
+removed, resized or moved, 37 nets are rerouted on M1 to M7, and the clock
+tree's one new sink is allowed. M8 and M9, the ports, pins and outline are
+kept. Of the top's spare cells, 15 are used and 69 are left for a later
+change ("Spare cells and the cell breakdown"). ``make eco-dwe_top`` writes
+the patched sources, synthesizes them and makes the metal-only change of
+the routed revision A top ("Revision B: plan of the metal-only change"). Every other figure of
+revision B is revision A's, from the same layout but for the metal-only
+change. The grade, the derivatives and revision A are full-mask builds, not
+changes of revision B's layout.
+
+1.1 GHz grade
+-------------
+
+The grade's chip draws 161.0 mW at 1.1 GHz, which is 146.4 pJ a cycle,
+2.6% below release 1.3's 150.28 pJ. Its top's spare cells stand in groups
+for a later metal change, as in release 1.3.
+
+The grade's lane keeps the SLVT cells of its adder cone through the repair
+after the clock tree, since that repair may only size cells up there ("1.1
+GHz grade: first build and closure"). Release 1.3's lane stays as built,
+where the same cone lost them ("Lane setup between releases 1.1 and 1.2").
+``make cone-vt`` counts the SLVT cells of the lane's adder cone at each
+saved stage.
+
+The routed top of the grade is shown in the plan, section "1.1 GHz grade".
+
+Derivative M256
+---------------
+
+The derivative's lane is smaller than release 1.3's: 135.2 x 110.2 um
+(14,895 um2 against 14,943 um2), 12,244 placed cells against 13,232, and
+1,929 um2 of cells against 2,007 um2, with two macros of 33.25 x 84 um in
+place of four of 16.72 x 84 um.
+
+Its sign-off power counts each macro as the specification's estimate plus
+its Liberty power. The 256x256's Liberty carries the energy of one 256x128,
+so the derivative reads 25 mW below release 1.3 for that reason alone. With
+that share added back it still comes in under release 1.3, at 146.9 mW
+against 150.28 mW ("Release 1.5 build"). ``make record-paths`` times the
+lane's record read and write paths at SS and FF, and ``make GRADE=m256
+settings-diff`` lists the variant's flow settings against release 1.3's.
+The routed top is shown in the plan, section "Derivative M256".
+
+Wide derivative
+---------------
+
+The wide derivative stands its four lanes in one row. At 2 : 1, release
+1.3's two rows of two gave lanes 95 um tall, whose 84 um macros left too
+little room for the wires between the record halves (3,399 tracks of
+global-route overflow at placement). Each lane of the row is 78.2 x
+192.2 um with its record halves one above the other, and the buses run in
+an 8.1 um strip along the lanes' north edges ("Namangan-DWE plan", section
+"Wide derivative"). Its top's clock has repeaters on its long branches and
+aims the top's registers at the partitions' latest clock tree paths. Both
+settings belong to this variant alone ("Wide derivative: first build and
+closure"). The routed top is shown in the plan, section "Wide derivative".
