@@ -194,3 +194,12 @@ eco-netlist-runs: $(eco_netlist_needs.$(ECO_NETLIST_SIM))
 	  [ "$$result" = "BENCH PASS" ] && [ $$status -eq 0 ] || failed=1; \
 	done; \
 	exit $$failed
+
+# Picture of revision B's routed top
+.PHONY: image-route-revb
+image-route-revb: $(ECO_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(flow_revb) run \
+		OPENROAD_EXE=$(shell command -v openroad) IMAGE_STAGE=6_final \
+		RUN_SCRIPT=$(CURDIR)/flow/image.tcl RUN_LOG_NAME_STEM=6_image
+	mkdir -p doc/images
+	convert $(FLOW_BUILD)/dwe_top/reports/asap7/dwe_top/revb/6_final.png -colors 16 doc/images/dwe_top_revb_route.png
