@@ -69,13 +69,13 @@ the runs, so these times are longer than on a quiet machine.
      - pass
    * - ``revbwrap``
      - four-state, from X
-     - 52,524,220 expected
-     - started 05:06 UTC
-     - about 8,000
-     - both wraps passed at 05:50 UTC, end not yet seen
+     - 52,524,220
+     - 6,992.6 s
+     - 7,511
+     - pass
 
-In Verilator every checkpoint came at the same cycle as in the RTL run
-(``make eco-wrap-test``), and the closing line equals the RTL run's::
+In both simulators every checkpoint came at the same cycle as in the RTL
+run (``make eco-wrap-test``), and the closing line equals the RTL run's::
 
    revbwrap both fields near the top at cycle 21059284
    revbwrap wrap and clearing write in one cycle at offset 25
@@ -87,9 +87,13 @@ In Verilator every checkpoint came at the same cycle as in the RTL run
 
 The four-state run passed the calibration sweeps with the RTL's offsets
 (same cycle at 25, ``ERRORS.mismatch`` boundary at 24 for reads and writes)
-in its first minute, and both wraps with the clearing write at offset 25
-after 44 minutes. At that speed it should end at about 07:00 UTC, in the
-log ``logs/revbwrap.fourstate.log`` of the run's folder.
+in its first minute. Its first start (05:06 UTC) passed both wraps with the
+clearing write at offset 25 after 44 minutes and was then ended, with no
+result, when the session that had started it closed. It was started again
+at 06:35 UTC on its own core, detached from any session, and passed at
+08:32 UTC after 6,992.6 s, beside the release 1.7 build::
+
+   revbwrap  fourstate  BENCH PASS   exit 0     6992.6 s  52524220 cycles   7511 cycles/s
 
 A first Verilator start was stopped after 100 s, because Verilator held its
 log lines in a buffer until the end, so no checkpoint could be seen. The
@@ -116,6 +120,5 @@ target's summary on a run that prints no cycle count.
 Not checked
 -----------
 
-The four-state run had not finished when this record was written. No other
-seed of Verilator's random start was tried on the long run, and the
-netlists ran without delays, so the runs say nothing about timing.
+No other seed of Verilator's random start was tried on the long run, and
+the netlists ran without delays, so the runs say nothing about timing.

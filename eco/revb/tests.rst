@@ -308,14 +308,15 @@ on the netlists".
      - pass
    * - ``revbwrap``
      - four-state
-     - 52,524,220 expected
-     - about 110 minutes expected
-     - both wraps passed, end not yet seen
+     - 52,524,220
+     - 6,992.6 s
+     - pass
 
-Each checkpoint of the long run came at the cycle of the RTL run (both
-fields near the top at 21,059,284, the core resets at 31,550,560,
-42,037,000 and 52,523,610), and the same-cycle offset was 25 again. Its
-closing line, with the counts of beats and stalls, equals the RTL run's.
+In both simulators each checkpoint of the long run came at the cycle of the
+RTL run (both fields near the top at 21,059,284, the core resets at
+31,550,560, 42,037,000 and 52,523,610), and the same-cycle offset was 25
+again. Its closing line, with the counts of beats and stalls, equals the RTL
+run's.
 
 To see the target fail, the D input of the flop of ``completed_count[15]``
 was tied to 0 in a scratch copy of the top's netlist. ``revb`` still passed,
