@@ -204,3 +204,27 @@ release-38,1269904,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
 release-39,1269904,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
 release-40,1269904,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
 release-41,1269904,dwe_top_wide,signoff,20.0,0.0,4.3,,0,1000.9,85.4
+signoff-77,c18646c,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-78,c18646c,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-79,c18646c,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-80,c18646c,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+signoff-81,c18646c,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+signoff-82,c18646c,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+signoff-83,c18646c,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+signoff-84,c18646c,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+signoff-85,c18646c,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
+signoff-86,c18646c,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+signoff-87,c18646c,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+signoff-88,c18646c,dwe_top_wide,signoff,20.0,0.0,4.3,,0,1000.9,85.4
+release-42,c18646c,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-43,c18646c,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-44,c18646c,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-45,c18646c,dwe_top_revb,signoff,72.2,0.0,5.4,,0,1027.5,84.9
+release-46,c18646c,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+release-47,c18646c,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+release-48,c18646c,dwe_top_1100,signoff,73.5,0.0,6.0,,0,1025.6,85.0
+release-49,c18646c,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+release-50,c18646c,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
+release-51,c18646c,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+release-52,c18646c,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+release-53,c18646c,dwe_top_wide,signoff,20.0,0.0,4.3,,0,1000.9,85.4
