@@ -508,3 +508,38 @@ On the derivative's first synthesized lane the check passed:
 Given release 1.3's synthesized lane (four ``fakeram_256x128``, which both
 files list) in place of the derivative's, the copy read to its end and the
 check failed, as it must.
+
+CI
+--
+
+CI runs ``make test``, which runs ``.ci/steps`` on a clean checkout. A
+setup step checks the lock, runs the model's tests and writes revision B's
+and the derivative M256's sources once. Four groups then run side by side,
+each writing its own folders under ``build/ci``, and print their steps'
+PASS and FAIL lines in a fixed order when they end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Steps
+   * - release
+     - the top's and the peak's function checks (RTL bench, coverage,
+       mutants), the four-state run
+   * - revision B and variants
+     - revision B's bench, the grade's designs, M256's lane and top
+       benches, its reset states and mutant proof, the wide derivative's
+       benches
+   * - lane
+     - the lane's function check and mutant proof, synthesis of the three
+       levels, the lane placed, its floorplan and scan check, its
+       equivalence, and the early sign-off of every level
+   * - proofs
+     - the mutant survivors' proofs, three solvers at a time, then every
+       top's supply bumps against its floorplan
+
+Three groups run sign-off at 4 threads and the proofs take three more
+cores, so the machine's 15 cores are full. The summary line counts every
+step and gives the wall time. A step that fails shows the last 40 lines of
+its log, and a group that ends before reporting a step counts that step as
+failed. The times of clean checkouts are in ``runs/release_1.7.rst``, "CI".

@@ -11,6 +11,14 @@ crosses the die once, west to east, along the spine.
 .. image:: images/dwe_top_place.png
    :width: 600
 
+Routed, revision A's top looks like this (``make image-route-dwe_top``, from
+the release 1.2 build, whose layout every release since has rebuilt byte for
+byte; revision B's, in the README, differs only in the nets of its
+metal-only change):
+
+.. image:: images/dwe_top_route.png
+   :width: 600
+
 Every size below comes out of ``flow/floorplan.py``, which reads the
 synthesized netlists and the macros' LEF files and writes each level's die and
 core (``build/flow/LEVEL/floorplan.mk``), its macro placement script

@@ -1,8 +1,11 @@
-Release 1.6
+Release 1.7
 ===========
 
-Release 1.6 of Namangan-DWE is commit ``1269904``. It holds release 1.5 as
-it was, and a derivative for a die twice as wide as tall.
+Release 1.7 of Namangan-DWE is commit ``c18646c``. It changes no layout:
+every configuration of release 1.6 is rebuilt byte for byte, and the
+release adds a short README, revision B's long run on its netlists, a CI
+that runs its steps side by side, and flow scripts that no longer repeat
+each other.
 
 * Revision A is release 1.2 (``c369016``), rebuilt byte for byte.
 * Revision B is the metal-only change of revision A's routed top, made with
@@ -15,29 +18,37 @@ it was, and a derivative for a die twice as wide as tall.
   ``fakeram7_256x256`` each and reuses release 1.3's peak
   (``doc/plan.rst``, "Derivative M256").
 * The wide derivative is a full-mask build of revision B's function at
-  1.0 GHz with release 1.3's 21 macros, for a chip slot about twice as wide
-  as tall. Its four lanes stand in one row under a bus strip, each lane with
-  its two record halves one above the other, and every level is hardened
-  again. Its configurations are ``dwe_lane_wide``, ``dwe_peak_wide`` and
-  ``dwe_top_wide`` (``doc/plan.rst``, "Wide derivative").
+  1.0 GHz with release 1.3's 21 macros on a die twice as wide as tall
+  (``doc/plan.rst``, "Wide derivative").
 
 The release was built in a fresh clone with ``make signoff
 SIGNOFF_FLAGS=--record``, which also writes each run's figures to
-``runs/signoff.csv``. That built revision A from synthesis to GDS, made
-revision B from it and signed off release 1.3's four configurations as
-``signoff-65`` to ``signoff-68``, with the project's checks on both tops and
-the long revision B run. Beside it, in build folders of their own, one job
-built and signed off the grade (``signoff-69`` to ``-71``) and then the
-derivative M256 (``signoff-72``, ``-73``), and another the wide derivative
-(``signoff-74`` to ``-76``), each with the project's checks on its layouts.
-Every DEF of release 1.5 came out with release 1.5's SHA-256, and the wide
-derivative's with those of the working build. ``signoff run
+``runs/signoff.csv``, as ``signoff-77`` to ``signoff-88``. ``signoff run
 signoff/NAME.toml --release`` then ran for each configuration as
-``release-30`` to ``release-41``, and ``make handoff`` collected all of them.
-Figures and excerpts are in ``runs/release_1.6.rst`` and ``runs/excerpts``.
+``release-42`` to ``release-53``, and ``make handoff`` collected all of
+them. Every floorplan, macro, pin, DEF and GDS file has release 1.6's
+SHA-256 (``make layout-hashes``), and so every sign-off figure is release
+1.6's. The build's record is ``runs/release_1.7.rst``.
 
-The figures of every configuration against its targets are in "Revisions
-and variants". The run of each configuration is in the table below.
+What is new
+-----------
+
+* **README.** It gives what the design is, the routed top, revision B
+  against its targets, the twelve configurations and what is signed off.
+  The figures that left it are in "Revisions and variants" and in the
+  documents of their steps.
+* **Revision B's long run on the netlists.** ``make eco-wrap-netlist`` runs
+  ``revbwrap`` (52,524,220 cycles, both ``COUNT`` fields through their
+  wrap) on the routed top with its lanes' and peak's netlists. It passed in
+  Verilator in 2,515 s, every checkpoint at the RTL run's cycle
+  (``runs/revb_netlist_long.rst``).
+* **CI.** The steps run in four groups side by side after a setup step
+  (``.ci/steps``). Three clean checkouts took 333 to 485 s beside the
+  release build, against 1,304 s for release 1.6's landing
+  (``runs/release_1.7.rst``, "CI").
+* **Flow scripts.** Every flow script that ``duplicates`` found repeating
+  another line for line is folded into one function or proc
+  (``runs/release_1.7.rst``, "Scripts that repeated each other").
 
 Verdicts
 --------
@@ -49,34 +60,34 @@ Verdicts
      - Sign-off
      - ``--release``
    * - ``dwe_lane``, ``dwe_peak``
-     - SIGNOFF PASS (``signoff-65``, ``-66``)
-     - SIGNOFF PASS (``release-30``, ``-31``)
+     - SIGNOFF PASS (``signoff-77``, ``-78``)
+     - SIGNOFF PASS (``release-42``, ``-43``)
    * - ``dwe_top``, revision A
-     - SIGNOFF OPEN on ``ir`` alone (``signoff-67``)
+     - SIGNOFF OPEN on ``ir`` alone (``signoff-79``)
      - SIGNOFF FAIL on ``ir`` alone, as a release allows no open item
-       (``release-32``)
+       (``release-44``)
    * - ``dwe_top_revb``, revision B
-     - SIGNOFF OPEN on ``ir`` alone (``signoff-68``)
-     - SIGNOFF FAIL on ``ir`` alone (``release-33``)
+     - SIGNOFF OPEN on ``ir`` alone (``signoff-80``)
+     - SIGNOFF FAIL on ``ir`` alone (``release-45``)
    * - ``dwe_lane_1100``, ``dwe_peak_1100``
-     - SIGNOFF PASS (``signoff-69``, ``-70``)
-     - SIGNOFF PASS (``release-34``, ``-35``)
+     - SIGNOFF PASS (``signoff-81``, ``-82``)
+     - SIGNOFF PASS (``release-46``, ``-47``)
    * - ``dwe_top_1100``
-     - SIGNOFF OPEN on ``ir`` alone (``signoff-71``)
-     - SIGNOFF FAIL on ``ir`` alone (``release-36``)
+     - SIGNOFF OPEN on ``ir`` alone (``signoff-83``)
+     - SIGNOFF FAIL on ``ir`` alone (``release-48``)
    * - ``dwe_lane_m256``
-     - SIGNOFF PASS (``signoff-72``)
-     - SIGNOFF PASS (``release-37``)
+     - SIGNOFF PASS (``signoff-84``)
+     - SIGNOFF PASS (``release-49``)
    * - ``dwe_top_m256``
-     - SIGNOFF OPEN on ``ir`` alone (``signoff-73``)
-     - SIGNOFF FAIL on ``ir`` alone (``release-38``)
+     - SIGNOFF OPEN on ``ir`` alone (``signoff-85``)
+     - SIGNOFF FAIL on ``ir`` alone (``release-50``)
    * - ``dwe_lane_wide``, ``dwe_peak_wide``
-     - SIGNOFF PASS (``signoff-74``, ``-75``)
-     - SIGNOFF PASS (``release-39``, ``-40``)
+     - SIGNOFF PASS (``signoff-86``, ``-87``)
+     - SIGNOFF PASS (``release-51``, ``-52``)
    * - ``dwe_top_wide``
      - SIGNOFF OPEN on ``ir`` alone, ``levels`` passing on its own
-       partitions' runs (``signoff-76``)
-     - SIGNOFF FAIL on ``ir`` alone (``release-41``)
+       partitions' runs (``signoff-88``)
+     - SIGNOFF FAIL on ``ir`` alone (``release-53``)
 
 **No top is signed off**, and so neither is the chip, in any configuration:
 only SIGNOFF PASS counts. Every top's sign-off stays OPEN on the IR-drop
@@ -128,15 +139,15 @@ against 3% (``doc/checks.rst``).
 Closed
 ------
 
-* Release 1.5 rebuilds exactly from the same checkout: every routed DEF of
-  revisions A and B, the grade and the derivative M256 has release 1.5's
-  SHA-256, and their sign-off figures are release 1.5's.
+* Release 1.6 rebuilds exactly from the same checkout: every floorplan,
+  macro, pin, DEF and GDS file of the twelve configurations has release
+  1.6's SHA-256, and the sign-off figures are release 1.6's.
+* Revision B's long run passed on its routed netlists (Verilator, all
+  52,524,220 cycles, ``runs/revb_netlist_long.rst``).
+* CI took 333 to 485 s on three clean checkouts, against its aim of 20 minutes.
+* No flow script repeats another line for line (``duplicates``).
 * The wide derivative's lane and peak sign off, and its top is OPEN on the
-  two IR rows alone, with ``levels`` passing.
-* Every target of the wide derivative that the project's checks measure is
-  met: outline and aspect, channels, partition utilization, threshold mix,
-  layers, scan, flat timing, the partition clock pins at SS, hold buffers,
-  spares, power and the hand-off's written constraints.
+  two IR rows alone, with ``levels`` passing (release 1.6).
 
 Open
 ----
@@ -172,11 +183,11 @@ Each row of ``signoff/pending`` stays open with its reason:
 The chip holds 72,000 to 76,000 placed cells in every configuration,
 against the plan's estimate of about 116,000, with the lane at ``STATES`` =
 8, the largest legal value. The mutant survivors stay listed with their
-arguments (``tb/README.rst``). The long revision B run was not simulated on
-a netlist, since it takes 52 million cycles; the short one is, in sign-off's
-netlist check, in every configuration. The SRAMs are timed by typical-only
+arguments (``tb/README.rst``). The long revision B run passed on revision B's
+netlists (``make eco-wrap-netlist``), and the short one runs in sign-off's
+netlist check in every configuration. The SRAMs are timed by typical-only
 views derated by 10%, so every slack through them is an estimate. Release
-1.5's record is ``runs/release_1.5.rst``.
+1.6's record is ``runs/release_1.6.rst``.
 
 A ``tool:`` row stays open in ``signoff/pending`` until sign-off itself
 passes it. The project's own IR check only stands in for it.
@@ -184,8 +195,9 @@ passes it. The project's own IR check only stands in for it.
 Known weaknesses
 ----------------
 
-Each weakness that a release from 1.3 on has listed stays here until a
-build removes it. The run is the one that showed it in that release.
+Each weakness that a release from 1.3 on has listed stays here, with the
+state it reached. The runs are those that showed it; release 1.7's build
+(``signoff-77`` to ``-88``) reads every figure of release 1.6 again.
 
 .. list-table::
    :header-rows: 1
@@ -195,39 +207,39 @@ build removes it. The run is the one that showed it in that release.
      - Runs
      - State
    * - Top IR drop as sign-off reads it, revisions A and B
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - ``signoff-47``, ``-48`` (1.3), ``signoff-67``, ``-68`` (1.6)
      - open, ``tool:`` rows
    * - Top IR drop as sign-off reads it, 1.1 GHz grade
-     - 1.4 to 1.6
+     - 1.4 to 1.7
      - ``signoff-55`` (1.4), ``signoff-71`` (1.6)
      - open, ``tool:`` rows
    * - Top IR drop as sign-off reads it, derivative M256
-     - 1.5, 1.6
+     - 1.5 to 1.7
      - ``signoff-64`` (1.5), ``signoff-73`` (1.6)
      - open, ``tool:`` rows
    * - Top IR drop as sign-off reads it, wide derivative
-     - 1.6
+     - 1.6, 1.7
      - ``signoff-76``
      - open, ``tool:`` rows
    * - Partition clock pins at FF (``check-clocks:FF``)
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - ``make checks`` on ``signoff-47`` (1.3) to ``signoff-76`` (1.6)
      - open
    * - Chip below the plan's estimate of about 116,000 placed cells
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - ``make cell-breakdown`` in each release build
      - estimate not reached
    * - Long revision B run not simulated on a netlist
      - 1.3 to 1.6
      - short run in ``gatesim``, ``signoff-48`` (1.3) to ``signoff-76`` (1.6)
-     - not run
+     - run in 1.7 in Verilator, passed (``runs/revb_netlist_long.rst``)
    * - Long revision B run not run on the derivatives' RTL
-     - 1.5, 1.6
+     - 1.5 to 1.7
      - ``signoff-63``, ``-64`` (1.5), ``signoff-74`` to ``-76`` (1.6)
      - not run
    * - Mutant survivors listed with their arguments, not killed
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - ``mutants`` of every sign-off run
      - listed in "Testbenches"
    * - Proofs behind revision A's survivors not run again on revision B's
@@ -240,15 +252,15 @@ build removes it. The run is the one that showed it in that release.
      - ``signoff-45`` to ``-48``
      - hold figures are sign-off's
    * - Release 1.3's lane lost the SLVT cells of its adder cone
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - ``signoff-42`` against ``signoff-39``
      - fix waits for a full-mask release
    * - SRAMs timed by typical-only views, derated by 10%
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - every sign-off run
      - slacks through them are estimates
    * - ``lock`` not applicable in a release clone
-     - 1.3 to 1.6
+     - 1.3 to 1.7
      - ``signoff-45`` to ``-48`` (1.3), ``signoff-65`` to ``-76`` (1.6)
      - CI runs ``signoff lock``
    * - Cause of the derivative M256 lane's fewer hold buffers not traced
@@ -261,7 +273,7 @@ build removes it. The run is the one that showed it in that release.
      - ran in 1.6, on the working build only
    * - Scan budget of the 1.1 GHz grade's partitions is 909/2 in integer
        arithmetic, 454 ps against sign-off's 454.5 ps
-     - 1.4 to 1.6
+     - 1.4 to 1.7
      - ``signoff-53``, ``-54`` (1.4), ``signoff-69``, ``-70`` (1.6)
      - open, sign-off's ``sdc`` check passes it
    * - The GDS merge wrote a date into its header, so a partition streamed
@@ -271,37 +283,38 @@ build removes it. The run is the one that showed it in that release.
      - fixed in 1.5, every GDS streams with zeroed dates
    * - Sign-off counts the M256 lane's 256x256 macros with a 256x128's
        Liberty energy, so the derivative's power reads low
-     - 1.5, 1.6
+     - 1.5 to 1.7
      - ``signoff-63``, ``-64`` (1.5), ``signoff-72``, ``-73`` (1.6)
      - reported both ways
    * - Synthesis builds the M256 lane's adder cone differently with the
        240 ps pin latency, 40 ps of setup lost (+45.0 ps left)
-     - 1.5, 1.6
+     - 1.5 to 1.7
      - ``signoff-63`` (1.5), ``signoff-72`` (1.6)
      - open
    * - The wide lane's setup is +27.9 ps against release 1.3's +52.8 ps, on
        the same adder cone, with read nets 48 um apart (review row W3)
-     - 1.6
+     - 1.6, 1.7
      - ``signoff-74``
      - open
    * - The checks hold the wide derivative's outline to 1.95 to 2.05 : 1,
        tighter than its 1.9 to 2.1
-     - 1.6
+     - 1.6, 1.7
      - ``make checks GRADE=wide`` on ``signoff-76``
      - open, tighter than asked
    * - Flow scripts that repeat each other (the stacked lane's macro pairing,
        the wide top's pin script)
      - 1.6
      - ``duplicates`` on ``c3035bb``
-     - folded in 1.7, see "Release 1.7"
+     - folded in 1.7 (``runs/release_1.7.rst``)
 
 The tops' IR rows fail at one place of each partition's pins, where
 sign-off draws the partition's whole current. The partition clock pins
 meet their one assumed latency at SS only, since every buffer's delay
 scales with the corner. The lane at ``STATES`` = 8, the largest legal
 value, synthesizes to about half of the plan's 21,000 cells. The long
-revision B run takes 52 million cycles, so only the short one runs on a
-netlist. In release 1.3 sign-off drew no mutant in revision B's new logic,
+revision B run takes 52 million cycles. Sign-off's netlist check runs the
+short one, and ``make eco-wrap-netlist`` runs the long one on revision B's
+netlists outside it. In release 1.3 sign-off drew no mutant in revision B's new logic,
 and seven hand-made ones were all caught by the long run. The lane's
 adder cone lost its SLVT cells in the repair after the clock tree
 ("Lane setup between releases 1.1 and 1.2"), and putting them back would
@@ -309,5 +322,5 @@ change base layers. The grade's lane keeps them, since its repair there may
 only size cells up ("1.1 GHz grade: first build and closure"). In release
 1.5 the derivative's lane fell from 525 to 63 hold buffers, nearly all
 between registers, with its registers within 11 ps of each other at SS.
-The build records of releases 1.3 to 1.6 ("Release 1.3 build" to "Release
-1.6 build") give the run of every item.
+The build records of releases 1.3 to 1.7 ("Release 1.3 build" to "Release
+1.7 build") give the run of every item.

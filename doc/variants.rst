@@ -54,10 +54,11 @@ in its own section of the plan, and its hand-off in the hand-off notes.
 Where the figures come from
 ---------------------------
 
-Every figure below comes from the release 1.6 build, a fresh clone of
-commit ``1269904`` built and signed off with ``make signoff
-SIGNOFF_FLAGS=--record``, unless a row names another run. The sign-off runs
-are these:
+Every figure below comes from the release 1.7 build, a fresh clone of
+commit ``c18646c`` built and signed off with ``make signoff
+SIGNOFF_FLAGS=--record``, unless a row names another run. Its layouts are
+release 1.6's byte for byte, and its sign-off figures are release 1.6's
+(``signoff-65`` to ``-76``). The sign-off runs are these:
 
 .. list-table::
    :header-rows: 1
@@ -66,30 +67,29 @@ are these:
      - Sign-off
      - ``--release``
    * - revision A
-     - ``signoff-65`` to ``-67``
-     - ``release-30`` to ``-32``
+     - ``signoff-77`` to ``-79``
+     - ``release-42`` to ``-44``
    * - revision B
-     - ``signoff-68``
-     - ``release-33``
+     - ``signoff-80``
+     - ``release-45``
    * - 1.1 GHz grade
-     - ``signoff-69`` to ``-71``
-     - ``release-34`` to ``-36``
+     - ``signoff-81`` to ``-83``
+     - ``release-46`` to ``-48``
    * - derivative M256
-     - ``signoff-72``, ``-73``
-     - ``release-37``, ``-38``
+     - ``signoff-84``, ``-85``
+     - ``release-49``, ``-50``
    * - wide derivative
-     - ``signoff-74`` to ``-76``
-     - ``release-39`` to ``-41``
+     - ``signoff-86`` to ``-88``
+     - ``release-51`` to ``-53``
 
 The project's checks ran in the same build on the same layouts (``make
 checks``, ``make checks-revb`` and ``make checks GRADE=1100``, ``m256`` and
 ``wide``), and so did ``make hold-classes``, ``make cell-breakdown`` and
-``make handoff`` ("Release 1.6 build"). Revisions A and B, the grade and the
-derivative M256 are release 1.5's layouts byte for byte, and sign off with
-release 1.5's figures. The wide derivative's layouts are those of its
-working build ("Wide derivative: first build and closure"), byte for byte.
-Later commits add run records, documents and the hand-off manifest, none of
-which ``make signoff`` reads or runs.
+``make handoff`` ("Release 1.7 build"). Revisions A and B, the grade and the
+derivative M256 have been rebuilt byte for byte since release 1.5, and the
+wide derivative since release 1.6. Later commits add run records,
+documents and the hand-off manifest, none of which ``make signoff`` reads
+or runs.
 
 Timing through the SRAMs rests on their typical-only views, derated by 10%,
 so every slack is an estimate.

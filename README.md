@@ -10,35 +10,35 @@ peak partition `dwe_peak`, with 21 SRAM macros. Revision B, the production revis
 metal-only change of revision A's routed top with the top's spare cells. It reads `ID` as
 0x44574532 and adds `ERRORS.wrapped`.
 
-<img src="doc/images/dwe_top_route.png" width="480" alt="routed top of revision A">
+<img src="doc/images/dwe_top_revb_route.png" width="480" alt="routed top of revision B">
 
-*Routed top of revision A from the release 1.2 build, whose layout every release since has
-rebuilt byte for byte. Revision B's layout is revision A's with the metal-only change.*
+*Routed top of revision B (`make image-route-revb`), drawn from the DEF that release 1.7
+rebuilt byte for byte: four lanes around the bus spine, the peak east, the aiding table west.*
 
 ## Revision B against its targets
 
-The figures come from the release 1.6 build, a fresh clone of commit `1269904` signed off
-with `make signoff SIGNOFF_FLAGS=--record`. A make target in the Run column ran in that
-build on the same layouts.
+The figures come from the release 1.7 build, a fresh clone of commit `c18646c` signed off
+with `make signoff SIGNOFF_FLAGS=--record`, whose layouts are release 1.6's byte for byte.
+A make target in the Run column ran in that build on the same layouts.
 
 | Target | Required | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off, lane | SIGNOFF PASS | PASS | `signoff-65` | met |
-| Sign-off, peak | SIGNOFF PASS | PASS | `signoff-66` | met |
-| Sign-off, top | SIGNOFF PASS | OPEN on `ir` alone | `signoff-68` | open |
-| Setup at SS, lane | at least 0 ps at 1.0 GHz | +52.8 ps | `signoff-65` | met |
-| Setup at SS, peak | at least 0 ps at 1.0 GHz | +77.6 ps | `signoff-66` | met |
-| Setup at SS, top | at least +30 ps at 1.0 GHz | +72.2 ps | `signoff-68` | met |
-| Hold at FF, lane | at least 0 ps | +6.3 ps | `signoff-65` | met |
-| Hold at FF, peak | at least 0 ps | +6.0 ps | `signoff-66` | met |
-| Hold at FF, top | at least 0 ps | +5.4 ps | `signoff-68` | met |
-| Throughput | 4 updates a cycle | 4.000 | `signoff-68` | met |
-| Latency, west to east port | at most 17 cycles | 15 | `signoff-68` | met |
-| Power at TT, workload | below release 1.1's 156.51 mW | 150.28 mW | `signoff-68` | met |
-| Top IR drop, as sign-off reads it | at most 2% | 4.80% VDD, 6.84% VSS | `signoff-68` | open, `tool:` rows |
+| Sign-off, lane | SIGNOFF PASS | PASS | `signoff-77` | met |
+| Sign-off, peak | SIGNOFF PASS | PASS | `signoff-78` | met |
+| Sign-off, top | SIGNOFF PASS | OPEN on `ir` alone | `signoff-80` | open |
+| Setup at SS, lane | at least 0 ps at 1.0 GHz | +52.8 ps | `signoff-77` | met |
+| Setup at SS, peak | at least 0 ps at 1.0 GHz | +77.6 ps | `signoff-78` | met |
+| Setup at SS, top | at least +30 ps at 1.0 GHz | +72.2 ps | `signoff-80` | met |
+| Hold at FF, lane | at least 0 ps | +6.3 ps | `signoff-77` | met |
+| Hold at FF, peak | at least 0 ps | +6.0 ps | `signoff-78` | met |
+| Hold at FF, top | at least 0 ps | +5.4 ps | `signoff-80` | met |
+| Throughput | 4 updates a cycle | 4.000 | `signoff-80` | met |
+| Latency, west to east port | at most 17 cycles | 15 | `signoff-80` | met |
+| Power at TT, workload | below release 1.1's 156.51 mW | 150.28 mW | `signoff-80` | met |
+| Top IR drop, as sign-off reads it | at most 2% | 4.80% VDD, 6.84% VSS | `signoff-80` | open, `tool:` rows |
 | Top IR drop, spread over the pins | at most 2%, 3% with a partition's own | 1.64%, 1.54% with its own | `make checks-revb` | met, stands in |
-| Outline | about 1.5 : 1, at most 85,000 um2 | 356.4 x 236.6 um, 84,321 um2 | `signoff-68` | met |
-| Partition start utilization | 52% | lane 51.9%, peak 51.7% | `signoff-65`, `-66` | met |
+| Outline | about 1.5 : 1, at most 85,000 um2 | 356.4 x 236.6 um, 84,321 um2 | `signoff-80` | met |
+| Partition start utilization | 52% | lane 51.9%, peak 51.7% | `make check-dwe_lane`, `-peak` | met |
 | Plain top channels | at most 12 um | 11.95 um, rev. A layout | `make checks` | met |
 | SLVT share | at most 28% of cells | 7.4%, rev. A layout | `make checks` | met |
 | Routing layers | partitions M1 to M5, top M1 to M7, power M8 and M9 | as required | `make checks-revb` | met |
@@ -55,52 +55,53 @@ build on the same layouts.
 
 | Configuration | Sign-off | `--release` | Setup SS | Hold FF | Power TT | Die area | Runs |
 |---|---|---|---|---|---|---|---|
-| `dwe_lane` | PASS | PASS | +52.8 ps | +6.3 ps | 31.14 mW | 14,943 um2 | `signoff-65`, `release-30` |
-| `dwe_peak` | PASS | PASS | +77.6 ps | +6.0 ps | 18.81 mW | 7,824 um2 | `signoff-66`, `release-31` |
-| `dwe_top` | OPEN (`ir`) | FAIL (`ir`) | +72.3 ps | +5.2 ps | 150.28 mW | 84,321 um2 | `signoff-67`, `release-32` |
-| `dwe_top_revb` | OPEN (`ir`) | FAIL (`ir`) | +72.2 ps | +5.4 ps | 150.28 mW | 84,321 um2 | `signoff-68`, `release-33` |
-| `dwe_lane_1100` | PASS | PASS | +68.2 ps | +6.0 ps | 33.37 mW | 14,991 um2 | `signoff-69`, `release-34` |
-| `dwe_peak_1100` | PASS | PASS | +42.1 ps | +4.5 ps | 20.05 mW | 7,824 um2 | `signoff-70`, `release-35` |
-| `dwe_top_1100` | OPEN (`ir`) | FAIL (`ir`) | +73.5 ps | +6.0 ps | 161.00 mW | 84,526 um2 | `signoff-71`, `release-36` |
-| `dwe_lane_m256` | PASS | PASS | +45.0 ps | +7.1 ps | 24.73 mW | 14,895 um2 | `signoff-72`, `release-37` |
-| `dwe_top_m256` | OPEN (`ir`) | FAIL (`ir`) | +64.6 ps | +4.1 ps | 124.81 mW | 84,117 um2 | `signoff-73`, `release-38` |
-| `dwe_lane_wide` | PASS | PASS | +27.9 ps | +7.1 ps | 30.28 mW | 15,032 um2 | `signoff-74`, `release-39` |
-| `dwe_peak_wide` | PASS | PASS | +43.0 ps | +5.6 ps | 18.74 mW | 7,789 um2 | `signoff-75`, `release-40` |
-| `dwe_top_wide` | OPEN (`ir`) | FAIL (`ir`) | +20.0 ps | +4.3 ps | 147.11 mW | 84,258 um2 | `signoff-76`, `release-41` |
+| `dwe_lane` | PASS | PASS | +52.8 ps | +6.3 ps | 31.14 mW | 14,943 um2 | `signoff-77`, `release-42` |
+| `dwe_peak` | PASS | PASS | +77.6 ps | +6.0 ps | 18.81 mW | 7,824 um2 | `signoff-78`, `release-43` |
+| `dwe_top` | OPEN (`ir`) | FAIL (`ir`) | +72.3 ps | +5.2 ps | 150.28 mW | 84,321 um2 | `signoff-79`, `release-44` |
+| `dwe_top_revb` | OPEN (`ir`) | FAIL (`ir`) | +72.2 ps | +5.4 ps | 150.28 mW | 84,321 um2 | `signoff-80`, `release-45` |
+| `dwe_lane_1100` | PASS | PASS | +68.2 ps | +6.0 ps | 33.37 mW | 14,991 um2 | `signoff-81`, `release-46` |
+| `dwe_peak_1100` | PASS | PASS | +42.1 ps | +4.5 ps | 20.05 mW | 7,824 um2 | `signoff-82`, `release-47` |
+| `dwe_top_1100` | OPEN (`ir`) | FAIL (`ir`) | +73.5 ps | +6.0 ps | 161.00 mW | 84,526 um2 | `signoff-83`, `release-48` |
+| `dwe_lane_m256` | PASS | PASS | +45.0 ps | +7.1 ps | 24.73 mW | 14,895 um2 | `signoff-84`, `release-49` |
+| `dwe_top_m256` | OPEN (`ir`) | FAIL (`ir`) | +64.6 ps | +4.1 ps | 124.81 mW | 84,117 um2 | `signoff-85`, `release-50` |
+| `dwe_lane_wide` | PASS | PASS | +27.9 ps | +7.1 ps | 30.28 mW | 15,032 um2 | `signoff-86`, `release-51` |
+| `dwe_peak_wide` | PASS | PASS | +43.0 ps | +5.6 ps | 18.74 mW | 7,789 um2 | `signoff-87`, `release-52` |
+| `dwe_top_wide` | OPEN (`ir`) | FAIL (`ir`) | +20.0 ps | +4.3 ps | 147.11 mW | 84,258 um2 | `signoff-88`, `release-53` |
 
-A top's power is the chip's. `_1100` is the 1.1 GHz grade, `_m256` a derivative with one
-256x256 macro a record bank, `_wide` a derivative twice as wide as tall ([variants](doc/variants.rst)).
+A top's power is the chip's. `_1100` is the 1.1 GHz grade, `_m256` a derivative with one 256x256 macro a record bank, `_wide` a derivative twice as wide as tall ([variants](doc/variants.rst)).
 
 ## What is signed off
 
-Only SIGNOFF PASS counts as signed off (release 1.6, commit `1269904`). Every lane and peak
+Only SIGNOFF PASS counts as signed off (release 1.7, commit `c18646c`). Every lane and peak
 passes. Every top is OPEN on its two `tool:` IR rows, so no top and no chip is signed off,
 and every top's `--release` run fails on the same rows. These stay open:
 
 - Tops' `tool:` IR rows: sign-off draws a partition's whole current at one place of its pins.
 - `check-clocks:FF`: one assumed pin latency holds at one corner only, as buffer delays scale.
 - Size: 72,000 to 76,000 placed cells against about 116,000, with the lane at `STATES` = 8.
-- Long revision B run: 52 million cycles, so only the short run is simulated on a netlist.
+- Long revision B run: it passed on revision B's netlists, but was not run on the derivatives.
+- Wide lane: +27.9 ps of setup against release 1.3's +52.8 ps, its read nets 48 um apart.
+- Derivative M256: sign-off counts its 256x256 macros with a 256x128's energy, so power reads low.
 - Mutant survivors: they stay listed with their arguments in the testbench notes.
 - SRAM timing: typical-only views derated by 10%, so every slack through them is an estimate.
 
-Their figures, and the known weaknesses of releases 1.3 to 1.6, are in the
-[release notes](doc/release.rst) and `signoff/pending`.
+Their figures, and every known weakness of releases 1.3 to 1.7 with its run, are in
+the [release notes](doc/release.rst) and `signoff/pending`.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs (`.ci/steps`), counted on the last line |
+| `make test` | the checks that CI runs (`.ci/steps`), side by side, 6 to 8 minutes |
 | `make signoff SIGNOFF_FLAGS=--record` | all twelve configurations from a clean checkout to GDS, their sign-off and the project's checks |
 | `make handoff` | after `make signoff` and `make handoff-record-runs`: views, written constraints and manifest |
 | `make GRADE=NAME TARGET` | any flow or check target of a variant (`1100`, `m256` or `wide`), in `build/gNAME` |
 | `make checks`, `make checks-revb` | the project's checks on the signed-off tops, `GRADE=NAME` for a variant |
 
-Every other target is described in the document of its step. `build/` may be a link to a
-cache folder. The project needs the machine's OpenROAD flow scripts (`$FLOW_HOME`), Verilator,
-KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off.
-The synthesis, layout, simulation and equivalence tools are named only in [tools/](tools/README.rst).
+Other targets are described with their steps, and `build/` may be a link to a cache folder.
+The project needs OpenROAD's flow scripts (`$FLOW_HOME`), Verilator, KLayout, Python 3 with pytest
+and the `signoff` command, which is its sign-off. [tools/](tools/README.rst) names the synthesis,
+layout, simulation and equivalence tools.
 
 ## Documents
 
