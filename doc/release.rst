@@ -40,11 +40,11 @@ What is new
 * **Revision B's long run on the netlists.** ``make eco-wrap-netlist`` runs
   ``revbwrap`` (52,524,220 cycles, both ``COUNT`` fields through their
   wrap) on the routed top with its lanes' and peak's netlists. It passed in
-  Verilator in 2,515 s, every checkpoint at the RTL run's cycle
-  (``runs/revb_netlist_long.rst``).
+  Verilator in 2,515 s and in the four-state simulator from X in 6,992.6 s,
+  every checkpoint at the RTL run's cycle (``runs/revb_netlist_long.rst``).
 * **CI.** The steps run in four groups side by side after a setup step
-  (``.ci/steps``). Three clean checkouts took 333 to 485 s beside the
-  release build, against 1,304 s for release 1.6's landing
+  (``.ci/steps``). Four clean checkouts took 299 to 485 s, three of them
+  beside the release build, against 1,304 s for release 1.6's landing
   (``runs/release_1.7.rst``, "CI").
 * **Flow scripts.** Every flow script that ``duplicates`` found repeating
   another line for line is folded into one function or proc
@@ -144,7 +144,7 @@ Closed
   1.6's SHA-256, and the sign-off figures are release 1.6's.
 * Revision B's long run passed on its routed netlists (Verilator, all
   52,524,220 cycles, ``runs/revb_netlist_long.rst``).
-* CI took 333 to 485 s on three clean checkouts, against its aim of 20 minutes.
+* CI took 299 to 485 s on four clean checkouts, against its aim of 20 minutes.
 * No flow script repeats another line for line (``duplicates``).
 * The wide derivative's lane and peak sign off, and its top is OPEN on the
   two IR rows alone, with ``levels`` passing (release 1.6).

@@ -234,17 +234,24 @@ machine's one-minute load average at the start and the end.
      - 333 s
      - 291, 279, 263, 333 s
      - 30 passed, 0 failed
+   * - 4 (09:42 UTC, after the build)
+     - ``2254550``
+     - 1.9, 6.2
+     - 299 s
+     - 284, 267, 250, 298 s
+     - 30 passed, 0 failed
 
-The commits after ``72ebb35`` change no CI step. No checkout ran on a
-quiet machine, so the times are upper figures.
+The commits after ``72ebb35`` change no CI step. The first three ran beside
+the release build; the fourth ran on the last commit of the release's
+documents with the machine otherwise idle.
 
 Before the change the steps ran one after another: release 1.6's landing
 CI took 1,304 s, and a clean clone under load 37.7 minutes. The proofs
-group bounds the time now (``make proofs`` 271 to 407 s, then the bumps
+group bounds the time now (``make proofs`` 229 to 407 s, then the bumps
 check 54 to 69 s): the two register-port proofs (``top6`` and
 ``top6_revb``) are single solver runs of 4 to 7 minutes each that can't be
 split, and ``make proofs`` starts them first among its three solvers at a
-time. The release group, bound by the top's function check (204 to 303 s),
+time. The release group, bound by the top's function check (192 to 303 s),
 ends next. A step that can't run still fails: a group whose shell ends early
 counts every step it did not report as FAIL with "no result", and ``make
 proofs`` counts a task that left no status as failed. Both were seen to

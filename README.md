@@ -92,7 +92,7 @@ the [release notes](doc/release.rst) and `signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs (`.ci/steps`), side by side, 6 to 8 minutes |
+| `make test` | the checks that CI runs (`.ci/steps`), side by side, 5 to 8 minutes |
 | `make signoff SIGNOFF_FLAGS=--record` | all twelve configurations from a clean checkout to GDS, their sign-off and the project's checks |
 | `make handoff` | after `make signoff` and `make handoff-record-runs`: views, written constraints and manifest |
 | `make GRADE=NAME TARGET` | any flow or check target of a variant (`1100`, `m256` or `wide`), in `build/gNAME` |
