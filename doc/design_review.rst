@@ -219,15 +219,17 @@ a tie-low cell, placed after global placement (``flow/spares.tcl``,
 ``runs/spares.rst``). They are counted apart in every size figure
 (``make cell-breakdown``).
 
-A request raised inside a register-port reset
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+A request seen during a register-port reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A reading of the register front end suggested that a request raised while
 ``rst_reg_n`` was low, with the front end idle, was not marked as abandoned.
 A check added to ``resetwindow`` from the interface's text confirmed it: the
 write was performed and acknowledged while ``reg_req`` was still high. The
-front end now abandons such a request (commit ``d626507``), and the check
-passes in both simulators (``tb/README.rst``).
+front end now abandons a request that is high at a rising edge of
+``clk_reg`` while ``rst_reg_n`` is low (commit ``d626507``), and the check
+passes in both simulators (``tb/README.rst``). One that is first high at the
+first rising edge after ``rst_reg_n`` rises is still performed.
 
 Findings on the release 1.0 build
 ---------------------------------
@@ -344,8 +346,10 @@ found.
        ``COUNT`` before a wrap and ``ERRORS`` after it could add 65,536 to
        a reading taken before the wrap.
      - medium
-     - "Revisions" says that the bit is shared and gives the host's order:
-       clear, read ``COUNT``, read ``ERRORS``, repeat while the bit is set.
+     - "Revisions" says that the bit is shared, gives a host procedure that
+       keeps exact totals from the ``COUNT`` readings alone while fewer than
+       65,536 summaries of a field fall between two reads, and says how the
+       bit shows that this held.
      - Document only; the bit's set and clear are tested in ``revbwrap``.
    * - B4
      - Revision B differs at the scan ports too: the top's chain 21 gains

@@ -156,12 +156,18 @@ beats 0 to 255 in order.
 
 ``ig_ready`` is low:
 
-* from the 8th rising edge of ``clk`` after ``rst_n`` falls, while the core
+* from the 3rd rising edge of ``clk`` after ``rst_n`` falls, while the core
   is in reset, and for the first cycle after it (the reset passes a
   synchronizer and a register first);
-* while no tile is running (none has been queued through ``TILE``);
-* while the ingress buffer is full, which happens only when the engine holds
-  beats back (the output rule below, or a mismatch with no next tile queued).
+* while no tile is running (none has been queued through ``TILE``). After the
+  last beat of a tile with no next tile queued, at most one more beat is
+  taken, and it is held;
+* while the ingress buffer, which holds two beats, is full. It fills only
+  when the engine holds beats back: under the output rule below, after a
+  mismatch with no next tile queued, and for one cycle after any other
+  mismatch, because the close marker takes a pipeline cycle. A source that
+  offers a beat in every cycle then sees ``ig_ready`` low at the second
+  rising edge of ``clk`` after the mismatching beat was taken.
 
 Tag check
 ~~~~~~~~~
@@ -180,10 +186,10 @@ running tile as failed:
    ``ERRORS.mismatch`` is set when the close marker leaves the ingress.
 3. The ingress drops beats until one equals ``{Q, 0, 0}``, where ``Q`` is the
    next tile in the queue. The mismatching beat itself is the first one
-   compared. While no next tile is queued, beats are held, not dropped:
-   ``ig_ready`` falls once the buffer is full and rises again after the host
-   writes ``TILE``. The beat equal to ``{Q, 0, 0}`` becomes symbol 0, beat 0
-   of tile ``Q``.
+   compared. While no next tile is queued, beats are held, not dropped. The
+   buffer then holds the mismatching beat and at most one beat taken after
+   it, and ``ig_ready`` stays low until the host writes ``TILE``. The beat
+   equal to ``{Q, 0, 0}`` becomes symbol 0, beat 0 of tile ``Q``.
 
 A beat of tile ``Q`` that arrives while ``T`` still runs is therefore never
 lost: it fails ``T`` and then starts ``Q``. A stream that carries more
@@ -206,7 +212,7 @@ Egress
 A beat is taken at a rising edge of ``clk`` where ``eg_valid`` and
 ``eg_ready`` are both high. While ``eg_valid`` is high and ``eg_ready`` is
 low, ``eg_valid``, ``eg_data``, ``eg_kind`` and ``eg_last`` hold. ``eg_valid``
-is low from the 8th rising edge of ``clk`` after ``rst_n`` falls, during core
+is low from the 5th rising edge of ``clk`` after ``rst_n`` falls, during core
 reset and in the first cycle after it, and no beat of a tile that was running or pending before a core reset is sent after it.
 
 Each tile gives, in this order:
@@ -220,7 +226,9 @@ the ingress before the error, then its summary. ``eg_last`` is 0 on every
 other beat.
 
 While ``eg_ready`` stays high, the summary beat is offered at most 11 cycles
-after the last map beat was taken.
+after the last map beat was taken. A failed tile's summary is offered 17
+cycles after the mismatching beat was taken at the ingress, while
+``eg_ready`` stays high and no earlier tile's output is pending.
 
 Map beat
 ~~~~~~~~
@@ -299,10 +307,14 @@ The register port is a four-phase handshake on ``clk_reg``. The host sets
 all four until ``reg_ack`` rises. After a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, the engine lowers
 ``reg_ack``, and the host may start the next access once it sees ``reg_ack``
-low. An access takes a few ``clk_reg`` cycles because the request and the
-acknowledge each pass a two-flop synchronizer. Every access is performed
-exactly once, in the ``clk`` domain, at some cycle between the request and the
-acknowledge.
+low. The request and the acknowledge each pass a two-flop synchronizer.
+While neither domain is in reset, ``reg_ack`` rises at the 6th rising edge of
+``clk_reg`` after ``reg_req`` rises and falls at the 5th after ``reg_req``
+falls. A host that drives ``reg_req`` and samples ``reg_ack`` on rising edges
+of ``clk_reg`` therefore sees the acknowledge 7 cycles after it raises the
+request, and sees it fall 6 cycles after it lowers the request. Every access
+is performed exactly once, in the ``clk`` domain, at some cycle between the
+request and the acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +334,9 @@ acknowledge.
      - RO
      - 0
      - [0] tile running, [1] next tile queued, [2] output pending,
-       [3] dropping after a mismatch, [15:8] running tile, [23:16] queued tile
+       [3] dropping after a mismatch (set when the close marker leaves the
+       ingress, cleared when the beat equal to ``{Q, 0, 0}`` leaves it),
+       [15:8] running tile, [23:16] queued tile
    * - 0x02
      - ``TILE``
      - RW
@@ -383,13 +397,15 @@ it does not count wraps. Like bits 0 and 1, it stays set until a write to
 leaves it. A core reset clears it and both ``COUNT`` fields at the same
 edge, whatever their values. A register-port reset leaves it.
 
-A host that reads ``COUNT`` seldom keeps its totals in this order: it writes
-``ERRORS`` with bit 2 at 1, reads ``COUNT``, then reads ``ERRORS``. If bit 2
-is set, at least one field wrapped after the ``ERRORS`` write, and the
-host adds 65,536 to the field that reads lower than it did before, or to
-both if it can't tell. Since a read is performed some cycles after it is
-requested, a wrap between the ``COUNT`` read and the ``ERRORS`` read also
-sets the bit, and the host then simply repeats the sequence.
+A host keeps exact totals from ``COUNT`` alone. It keeps each field's
+previous reading (0 after a core reset) and, at every read, adds the
+difference from it, modulo 65,536, to its total. A field that reads lower than before is
+taken to have wrapped once since the previous read. This is exact while
+fewer than 65,536 summaries of one field are counted between two reads. In
+revision B, bit 2 checks that condition. The host clears the bit before one
+``COUNT`` read, and if the bit still reads 0 after the next ``COUNT`` read,
+no field wrapped in between, so no count was lost. A set bit does not mean
+that a count was lost, and it can't restore one.
 
 Tile queue
 ~~~~~~~~~~
@@ -489,9 +505,10 @@ state.
 
 A core reset alone:
 
-* stops the tile traffic. ``ig_ready`` and ``eg_valid`` are low while it is
-  asserted and in the first cycle after it ends. Beats and tiles in flight are
-  lost, and the host must queue tiles again.
+* stops the tile traffic. ``ig_ready`` is low from the 3rd rising edge of
+  ``clk`` after ``rst_n`` falls and ``eg_valid`` from the 5th, through the
+  reset and the first cycle after it. Beats and tiles in flight are lost,
+  and the host must queue tiles again.
 * does not disturb a register access in flight. An access that the core side
   had already performed completes once with the data from before the reset.
   One that it had not yet performed is performed after the reset ends, on the
@@ -502,8 +519,10 @@ A register-port reset alone:
 * drops ``reg_ack`` and ``reg_rdata`` to 0 (from the 4th rising edge of
   ``clk_reg`` after ``rst_reg_n`` falls) and abandons an access in flight. A
   write in flight is performed at most once. No new access starts until the
-  core side has seen the abandoned request fall, and a ``reg_req`` held high
-  across the reset must fall before the next access can start.
+  core side has seen the abandoned request fall. A ``reg_req`` that is high
+  at a rising edge of ``clk_reg`` while ``rst_reg_n`` is low must fall before
+  the next access can start. One that is first high at the first rising edge
+  after ``rst_reg_n`` rises is performed.
 * does not disturb the core or the tile traffic.
 
 No register access is performed while either domain is in reset.

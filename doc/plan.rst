@@ -376,11 +376,11 @@ as the plan. Two changes have been made since:
    * - ``d626507``
      - The register front end also abandons a request that stays high for
        two cycles of its synchronized reset.
-     - The held-request check in ``resetwindow`` failed: a request raised
-       inside a register-port reset and held after it was performed and
-       acknowledged while ``reg_req`` was still high, which the interface
-       forbids ("Resets"). All top runs pass in both simulators on the
-       change.
+     - The held-request check in ``resetwindow`` failed: a request that was
+       high at a rising edge of ``clk_reg`` while ``rst_reg_n`` was low, and
+       held after the reset, was performed and acknowledged while ``reg_req``
+       was still high, which the interface forbids ("Resets"). All top runs
+       pass in both simulators on the change.
 
 Sizing
 ------
