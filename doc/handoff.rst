@@ -173,8 +173,9 @@ Revision B
 
 Revision B is a metal-only change of the release 1.2 top that adds
 ``ERRORS.wrapped``, which shows a host that a ``COUNT`` field has wrapped
-since it last cleared the bit (``eco/revb/plan.rst``). It uses four of the
-top's spare groups and reroutes 37 nets below M8. Every cell, the fill, the
+since it last cleared the bit, and ends the output rule's hold at the edge
+that takes the pending summary (``eco/revb/plan.rst``). It uses five of the
+top's spare groups and reroutes 46 nets below M8. Every cell, the fill, the
 grid, the top's pins and outline, and the placement of the partitions stay
 as in revision A. The partitions are the same layouts with the same LEF,
 Liberty and constraints. A receiving team therefore sees the change in the

@@ -206,6 +206,15 @@ still pending (its summary beat has not been taken at the east port). Beats
 wait in the ingress buffer, and ``ig_ready`` falls once it is full. A tile of
 one symbol can therefore see ``ig_ready`` held low.
 
+The hold ends at the edge that takes the summary beat. A held beat or close
+marker leaves the ingress at the next edge, so with ``eg_ready`` high a held
+beat's map beat is taken at the east port 15 edges after the summary's take.
+A first beat taken at the summary's edge or later is not held and keeps the
+usual 15 edges from its own take. A held beat's latency counts from its own
+take, so a beat taken more than two edges before the summary's take exceeds
+17 cycles. In revision A the hold ends three edges later, when the peak's
+``sts_done`` has passed a register at the top.
+
 Egress
 ------
 
@@ -381,10 +390,11 @@ Unlisted addresses read 0 and ignore writes. Bits not named read 0.
 Revisions
 ~~~~~~~~~
 
-Revision A is release 1.2. Revision B differs from it only in ``ID`` and in
-``ERRORS.wrapped``, and is built as a metal-only change of the same layout.
-A host tells them apart by ``ID``. The 1.1 GHz grade and the derivative M256
-(record banks on one 256x256 macro each) carry revision B's function and
+Revision A is release 1.2. Revision B differs from it only in ``ID``, in
+``ERRORS.wrapped`` and in the end of the output rule's hold ("Output rule"),
+and is built as a metal-only change of the same layout.
+A host tells them apart by ``ID``. The 1.1 GHz grade, the derivative M256
+(record banks on one 256x256 macro each) and the wide derivative carry revision B's function and
 read revision B's ``ID``, since nothing at the ports or in the registers
 differs, so ``ID`` does not tell them from revision B.
 
@@ -681,5 +691,6 @@ A lane's ``res_close`` is 0 whenever its ``res_valid`` is 0. The data
 fields of ``res_*`` hold their last value while ``res_valid`` is 0.
 
 ``ctl_*`` are set by the top when a tile's first final-pass beat or its close
-marker leaves the ingress, and hold until ``sts_done``. By the output rule they
-never change while a summary is being built.
+marker leaves the ingress, and hold at least until the edge after the summary
+beat is taken at the east port. By the output rule they never change while a
+summary is being built.

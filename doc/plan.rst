@@ -134,7 +134,10 @@ Throughput is one beat (four cell-symbol updates) every cycle, so a symbol
 pass takes 256 cycles and passes follow each other with no gap. Counted in
 clock edges from the edge that takes a final-pass beat at the west port, the
 egress port register loads its map beat at edge 14 and the east side takes it
-at edge 15, against the required 17.
+at edge 15, against the required 17. A tile's first final-pass beat that the
+output rule holds leaves the ingress at the edge after the one that takes the
+pending summary, and its map beat is taken 15 edges after that take (revision
+A: 18 edges, since its hold ends three edges later).
 
 .. list-table::
    :header-rows: 1

@@ -119,6 +119,21 @@ eco-wrap-test: eco-src
 		TB_FILES='$(addprefix $(ECO_SRC)/tb/,dwe_tb_common_pkg.sv dwe_tb_pkg.sv dwe_tb.sv)' \
 		TB_MODEL_FILES='$(sort $(wildcard tb/models/*.sv))'
 
+# A listed miss, in no run list of sign-off: the run outputheld offers a
+# first final-pass beat three and four edges before the take of the summary
+# ahead of it. The ingress buffer takes it and the output rule holds it, so
+# it reaches the east port 18 or 19 cycles after its take. The target fails
+# unless the run ends on BENCH PASS.
+ECO_HELD_BUILD = $(ECO_BUILD)/tbsim_held
+
+.PHONY: eco-outputheld
+eco-outputheld: eco-src
+	$(MAKE) --no-print-directory sim-verilator TB_BUILD=$(ECO_HELD_BUILD) TB_RUNS=outputheld \
+		TB_RTL_DIRS='$(addprefix $(ECO_SRC)/rtl/,common lane peak top)' \
+		TB_FILES='$(addprefix $(ECO_SRC)/tb/,dwe_tb_common_pkg.sv dwe_tb_pkg.sv dwe_tb.sv)' \
+		TB_MODEL_FILES='$(sort $(wildcard tb/models/*.sv))' \
+		|| { grep -h "^outputheld phase [0-9]*: \|^ERROR" $(ECO_HELD_BUILD)/logs/outputheld.verilator.log; exit 1; }
+
 # The long run on revision B's routed netlists: the top with its four lanes
 # and peak, cell models without delays and the SRAM models. The netlists are
 # copied into the run's folder first, so that a layout rebuilt during an

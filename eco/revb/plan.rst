@@ -1,10 +1,12 @@
 Revision B: plan of the metal-only change
 ==========================================
 
-Revision B changes two things at the register port of the release 1.2 top.
-``ID`` reads 0x44574532, and ``ERRORS`` bit 2 (``wrapped``) is set when
+Revision B changes three things in the release 1.2 top. At the register
+port, ``ID`` reads 0x44574532, and ``ERRORS`` bit 2 (``wrapped``) is set when
 either ``COUNT`` field wraps from 0xFFFF to 0. The bit is RW1C like bits 0
-and 1 and is cleared by the core reset. Only the top's metal masks change:
+and 1 and is cleared by the core reset. At the ingress, the output rule's
+hold ends at the edge that takes the pending summary at the east port, not
+three edges later (section "Output rule" below). Only the top's metal masks change:
 the change uses the top's spare cells, and the partitions, the other cells
 and the fill stay where they are. The behaviour is specified in the
 interface document (section "Register port", "Revisions").
@@ -12,8 +14,8 @@ interface document (section "Register port", "Revisions").
 RTL change
 ----------
 
-``eco/revb/rtl.patch`` changes ``dwe_regfile`` alone. It adds one register,
-``wrapped``, and the read of it at bit 2 of ``ERRORS``:
+In ``dwe_regfile``, ``eco/revb/rtl.patch`` adds one register, ``wrapped``,
+and the read of it at bit 2 of ``ERRORS``:
 
 .. code-block:: systemverilog
 
@@ -186,7 +188,7 @@ reason.
 Routing
 -------
 
-The 37 nets whose pins change, the four tie nets among them, lose their
+The 46 nets whose pins change, five tie nets among them, lose their
 wires and are routed again by the incremental global router and the
 detailed router, on M2 to M7 as before. M8 and M9 carry only the grid and
 are not touched. The router may move other wires on M2 to M7 to make room;
@@ -208,3 +210,64 @@ register file to ``spare_12`` and ``spare_04`` (y 144 and 118 um), down to
 from the flop to ``next_config[13]`` is short and within one leaf. Sign-off
 times all of it at SS and FF in both modes, flat timing times it with the
 partitions, and the run record gives the figures before and after.
+
+Output rule
+-----------
+
+In release 1.2 the ingress learns of a summary's take three edges late. The
+peak decodes the take from registered copies of ``eg_ready`` and
+``eg_valid & eg_last``, registers it onto ``sts_done``, and the top registers
+that into ``summary_done``, which clears ``output_pending``. A tile's first
+final-pass beat taken at the edge that takes the previous summary therefore
+reached the east port 18 cycles later. ``eco/revb/rtl.patch`` decodes the
+take at the top's own port pins instead and clears the flag with it:
+
+.. code-block:: systemverilog
+
+   assign summary_take = eg_valid & eg_last & eg_ready;
+
+   always_ff @(posedge clk) begin
+     if (core_reset) begin
+       output_pending <= 1'b0;
+     end else if (output_start) begin
+       output_pending <= 1'b1;
+     end else if (summary_take) begin
+       output_pending <= 1'b0;
+     end
+   end
+
+``summary_done`` keeps counting the summaries into ``COUNT``.
+
+In the layout the flag's next state is one AO32, ``_07287_``:
+``core_reset_n & ~summary_done & output_pending | core_reset_n &
+output_start``, with ``~summary_done`` on ``A2`` straight from the
+``summary_done`` flop's ``QN``. The change moves ``A2`` to
+``~summary_take``, which the spare group nearest the ``eg_ready`` pin
+builds. The script checks that the gate on the flag's ``D`` is that AO32
+before it changes anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (place)
+     - Cell
+     - Function
+   * - ``spare_11`` (295.0, 118.3)
+     - ``inv0``
+     - ``eco_eg_ready_n`` = ~``eg_ready`` (the port's net)
+   * -
+     - ``nand``
+     - ``eco_summary_offered_n`` = NAND2(``eg_valid``, ``eg_last``), the
+       peak's output pins
+   * -
+     - ``nor``
+     - ``eco_summary_take`` = NOR2(``eco_summary_offered_n``, ``eco_eg_ready_n``)
+   * -
+     - ``inv1``
+     - ``eco_summary_take_n``, driving ``_07287_/A2`` about 310 um to the west
+
+The new path starts at the ``eg_ready`` port, whose budget is 500 ps, and
+crosses the die on one wire from ``spare_11_inv1``. In the layout tool's
+session at SS on the changed top it meets setup with 194.9 ps to spare
+(arrival 1065.3 ps against 1260.2 ps, the last wire 34 fF with a 225 ps
+slew) and hold at FF with 67.2 ps. Sign-off times it with the rest.

@@ -47,3 +47,61 @@
    // tile counters
    always_ff @(posedge clk) begin
      if (core_reset) begin
+--- a/rtl/top/dwe_sequencer.sv
++++ b/rtl/top/dwe_sequencer.sv
+@@ -23,6 +23,7 @@
+ 
+   input  logic        sts_done,
+   input  logic        sts_failed,
++  input  logic        summary_take,
+   output logic        summary_done,
+   output logic        summary_failed,
+ 
+@@ -110,12 +111,17 @@
+     end
+   end
+ 
++  // The output rule's hold ends at the edge that takes the pending summary
++  // at the east port (summary_take, decoded at the top's port pins), so a
++  // held first final-pass beat or close marker leaves the ingress at the
++  // next edge. The registered sts_done comes three edges later and only
++  // counts the summary.
+   always_ff @(posedge clk) begin
+     if (core_reset) begin
+       output_pending <= 1'b0;
+     end else if (output_start) begin
+       output_pending <= 1'b1;
+-    end else if (summary_done) begin
++    end else if (summary_take) begin
+       output_pending <= 1'b0;
+     end
+   end
+--- a/rtl/top/dwe_top.sv
++++ b/rtl/top/dwe_top.sv
+@@ -63,6 +63,7 @@
+   logic        write_to_run;
+   logic        write_to_next;
+   logic        output_pending;
++  logic        summary_take;
+ 
+   // aiding table
+   logic        table_request;
+@@ -208,6 +209,7 @@
+     .dropping        (dropping),
+     .sts_done        (sts_done),
+     .sts_failed      (sts_failed),
++    .summary_take    (summary_take),
+     .summary_done    (summary_done),
+     .summary_failed  (summary_failed),
+     .run_valid       (run_valid),
+@@ -437,6 +439,10 @@
+     .res_q      (res_q)
+   );
+ 
++  // A summary beat is taken at the east port at this edge: the output rule's
++  // hold ends here (dwe_sequencer)
++  assign summary_take = eg_valid & eg_last & eg_ready;
++
+   dwe_peak u_peak (
+     .clk             (clk),
+     .rst_n           (partition_rst_n[4]),

@@ -15,19 +15,21 @@ expects the revision B identifier whenever a script reads ``ID``. No other
 expected value changes. No scripted run comes near a wrap, so bit 2 of
 ``ERRORS`` reads 0 in all of them.
 
-Two runs are added. Sign-off allows twelve runs and revision A already has
-eleven, so sign-off's bench takes the short one, ``revb``, which checks
-``ID`` after each reset and finds the cycle offsets below, in 175,290 cycles. The
-long one, ``revbwrap``, does all of ``revb`` and then every check that needs
-a ``COUNT`` field to wrap. At 52 million cycles it can't stand among
-sign-off's runs, whose netlist and mutant checks repeat every run many
-times, so ``make eco-wrap-test`` runs it on the revision B RTL (and
-``make signoff`` calls that target). Neither run has case files.
-The bench makes its own tiles with zero data and checks the order of their
-beats, the beat kinds and counts, and every summary field up to the expected
-beat, but not the map and list contents. It also keeps its own copy of
-``COUNT`` and ``ERRORS``, updated from the summaries taken and the writes
-made, and compares every read of either register with it in full. A check of
+Three runs are added, none of them with case files. Sign-off allows twelve
+runs and revision A already has eleven, so sign-off's bench takes the short
+one, ``revb``, which checks ``ID`` after each reset, finds the cycle offsets
+below and checks the output rule, in 177,790 cycles. The long one,
+``revbwrap``, makes the same ``ID`` and offset checks and then every check
+that needs a ``COUNT`` field to wrap. At 52 million cycles it can't stand
+among sign-off's runs, whose netlist and mutant checks repeat every run many
+times, so ``make eco-wrap-test`` runs it on the revision B RTL (and ``make
+signoff`` calls that target). The third, ``outputheld``, is a listed miss and
+is described at the end. The bench makes its own tiles with zero data and
+checks the order of their beats, the beat kinds and counts, and every summary
+field up to the expected beat, but not the map and list contents. It also
+keeps its own copy of ``COUNT`` and ``ERRORS``, updated from the summaries
+taken and the writes made, and compares every read of either register with
+it in full. A check of
 one ``ERRORS`` bit is therefore also a check that the other bits did not move.
 
 Tiles are made as cheaply as the interface allows. A completed tile has one
@@ -106,23 +108,64 @@ The trial needs a write, so the bench also checks that writes and reads of
 ``ERRORS`` are performed at the same point of the handshake. It uses
 ``ERRORS.mismatch``, which is set when a failed tile's close marker leaves
 the ingress. The marker waits while an earlier summary is pending, so it
-moves with the release too. A read shows the bit up to offset 23 and not from
-24. After a write of 1 to the bit, it is gone up to offset 23 and still set
-from 24, because the event wins as the document says for bits 0 and 1. Both
-sweeps change at 24, so writes and reads are performed in the same cycle.
+moves with the release too. A read shows the bit up to offset 26 and not from
+27. After a write of 1 to the bit, it is gone up to offset 26 and still set
+from 27, because the event wins as the document says for bits 0 and 1. Both
+sweeps change at 27, so writes and reads are performed in the same cycle.
 After the trial, offsets 24 and 25 are swept again and give 25 again. The
 trial write at offset 25 was therefore performed in the cycle of the wrap,
 and the exact cycle was hit.
+
+The output rule in ``revb``
+---------------------------
+
+``revb`` ends with four phases on the output rule. In each, two completed
+tiles A and B are queued, ``eg_ready`` stays high, A's 256 beats are sent
+back to back, and the source then idles until B's first beat is offered at a
+set edge. Edges are counted from X, the edge that takes A's summary at the
+east port. The bench predicts X from A's list beats, which are taken on
+consecutive edges up to the summary, and fails unless B's first beat is
+offered and taken at the intended edge. Every final-pass beat of both tiles
+must reach the east port within the latency limit of 17 cycles, and the
+summary within 11 cycles of the last map beat. B's first map beat must be
+taken 15 edges after the later of its own take and X, as "Pipeline and
+latency" in the Namangan-DWE plan gives. The update rate is not measured,
+because the source idles, and the phases print their latency on plain lines
+so that the run gives no ``FIGURE`` lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - B's first beat taken at
+     - B's first map beat taken at
+     - Largest latency (cycles)
+   * - 1
+     - X
+     - X+15
+     - 15
+   * - 2
+     - X+1
+     - X+16
+     - 15
+   * - 3
+     - X+2
+     - X+17
+     - 15
+   * - 4
+     - X-2, held by the output rule
+     - X+15
+     - 17
 
 Results
 -------
 
 All twelve of sign-off's runs pass on the revision B RTL in its bench
 (``signoff run signoff/dwe_top_revb.toml --only lock,design,bench -j 4 --out
-build/eco/revb/so_bench2``), in 5.6 s of simulation together, and
-``revbwrap`` passes in ``make eco-wrap-test`` (311.9 s). The times of the
-first table are processor seconds from an earlier sign-off run, in which the
-long checks still stood in ``revb``.
+build/eco/revb/so_bench``), in 5.8 s of simulation together, and
+``revbwrap`` passes in ``make eco-wrap-test`` (379.1 s). The times in the
+table are the simulator's wall times in sign-off's logs, and for
+``revbwrap`` that of ``make eco-wrap-test``.
 
 .. list-table::
    :header-rows: 1
@@ -134,28 +177,28 @@ long checks still stood in ``revb``.
      - Revision A
    * - ten scripted runs, ``registers`` aside
      - 5,690 to 342,050
-     - 0.03 to 1.35 s
+     - 0.04 to 1.67 s
      - pass
      - pass
    * - ``registers``
      - 160,590
-     - 0.64 s
+     - 0.83 s
      - pass
      - fail
    * - ``revb`` (short)
-     - 175,290
-     - about 2 s (sign-off's bench, ``so_bench2``)
+     - 177,790
+     - 1.01 s
      - pass
      - fail
    * - ``revbwrap``
-     - 52,524,220
-     - 297 s
+     - 52,523,280
+     - 379.1 s
      - pass
      - fail
 
 On revision A (``TB_RTL_DIRS`` at ``rtl/``, with the patched bench, built by
 ``make sim-verilator``) the failures come at the first ``ID`` read, at cycle
-200 (the run was then still named ``revb``)::
+200::
 
    ERROR registers phase 1, 200.4 ns, cycle 200: register 00 read 44574531, expected 44574532 under mask ffffffff
    ERROR revb phase 0, 200.4 ns, cycle 200: ID after power-up: register 00 read 44574531, expected 44574532
@@ -281,7 +324,9 @@ The netlists were those of the working build of release 1.6's layouts
 (commit ``c3035bb``), whose DEFs have release 1.6's SHA-256
 (``621e9ae01226...`` revision B's top, ``cc8c96f061bf...`` lane,
 ``a2752859483c...`` peak). The runs are recorded in "Revision B's long run
-on the netlists".
+on the netlists". They were made with the bench before ``revb`` had its
+output rule phases, and on netlists without the output rule's mend, so the
+cycle counts below are those of the older runs.
 
 .. list-table::
    :header-rows: 1
@@ -325,8 +370,30 @@ first read near the top::
 
    ERROR revbwrap phase 0, 21059400.4 ns, cycle 21059400: COUNT at 0xFFFF: register 04 read fffd7fff, expected fffdffff
 
+The run ``outputheld``
+----------------------
+
+A first final-pass beat offered three or more edges before X is taken at
+once. The ingress buffer has two slots, so ``ig_ready`` falls only after it
+has taken that beat and the next, and the output rule then holds both until
+X. The beat reaches the east port at X+15, 18 or more cycles after its take,
+which exceeds the latency limit of 17 cycles. The run ``outputheld`` has the
+phases of ``revb`` with B's first beat at X-3 and X-4. It is in no run list
+of sign-off, and ``make eco-outputheld`` runs it on the revision B RTL and
+fails unless it ends on ``BENCH PASS``. It fails in its first phase::
+
+   outputheld phase 1: first beat offered at X-3, taken at the west port at X-3, map beat at the east port at X+15
+   outputheld phase 1: latency 18 cycles, summary 11 cycles after the last map beat
+   ERROR outputheld phase 1, 883.5 ns, cycle 884: latency 18 cycles exceeds 17
+
+A scratch copy of the bench with the X-4 phase alone gave 19 cycles.
+
 Not run
 -------
+
+The output rule phases of ``revb`` have not been run on the netlists. No run
+checks the cycle where a held close marker leaves the ingress, other than
+through the ``ERRORS.mismatch`` sweeps above.
 
 Sign-off's netlist check runs ``revb`` only, on the synthesized and the
 final netlist like every other run of its bench. The long run is far longer

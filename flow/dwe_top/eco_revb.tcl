@@ -1,7 +1,8 @@
 # Revision B as a metal-only change of the routed release 1.2 top
 #
 # ERRORS.wrapped and the new ID are built from the spare groups nearest the
-# register file. No cell is added, moved or resized: gate pins are cut from
+# register file, and the output rule's summary take from the group nearest
+# the east port. No cell is added, moved or resized: gate pins are cut from
 # the groups' tie nets and joined to existing nets, and only the nets whose
 # pins changed are routed again. The taps into existing logic are found by
 # their function (flow/eco_nets.py); eco/revb/plan.rst gives the logic.
@@ -243,6 +244,64 @@ join_pin $gate A2 $held
 join_pin $gate B1 [tap core_reset_n]
 join_pin $gate B2 $completed_wrap
 join_pin $gate Y $wrapped_next
+
+# Output rule: the hold ends at the edge that takes the summary
+# The pending flag's next state is an AO32 whose A2 reads the registered
+# summary_done, three edges after the take. A2 is moved to the take decoded
+# at the east port pins instead, made in the spare group nearest them and
+# driven west by that group's second inverter.
+set pending [register u_sequencer.output_pending]
+set pending_next [pin_net $pending D]
+set next_gate NULL
+foreach iterm [$pending_next getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set next_gate [$iterm getInst]
+  }
+}
+set done_n [pin_net [register u_sequencer.summary_done] QN]
+if {$next_gate eq "NULL" || ![string match AO32* [[$next_gate getMaster] getName]]
+    || [[pin_net $next_gate A2] getName] ne [$done_n getName]} {
+  error "eco: the pending flag's next state is not the AO32 on summary_done"
+}
+
+set peak [$block findInst u_peak]
+set ready [$block findNet eg_ready]
+set ready_port [$block findBTerm eg_ready]
+set port_box [$ready_port getBBox]
+set east {}
+foreach group [lrange $groups 4 end] {
+  set box [[$block findInst ${group}_nor] getBBox]
+  set gap [expr {abs([$box xCenter] - [$port_box xCenter]) + abs([$box yCenter] - [$port_box yCenter])}]
+  if {$east eq {} || $gap < [lindex $east 0]} {
+    set east [list $gap $group]
+  }
+}
+set east [lindex $east 1]
+puts "eco: summary take in $east"
+
+set inverter [spare $east inv0]
+set ready_n [new_net eco_eg_ready_n]
+join_pin $inverter A $ready
+join_pin $inverter Y $ready_n
+set gate [spare $east nand]
+set offered_n [new_net eco_summary_offered_n]
+join_pin $gate A [pin_net $peak eg_valid]
+join_pin $gate B [pin_net $peak eg_last]
+join_pin $gate Y $offered_n
+set gate [spare $east nor]
+set take [new_net eco_summary_take]
+join_pin $gate A $offered_n
+join_pin $gate B $ready_n
+join_pin $gate Y $take
+set inverter [spare $east inv1]
+set take_n [new_net eco_summary_take_n]
+join_pin $inverter A $take
+join_pin $inverter Y $take_n
+join_pin $next_gate A2 $take_n
+
+foreach role {inv0 inv1 nand nor} {
+  [$block findInst ${east}_$role] setDoNotTouch 1
+}
 
 foreach group [list $near $second $third $fourth] {
   foreach role {inv0 inv1 nand nor select} {
