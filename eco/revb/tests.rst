@@ -1,11 +1,16 @@
 Revision B testbench
 ====================
 
-Revision B changes ``ID`` to 0x44574532 and adds ``ERRORS.wrapped`` (bit 2),
-which is set when either ``COUNT`` field wraps from 0xFFFF to 0. The rules are
-in ``doc/interface.rst`` under "Revisions" and "Requests that meet". The
-revision B testbench is revision A's with ``eco/revb/tb.patch`` applied after
-``rtl.patch``, and ``make eco-src`` writes both into ``build/eco/revb/src``.
+Revision B changes ``ID`` to 0x44574532, adds ``ERRORS.wrapped`` (bit 2),
+which is set when either ``COUNT`` field wraps from 0xFFFF to 0, and ends the
+output rule's hold at the edge that takes the pending summary. The rules are
+in ``doc/interface.rst`` under "Revisions", "Output rule" and "Requests that
+meet". The revision B testbench is revision A's with ``eco/revb/tb.patch``
+applied after ``rtl.patch``, and then ``eco/revb/tb_output_rule.patch``,
+which adds the output rule's phases to ``revb`` and the run ``outputheld``.
+``tb.patch`` is held fixed with the testbench, so the later change stands in
+a patch of its own. ``make eco-src`` writes them all into
+``build/eco/revb/src``.
 
 Changes to the bench
 --------------------
