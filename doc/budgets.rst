@@ -885,6 +885,112 @@ the top's own registers, which the top's sign-off uses. ``reg_*`` and
 and ``eg_ready`` is captured inside the peak, whose port group holds flat,
 so they keep the budget as it is.
 
+Revision B
+----------
+
+Revision B's metal-only change keeps revision A's partitions, constraint
+sets and budgets. In the release 1.8 build, flat timing on revision B's top
+with revision A's lane and peak (``signoff-89``, ``signoff-90`` and
+``signoff-92``, ``make checks-revb`` in the same clone) passes in both modes
+at both corners. Worst slack per port group in ``func`` mode, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Ports
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``u_lane0``
+     - ``cell_*``
+     - 730.4
+     - 66.3
+     - 844.6
+     - 28.9
+   * - ``u_lane0``
+     - ``res_*``
+     - 352.5
+     - 110.6
+     - 627.2
+     - 65.5
+   * - ``u_lane1``
+     - ``cell_*``
+     - 659.7
+     - 73.4
+     - 821.3
+     - 24.5
+   * - ``u_lane1``
+     - ``res_*``
+     - 527.4
+     - 65.8
+     - 724.2
+     - 41.5
+   * - ``u_lane2``
+     - ``cell_*``
+     - 714.8
+     - 65.0
+     - 835.9
+     - 24.6
+   * - ``u_lane2``
+     - ``res_*``
+     - 402.0
+     - 158.4
+     - 647.9
+     - 94.4
+   * - ``u_lane3``
+     - ``cell_*``
+     - 556.1
+     - 69.0
+     - 761.0
+     - 18.3
+   * - ``u_lane3``
+     - ``res_*``
+     - 524.8
+     - 73.3
+     - 721.0
+     - 45.0
+   * - ``u_peak``
+     - ``res_*``
+     - 452.1
+     - 73.7
+     - 715.1
+     - 13.0
+   * - ``u_peak``
+     - ``ctl_*``
+     - 302.5
+     - 318.1
+     - 633.4
+     - 157.8
+   * - ``u_peak``
+     - ``sts_*``
+     - 344.9
+     - 417.9
+     - 640.0
+     - 221.3
+   * - ``u_peak``
+     - ``eg_*``
+     - 22.4
+     - 94.4
+     - 226.5
+     - 41.6
+   * - whole design
+     - all
+     - 22.4
+     - 12.3
+     - 226.5
+     - 5.4
+
+Every lane group reads within 0.1 ps of revision A's in the release 1.2
+table above, whose figures the release 1.8 build repeats for revision A.
+The peak's ``eg_*`` group loses 30.4 ps of setup at SS and sets the whole
+design's +22.4 ps. The top's own sign-off shows the same loss on
+``eg_ready`` into the peak, whose port net now also runs to the summary's
+take in ``spare_11`` (+32.8 ps against +72.3 ps on revision A). In
+``shift`` mode the whole design has +263.8 ps of setup and +22.6 ps of hold
+at SS, and +583.2 and +5.4 ps at FF.
+
 1.1 GHz grade
 -------------
 
@@ -1023,9 +1129,11 @@ mode, in ps:
 The grade's lane was then built again with the one flow change of the
 grade (``runs/grade_1100_closure.rst``), and the release 1.4 build signed off
 all three levels on the same budgets (``signoff-53`` to ``signoff-55``,
-commit ``27ec716``). Flat timing on those sign-off layouts (``make checks
-GRADE=1100`` in the same clone), worst slack per port group in ``func``
-mode, in ps:
+commit ``27ec716``). The release 1.8 build laid the grade's top out again
+with revision B's output rule and signed off all three levels on the same
+budgets (``signoff-93`` to ``signoff-95``, commit ``1b92044``). Flat timing
+on those sign-off layouts (``make checks GRADE=1100`` in the same clone),
+worst slack per port group in ``func`` mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1038,86 +1146,86 @@ mode, in ps:
      - Hold FF
    * - ``u_lane0``
      - ``cell_*``
-     - 618.4
-     - 68.9
-     - 753.7
-     - 18.9
+     - 627.6
+     - 69.8
+     - 750.6
+     - 24.7
    * - ``u_lane0``
      - ``res_*``
-     - 259.6
+     - 257.2
      - 65.8
-     - 532.7
-     - 37.7
+     - 530.5
+     - 34.1
    * - ``u_lane1``
      - ``cell_*``
-     - 493.4
-     - 80.8
-     - 691.4
-     - 24.8
+     - 567.6
+     - 74.9
+     - 724.1
+     - 24.3
    * - ``u_lane1``
      - ``res_*``
-     - 403.2
-     - 65.5
-     - 615.9
-     - 36.2
+     - 413.6
+     - 64.3
+     - 622.8
+     - 30.7
    * - ``u_lane2``
      - ``cell_*``
-     - 592.4
-     - 69.4
-     - 738.6
-     - 19.2
+     - 559.9
+     - 61.8
+     - 717.4
+     - 21.3
    * - ``u_lane2``
      - ``res_*``
-     - 266.3
-     - 70.8
-     - 539.0
-     - 39.2
+     - 261.3
+     - 72.5
+     - 536.9
+     - 36.7
    * - ``u_lane3``
      - ``cell_*``
-     - 362.3
-     - 80.4
-     - 617.2
-     - 24.8
+     - 529.0
+     - 73.3
+     - 704.4
+     - 23.9
    * - ``u_lane3``
      - ``res_*``
-     - 398.2
-     - 66.0
-     - 613.6
-     - 35.6
+     - 405.3
+     - 68.4
+     - 618.2
+     - 32.0
    * - ``u_peak``
      - ``res_*``
-     - 302.2
-     - 124.0
-     - 580.8
-     - 48.5
+     - 293.9
+     - 137.5
+     - 574.9
+     - 59.3
    * - ``u_peak``
      - ``ctl_*``
-     - 213.0
-     - 235.3
-     - 531.7
-     - 138.6
+     - 229.4
+     - 229.7
+     - 541.5
+     - 139.8
    * - ``u_peak``
      - ``sts_*``
-     - 238.9
-     - 420.2
-     - 538.1
-     - 222.7
+     - 280.0
+     - 407.9
+     - 556.2
+     - 207.8
    * - ``u_peak``
      - ``eg_*``
-     - 68.5
-     - 48.4
-     - 200.5
-     - 19.2
+     - 77.2
+     - 37.6
+     - 204.9
+     - 16.3
    * - whole design
      - all
      - 43.9
      - 17.6
-     - 200.5
-     - 6.0
+     - 204.9
+     - 4.5
 
-``shift`` mode passes with +290.7 ps of setup and +23.2 ps of hold at SS,
-and +561.2 and +6.0 at FF. Every lane group holds at least 259.6 ps of setup
-and 18.9 ps of hold flat, the peak's groups at least 68.5 and 19.2 ps. The
+``shift`` mode passes with +183.9 ps of setup and +25.8 ps of hold at SS,
+and +492.0 and +4.5 at FF. Every lane group holds at least 257.2 ps of setup
+and 21.3 ps of hold flat, the peak's groups at least 77.2 and 16.3 ps. The
 partitions' own sides in their sign-off runs are +225.2 ps at the lanes'
 ``cell_*`` and +149.1 ps at their ``res_*``, and the peak's +220.7
 (``res_*``), +120.9 (``ctl_*``), +89.1 (``sts_*``), +42.1 (``eg_ready``) and
@@ -1157,10 +1265,16 @@ release 1.3's, with release 1.3's set.
 The derivative's first flat run with extracted parasitics across both
 levels (``make checks GRADE=m256``, on the sign-off runs of the rebuilt lane
 and its top, ``runs/m256_closure.rst``) passed every port of every lane
-instance at both corners in both modes, so the set was not rebudgeted. The
-whole design had +45.0 ps of setup at SS and +4.1 ps of hold at FF in
-``func``, and +282.8 ps and +4.1 ps in ``shift``. Worst slack per lane port
-group and instance in ``func`` mode, in ps:
+instance at both corners in both modes, so the set was not rebudgeted.
+
+The release 1.8 build laid the derivative's top out again with revision B's
+output rule and signed off its lane and top on the same set (``signoff-96``
+and ``signoff-97``, commit ``a113e84``, with release 1.3's peak). Flat
+timing on those sign-off layouts (``make checks GRADE=m256`` in the same
+clone) passes every port of every lane instance at both corners in both
+modes. The whole design has +45.0 ps of setup at SS and +4.3 ps of hold at
+FF in ``func``, and +230.9 ps and +4.3 ps in ``shift``. Worst slack per lane
+port group and instance in ``func`` mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1173,52 +1287,52 @@ group and instance in ``func`` mode, in ps:
      - Hold FF
    * - ``u_lane0``
      - ``cell_*``
-     - 706.3
-     - 86.5
-     - 844.6
-     - 24.5
+     - 711.0
+     - 78.7
+     - 836.7
+     - 23.7
    * - ``u_lane0``
      - ``res_*``
-     - 357.1
-     - 38.3
-     - 622.0
-     - 24.6
+     - 329.1
+     - 45.2
+     - 613.1
+     - 21.8
    * - ``u_lane1``
      - ``cell_*``
-     - 655.1
-     - 89.8
-     - 821.1
-     - 24.0
+     - 640.0
+     - 73.2
+     - 810.3
+     - 19.4
    * - ``u_lane1``
      - ``res_*``
-     - 506.4
-     - 39.8
-     - 707.0
-     - 25.2
+     - 499.4
+     - 54.3
+     - 705.1
+     - 30.1
    * - ``u_lane2``
      - ``cell_*``
-     - 698.7
-     - 74.6
-     - 840.5
-     - 18.8
+     - 694.9
+     - 65.1
+     - 841.5
+     - 15.0
    * - ``u_lane2``
      - ``res_*``
-     - 366.9
-     - 41.3
-     - 629.8
-     - 26.4
+     - 361.1
+     - 46.5
+     - 626.6
+     - 23.4
    * - ``u_lane3``
      - ``cell_*``
-     - 666.2
-     - 79.0
-     - 824.4
-     - 20.5
+     - 618.7
+     - 69.4
+     - 790.9
+     - 18.0
    * - ``u_lane3``
      - ``res_*``
-     - 498.9
-     - 41.3
-     - 703.7
-     - 25.1
+     - 491.5
+     - 55.6
+     - 700.4
+     - 28.6
 
 Worst slack at each lane port in ``func`` mode over the four instances, in
 ps, with the instance that sets it in parentheses. ``res_beat`` has no timed
@@ -1235,121 +1349,121 @@ path at lanes 1 to 3, whose beat output the top leaves unread.
      - Hold FF
    * - ``cell_beat``
      - 8
-     - 703.0 (1)
-     - 84.3 (2)
-     - 844.6 (0)
-     - 22.8 (2)
+     - 708.5 (2)
+     - 79.8 (3)
+     - 844.1 (2)
+     - 21.2 (2)
    * - ``cell_bit``
      - 1
-     - 737.6 (1)
-     - 74.6 (2)
-     - 862.2 (0)
-     - 18.8 (2)
+     - 748.4 (0)
+     - 65.1 (2)
+     - 863.8 (0)
+     - 15.0 (2)
    * - ``cell_close``
      - 1
-     - 716.7 (1)
-     - 100.9 (2)
-     - 852.0 (3)
-     - 31.2 (2)
+     - 664.8 (1)
+     - 98.9 (2)
+     - 819.9 (1)
+     - 32.3 (2)
    * - ``cell_final``
      - 1
-     - 714.2 (1)
-     - 95.5 (2)
-     - 852.1 (1)
-     - 28.2 (2)
+     - 716.6 (0)
+     - 99.9 (3)
+     - 839.5 (0)
+     - 33.7 (3)
    * - ``cell_first``
      - 1
-     - 729.4 (0)
-     - 91.3 (2)
-     - 856.2 (0)
-     - 25.2 (2)
+     - 735.8 (2)
+     - 88.1 (3)
+     - 849.8 (2)
+     - 27.5 (3)
    * - ``cell_i``
      - 8
-     - 655.1 (1)
-     - 101.8 (2)
-     - 821.1 (1)
-     - 31.2 (3)
+     - 643.4 (3)
+     - 89.1 (2)
+     - 807.9 (3)
+     - 26.1 (2)
    * - ``cell_known``
      - 1
-     - 718.1 (1)
-     - 86.8 (2)
-     - 854.2 (1)
-     - 25.1 (2)
+     - 728.2 (0)
+     - 82.3 (3)
+     - 853.8 (0)
+     - 23.8 (2)
    * - ``cell_q``
      - 8
-     - 666.2 (3)
-     - 79.6 (2)
-     - 824.4 (3)
-     - 21.6 (2)
+     - 618.7 (3)
+     - 84.7 (0)
+     - 790.9 (3)
+     - 26.2 (2)
    * - ``cell_valid``
      - 1
-     - 732.4 (3)
-     - 89.5 (0)
-     - 857.1 (2)
-     - 24.6 (0)
+     - 730.1 (0)
+     - 89.4 (3)
+     - 845.4 (0)
+     - 28.2 (3)
    * - ``res_beat``
      - 8
-     - 655.3 (0)
-     - 41.5 (0)
-     - 791.4 (0)
-     - 26.6 (0)
+     - 600.3 (0)
+     - 49.3 (0)
+     - 771.7 (0)
+     - 24.5 (0)
    * - ``res_close``
      - 1
-     - 710.1 (1)
-     - 89.0 (0)
-     - 823.1 (1)
-     - 54.5 (0)
+     - 546.5 (0)
+     - 97.2 (1)
+     - 744.3 (0)
+     - 49.9 (1)
    * - ``res_i``
      - 16
-     - 644.4 (0)
-     - 41.3 (3)
-     - 788.1 (0)
-     - 25.1 (3)
+     - 628.5 (0)
+     - 45.2 (0)
+     - 781.7 (0)
+     - 22.2 (0)
    * - ``res_metric``
      - 16
-     - 681.4 (1)
-     - 38.3 (0)
-     - 806.0 (0)
-     - 24.6 (0)
+     - 624.6 (0)
+     - 45.3 (0)
+     - 780.8 (0)
+     - 21.8 (0)
    * - ``res_q``
      - 16
-     - 636.1 (2)
-     - 46.2 (2)
-     - 786.2 (2)
-     - 29.2 (2)
+     - 574.0 (0)
+     - 55.6 (3)
+     - 751.1 (0)
+     - 28.6 (3)
    * - ``res_state``
      - 3
-     - 722.9 (1)
-     - 42.7 (0)
-     - 832.1 (1)
-     - 27.5 (0)
+     - 716.3 (0)
+     - 54.4 (1)
+     - 831.5 (0)
+     - 30.1 (1)
    * - ``res_valid``
      - 1
-     - 357.1 (0)
-     - 102.1 (3)
-     - 622.0 (0)
-     - 59.2 (3)
+     - 329.1 (0)
+     - 126.2 (3)
+     - 613.1 (0)
+     - 67.1 (3)
    * - ``rst_n``
      - 1
-     - 542.6 (1)
-     - 105.5 (2)
-     - 763.4 (1)
-     - 31.8 (2)
+     - 463.0 (3)
+     - 157.5 (0)
+     - 707.1 (3)
+     - 72.5 (0)
    * - ``scan_in``
      - 4
-     - 173.1 (3)
-     - 117.3 (2)
-     - 356.7 (3)
-     - 61.0 (2)
+     - 132.1 (3)
+     - 120.6 (0)
+     - 343.9 (3)
+     - 64.9 (0)
    * - ``scan_out``
      - 4
-     - 216.8 (1)
-     - 233.8 (0)
-     - 371.4 (1)
-     - 133.1 (3)
+     - 178.7 (0)
+     - 270.2 (2)
+     - 354.7 (0)
+     - 146.2 (3)
 
-The tightest lane port is ``res_valid`` at 357.1 ps of setup at SS, and the
-thinnest hold at a lane port is ``cell_bit`` at 18.8 ps at FF, both far from
+The tightest lane port is ``res_valid`` at 329.1 ps of setup at SS, and the
+thinnest hold at a lane port is ``cell_bit`` at 15.0 ps at FF, both far from
 needing a new split.
 
 Every lane port of every instance in ``func`` mode at SS, setup and hold
@@ -1368,89 +1482,89 @@ slack in ps (lane 0 to lane 3):
      - Setup 3
      - Hold 3
    * - ``cell_beat``
-     - 706.9
-     - 94.0
-     - 703.0
-     - 101.2
-     - 721.4
-     - 84.3
-     - 710.7
-     - 94.4
+     - 716.4
+     - 90.9
+     - 724.7
+     - 80.2
+     - 708.5
+     - 80.1
+     - 727.7
+     - 79.8
    * - ``cell_bit``
-     - 739.4
-     - 86.6
-     - 737.6
-     - 89.8
-     - 751.9
-     - 74.6
      - 748.4
-     - 79.0
+     - 78.7
+     - 756.9
+     - 73.2
+     - 762.6
+     - 65.1
+     - 761.3
+     - 69.4
    * - ``cell_close``
-     - 721.5
-     - 102.9
-     - 716.7
-     - 110.5
-     - 723.5
-     - 100.9
-     - 716.8
-     - 109.7
+     - 711.0
+     - 113.4
+     - 664.8
+     - 159.3
+     - 726.2
+     - 98.9
+     - 706.8
+     - 121.7
    * - ``cell_final``
-     - 725.2
-     - 98.1
-     - 714.2
-     - 111.7
-     - 728.3
-     - 95.5
-     - 717.6
-     - 108.1
+     - 716.6
+     - 106.9
+     - 720.6
+     - 104.6
+     - 721.2
+     - 102.5
+     - 725.6
+     - 99.9
    * - ``cell_first``
-     - 729.4
-     - 101.0
-     - 736.0
-     - 96.2
-     - 737.8
-     - 91.3
-     - 736.0
-     - 95.4
+     - 738.4
+     - 90.6
+     - 737.5
+     - 93.3
+     - 735.8
+     - 93.6
+     - 743.1
+     - 88.1
    * - ``cell_i``
-     - 706.3
-     - 101.8
-     - 655.1
-     - 107.5
-     - 699.4
-     - 101.8
-     - 700.1
-     - 102.0
+     - 718.7
+     - 95.6
+     - 660.0
+     - 136.3
+     - 694.9
+     - 89.1
+     - 643.4
+     - 140.7
    * - ``cell_known``
-     - 725.3
-     - 99.0
-     - 718.1
-     - 107.0
-     - 736.4
-     - 86.8
-     - 733.4
-     - 92.3
+     - 728.2
+     - 96.7
+     - 737.7
+     - 90.6
+     - 740.5
+     - 83.3
+     - 746.4
+     - 82.3
    * - ``cell_q``
-     - 711.4
-     - 86.5
-     - 679.4
-     - 120.0
-     - 698.7
-     - 79.6
-     - 666.2
-     - 102.0
+     - 712.8
+     - 84.7
+     - 640.0
+     - 133.6
+     - 702.2
+     - 86.2
+     - 618.7
+     - 163.5
    * - ``cell_valid``
-     - 738.9
-     - 89.5
-     - 732.9
-     - 98.5
-     - 732.5
-     - 97.8
-     - 732.4
+     - 730.1
      - 98.4
+     - 736.8
+     - 93.5
+     - 733.8
+     - 95.2
+     - 741.1
+     - 89.4
    * - ``res_beat``
-     - 655.3
-     - 41.5
+     - 600.3
+     - 49.3
      - none
      - none
      - none
@@ -1458,86 +1572,86 @@ slack in ps (lane 0 to lane 3):
      - none
      - none
    * - ``res_close``
-     - 739.2
-     - 89.0
-     - 710.1
-     - 108.7
-     - 736.5
-     - 91.4
-     - 725.3
-     - 91.8
-   * - ``res_i``
-     - 644.4
-     - 53.0
-     - 716.4
-     - 46.7
-     - 759.5
-     - 41.3
-     - 708.5
-     - 41.3
-   * - ``res_metric``
-     - 685.0
-     - 38.3
-     - 681.4
-     - 39.8
-     - 684.2
-     - 46.9
-     - 691.0
-     - 45.1
-   * - ``res_q``
-     - 734.6
-     - 47.0
-     - 702.0
-     - 47.1
-     - 636.1
-     - 46.2
-     - 725.0
-     - 52.8
-   * - ``res_state``
-     - 782.3
-     - 42.7
-     - 722.9
-     - 51.3
-     - 769.7
-     - 52.0
-     - 740.7
-     - 57.6
-   * - ``res_valid``
-     - 357.1
-     - 281.0
-     - 506.4
-     - 148.0
-     - 366.9
-     - 272.1
-     - 498.9
-     - 102.1
-   * - ``rst_n``
-     - 707.5
-     - 112.0
-     - 542.6
-     - 258.6
+     - 546.5
+     - 252.0
+     - 721.9
+     - 97.2
+     - 614.4
+     - 197.5
      - 715.9
-     - 105.5
-     - 612.8
-     - 197.3
+     - 101.9
+   * - ``res_i``
+     - 628.5
+     - 45.2
+     - 714.5
+     - 57.3
+     - 747.9
+     - 52.7
+     - 709.1
+     - 60.2
+   * - ``res_metric``
+     - 624.6
+     - 45.3
+     - 685.9
+     - 54.3
+     - 678.7
+     - 46.5
+     - 687.4
+     - 66.2
+   * - ``res_q``
+     - 574.0
+     - 64.0
+     - 707.1
+     - 61.6
+     - 628.3
+     - 59.7
+     - 724.4
+     - 55.6
+   * - ``res_state``
+     - 716.3
+     - 61.0
+     - 768.0
+     - 54.4
+     - 757.5
+     - 60.8
+     - 727.8
+     - 67.5
+   * - ``res_valid``
+     - 329.1
+     - 286.0
+     - 499.4
+     - 131.4
+     - 361.1
+     - 249.7
+     - 491.5
+     - 126.2
+   * - ``rst_n``
+     - 655.6
+     - 157.5
+     - 596.1
+     - 212.9
+     - 610.4
+     - 195.6
+     - 463.0
+     - 331.6
    * - ``scan_in``
-     - 189.1
-     - 136.5
-     - 216.4
-     - 128.7
-     - 195.3
-     - 117.3
-     - 173.1
-     - 142.4
+     - 199.2
+     - 120.6
+     - 142.7
+     - 148.2
+     - 174.2
+     - 165.3
+     - 132.1
+     - 169.2
    * - ``scan_out``
-     - 225.2
-     - 233.8
-     - 216.8
-     - 255.7
-     - 246.9
-     - 245.6
-     - 245.5
-     - 238.2
+     - 178.7
+     - 279.6
+     - 201.7
+     - 289.3
+     - 210.8
+     - 270.2
+     - 211.0
+     - 272.0
 
 Every lane port of every instance in ``func`` mode at FF, setup and hold
 slack in ps (lane 0 to lane 3):
@@ -1555,89 +1669,89 @@ slack in ps (lane 0 to lane 3):
      - Setup 3
      - Hold 3
    * - ``cell_beat``
-     - 844.6
-     - 28.6
-     - 845.5
-     - 28.9
-     - 850.9
-     - 22.8
-     - 849.2
-     - 26.5
-   * - ``cell_bit``
-     - 862.2
-     - 24.5
-     - 863.8
-     - 24.0
-     - 868.0
-     - 18.8
-     - 867.6
-     - 20.5
-   * - ``cell_close``
-     - 855.0
-     - 31.7
-     - 853.1
-     - 35.3
-     - 855.7
-     - 31.2
+     - 846.9
+     - 28.7
+     - 851.3
+     - 21.7
+     - 844.1
+     - 21.2
      - 852.0
-     - 36.2
-   * - ``cell_final``
-     - 857.0
-     - 29.2
-     - 852.1
-     - 35.2
-     - 858.4
-     - 28.2
-     - 852.7
-     - 34.8
-   * - ``cell_first``
-     - 856.2
-     - 31.9
-     - 862.3
-     - 27.4
-     - 862.8
-     - 25.2
-     - 861.1
-     - 28.3
-   * - ``cell_i``
-     - 845.1
-     - 32.4
-     - 821.1
+     - 21.5
+   * - ``cell_bit``
+     - 863.8
+     - 23.7
+     - 869.1
+     - 19.4
+     - 872.6
+     - 15.0
+     - 870.8
+     - 18.0
+   * - ``cell_close``
+     - 836.7
+     - 48.4
+     - 819.9
+     - 64.5
+     - 854.6
      - 32.3
-     - 840.5
-     - 31.9
-     - 842.9
-     - 31.2
+     - 842.7
+     - 44.1
+   * - ``cell_final``
+     - 839.5
+     - 45.1
+     - 850.4
+     - 35.7
+     - 843.2
+     - 41.4
+     - 852.7
+     - 33.7
+   * - ``cell_first``
+     - 859.4
+     - 28.7
+     - 858.3
+     - 29.6
+     - 849.8
+     - 36.6
+     - 860.7
+     - 27.5
+   * - ``cell_i``
+     - 849.1
+     - 32.0
+     - 818.1
+     - 51.6
+     - 841.5
+     - 26.1
+     - 807.9
+     - 58.1
    * - ``cell_known``
-     - 855.0
-     - 30.7
-     - 854.2
+     - 853.8
      - 32.4
-     - 860.2
-     - 25.1
-     - 860.3
-     - 27.0
-   * - ``cell_q``
-     - 847.5
-     - 25.1
-     - 834.5
-     - 38.7
-     - 840.7
-     - 21.6
-     - 824.4
-     - 30.9
-   * - ``cell_valid``
-     - 862.8
+     - 860.1
+     - 27.5
+     - 862.0
+     - 23.8
+     - 863.0
      - 24.6
-     - 860.5
-     - 28.6
-     - 857.1
-     - 30.8
-     - 859.2
-     - 29.7
+   * - ``cell_q``
+     - 845.5
+     - 26.9
+     - 810.3
+     - 50.8
+     - 843.4
+     - 26.2
+     - 790.9
+     - 67.1
+   * - ``cell_valid``
+     - 845.4
+     - 40.6
+     - 857.5
+     - 30.0
+     - 848.8
+     - 37.2
+     - 859.5
+     - 28.2
    * - ``res_beat``
-     - 791.4
-     - 26.6
+     - 771.7
+     - 24.5
      - none
      - none
      - none
@@ -1645,86 +1759,86 @@ slack in ps (lane 0 to lane 3):
      - none
      - none
    * - ``res_close``
-     - 833.7
-     - 54.5
-     - 823.1
-     - 62.9
-     - 832.6
-     - 55.8
-     - 831.5
-     - 55.0
+     - 744.3
+     - 134.2
+     - 835.4
+     - 49.9
+     - 772.9
+     - 108.4
+     - 832.2
+     - 53.0
    * - ``res_i``
-     - 788.1
-     - 33.4
-     - 829.2
-     - 31.1
-     - 849.1
-     - 26.4
-     - 825.5
-     - 25.1
+     - 781.7
+     - 22.2
+     - 831.9
+     - 31.0
+     - 847.6
+     - 28.6
+     - 829.9
+     - 31.3
    * - ``res_metric``
-     - 806.0
-     - 24.6
-     - 814.7
-     - 25.2
-     - 807.0
-     - 29.4
-     - 818.2
-     - 27.1
+     - 780.8
+     - 21.8
+     - 820.9
+     - 30.8
+     - 812.6
+     - 23.4
+     - 821.7
+     - 35.5
    * - ``res_q``
-     - 833.5
-     - 31.1
-     - 820.5
-     - 31.1
-     - 786.2
-     - 29.2
-     - 833.6
-     - 32.4
-   * - ``res_state``
-     - 857.7
-     - 27.5
-     - 832.1
-     - 33.6
-     - 853.7
+     - 751.1
+     - 33.7
+     - 828.6
+     - 32.8
+     - 781.0
      - 32.7
-     - 841.0
-     - 35.9
+     - 835.7
+     - 28.6
+   * - ``res_state``
+     - 831.5
+     - 33.6
+     - 857.1
+     - 30.1
+     - 852.2
+     - 33.3
+     - 838.5
+     - 36.0
    * - ``res_valid``
-     - 622.0
-     - 159.0
-     - 707.0
-     - 83.3
-     - 629.8
-     - 152.1
-     - 703.7
-     - 59.2
+     - 613.1
+     - 151.4
+     - 705.1
+     - 67.9
+     - 626.6
+     - 136.8
+     - 700.4
+     - 67.1
    * - ``rst_n``
-     - 850.4
-     - 34.7
-     - 763.4
-     - 113.0
-     - 853.8
-     - 31.8
-     - 792.6
-     - 85.9
-   * - ``scan_in``
-     - 372.9
-     - 72.1
-     - 382.3
+     - 807.2
      - 72.5
-     - 374.0
-     - 61.0
-     - 356.7
-     - 74.2
+     - 788.5
+     - 91.1
+     - 787.1
+     - 90.5
+     - 707.1
+     - 162.2
+   * - ``scan_in``
+     - 376.4
+     - 64.9
+     - 349.4
+     - 80.1
+     - 363.4
+     - 83.1
+     - 343.9
+     - 91.8
    * - ``scan_out``
-     - 375.1
-     - 134.3
-     - 371.4
-     - 145.7
-     - 386.4
-     - 138.7
-     - 387.2
-     - 133.1
+     - 354.7
+     - 154.5
+     - 365.0
+     - 161.6
+     - 371.3
+     - 154.6
+     - 369.0
+     - 146.2
 
 Wide derivative
 ---------------
@@ -1781,10 +1895,16 @@ registers, and the hold buffers that this put on ``eg_ready`` took its setup
 (``runs/wide_closure.rst``, review row W1). With the top's clock mended and
 no budget changed, the flat run on the signed-off layouts (``make checks
 GRADE=wide``) passed every port of every lane instance and every peak group
-at both corners in both modes, so neither set was rebudgeted. The whole
-design had +27.9 ps of setup at SS and +4.3 ps of hold at FF in ``func``,
-and +393.9 ps and +6.1 ps in ``shift``. Worst slack per port group in
-``func`` mode, in ps:
+at both corners in both modes, so neither set was rebudgeted.
+
+The release 1.8 build laid the derivative's top out again with revision B's
+output rule and signed off all three levels on the same budgets
+(``signoff-98`` to ``signoff-100``, commit ``1b92044``). Flat timing on
+those sign-off layouts (``make checks GRADE=wide`` in the same clone) passes
+every port of every lane instance and every peak group at both corners in
+both modes. The whole design has +27.9 ps of setup at SS and +5.5 ps of
+hold at FF in ``func``, and +413.8 ps and +6.5 ps in ``shift``. Worst slack
+per port group in ``func`` mode, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -1797,76 +1917,76 @@ and +393.9 ps and +6.1 ps in ``shift``. Worst slack per port group in
      - Hold FF
    * - ``u_lane0``
      - ``cell_*``
-     - 632.5
-     - 85.1
-     - 807.4
-     - 30.7
+     - 612.2
+     - 83.4
+     - 793.7
+     - 33.3
    * - ``u_lane0``
      - ``res_*``
-     - 309.4
-     - 119.8
-     - 588.6
-     - 72.1
+     - 380.3
+     - 159.6
+     - 627.8
+     - 89.9
    * - ``u_lane1``
      - ``cell_*``
-     - 654.0
-     - 97.1
-     - 813.9
-     - 41.5
+     - 562.0
+     - 93.7
+     - 763.7
+     - 37.7
    * - ``u_lane1``
      - ``res_*``
-     - 408.0
-     - 114.5
-     - 647.0
-     - 70.4
+     - 472.6
+     - 82.2
+     - 686.4
+     - 50.4
    * - ``u_lane2``
      - ``cell_*``
-     - 560.0
-     - 98.9
-     - 771.1
-     - 37.0
+     - 553.5
+     - 101.0
+     - 758.7
+     - 43.5
    * - ``u_lane2``
      - ``res_*``
-     - 511.8
-     - 33.6
-     - 704.6
-     - 23.5
+     - 608.3
+     - 38.3
+     - 768.1
+     - 18.8
    * - ``u_lane3``
      - ``cell_*``
-     - 458.0
-     - 97.7
-     - 712.2
-     - 30.7
+     - 593.9
+     - 95.9
+     - 783.5
+     - 35.4
    * - ``u_lane3``
      - ``res_*``
-     - 585.4
-     - 11.8
-     - 749.3
-     - 9.3
+     - 642.8
+     - 30.8
+     - 789.3
+     - 9.9
    * - ``u_peak``
      - ``res_*``
-     - 426.1
-     - 139.5
-     - 691.5
-     - 52.2
+     - 366.5
+     - 153.2
+     - 654.7
+     - 68.7
    * - ``u_peak``
      - ``ctl_*``
-     - 216.3
-     - 367.4
-     - 581.3
-     - 190.4
+     - 212.6
+     - 390.7
+     - 568.2
+     - 210.5
    * - ``u_peak``
      - ``sts_*``
-     - 298.8
-     - 376.0
-     - 585.3
-     - 226.9
+     - 292.9
+     - 444.5
+     - 595.8
+     - 246.2
    * - ``u_peak``
      - ``eg_*``
-     - 45.6
-     - 63.0
-     - 235.4
-     - 18.0
+     - 55.8
+     - 49.2
+     - 239.2
+     - 12.4
 
 Every lane port of every instance in ``func`` mode, in ps, as the run wrote
 them (``build/gwide/checks/flat/flat_lane_ports.csv``). ``res_beat`` has no
@@ -1875,79 +1995,79 @@ timed path at lanes 1 to 3, whose beat output the top leaves unread.
 .. csv-table::
    :header: Instance, Port, Bits, Setup SS, Hold SS, Setup FF, Hold FF
 
-   ``u_lane0``, ``cell_beat``, 8, 652.3, 110.1, 811.6, 40.4
-   ``u_lane0``, ``cell_bit``, 1, 695.6, 96.9, 837.7, 36.7
-   ``u_lane0``, ``cell_close``, 1, 710.7, 85.1, 843.5, 32.0
-   ``u_lane0``, ``cell_final``, 1, 697.5, 92.9, 837.4, 36.8
-   ``u_lane0``, ``cell_first``, 1, 706.9, 87.5, 841.3, 33.6
-   ``u_lane0``, ``cell_i``, 8, 644.5, 117.0, 814.8, 47.1
-   ``u_lane0``, ``cell_known``, 1, 703.3, 90.8, 840.6, 34.2
-   ``u_lane0``, ``cell_q``, 8, 632.5, 106.2, 807.4, 40.8
-   ``u_lane0``, ``cell_valid``, 1, 723.6, 85.4, 845.7, 30.7
-   ``u_lane0``, ``res_beat``, 8, 493.2, 237.7, 705.9, 145.6
-   ``u_lane0``, ``res_close``, 1, 492.3, 273.6, 702.0, 164.3
-   ``u_lane0``, ``res_i``, 16, 470.2, 185.2, 702.4, 109.5
-   ``u_lane0``, ``res_metric``, 16, 501.9, 171.0, 709.3, 105.8
-   ``u_lane0``, ``res_q``, 16, 466.7, 119.8, 685.3, 72.1
-   ``u_lane0``, ``res_state``, 3, 473.6, 237.9, 693.6, 142.7
-   ``u_lane0``, ``res_valid``, 1, 309.4, 278.6, 588.6, 166.9
-   ``u_lane0``, ``rst_n``, 1, 667.4, 136.3, 817.5, 49.6
-   ``u_lane0``, ``scan_in``, 4, 271.8, 70.7, 410.2, 32.8
-   ``u_lane0``, ``scan_out``, 4, 382.6, 125.6, 461.2, 62.6
-   ``u_lane1``, ``cell_beat``, 8, 686.9, 121.1, 823.3, 50.2
-   ``u_lane1``, ``cell_bit``, 1, 689.1, 103.5, 830.1, 44.8
-   ``u_lane1``, ``cell_close``, 1, 699.8, 97.9, 835.2, 42.1
-   ``u_lane1``, ``cell_final``, 1, 683.9, 108.5, 827.8, 48.1
-   ``u_lane1``, ``cell_first``, 1, 694.5, 101.9, 832.4, 44.2
-   ``u_lane1``, ``cell_i``, 8, 654.0, 109.1, 813.9, 48.0
-   ``u_lane1``, ``cell_known``, 1, 698.0, 97.1, 834.1, 41.5
-   ``u_lane1``, ``cell_q``, 8, 664.0, 104.8, 818.1, 44.9
-   ``u_lane1``, ``cell_valid``, 1, 710.0, 100.7, 836.1, 41.8
+   ``u_lane0``, ``cell_beat``, 8, 671.1, 104.8, 817.9, 41.1
+   ``u_lane0``, ``cell_bit``, 1, 660.9, 125.2, 817.1, 54.2
+   ``u_lane0``, ``cell_close``, 1, 706.9, 89.8, 839.5, 36.2
+   ``u_lane0``, ``cell_final``, 1, 696.4, 95.4, 835.1, 39.9
+   ``u_lane0``, ``cell_first``, 1, 696.9, 98.5, 834.9, 40.1
+   ``u_lane0``, ``cell_i``, 8, 627.5, 116.1, 801.5, 51.3
+   ``u_lane0``, ``cell_known``, 1, 712.2, 83.4, 841.7, 33.9
+   ``u_lane0``, ``cell_q``, 8, 612.2, 118.7, 793.7, 52.1
+   ``u_lane0``, ``cell_valid``, 1, 723.9, 86.8, 843.9, 33.3
+   ``u_lane0``, ``res_beat``, 8, 496.6, 199.7, 717.4, 110.7
+   ``u_lane0``, ``res_close``, 1, 476.9, 291.3, 699.0, 164.3
+   ``u_lane0``, ``res_i``, 16, 465.7, 187.5, 703.5, 106.3
+   ``u_lane0``, ``res_metric``, 16, 488.4, 159.6, 710.7, 89.9
+   ``u_lane0``, ``res_q``, 16, 489.1, 182.9, 719.0, 99.9
+   ``u_lane0``, ``res_state``, 3, 541.2, 171.2, 725.7, 98.2
+   ``u_lane0``, ``res_valid``, 1, 380.3, 267.0, 627.8, 157.1
+   ``u_lane0``, ``rst_n``, 1, 643.9, 153.1, 799.9, 66.5
+   ``u_lane0``, ``scan_in``, 4, 267.5, 93.6, 408.2, 44.4
+   ``u_lane0``, ``scan_out``, 4, 384.1, 125.7, 463.6, 62.8
+   ``u_lane1``, ``cell_beat``, 8, 640.5, 114.7, 806.2, 47.6
+   ``u_lane1``, ``cell_bit``, 1, 701.3, 94.3, 836.7, 39.9
+   ``u_lane1``, ``cell_close``, 1, 698.1, 99.0, 835.2, 41.5
+   ``u_lane1``, ``cell_final``, 1, 689.9, 102.8, 831.9, 44.4
+   ``u_lane1``, ``cell_first``, 1, 696.5, 99.5, 834.4, 42.2
+   ``u_lane1``, ``cell_i``, 8, 562.0, 106.5, 763.7, 45.8
+   ``u_lane1``, ``cell_known``, 1, 702.4, 94.7, 836.7, 40.2
+   ``u_lane1``, ``cell_q``, 8, 626.7, 93.7, 796.9, 39.9
+   ``u_lane1``, ``cell_valid``, 1, 717.3, 94.0, 840.6, 37.7
    ``u_lane1``, ``res_beat``, 8, none, none, none, none
-   ``u_lane1``, ``res_close``, 1, 639.1, 146.0, 786.5, 89.1
-   ``u_lane1``, ``res_i``, 16, 526.9, 142.9, 734.7, 86.8
-   ``u_lane1``, ``res_metric``, 16, 579.4, 114.5, 751.6, 70.4
-   ``u_lane1``, ``res_q``, 16, 569.0, 115.8, 745.5, 74.2
-   ``u_lane1``, ``res_state``, 3, 603.5, 126.3, 767.6, 78.3
-   ``u_lane1``, ``res_valid``, 1, 408.0, 194.4, 647.0, 118.7
-   ``u_lane1``, ``rst_n``, 1, 631.5, 168.9, 801.2, 69.8
-   ``u_lane1``, ``scan_in``, 4, 285.5, 78.4, 414.8, 40.5
-   ``u_lane1``, ``scan_out``, 4, 390.8, 118.6, 470.2, 56.1
-   ``u_lane2``, ``cell_beat``, 8, 689.7, 120.0, 828.0, 47.7
-   ``u_lane2``, ``cell_bit``, 1, 693.4, 101.3, 835.4, 40.9
-   ``u_lane2``, ``cell_close``, 1, 693.5, 104.4, 840.0, 38.7
-   ``u_lane2``, ``cell_final``, 1, 680.5, 112.3, 834.3, 43.4
-   ``u_lane2``, ``cell_first``, 1, 680.2, 118.8, 833.3, 45.1
-   ``u_lane2``, ``cell_i``, 8, 560.0, 100.0, 771.1, 40.4
-   ``u_lane2``, ``cell_known``, 1, 697.4, 98.9, 836.7, 39.9
-   ``u_lane2``, ``cell_q``, 8, 565.9, 113.6, 771.1, 46.7
-   ``u_lane2``, ``cell_valid``, 1, 708.3, 104.5, 843.4, 37.0
+   ``u_lane1``, ``res_close``, 1, 602.1, 183.5, 768.8, 102.1
+   ``u_lane1``, ``res_i``, 16, 571.2, 132.7, 758.1, 71.7
+   ``u_lane1``, ``res_metric``, 16, 572.2, 82.2, 759.6, 50.4
+   ``u_lane1``, ``res_q``, 16, 581.6, 125.1, 762.4, 65.0
+   ``u_lane1``, ``res_state``, 3, 595.4, 120.9, 771.7, 64.0
+   ``u_lane1``, ``res_valid``, 1, 472.6, 183.7, 686.4, 104.2
+   ``u_lane1``, ``rst_n``, 1, 542.0, 252.3, 734.6, 122.1
+   ``u_lane1``, ``scan_in``, 4, 285.3, 77.4, 414.7, 38.8
+   ``u_lane1``, ``scan_out``, 4, 390.3, 119.7, 469.9, 58.0
+   ``u_lane2``, ``cell_beat``, 8, 691.1, 115.5, 824.1, 50.5
+   ``u_lane2``, ``cell_bit``, 1, 694.8, 101.0, 830.4, 46.2
+   ``u_lane2``, ``cell_close``, 1, 690.0, 108.0, 830.7, 46.6
+   ``u_lane2``, ``cell_final``, 1, 683.5, 110.5, 828.2, 48.9
+   ``u_lane2``, ``cell_first``, 1, 685.9, 110.5, 828.6, 48.4
+   ``u_lane2``, ``cell_i``, 8, 567.2, 127.7, 763.1, 61.4
+   ``u_lane2``, ``cell_known``, 1, 692.8, 104.0, 829.0, 47.5
+   ``u_lane2``, ``cell_q``, 8, 553.5, 178.4, 758.7, 86.8
+   ``u_lane2``, ``cell_valid``, 1, 707.6, 104.4, 835.2, 43.5
    ``u_lane2``, ``res_beat``, 8, none, none, none, none
-   ``u_lane2``, ``res_close``, 1, 692.9, 100.3, 805.2, 71.6
-   ``u_lane2``, ``res_i``, 16, 644.1, 39.4, 794.7, 27.9
-   ``u_lane2``, ``res_metric``, 16, 684.2, 33.6, 815.7, 23.5
-   ``u_lane2``, ``res_q``, 16, 638.0, 47.4, 790.9, 30.9
-   ``u_lane2``, ``res_state``, 3, 701.3, 68.0, 822.5, 40.6
-   ``u_lane2``, ``res_valid``, 1, 511.8, 102.9, 704.6, 66.6
-   ``u_lane2``, ``rst_n``, 1, 629.9, 173.6, 805.6, 67.3
-   ``u_lane2``, ``scan_in``, 4, 284.7, 77.8, 414.6, 40.1
-   ``u_lane2``, ``scan_out``, 4, 391.0, 119.6, 469.8, 56.6
-   ``u_lane3``, ``cell_beat``, 8, 597.6, 155.1, 781.6, 67.5
-   ``u_lane3``, ``cell_bit``, 1, 643.6, 141.6, 808.7, 65.2
-   ``u_lane3``, ``cell_close``, 1, 700.7, 97.7, 846.0, 32.4
-   ``u_lane3``, ``cell_final``, 1, 690.7, 103.2, 841.8, 36.0
-   ``u_lane3``, ``cell_first``, 1, 690.0, 105.9, 841.6, 36.3
-   ``u_lane3``, ``cell_i``, 8, 458.0, 129.3, 712.2, 56.8
-   ``u_lane3``, ``cell_known``, 1, 642.7, 142.9, 809.8, 63.5
-   ``u_lane3``, ``cell_q``, 8, 470.7, 125.4, 714.2, 55.6
-   ``u_lane3``, ``cell_valid``, 1, 714.5, 97.7, 849.0, 30.7
+   ``u_lane2``, ``res_close``, 1, 726.4, 76.5, 837.1, 40.2
+   ``u_lane2``, ``res_i``, 16, 675.2, 38.3, 814.3, 18.8
+   ``u_lane2``, ``res_metric``, 16, 687.9, 40.1, 818.5, 19.8
+   ``u_lane2``, ``res_q``, 16, 664.9, 44.6, 808.4, 22.1
+   ``u_lane2``, ``res_state``, 3, 732.8, 38.5, 842.0, 20.0
+   ``u_lane2``, ``res_valid``, 1, 608.3, 62.6, 768.1, 32.1
+   ``u_lane2``, ``rst_n``, 1, 635.6, 168.3, 802.1, 70.4
+   ``u_lane2``, ``scan_in``, 4, 298.0, 77.0, 420.5, 37.5
+   ``u_lane2``, ``scan_out``, 4, 390.2, 120.6, 471.0, 57.2
+   ``u_lane3``, ``cell_beat``, 8, 645.5, 146.9, 803.9, 62.9
+   ``u_lane3``, ``cell_bit``, 1, 610.7, 176.8, 792.2, 78.8
+   ``u_lane3``, ``cell_close``, 1, 697.6, 100.4, 838.0, 39.3
+   ``u_lane3``, ``cell_final``, 1, 688.1, 105.5, 834.0, 42.7
+   ``u_lane3``, ``cell_first``, 1, 691.0, 105.5, 835.0, 42.0
+   ``u_lane3``, ``cell_i``, 8, 633.6, 136.3, 803.6, 62.4
+   ``u_lane3``, ``cell_known``, 1, 646.4, 140.7, 811.0, 63.1
+   ``u_lane3``, ``cell_q``, 8, 593.9, 136.6, 783.5, 63.2
+   ``u_lane3``, ``cell_valid``, 1, 717.1, 95.9, 843.7, 35.4
    ``u_lane3``, ``res_beat``, 8, none, none, none, none
-   ``u_lane3``, ``res_close``, 1, 747.8, 55.9, 831.7, 45.2
-   ``u_lane3``, ``res_i``, 16, 649.3, 24.8, 785.9, 16.9
-   ``u_lane3``, ``res_metric``, 16, 668.1, 19.2, 802.1, 13.8
-   ``u_lane3``, ``res_q``, 16, 713.9, 11.8, 825.5, 9.3
-   ``u_lane3``, ``res_state``, 3, 752.0, 19.3, 843.0, 14.8
-   ``u_lane3``, ``res_valid``, 1, 585.4, 25.2, 749.3, 22.2
-   ``u_lane3``, ``rst_n``, 1, 707.6, 102.6, 847.0, 27.3
-   ``u_lane3``, ``scan_in``, 4, 275.1, 75.3, 413.2, 34.2
-   ``u_lane3``, ``scan_out``, 4, 386.1, 122.8, 465.5, 60.2
+   ``u_lane3``, ``res_close``, 1, 744.9, 66.0, 844.8, 30.8
+   ``u_lane3``, ``res_i``, 16, 727.2, 37.9, 839.7, 13.8
+   ``u_lane3``, ``res_metric``, 16, 735.9, 30.8, 844.4, 9.9
+   ``u_lane3``, ``res_q``, 16, 721.1, 36.9, 837.1, 14.5
+   ``u_lane3``, ``res_state``, 3, 756.2, 36.3, 853.6, 13.5
+   ``u_lane3``, ``res_valid``, 1, 642.8, 41.3, 789.3, 19.5
+   ``u_lane3``, ``rst_n``, 1, 672.7, 135.5, 820.2, 51.8
+   ``u_lane3``, ``scan_in``, 4, 288.1, 74.4, 414.9, 35.7
+   ``u_lane3``, ``scan_out``, 4, 386.5, 123.1, 466.5, 60.7

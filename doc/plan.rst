@@ -442,8 +442,8 @@ configurations are ``dwe_lane_1100``, ``dwe_peak_1100`` and
 .. image:: images/dwe_top_1100_route.png
    :width: 600
 
-The picture shows the grade's routed top. Its routed DEF is the same in
-every release build since release 1.4 (``signoff-71`` in release 1.6).
+The picture shows the grade's routed top as release 1.8 laid it out again
+with revision B's output rule (``signoff-95``).
 
 Budgets at 909 ps
 ~~~~~~~~~~~~~~~~~
@@ -636,9 +636,9 @@ m256-states`` checks that the lane elaborates at 8 states and stops at 4.
 The tags, the bank select, the assertions, the record
 register and every other module are revision B's. The derivative's sources
 are revision B's with the patches of ``eco/m256`` applied, as
-``make m256-src`` writes them to ``build/eco/m256/src``, so the frozen RTL
-and revision B's patches are untouched and revisions A and B and the grade
-build exactly as in release 1.4. The macro's simulation model
+``make m256-src`` writes them to ``build/eco/m256/src``, so the derivative
+leaves the frozen RTL, revision B's patches and the builds of revisions A
+and B and the grade untouched. The macro's simulation model
 (``tb/models/fakeram7_256x256.sv``) is written from the kit's Liberty and
 LEF like the other models: a write replaces the word, and a read returns the
 word in the next cycle and holds it until the next enabled cycle.
@@ -713,9 +713,8 @@ registers sit within a few picoseconds of the peak's again, as in release
 .. image:: images/dwe_top_m256_route.png
    :width: 600
 
-The picture is the derivative's routed top around release 1.3's peak, from
-its working build, whose routed DEF the release builds repeat byte for byte
-(``signoff-73`` in release 1.6).
+The picture is the derivative's routed top around release 1.3's peak, as
+release 1.8 laid it out again with revision B's output rule (``signoff-97``).
 
 Lane budgets
 ~~~~~~~~~~~~
@@ -964,8 +963,8 @@ next to its partition's pins (placed top at +177.4 ps worst).
 .. image:: images/dwe_top_wide_route.png
    :width: 600
 
-The picture is the derivative's routed top from its working build, whose
-routed DEF the release 1.6 build repeated byte for byte (``signoff-76``).
+The picture is the derivative's routed top as release 1.8 laid it out again
+with revision B's output rule (``signoff-100``).
 
 Buses and latency
 ~~~~~~~~~~~~~~~~~
@@ -984,8 +983,9 @@ the copies for lanes 1 to 3 in the bus strip beside their lanes. Every hop
 still fits one cycle with the stations where they are, so no station is
 added and the latency stays at 15 cycles. The lengths are measured between
 each hop's ends on the first routed top, and the slacks come from flat timing at
-SS on the signed-off layouts, beside release 1.3's in the release 1.6 build
-(``runs/wide_closure.rst``, ``runs/release_1.6.rst``).
+SS on the release 1.8 build's layouts, whose top was laid out again with
+revision B's output rule, beside release 1.3's in the same build
+(``runs/wide_closure.rst``, "Partition budgets", section "Wide derivative").
 
 .. list-table::
    :header-rows: 1
@@ -1000,27 +1000,27 @@ SS on the signed-off layouts, beside release 1.3's in the release 1.6 build
      -
    * - west station copy into lane 3's ``cell_*``
      - 191
-     - +458.0
+     - +593.9
      - +556.1 (``u_lane3``)
    * - lane 0's ``res_*`` to the east station
      - 246 (302 to its clock gate enable)
-     - +309.4
+     - +380.3
      - +352.5 (``u_lane0``)
    * - east station into the peak's ``res_*``
      - 342
-     - +426.1
+     - +366.5
      - +452.1
    * - sequencer into the peak's ``ctl_*``
      - 497
-     - +216.3
+     - +212.6
      - +303.8
    * - peak's ``sts_*`` to the sequencer
      - 606
-     - +298.8
+     - +292.9
      - +344.9
    * - ``eg_ready`` into the peak, ``eg_*`` out
      - 10
-     - +45.6
+     - +55.8
      - +52.8
 
 Clock tree
@@ -1048,11 +1048,11 @@ tall lane clocks its record macros 102 to 128 ps ahead of its registers, so
 the middle of its view's earliest and latest paths, which release 1.3 uses,
 lies 68 ps under the registers' mean insertion of 211 ps, and on the first
 routed top it put the top's registers about 50 ps ahead of every
-partition's. With the latest path the top's registers sit at 410.0 ps
-against a target of 406.2 ps. On the signed-off top (``make check-clocks
-GRADE=wide``) the lane pins read 186.2 to 193.1 ps and the peak's 229.7 ps
-at SS, and 109.2 to 116.3 ps and 142.3 ps at FF (release 1.3: 105.7 to
-111.9 ps and 139.3 ps).
+partition's. With the latest path the top's registers sit at 409.1 ps
+against a target of 406.2 ps on the release 1.8 top. On its signed-off top
+(``make check-clocks GRADE=wide``) the lane pins read 184.8 to 191.8 ps and
+the peak's 227.0 ps at SS, and 108.1 to 115.1 ps and 140.0 ps at FF
+(release 1.3: 105.7 to 111.9 ps and 139.3 ps).
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -1075,7 +1075,7 @@ the peak's centre row (y = 102.33 um) lies midway between two bump rows,
 where release 1.3's lay under a VDD bump (4.80%). The two rows stay open in
 ``signoff/pending`` with a ``tool:`` reason, and ``make check-partition-ir``
 stands in. With each partition's current spread over its pins the top's
-drop is at most 1.61% (VDD) and 1.46% (VSS), and 1.61% and 1.77% with a
+drop is at most 1.61% (VDD) and 1.45% (VSS), and 1.61% and 1.76% with a
 partition's own drop added, against 3%.
 
 Other targets
@@ -1086,7 +1086,8 @@ settings: SLVT at most 28% of the cells at every level and over the chip,
 hold buffers at most 9,000 over the chip, and power at TT with the
 workload's activity at most 154.8 mW, 3% above release 1.3's 150.28 mW. The
 first routed layout read 7.6% SLVT over the chip, 1,419 hold buffers and
-147.08 mW. The figures of the release build are in ``runs/release_1.6.rst``.
+147.08 mW. The figures of the release 1.8 build are in "Revisions and
+variants".
 
 Budgets
 ~~~~~~~
@@ -1112,5 +1113,5 @@ stage's aim at the views' latest clock tree path
 derates, hold margins, the input hold margin, the tree's skew bound, the
 SRAM clock attach, the grids, the spare cells and the repair settings.
 ``make GRADE=wide settings-diff`` lists the flow's settings against release
-1.3's. Revisions A and B, the grade and derivative M256 build exactly as in
-release 1.5, since none of their settings or floorplans change.
+1.3's. The variant changes none of the settings or floorplans of revisions A
+and B, the grade and the derivative M256.

@@ -54,11 +54,21 @@ in its own section of the plan, and its hand-off in the hand-off notes.
 Where the figures come from
 ---------------------------
 
-Every figure below comes from the release 1.7 build, a fresh clone of
-commit ``c18646c`` built and signed off with ``make signoff
-SIGNOFF_FLAGS=--record``, unless a row names another run. Its layouts are
-release 1.6's byte for byte, and its sign-off figures are release 1.6's
-(``signoff-65`` to ``-76``). The sign-off runs are these:
+Every figure below comes from the release 1.8 build, a fresh clone of commit
+``1b92044`` built and signed off with ``make signoff
+SIGNOFF_FLAGS=--record``, unless a row names another run. The clone moved to
+``4320598`` and then to ``a113e84`` during the build. The first puts the IR
+rows of revisions A and B back in ``signoff/pending``, and the second puts
+the derivative M256 lane's committed constraint forms back to the form that
+its flow writes. Neither changes a layout input. Revision B's sign-off ran
+at ``4320598``, where revision A's top was signed off again, and the
+derivative M256's lane and top were signed off again at ``a113e84``. The
+four tops of revision B's function are new in it. Revision B's top is a new
+metal-only change of revision A's routed top, and the tops of the grade, the
+derivative M256 and the wide derivative were laid out again from the changed
+sources (section "Revision B"). Revision A's top and every lane and peak
+sign off with the same figures as in release 1.7. The sign-off runs are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -67,27 +77,25 @@ release 1.6's byte for byte, and its sign-off figures are release 1.6's
      - Sign-off
      - ``--release``
    * - revision A
-     - ``signoff-77`` to ``-79``
-     - ``release-42`` to ``-44``
+     - ``signoff-89`` to ``-91``
+     - ``release-54`` to ``-56``
    * - revision B
-     - ``signoff-80``
-     - ``release-45``
+     - ``signoff-92``
+     - ``release-57``
    * - 1.1 GHz grade
-     - ``signoff-81`` to ``-83``
-     - ``release-46`` to ``-48``
+     - ``signoff-93`` to ``-95``
+     - ``release-58`` to ``-60``
    * - derivative M256
-     - ``signoff-84``, ``-85``
-     - ``release-49``, ``-50``
+     - ``signoff-96``, ``-97``
+     - ``release-61``, ``-62``
    * - wide derivative
-     - ``signoff-86`` to ``-88``
-     - ``release-51`` to ``-53``
+     - ``signoff-98`` to ``-100``
+     - ``release-63`` to ``-65``
 
 The project's checks ran in the same build on the same layouts (``make
 checks``, ``make checks-revb`` and ``make checks GRADE=1100``, ``m256`` and
-``wide``), and so did ``make hold-classes``, ``make cell-breakdown`` and
-``make handoff`` ("Release 1.7 build"). Revisions A and B, the grade and the
-derivative M256 have been rebuilt byte for byte since release 1.5, and the
-wide derivative since release 1.6. Later commits add run records,
+``wide``), and ``make hold-classes`` (also with ``GRADE``) and ``make
+cell-breakdown`` ran after them ("Release 1.8 build"). Later commits add run records,
 documents and the hand-off manifest, none of which ``make signoff`` reads
 or runs.
 
@@ -143,10 +151,10 @@ timed at FF with 8 ps of uncertainty. Revision B's top must keep at least
      - +43.0 ps
    * - Top setup at SS
      - +72.3 ps
-     - +72.2 ps
-     - +73.5 ps at 909 ps
-     - +64.6 ps
-     - +20.0 ps
+     - +32.8 ps
+     - +90.1 ps at 909 ps
+     - +66.0 ps
+     - +33.0 ps
    * - Lane hold at FF
      - +6.3 ps
      - revision A's lane
@@ -162,15 +170,15 @@ timed at FF with 8 ps of uncertainty. Revision B's top must keep at least
    * - Top hold at FF
      - +5.2 ps
      - +5.4 ps
-     - +6.0 ps
-     - +4.1 ps
+     - +4.5 ps
      - +4.3 ps
+     - +5.5 ps
    * - Register clock and scan shift at 100 MHz, worst setup
      - +287 ps
-     - as revision A
-     - +282 ps
-     - +294.8 ps
-     - +378.2 ps
+     - +286.9 ps
+     - +176 ps
+     - +247.8 ps
+     - +400.2 ps
 
 Every top's ``levels`` check passes on its partitions' runs. The
 ``--release`` runs give the same verdicts, except that each top's OPEN
@@ -201,24 +209,25 @@ gives the worst setup at SS and hold at FF.
      - release 1.3's lane and peak sets
    * - Whole design
      - +52.8 ps, +5.2 ps
-     - +52.8 ps, +5.4 ps
-     - +43.9 ps, +6.0 ps
-     - +45.0 ps, +4.1 ps
-     - +27.9 ps, +4.3 ps
+     - +22.4 ps, +5.4 ps
+     - +43.9 ps, +4.5 ps
+     - +45.0 ps, +4.3 ps
+     - +27.9 ps, +5.5 ps
    * - Lane ports, worst group
      - +352.5 ps, +18.3 ps
      - +352.5 ps, +18.3 ps
-     - +259.6 ps, +18.9 ps
-     - +357.1 ps, +18.8 ps
-     - +309.4 ps, +9.3 ps
+     - +257.2 ps, +21.3 ps
+     - +329.1 ps, +15.0 ps
+     - +380.3 ps, +9.9 ps
    * - Peak ports, worst group
      - +52.8 ps, +13.0 ps
-     - +55.1 ps, +13.0 ps
-     - +68.5 ps, +19.2 ps
+     - +22.4 ps, +13.0 ps
+     - +77.2 ps, +16.3 ps
      - release 1.3's peak
-     - +45.6 ps, +18.0 ps
+     - +55.8 ps, +12.4 ps
 
-None of the variants was rebudgeted.
+None of the variants was rebudgeted. Revision B's least flat slack lies at
+the peak's ``eg_*`` group, +22.4 ps at SS against revision A's +52.8 ps.
 Revision A's rebudget and every port group of every instance are in
 "Partition budgets". Revision B's figures come from ``make checks-revb``.
 
@@ -242,24 +251,24 @@ latency figure can't follow, so the FF row stays open as
      - Wide derivative
    * - Lanes at SS
      - 186.5 to 195.4 ps
-     - 179.6 to 189.3 ps
-     - 239.8 to 244.6 ps
-     - 186.2 to 193.1 ps
+     - 182.1 to 190.5 ps
+     - 242.1 to 245.6 ps
+     - 184.8 to 191.8 ps
    * - Peak at SS
      - 235.6 ps
-     - 229.5 ps
-     - 226.9 ps
-     - 229.7 ps
+     - 228.5 ps
+     - 225.4 ps
+     - 227.0 ps
    * - Lanes at FF
-     - 105.7 to 111.9 ps
-     - 101.6 to 109.9 ps
-     - 136.6 to 141.2 ps
-     - 109.2 to 116.3 ps
+     - 105.7 to 111.9 ps (112.0 ps at revision B's ``u_lane2``)
+     - 103.6 to 110.6 ps
+     - 138.7 to 141.8 ps
+     - 108.1 to 115.1 ps
    * - Peak at FF
      - 139.3 ps
      - 134.7 ps
-     - 131.9 ps
-     - 142.3 ps
+     - 133.3 ps
+     - 140.0 ps
 
 Power and IR drop
 -----------------
@@ -279,9 +288,9 @@ a rail, 1% inside each partition and 2% in the top.
    * - Chip power at TT
      - 150.28 mW
      - 150.28 mW
-     - 161.0 mW
-     - 124.81 mW as sign-off counts it
-     - 147.11 mW
+     - 161.1 mW
+     - 124.95 mW as sign-off counts it
+     - 147.13 mW
    * - Lane power
      - 31.14 mW
      - revision A's lane
@@ -321,15 +330,15 @@ a rail, 1% inside each partition and 2% in the top.
    * - Top drop spread over the pins, worst rail
      - 1.64%
      - 1.64%
-     - 1.64%
-     - 1.51%
+     - 1.83%
+     - 1.38%
      - 1.61%
    * - The same with a partition's own drop
      - 1.54%
      - 1.54%
      - 1.63%
      - 1.46%
-     - 1.77%
+     - 1.76%
 
 Each build has its own power target:
 
@@ -344,13 +353,13 @@ Each build has its own power target:
      - 150.28 mW
    * - 1.1 GHz grade
      - energy a cycle at most 5% above release 1.3's 150.28 pJ
-     - 146.4 pJ, 2.6% below
+     - 146.5 pJ, 2.5% below
    * - derivative M256
      - at most release 1.3's 150.28 mW, read both ways
-     - 124.81 mW, and 146.9 mW with the replaced macros' share
+     - 124.95 mW, and 147.1 mW with the replaced macros' share
    * - wide derivative
      - at most 154.8 mW, 3% above release 1.3
-     - 147.11 mW, 2.1% below release 1.3
+     - 147.13 mW, 2.1% below release 1.3
 
 Sign-off reads the top's drop at ``u_peak`` (sign-off 1.6d on revisions A
 and B) and stays OPEN on it, because it draws each partition's whole current at one place of
@@ -411,44 +420,44 @@ Outline, cells and layers
      - at most 28% of cells
      - 7.4%
      - unchanged
-     - 8.4%
-     - 8.8%
-     - 7.6%
+     - 8.5%
+     - 8.7%
+     - 7.4%
    * - SLVT in lane, peak, top
      - at most 28% each
      - 10.3%, 0.3%, 2.1%
      - unchanged
-     - 10.1%, 4.9%, 3.5%
-     - 12.4%, 0.3%, 3.4%
-     - 10.5%, 0.2%, 2.3%
+     - 10.1%, 4.9%, 4.6%
+     - 12.4%, 0.3%, 2.8%
+     - 10.5%, 0.2%, 1.0%
    * - Hold buffers over the chip
      - at most 9,000
      - 3,351
      - none added
-     - 2,789
-     - 1,217
-     - 1,338
+     - 2,946
+     - 1,320
+     - 1,478
    * - Hold buffers in lane, peak, top
      -
      - 525, 332, 919
      - none added
-     - 464, 275, 658
-     - 63, 332, 633
-     - 77, 301, 729
+     - 464, 275, 815
+     - 63, 332, 736
+     - 77, 301, 869
    * - Placed cells over the chip
      - about 116,000
      - 76,031
      - unchanged
-     - 75,431
-     - 72,084
-     - 73,009
+     - 75,587
+     - 72,218
+     - 73,270
    * - Placed cells in lane, peak, top
      -
      - 13,232, 15,457, 7,646
      - unchanged
-     - 13,159, 15,221, 7,574
-     - 12,244, 15,457, 7,651
-     - 12,701, 15,122, 7,083
+     - 13,159, 15,221, 7,730
+     - 12,244, 15,457, 7,785
+     - 12,701, 15,122, 7,344
    * - SRAMs
      - 21
      - 21
@@ -459,7 +468,7 @@ Outline, cells and layers
    * - Spare cells in lane, peak, top
      - about 1% of each level
      - 147, 161, 98
-     - top: 15 used, 69 left
+     - top: 19 used, 65 left
      - 147, 161, 98
      - 147, release 1.3's, 98
      - 147, 161, 98
@@ -487,7 +496,9 @@ its working build, which has the same DEF, and the derivatives' on their
 working builds, whose routed databases are the same ("Derivative M256:
 first build and closure", "Wide derivative: first build and closure").
 Hold buffers come from ``make hold-classes`` (``GRADE=1100``, ``GRADE=wide``
-for the variants), the cells from ``make cell-breakdown``.
+and, for its lane and top, ``GRADE=m256`` for the variants), the cells from
+``make cell-breakdown`` on revision A and from sign-off's placed cells, as
+``make check-vt`` counts them, on the variants.
 
 The lane is built with ``STATES`` = 8, the largest legal value, and still
 synthesizes to 11,568 cells (11,681 at 909 ps, 11,524 in the derivative
@@ -573,21 +584,25 @@ Revision B
 ----------
 
 Revision B's ``frozen`` check passes all 11 items: no cell is added,
-removed, resized or moved, 37 nets are rerouted on M1 to M7, and the clock
+removed, resized or moved, 46 nets are rerouted on M1 to M7, and the clock
 tree's one new sink is allowed. M8 and M9, the ports, pins and outline are
-kept. Of the top's spare cells, 15 are used and 69 are left for a later
+kept. Of the top's spare cells, 19 are used and 65 are left for a later
 change ("Spare cells and the cell breakdown"). ``make eco-dwe_top`` writes
 the patched sources, synthesizes them and makes the metal-only change of
-the routed revision A top ("Revision B: plan of the metal-only change"). Every other figure of
-revision B is revision A's, from the same layout but for the metal-only
-change. The grade, the derivatives and revision A are full-mask builds, not
+the routed revision A top ("Revision B: plan of the metal-only change").
+Revision B's power, IR drop, outline and cells are revision A's, from the
+same layout but for the metal-only change. Its setup differs, because
+``eg_ready`` now also drives the summary's take in ``spare_11``. The path
+from that port through its input buffer into the peak keeps +32.8 ps at SS,
+against +72.3 ps on revision A ("Output rule: the hold ends at the summary's
+take"). The grade, the derivatives and revision A are full-mask builds, not
 changes of revision B's layout.
 
 1.1 GHz grade
 -------------
 
-The grade's chip draws 161.0 mW at 1.1 GHz, which is 146.4 pJ a cycle,
-2.6% below release 1.3's 150.28 pJ. Its top's spare cells stand in groups
+The grade's chip draws 161.1 mW at 1.1 GHz, which is 146.5 pJ a cycle,
+2.5% below release 1.3's 150.28 pJ. Its top's spare cells stand in groups
 for a later metal change, as in release 1.3.
 
 The grade's lane keeps the SLVT cells of its adder cone through the repair
@@ -610,10 +625,11 @@ place of four of 16.72 x 84 um.
 Its sign-off power counts each macro as the specification's estimate plus
 its Liberty power. The 256x256's Liberty carries the energy of one 256x128,
 so the derivative reads 25 mW below release 1.3 for that reason alone. With
-that share added back it still comes in under release 1.3, at 146.9 mW
-against 150.28 mW ("Release 1.5 build"). ``make record-paths`` times the
-lane's record read and write paths at SS and FF, and ``make GRADE=m256
-settings-diff`` lists the variant's flow settings against release 1.3's.
+that share added back it still comes in under release 1.3, at 147.1 mW
+against 150.28 mW (the share is derived in "Release 1.5 build"). ``make
+record-paths`` times the lane's record read and write paths at SS and FF,
+and ``make GRADE=m256 settings-diff`` lists the variant's flow settings
+against release 1.3's.
 The routed top is shown in the plan, section "Derivative M256".
 
 Wide derivative

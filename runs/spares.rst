@@ -217,5 +217,7 @@ spares (release 1.2, ``signoff-42`` to ``-44``). Revision B of the top
 (``runs/eco_revb.rst``) is the first change that uses them: 15 cells of the
 four top groups nearest the register file (``spare_13``, ``spare_12``,
 ``spare_04``, ``spare_03``), with one flop on a clock leaf and scan chain
-21. The top keeps 69 unused spare cells, ten whole groups among them. The
-lane and peak spares are untouched.
+21. Release 1.8's change of the output rule takes four more, the two
+inverters, the NAND and the NOR of ``spare_11`` beside the east port
+(``runs/output_rule.rst``). The top keeps 65 unused spare cells, nine whole
+groups among them. The lane and peak spares are untouched.
