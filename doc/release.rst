@@ -322,6 +322,14 @@ function, and reads release 1.7's figures on every other level.
      - 1.8
      - ``signoff-91``, ``signoff-92``
      - met, with 2.8 ps to spare
+   * - The hand-off session writes the derivative M256 lane's constraint
+       forms with two derate lines for ``fakeram_256x128``, which its flow
+       leaves out, so ``make handoff-commit`` breaks the lane's ``rebuilt``
+       check
+     - 1.7, 1.8
+     - ``signoff-96`` (first run) in the release 1.8 build
+     - open: the committed copies are the flow's, the manifest's have the
+       lines
    * - Flow scripts that repeat each other (the stacked lane's macro pairing,
        the wide top's pin script)
      - 1.6

@@ -228,3 +228,27 @@ release-50,c18646c,dwe_top_m256,signoff,64.6,0.0,4.1,,0,1024.1,84.9
 release-51,c18646c,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
 release-52,c18646c,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
 release-53,c18646c,dwe_top_wide,signoff,20.0,0.0,4.3,,0,1000.9,85.4
+signoff-89,a113e84,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-90,a113e84,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-91,a113e84,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-92,a113e84,dwe_top_revb,signoff,32.8,0.0,5.4,,0,1027.5,84.9
+signoff-93,a113e84,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+signoff-94,a113e84,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+signoff-95,a113e84,dwe_top_1100,signoff,90.1,0.0,4.5,,0,1050.2,85.0
+signoff-96,a113e84,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+signoff-97,a113e84,dwe_top_m256,signoff,66.0,0.0,4.3,,0,1038.6,84.9
+signoff-98,a113e84,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+signoff-99,a113e84,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+signoff-100,a113e84,dwe_top_wide,signoff,33.0,0.0,5.5,,0,1011.3,85.4
+release-54,a113e84,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+release-55,a113e84,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+release-56,a113e84,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+release-57,a113e84,dwe_top_revb,signoff,32.8,0.0,5.4,,0,1027.5,84.9
+release-58,a113e84,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+release-59,a113e84,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+release-60,a113e84,dwe_top_1100,signoff,90.1,0.0,4.5,,0,1050.2,85.0
+release-61,a113e84,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+release-62,a113e84,dwe_top_m256,signoff,66.0,0.0,4.3,,0,1038.6,84.9
+release-63,a113e84,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+release-64,a113e84,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+release-65,a113e84,dwe_top_wide,signoff,33.0,0.0,5.5,,0,1011.3,85.4

@@ -115,35 +115,35 @@ dwe_top,wire_length_um,99670.3
 dwe_top_1100,bench_latency_cycles,15
 dwe_top_1100,bench_tail_cycles,11
 dwe_top_1100,bench_update_rate,4
-dwe_top_1100,cell_area_um2,1025.63
+dwe_top_1100,cell_area_um2,1050.24
 dwe_top_1100,core_area_um2,81953.6
 dwe_top_1100,die_area_um2,84525.8
 dwe_top_1100,excepted_endpoints,308
 dwe_top_1100,exceptions,9
-dwe_top_1100,hold_slack_ns,0.006046
+dwe_top_1100,hold_slack_ns,0.004499
 dwe_top_1100,max_delays_ns,0.909
 dwe_top_1100,period_ns,0.909
-dwe_top_1100,power_mw,161
-dwe_top_1100,setup_slack_ns,0.073468
-dwe_top_1100,synth_cells,4239
+dwe_top_1100,power_mw,161.121
+dwe_top_1100,setup_slack_ns,0.090063
+dwe_top_1100,synth_cells,4265
 dwe_top_1100,timed_endpoints,6438
-dwe_top_1100,wire_length_um,103766
+dwe_top_1100,wire_length_um,106044
 dwe_top_m256,bench_latency_cycles,15
 dwe_top_m256,bench_tail_cycles,11
 dwe_top_m256,bench_update_rate,4
-dwe_top_m256,cell_area_um2,1024.06
+dwe_top_m256,cell_area_um2,1038.64
 dwe_top_m256,core_area_um2,81552.4
 dwe_top_m256,die_area_um2,84117
 dwe_top_m256,excepted_endpoints,308
 dwe_top_m256,exceptions,9
-dwe_top_m256,hold_slack_ns,0.004131
+dwe_top_m256,hold_slack_ns,0.004309
 dwe_top_m256,max_delays_ns,1
 dwe_top_m256,period_ns,1
-dwe_top_m256,power_mw,124.814
-dwe_top_m256,setup_slack_ns,0.064638
-dwe_top_m256,synth_cells,4220
+dwe_top_m256,power_mw,124.948
+dwe_top_m256,setup_slack_ns,0.066002
+dwe_top_m256,synth_cells,4253
 dwe_top_m256,timed_endpoints,6438
-dwe_top_m256,wire_length_um,108831
+dwe_top_m256,wire_length_um,110818
 dwe_top_revb,bench_latency_cycles,15
 dwe_top_revb,bench_tail_cycles,11
 dwe_top_revb,bench_update_rate,4
@@ -152,27 +152,27 @@ dwe_top_revb,core_area_um2,81753
 dwe_top_revb,die_area_um2,84321.4
 dwe_top_revb,excepted_endpoints,308
 dwe_top_revb,exceptions,9
-dwe_top_revb,hold_slack_ns,0.005383
+dwe_top_revb,hold_slack_ns,0.005393
 dwe_top_revb,max_delays_ns,1
 dwe_top_revb,period_ns,1
 dwe_top_revb,power_mw,150.283
-dwe_top_revb,setup_slack_ns,0.072238
-dwe_top_revb,synth_cells,4220
+dwe_top_revb,setup_slack_ns,0.032757
+dwe_top_revb,synth_cells,4253
 dwe_top_revb,timed_endpoints,6438
-dwe_top_revb,wire_length_um,101178
+dwe_top_revb,wire_length_um,101743
 dwe_top_wide,bench_latency_cycles,15
 dwe_top_wide,bench_tail_cycles,11
 dwe_top_wide,bench_update_rate,4
-dwe_top_wide,cell_area_um2,1000.87
+dwe_top_wide,cell_area_um2,1011.34
 dwe_top_wide,core_area_um2,81613.7
 dwe_top_wide,die_area_um2,84257.7
 dwe_top_wide,excepted_endpoints,308
 dwe_top_wide,exceptions,9
-dwe_top_wide,hold_slack_ns,0.004294
+dwe_top_wide,hold_slack_ns,0.00547
 dwe_top_wide,max_delays_ns,1
 dwe_top_wide,period_ns,1
-dwe_top_wide,power_mw,147.114
-dwe_top_wide,setup_slack_ns,0.019989
-dwe_top_wide,synth_cells,4220
+dwe_top_wide,power_mw,147.126
+dwe_top_wide,setup_slack_ns,0.032976
+dwe_top_wide,synth_cells,4253
 dwe_top_wide,timed_endpoints,6438
-dwe_top_wide,wire_length_um,147872
+dwe_top_wide,wire_length_um,147848
