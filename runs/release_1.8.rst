@@ -187,7 +187,8 @@ fail the lane's ``rebuilt`` check in the next build.
 CI
 --
 
-CI ran on two clean checkouts with an empty HOME during the build: at
-``998ba77`` (30 of 30 in 333 s) and at ``a113e84`` (30 of 30 in 784 s, at a
-load of about 20 beside the release build).
+CI ran on three clean checkouts with an empty HOME: at ``998ba77`` (30 of
+30 in 333 s) and at ``a113e84`` (30 of 30 in 784 s, at a load of about 20
+beside the release build) during the build, and at ``cab3bab`` after it (30
+of 30 in 463 s).
 
