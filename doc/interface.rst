@@ -234,10 +234,19 @@ A failed tile gives only the map beats of its final pass that were taken at
 the ingress before the error, then its summary. ``eg_last`` is 0 on every
 other beat.
 
-While ``eg_ready`` stays high, the summary beat is offered at most 11 cycles
-after the last map beat was taken. A failed tile's summary is offered 17
-cycles after the mismatching beat was taken at the ingress, while
-``eg_ready`` stays high and no earlier tile's output is pending.
+While ``eg_ready`` stays high, a completed tile's summary beat is offered at
+most 11 cycles after its last map beat was taken. A failed tile's summary is
+offered at the later of two times, whatever ``eg_ready`` does: 17 cycles after
+an edge ``F`` and, if the tile has map beats, 1 or 2 cycles after the last one
+is taken, which can be the later time after a readback. ``F`` is the latest of
+the edge that takes the mismatching beat, the edge that takes an earlier
+tile's pending summary (three edges later in revision A), and, for a tile
+queued while no tile ran, the second edge after the first edge at which
+``ig_ready`` is high for it, or the second edge before that one if two beats
+waited in the ingress buffer. ``F`` is one edge later than the second of these
+if the tile's first final-pass beat was taken just before the mismatching beat
+and before that edge, and one edge later than the third if the tile's first
+beat was.
 
 Map beat
 ~~~~~~~~
