@@ -314,7 +314,10 @@ function, and reads release 1.7's figures on every other level.
    * - No run places a held close marker against a summary's take
      - 1.8
      - ``revb``'s ``ERRORS.mismatch`` sweep sees it only as a moved boundary
-     - open
+     - open: after release 1.8, short probe simulations outside the
+       repository placed one for the interface's figure (the failed summary
+       17 cycles after that take in revision B, 20 in revision A); no test
+       of the project does
    * - Revision B's tap on the ``eg_ready`` port net loads the port, and its
        path into the peak fell from +72.3 ps to +32.8 ps of setup,
        against the +30 ps that revision B keeps (flat timing reads the
@@ -335,6 +338,22 @@ function, and reads release 1.7's figures on every other level.
      - 1.6
      - ``duplicates`` on ``c3035bb``
      - folded in 1.7 (``runs/release_1.7.rst``)
+   * - Interface, "Ingress": the buffer also fills at the start of a tile
+       queued while no tile ran, while the aiding word is read. The beats
+       taken at the first two edges with ``ig_ready`` high wait, and
+       ``ig_ready`` is low at the next two edges. The list of the times when
+       the buffer fills leaves this out
+     - 1.2 to 1.8 (documents)
+     - short probe simulations after release 1.8, outside the repository,
+       on the RTL of revisions A and B
+     - open: the change that found it was kept to the "Egress" paragraph
+   * - Interface, "Output rule": a first beat taken at the first edge with
+       ``ig_ready`` high, for a tile queued while no tile ran, reaches the
+       east port 17 edges after its take (16 one edge later), not the usual
+       15, within the limit of 17 cycles
+     - 1.2 to 1.8 (documents)
+     - the same probe simulations
+     - open, as above
 
 The tops' IR rows fail at one place of each partition's pins, where
 sign-off draws the partition's whole current. The partition clock pins

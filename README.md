@@ -91,6 +91,9 @@ and every top's `--release` run fails on the same rows. These stay open:
 - Derivative M256: sign-off counts its 256x256 macros with a 256x128's energy, so power reads low.
 - Mutant survivors: they stay listed with their arguments in the testbench notes.
 - SRAM timing: typical-only views derated by 10%, so every slack through them is an estimate.
+- Interface: for a tile queued while no tile ran, "Ingress" leaves out that the buffer fills
+  while the aiding word is read, and "Output rule" that a first beat taken at the first edge
+  with `ig_ready` high reaches the east port 17 edges later, not 15 (release notes).
 
 Revision A keeps release 1.2's output rule, whose hold ends three edges after the summary's
 take. Their figures, and every known weakness of releases 1.3 to 1.8 with its run, are in
