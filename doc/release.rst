@@ -207,20 +207,23 @@ function, and reads release 1.7's figures on every other level.
      - State
    * - Top IR drop as sign-off reads it, revisions A and B
      - 1.3 to 1.8
-     - ``signoff-47``, ``-48`` (1.3), ``signoff-67``, ``-68`` (1.6)
-     - open, ``tool:`` rows
+     - ``signoff-47``, ``-48`` (1.3), ``signoff-67``, ``-68`` (1.6),
+       ``signoff-103``, ``-104`` (after 1.8)
+     - open, ``tool:`` rows; the same when tried again after 1.8
    * - Top IR drop as sign-off reads it, 1.1 GHz grade
      - 1.4 to 1.8
-     - ``signoff-55`` (1.4), ``signoff-71`` (1.6)
-     - open, ``tool:`` rows
+     - ``signoff-55`` (1.4), ``signoff-71`` (1.6), ``signoff-107``
+       (after 1.8)
+     - open, ``tool:`` rows; the same when tried again after 1.8
    * - Top IR drop as sign-off reads it, derivative M256
      - 1.5 to 1.8
-     - ``signoff-64`` (1.5), ``signoff-73`` (1.6)
-     - open, ``tool:`` rows
+     - ``signoff-64`` (1.5), ``signoff-73`` (1.6), ``signoff-109``
+       (after 1.8)
+     - open, ``tool:`` rows; the same when tried again after 1.8
    * - Top IR drop as sign-off reads it, wide derivative
      - 1.6 to 1.8
-     - ``signoff-76``
-     - open, ``tool:`` rows
+     - ``signoff-76``, ``signoff-112`` (after 1.8)
+     - open, ``tool:`` rows; the same when tried again after 1.8
    * - Partition clock pins at FF (``check-clocks:FF``)
      - 1.3 to 1.8
      - ``make checks`` on ``signoff-47`` (1.3) to ``signoff-76`` (1.6)

@@ -252,3 +252,15 @@ release-62,a113e84,dwe_top_m256,signoff,66.0,0.0,4.3,,0,1038.6,84.9
 release-63,a113e84,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
 release-64,a113e84,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
 release-65,a113e84,dwe_top_wide,signoff,33.0,0.0,5.5,,0,1011.3,85.4
+signoff-101,418ffbd,dwe_lane,signoff,52.8,0.0,6.3,,0,2006.7,53.5
+signoff-102,418ffbd,dwe_peak,signoff,77.6,0.0,6.0,,0,2560.3,56.2
+signoff-103,418ffbd,dwe_top,signoff,72.3,0.0,5.2,,0,1027.5,84.9
+signoff-104,418ffbd,dwe_top_revb,signoff,32.8,0.0,5.4,,0,1027.5,84.9
+signoff-105,418ffbd,dwe_lane_1100,signoff,68.2,0.0,6.0,,0,2036.3,53.5
+signoff-106,418ffbd,dwe_peak_1100,signoff,42.1,0.0,4.5,,0,2506.2,55.5
+signoff-107,418ffbd,dwe_top_1100,signoff,90.1,0.0,4.5,,0,1050.2,85.0
+signoff-108,418ffbd,dwe_lane_m256,signoff,45.0,0.0,7.1,,0,1929.0,52.7
+signoff-109,418ffbd,dwe_top_m256,signoff,66.0,0.0,4.3,,0,1038.6,84.9
+signoff-110,418ffbd,dwe_lane_wide,signoff,27.9,0.0,7.1,,0,1949.7,53.0
+signoff-111,418ffbd,dwe_peak_wide,signoff,43.0,0.0,5.6,,0,2507.6,55.1
+signoff-112,418ffbd,dwe_top_wide,signoff,33.0,0.0,5.5,,0,1011.3,85.4

@@ -80,6 +80,8 @@ passes. Every top is OPEN on its two `tool:` IR rows, so no top and no chip is s
 and every top's `--release` run fails on the same rows. These stay open:
 
 - Tops' `tool:` IR rows: sign-off draws a partition's whole current at one place of its pins.
+  Tried again after the release on a rebuild of its layouts, with the same figures
+  (`signoff-101` to `-112`, [runs/ir_retry_1.8.rst](runs/ir_retry_1.8.rst)).
 - `check-clocks:FF`: one assumed pin latency holds at one corner only, as buffer delays scale.
 - Output rule: a first final-pass beat that the ingress takes three or more edges before the
   previous summary's take is held and reaches the east port 18 or more cycles later.
