@@ -843,17 +843,18 @@ on M6 and M7 only.
 Bus stations and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two register stages of the top stand between the partitions: the west
-station (``u_station_west``), one register set for each lane's cell port,
-and the east station (``u_station_east``) between the lane outputs and the
-peak input. Placement spreads both along the spine, each register set near
-the partition pins that it joins: the west station's 120 flops lie between
-x = 71.1 and 224.2 um, the east station's 220 between x = 122.9 and
-312.4 um (release DEF). From the west port to the east port a final-pass
-beat takes 15 cycles against the 17 allowed (``doc/plan.rst``, "Pipeline
-and latency"), so two more stations could still be added without breaking
-the limit. The top's bench measured the 15 cycles in ``signoff-44``
-(``bench_latency_cycles``).
+Two register stages of the top stand between the partitions: the west station
+(``u_station_west``), one register set for each lane's cell port, and the east
+station (``u_station_east``) between the lane outputs and the peak input.
+Placement spreads both along the spine, each register set near the partition
+pins that it joins: the west station's 120 flops lie between x = 71.1 and
+224.2 um, the east station's 220 between x = 122.9 and 312.4 um (release DEF).
+From the west port to the east port a final-pass beat takes 15 cycles against
+the 17 allowed (``doc/plan.rst``, "Pipeline and latency"), so two more
+stations could be added in the usual case, but none at the start of a
+one-symbol tile queued while no tile ran, which already takes 17 cycles (18
+behind a beat held while no tile ran). The top's bench measured the 15 cycles
+in ``signoff-44`` (``bench_latency_cycles``).
 
 Clock tree
 ~~~~~~~~~~

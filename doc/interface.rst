@@ -162,12 +162,19 @@ beats 0 to 255 in order.
 * while no tile is running (none has been queued through ``TILE``). After the
   last beat of a tile with no next tile queued, at most one more beat is
   taken, and it is held;
-* while the ingress buffer, which holds two beats, is full. It fills only
-  when the engine holds beats back: under the output rule below, after a
-  mismatch with no next tile queued, and for one cycle after any other
-  mismatch, because the close marker takes a pipeline cycle. A source that
-  offers a beat in every cycle then sees ``ig_ready`` low at the second
-  rising edge of ``clk`` after the mismatching beat was taken.
+* while the ingress buffer, which holds two beats, is full. It fills only when
+  the engine holds beats back: under the output rule below, after a mismatch
+  with no next tile queued, for one cycle after any other mismatch, because
+  the close marker takes a pipeline cycle, and at the start of a tile queued
+  while no tile ran. A source that offers a beat in every cycle sees
+  ``ig_ready`` low at the second rising edge of ``clk`` after a mismatching
+  beat was taken. A tile queued while no tile ran reads its first aiding word
+  first, so its first beat leaves the ingress no earlier than the third edge
+  after ``E``, the first edge at which ``ig_ready`` is high for the tile. A
+  source that offers a beat in every cycle then sees ``ig_ready`` low at
+  ``E+2`` and ``E+3``, and at ``E+1`` as well if one beat was held while no
+  tile ran. If two beats were held, ``E`` comes later, at the edge after the
+  first of them leaves, and ``ig_ready`` does not fall.
 
 Tag check
 ~~~~~~~~~
@@ -206,14 +213,22 @@ still pending (its summary beat has not been taken at the east port). Beats
 wait in the ingress buffer, and ``ig_ready`` falls once it is full. A tile of
 one symbol can therefore see ``ig_ready`` held low.
 
-The hold ends at the edge that takes the summary beat. A held beat or close
-marker leaves the ingress at the next edge, so with ``eg_ready`` high a held
-beat's map beat is taken at the east port 15 edges after the summary's take.
-A first beat taken at the summary's edge or later is not held and keeps the
-usual 15 edges from its own take. A held beat's latency counts from its own
-take, so a beat taken more than two edges before the summary's take exceeds
-17 cycles. In revision A the hold ends three edges later, when the peak's
-``sts_done`` has passed a register at the top.
+The hold ends at the edge ``X`` that takes the summary beat. A held beat or
+close marker leaves the ingress at the next edge, so with ``eg_ready`` high a
+held beat's map beat is taken at the east port 15 edges after the summary's
+take. A first beat taken at the summary's edge or later is not held and keeps
+the usual 15 edges from its own take. Neither holds at the start of a
+one-symbol tile queued while no tile ran, whose first beat leaves the ingress
+no earlier than ``E+3`` ("Ingress"): beats taken at ``E`` and ``E+1`` take 17
+edges (16 if the first beat is taken at ``E+1``), a held first beat's map beat
+is taken at the later of ``X+15`` and ``E+17``, and behind a beat held while
+no tile ran the beat taken at ``E`` takes 18 edges, one more than the required
+17 (17 at ``E+1``, 16 at ``E+2``). With two beats held, or in a longer tile,
+the usual 15 edges and the hold above apply. A held beat's latency counts from
+its own take, so a beat taken more than two edges before the summary's take
+exceeds 17 cycles. In revision A the hold ends three edges later, when the
+peak's ``sts_done`` has passed a register at the top, so ``X+15`` becomes
+``X+18``.
 
 Egress
 ------

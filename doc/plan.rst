@@ -137,7 +137,15 @@ egress port register loads its map beat at edge 14 and the east side takes it
 at edge 15, against the required 17. A tile's first final-pass beat that the
 output rule holds leaves the ingress at the edge after the one that takes the
 pending summary, and its map beat is taken 15 edges after that take (revision
-A: 18 edges, since its hold ends three edges later).
+A: 18 edges, since its hold ends three edges later). A tile queued while no
+tile ran reads its first aiding word before its first beat leaves the ingress,
+no earlier than ``E+3``, ``E`` being the first edge at which ``ig_ready`` is
+high for the tile, unless two beats were held while no tile ran. In a
+one-symbol tile, beats taken at ``E`` and ``E+1`` therefore take 17 edges (16
+if the first is taken at ``E+1``), a held first beat's map beat is taken at
+the later of 15 edges after the summary's take and ``E+17``, and behind a beat
+held while no tile ran the beat taken at ``E`` takes 18, a listed miss (the
+interface's "Output rule").
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +202,9 @@ A: 18 edges, since its hold ends three edges later).
      - taken at the east port
      - outside
 
-Two cycles stay in reserve for stations that placement may ask for.
+Two cycles stay in reserve for stations that placement may ask for, except at
+the start of a one-symbol tile queued while no tile ran, which already takes 17
+edges (18 behind a held beat), so a station would exceed the limit there.
 
 Record banks
 ~~~~~~~~~~~~

@@ -180,12 +180,15 @@ Each row of ``signoff/pending`` stays open with its reason:
 A first final-pass beat that the ingress buffer takes three or more edges
 before the previous summary's take is held by the output rule and reaches
 the east port 18 or more cycles after its take (``make eco-outputheld``
-fails, a listed miss). The chip holds 72,000 to 76,000 placed cells in
-every configuration, against the plan's estimate of about 116,000, with the
-lane at ``STATES`` = 8, the largest legal value. The mutant survivors stay
-listed with their arguments (``tb/README.rst``). The SRAMs are timed by
-typical-only views derated by 10%, so every slack through them is an
-estimate.
+fails, a listed miss). At the start of a one-symbol tile queued while no
+tile ran, the beat taken at the first edge with ``ig_ready`` high behind a
+beat held while no tile ran reaches the east port 18 cycles after its take
+(interface, "Output rule"), also a listed miss. The chip holds 72,000 to
+76,000 placed cells in every configuration, against the plan's estimate of
+about 116,000, with the lane at ``STATES`` = 8, the largest legal value.
+The mutant survivors stay listed with their arguments (``tb/README.rst``).
+The SRAMs are timed by typical-only views derated by 10%, so every slack
+through them is an estimate.
 
 A ``tool:`` row stays open in ``signoff/pending`` until sign-off itself
 passes it. The project's own IR check only stands in for it.
@@ -341,22 +344,17 @@ function, and reads release 1.7's figures on every other level.
      - 1.6
      - ``duplicates`` on ``c3035bb``
      - folded in 1.7 (``runs/release_1.7.rst``)
-   * - Interface, "Ingress": the buffer also fills at the start of a tile
-       queued while no tile ran, while the aiding word is read. The beats
-       taken at the first two edges with ``ig_ready`` high wait, and
-       ``ig_ready`` is low at the next two edges. The list of the times when
-       the buffer fills leaves this out
-     - 1.2 to 1.8 (documents)
-     - short probe simulations after release 1.8, outside the repository,
-       on the RTL of revisions A and B
-     - open: the change that found it was kept to the "Egress" paragraph
-   * - Interface, "Output rule": a first beat taken at the first edge with
-       ``ig_ready`` high, for a tile queued while no tile ran, reaches the
-       east port 17 edges after its take (16 one edge later), not the usual
-       15, within the limit of 17 cycles
-     - 1.2 to 1.8 (documents)
-     - the same probe simulations
-     - open, as above
+   * - At the start of a one-symbol tile queued while no tile ran, behind a
+       beat held while no tile ran, the beat taken at the first edge with
+       ``ig_ready`` high for the tile reaches the east port 18 cycles after
+       its take, one more than the limit (17 one edge later, 16 two edges
+       later), on revisions A and B and the derivative M256; the grade and
+       the wide derivative are built from revision B's sources
+     - 1.2 to 1.8
+     - short probe simulations after release 1.8 with a bench outside the
+       repository (``runs/idle_start_probe.rst``); no test of the project
+       places such a tile
+     - open, listed miss
 
 The tops' IR rows fail at one place of each partition's pins, where
 sign-off draws the partition's whole current. The partition clock pins

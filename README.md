@@ -35,7 +35,8 @@ with `make signoff SIGNOFF_FLAGS=--record` (revision B's run at `4320598`, which
 | Hold at FF, top | at least 0 ps | +5.4 ps | `signoff-92` | met |
 | Throughput | 4 updates a cycle | 4.000 | `signoff-92` | met |
 | Latency, west to east port | at most 17 cycles | 15 | `signoff-92` | met |
-| Latency, first beat taken at or after the previous summary's take | at most 17 cycles | 15 | `revb` in `signoff-92` | met |
+| Latency, first beat taken at or after the previous summary's take | at most 17 cycles | 15; 17 at the start of a one-symbol tile queued while no tile ran | `revb` in `signoff-92`; [probe](runs/idle_start_probe.rst) | met |
+| Latency, one-symbol tile queued while no tile ran: beat taken at the first edge with `ig_ready` high, behind a beat held while none ran | at most 17 cycles | 18 | [probe](runs/idle_start_probe.rst) | open, listed miss |
 | Latency, first beat taken before the previous summary's take | at most 17 cycles | 17 two edges before, 18 three before | `revb`, `make eco-outputheld` | open, listed miss |
 | Power at TT, workload | below release 1.1's 156.51 mW | 150.28 mW | `signoff-92` | met |
 | Top IR drop, as sign-off reads it | at most 2% | 4.80% VDD, 6.84% VSS | `signoff-92` | open, `tool:` rows |
@@ -93,9 +94,10 @@ and every top's `--release` run fails on the same rows. These stay open:
 - Derivative M256: sign-off counts its 256x256 macros with a 256x128's energy, so power reads low.
 - Mutant survivors: they stay listed with their arguments in the testbench notes.
 - SRAM timing: typical-only views derated by 10%, so every slack through them is an estimate.
-- Interface: for a tile queued while no tile ran, "Ingress" leaves out that the buffer fills
-  while the aiding word is read, and "Output rule" that a first beat taken at the first edge
-  with `ig_ready` high reaches the east port 17 edges later, not 15 (release notes).
+- Start of a one-symbol tile queued while no tile ran: behind a beat held while no tile ran,
+  the beat taken at the first edge with `ig_ready` high reaches the east port 18 cycles later.
+  A probe bench outside the repository found it ([runs/idle_start_probe.rst](runs/idle_start_probe.rst));
+  no project test places such a tile.
 
 Revision A keeps release 1.2's output rule, whose hold ends three edges after the summary's
 take. Their figures, and every known weakness of releases 1.3 to 1.8 with its run, are in
